@@ -1,0 +1,411 @@
+===============================
+Rhodolite-OCC specification
+===============================
+
+Rhodolite-OCC composites the view of one eye in the video see-through welding helmet.
+It takes the camera depth image from the ISP, reprojects every pixel into the eye, splats it into a rolling z-buffer band, dilates the band with a 3x3 minimum and compares the result with the render pipe's overlay depth.
+The output is an 8-bit alpha per eye pixel for the display scaler.
+The helmet SoC places two copies of this hard macro, one per eye.
+
+We implement the block as one flat level (``occ``, top module ``rhodolite_occ``) on ASAP7 at 1.125 GHz in the SS corner (0.63 V, 100 C).
+It has about 48,000 placed cells and ten SRAM macros.
+Ports and registers are tabulated in the interface document (*Rhodolite-OCC interface*).
+The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.py``, and the RTL matches it.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Normal operation
+================
+
+Software programs the configuration registers over AHB-Lite and writes ``CONTROL.COMMIT``.
+The ISP then streams depth frames at up to one pixel per four core cycles, and the render pipe streams overlay depth in the eye's raster order.
+For every eye pixel the block delivers one alpha value.
+
+A frame has ``FRAME_ROWS`` rows (16 to 1024, default 1024) of 1024 pixels, on the depth side and on the eye side alike.
+The core clock is four times the sensor pixel clock, so a free-running two-bit phase counter splits time into rounds of four cycles.
+Every unit upstream of the banks works at one source pixel per round.
+
+Depth samples are 16 bits with a 0.25 mm LSB.
+Zero means invalid everywhere in the block, and a minimum treats zero as larger than any valid depth.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - SDC period
+     - domain
+   * - core
+     - ``core_clk``
+     - 888 ps
+     - the whole data path, the core half of each crossing
+   * - fabric
+     - ``hclk``
+     - 4.0 ns
+     - AHB-Lite registers and the fabric half of each crossing
+
+The SDC period of ``core_clk`` is 888 ps, because 1.125 GHz is 888.9 ps and the next whole picosecond would run slower than the target.
+The two clocks are asynchronous.
+Both clocks run during either reset.
+
+Resets
+------
+
+Every flop in the design has a synchronous reset or none.
+This suits the ASAP7 scan flop, which has no reset pin.
+
+* ``core_rst_n`` passes a two-flop synchronizer in the core domain that retimes both edges.
+  The core logic is in reset while the synchronized copy is low.
+  ``depth_ready``, ``overlay_ready`` and ``alpha_valid`` are registered and fall on the core clock edge at which the synchronized reset is first seen, so they never change asynchronously to the neighbours that keep running.
+* ``hresetn`` is the AHB-Lite bus reset, whose release is synchronous to ``hclk``.
+  The register block uses it directly as a synchronous reset, so the slave accepts a transfer in the first cycle after ``hresetn`` rises.
+  A copy passes a second core-domain synchronizer and resets the core half of each crossing.
+
+We chose to synchronize the assertion as well as the release of ``core_rst_n``.
+An asynchronous assertion would drive ``depth_ready`` and ``alpha_valid`` into the ISP and the scaler at any moment inside their setup window (second review, case 3).
+The cost is that the core keeps running for two core cycles after ``core_rst_n`` falls.
+Transfers that complete in those two cycles are accepted and then discarded by the reset, as is any data already inside the block.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``core_rst_n``
+     - every core register, the pixel pipelines, the band, the line buffers (swept), the core half of both crossings, the counters
+     - the AHB registers and the fabric's committed copy of the configuration
+     - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
+   * - ``hresetn``
+     - the AHB registers, the fabric's committed copy (to reset values), the fabric half of both crossings, ``irq``; its core copy clears the core half of both crossings
+     - the data path and the band
+     - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
+
+The minimum lengths cover two synchronizer stages, one cycle to apply the reset and the four-phase crossing handshakes, whose other half must see the reset level before it is released.
+
+After the core reset
+--------------------
+
+When the synchronized core reset is released, every bank engine writes zeros to all 256 words of its SRAM, using all four slots of each round, and the dilation unit does the same to both line buffers.
+This takes 256 core cycles.
+At the same time the core asks the fabric for the committed configuration (see `Configuration`_).
+``depth_ready`` and ``overlay_ready`` rise only when the sweep has finished and a configuration has been loaded.
+Without the sweep a stale word such as 0x0001 would win every minimum after a reset in mid-frame (review finding R1).
+
+Data path
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - rate
+   * - depth input
+     - ``occ_depth_in``
+     - 1 pixel per round
+   * - reprojection
+     - ``occ_reproject``
+     - 1 pixel per round
+   * - splat
+     - ``occ_splat``
+     - 1 footprint row per cycle
+   * - crossbar
+     - ``occ_crossbar``
+     - 1 request per cycle
+   * - bank engine
+     - ``occ_bank`` (x8)
+     - 1 read-modify-write per bank per round
+   * - retire
+     - ``occ_retire``
+     - up to 16 pixels per round
+   * - dilation
+     - ``occ_dilate``
+     - 1 pixel per cycle
+   * - compare
+     - ``occ_compare``
+     - 1 pixel per cycle
+
+Depth input
+-----------
+
+The depth input unit holds a skid buffer behind the registered ``depth_ready`` and accepts at most one pixel per round.
+Its own column counter ``u`` (0 to 1023) and row counter ``v`` (0 to ``FRAME_ROWS`` - 1) place each pixel.
+The counters are authoritative, so a frame always has exactly ``FRAME_ROWS`` x 1024 pixels.
+``depth_sof`` must be high on the pixel at ``u = 0, v = 0`` and low elsewhere, and ``depth_eol`` must be high exactly at ``u = 1023``.
+Every pixel on which either flag disagrees with the counters increments ``DEPTH_FRAMING`` and sets the framing interrupt, and the pixel is processed where the counters put it.
+
+A pixel with depth zero is invalid.
+It still advances the counters and the incremental row terms, and it is counted in ``INVALID_PIXELS``, but it splats nothing.
+
+Reprojection
+------------
+
+All values are integers.
+Matrix entries ``m[i][j]`` (``i`` = 0, 1, 2, ``j`` = 0 to 3) are signed 24-bit numbers with 16 fractional bits.
+For source pixel ``(u, v)`` with depth ``d``:
+
+#. Row terms, exact, 36-bit signed, in units of 2^-16:
+   ``r[i] = m[i][0]*u + m[i][1]*v + m[i][2]``.
+   The RTL keeps them incrementally, adding ``m[i][0]`` at each pixel and ``m[i][1]`` at each row.
+#. Projection, exact, 53-bit signed, in units of 2^-16:
+   ``P[i] = d*r[i] + m[i][3]*2^16``.
+   The fourth column is scaled by 2^16 so that it can hold a real camera-to-eye offset (review finding R2).
+#. Eye depth ``z = P[2] >>> 16`` (floor).
+   If ``z <= 0`` or ``z > 65535`` the pixel is dropped and counted in ``RANGE_DROPS``.
+   Otherwise ``2^16 <= P[2] < 2^32``.
+#. Normalization: ``n`` is the number of leading zeros of ``P[2]`` as a 32-bit number (0 to 15), ``M = P[2] << n`` (bit 31 set), and ``a = M >> 8`` (24 bits, the value ``a / 2^24`` lies in [0.5, 1)).
+#. Seed: ``x0 = SEED[(M >> 25) & 63]``, with ``SEED[k] = round(2^23 / (0.5 + (2k+1)/256))``, a 25-bit number with 23 fractional bits.
+   The model generates the table in ``rtl/occ_recip_seed.sv``.
+#. Two Newton steps, each
+   ``t = (a*x) >> 24``, ``e = 2^24 - t``, ``x' = (x*e) >> 23``, all unsigned, giving ``x1`` and then ``x2`` (25 bits).
+#. Coordinates: for ``i`` = 0, 1, ``A[i] = P[i] << n`` (exact).
+   If any ``A[i] < -2^43`` or ``A[i] >= 2^43``, the eye position is more than 2048 pixels away and the pixel is off-frame (see `Splat`_).
+   Otherwise ``H[i] = A[i] >>> 16`` (28-bit signed) and the eye coordinates with four fractional bits are
+   ``x = (H[0]*x2) >>> 35`` and ``y = (H[1]*x2) >>> 35`` (17-bit signed).
+
+The multipliers are shared across the round and pipelined; only the model's results are binding.
+
+Splat
+-----
+
+The footprint is a square of side ``S`` eye pixels.
+``S = 4`` if ``z < THRESH_NEAR``, else ``S = 3`` if ``z < THRESH_FAR``, else ``S = 2``.
+Its first column and row are
+
+* ``left = (x + 8 - 8*S) >>> 4``
+* ``top = (y + 8 - 8*S) >>> 4``
+
+so it covers columns ``left`` to ``left + S - 1`` and eye rows ``top`` to ``top + S - 1``, and every covered pixel takes the value ``z``.
+An off-frame pixel (step 7 above) has no covered pixel in the frame, and counts ``S*S`` in ``CLIPPED``.
+
+For each footprint row ``e`` of source row ``s``:
+
+* If ``e < 0`` or ``e >= FRAME_ROWS`` the row is clipped, and ``CLIPPED`` grows by ``S``.
+* Else, if ``e`` is outside the band window of source row ``s`` (``b(s) <= e <= b(s) + 14``), the row is dropped, and ``BAND_DROPS`` grows by one.
+* Else each lane is clipped to columns 0 to 1023 on the full-width column, before the word index is formed, so an off-frame footprint never wraps into another word or row (review finding R5).
+  Each clipped lane adds one to ``CLIPPED``, and each remaining lane is merged into the band: the stored depth becomes the minimum of the stored and the splat depth, zero counting as larger than any valid depth.
+
+A footprint row is at most four pixels wide, so it touches at most two adjacent 8-pixel words, which lie in banks of opposite parity.
+
+Walk order
+~~~~~~~~~~
+
+The walk is ordered by physical row.
+Within the round of one source pixel, the request in the cycle of phase ``g`` carries the footprint row whose physical row ``q`` has ``q mod 4 = g``, if the footprint has one in the band.
+A footprint spans at most four consecutive rows, so every row group is requested at most once per round at a fixed phase.
+That is what lets eight banks sustain one source pixel per round for any footprint.
+
+The plan ordered the walk by the eye row modulo 4.
+That disagrees with the bank slots whenever ``Q`` is not a multiple of 4, which happens after a frame whose ``FRAME_ROWS`` is not a multiple of 4 (second review, case 2), so we use the physical row.
+
+Band, window and roll
+---------------------
+
+The band has 16 physical rows.
+Eye row ``e`` of a frame is held in global row ``G = Q + e`` and physical row ``q = G mod 16``.
+``Q`` is zero for the first frame after a core reset and grows by each frame's ``FRAME_ROWS``.
+
+While source row ``s`` is splatted the window is eye rows ``b(s)`` to ``b(s) + 14``, with
+
+``b(s) = BAND_BASE + ((s * BAND_SLOPE) >> 16)``
+
+``BAND_BASE`` is signed (-2048 to 2047) and ``BAND_SLOPE`` is an unsigned fraction of 16 bits up to 1.0 (0 to 65536), because a camera ahead of the eye shrinks the eye image about its centre and the eye rows drift against the source rows (review finding R3).
+``b`` never falls and grows by at most one per source row, so at most one eye row leaves the window per source row.
+
+Retire order
+~~~~~~~~~~~~
+
+Global rows are retired strictly in order.
+Retiring a row reads all 128 of its words, passes the 1024 pixels on, and writes zeros back.
+A row ``G = Q + e`` of a frame may be retired when
+
+* its frame's last source pixel has been splatted and written back, or
+* the input has started source row ``s`` of its frame with ``e < b(s)``, and every splat of source rows before ``s`` has been written back.
+
+Rows that no window reached, including rows above ``b(0)``, are read as the zeros that the sweep or an earlier retire left, and go out as empty rows.
+
+Input admission
+~~~~~~~~~~~~~~~
+
+The depth input accepts the first pixel of source row ``s`` only when the physical rows of the whole window are free, that is when every global row below ``Q + min(b(s), FRAME_ROWS + 1) - 1`` has been retired and cleared.
+The cap matters only for a window that lies wholly below the frame, whose rows are all final.
+This is the only place where the band stalls the input.
+
+Frames
+~~~~~~
+
+The band rolls on across a frame boundary without draining (review finding R4).
+When the last pixel of frame ``N`` is accepted, the configuration of frame ``N + 1`` is armed (see `Configuration`_).
+The retire then finishes frame ``N`` and goes straight on with the leading rows of frame ``N + 1`` that lie above its first window, during the blanking and before any of its pixels arrive (second review, case 4).
+The input accepts the first pixel of frame ``N + 1`` once the reprojection and splat hold no pixel of frame ``N`` and the admission rule above allows.
+
+Boundary stall
+~~~~~~~~~~~~~~
+
+The worst stall at a frame boundary comes with ``BAND_BASE = 0``.
+Frame ``N + 1``'s first row then needs every global row below ``Q + b(0) - 1``, that is all but one row of frame ``N``.
+After frame ``N``'s last source row up to 15 rows remain, and the retire sends each row in 1,024 cycles, limited by the one pixel per cycle of the output.
+The stall is therefore at most about 14 x 1,024 = 14,336 cycles plus the pipeline latency, against 497,888 cycles of blanking in a 240 Hz frame (4,692,192 cycles of 888 ps, of which 4,194,304 carry pixels).
+The stall fits in the blanking by a factor of more than 30, so the ISP never sees it when it keeps the blanking.
+
+Bank mapping
+------------
+
+Row group ``g = q mod 4``, word ``w = x div 8``, parity ``p = w mod 2`` and lane ``x mod 8``.
+Bank ``2g + p`` holds the word at address ``64*(q div 4) + (w div 2)``.
+Lane ``i`` occupies bits ``16i + 15`` to ``16i`` of the 128-bit word.
+
+The sizing parameter ``BANKS`` is 8 (fakeram_256x128).
+The value 4 (fakeram7_256x256, 16-pixel words, bank ``g``) is the plan's fallback and is not implemented, because the first synthesis lands near the planned size at 8.
+
+Bank engine
+-----------
+
+Each bank's single port has four slots per round, at fixed phases relative to its row group ``g``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - port use
+   * - ``g``
+     - splat read of request ``n``
+   * - ``g + 1``
+     - write-back of request ``n - 1``, five cycles after its request
+   * - ``g + 2``
+     - retire read
+   * - ``g + 3``
+     - retire clear (zeros to the word just read)
+
+The crossbar delays every request by exactly one round, so a request that leaves the splat in phase ``g`` reaches its banks in phase ``g``.
+The read of request ``n`` happens one cycle before request ``n - 1`` is written back.
+When both address the same word, the merge takes the pending write's data in place of the SRAM's (the bypass).
+Neighbouring source pixels usually land in the same word, so the bypass is the common case.
+Only request ``n - 1`` can be pending at a read, so one bypass entry is enough.
+
+The merge sits one cycle behind the 218 ps SRAM access: per lane, the minimum of the old depth and the splat depth where the lane is in the footprint, the old depth elsewhere.
+This cycle sets the clock, so the merge register stands beside the macro's read pins.
+The SRAM model of the kit returns an unknown word in a cycle without a read, so the merge samples the read data only in the cycle after a read.
+
+Two splats on one pixel give the minimum, whatever their order.
+A retire read never meets a splat or a pending write, because the retiring row lies outside every live window and all its writes are done.
+
+Retire
+------
+
+The retire unit owns the band pointer (the next global row to retire).
+For each row it issues one read of each of the 64 addresses of the row in both banks of its group, at phase ``g + 2``, and the bank engines clear the words at phase ``g + 3``.
+Each read returns 16 pixels, which enter an output FIFO.
+The retire unit sends the pixels on at one per cycle, with a start-of-frame mark on eye row 0, column 0, an end-of-line mark at column 1023, and a last-row mark on eye row ``FRAME_ROWS - 1``.
+The retire of a row stops reading when the FIFO lacks room for 16 pixels, so back-pressure on alpha reaches the band and, through the admission rule, the depth input.
+
+Dilation
+--------
+
+The two 256x64 line buffers hold the previous two eye rows, four pixels per word, with their roles rotating each row.
+The dilated depth of eye pixel ``(e, c)`` is the minimum over the 3x3 neighbourhood ``(e + i, c + j)``, ``i, j`` in {-1, 0, 1}, of the valid depths.
+Pixels outside the frame are invalid, and the result is zero when no pixel of the neighbourhood is valid.
+A row leaves the dilation once the next row has arrived, or at the frame's last row.
+
+Compare
+-------
+
+The compare unit pairs each dilated pixel with one overlay pixel, in raster order, and computes
+
+``alpha = clamp(128 + (((dilated - overlay) * GAIN) >>> 8), 0, 255)``
+
+with a 17-bit signed difference and a 25-bit signed product.
+Alpha is the overlay's opacity: an overlay in front of the scene (a larger scene depth) gives more than 128.
+
+* An invalid overlay depth (zero) gives alpha 0, since there is nothing to show.
+* An invalid dilated depth with a valid overlay gives alpha 255, since no scene depth hides the overlay.
+
+``overlay_sof`` must be high on the overlay pixel that pairs with eye pixel (0, 0) and low elsewhere; a mismatch increments ``OVERLAY_FRAMING`` and sets the framing interrupt, and the pixels are paired as they come.
+``alpha_sof`` marks eye pixel (0, 0) and ``alpha_eol`` column 1023.
+Back-pressure on alpha or a missing overlay stalls the dilation, then the retire, and finally the depth input at its next row.
+
+Configuration
+=============
+
+Software writes the configuration registers and then sets ``CONTROL.COMMIT``.
+The commit copies every configuration register into the fabric's committed copy at once, and a four-phase handshake then carries that copy into the core's pending configuration.
+The committed copy changes only on a commit or on ``hresetn``.
+
+Frame configuration
+-------------------
+
+A frame's configuration is captured whole, once, from the core's pending configuration, at the frame's arming point:
+
+* the first frame after the core reset is armed when the sweep has finished and the first transfer from the fabric has arrived;
+* every later frame is armed when the previous frame's last pixel is accepted.
+
+The input side (matrix, thresholds, ``BAND_BASE``, ``BAND_SLOPE``, ``FRAME_ROWS``) and the output side (``GAIN``, ``FRAME_ROWS``) both come from that capture, so one frame never mixes two commits (second review, case 1).
+The output side travels down the output pipeline with the frame's first pixel, and the dilation and compare units switch to it when that pixel reaches them (second review, case 5).
+A commit that reaches the core after a frame is armed applies to the next frame.
+
+Core reset between writes and commit
+------------------------------------
+
+After a core reset the core asks the fabric for its committed copy, which a core reset does not touch.
+The first frame after the reset therefore uses the last commit, even when software has since written some registers without committing them (second review, case 6).
+
+Writes during a commit
+----------------------
+
+``CONTROL.COMMIT`` reads as 1 while a commit is in flight.
+A write to a configuration register during that time changes only the register; the commit in flight carries the values it copied.
+A second commit written while one is in flight is held and starts when the first ends, copying the registers as they are then.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - module
+     - scheme
+   * - committed configuration, fabric to core
+     - ``occ_cdc_config``
+     - four-phase request and acknowledge through ``occ_sync``; the data is held stable while the request is high
+   * - configuration request after a core reset, core to fabric
+     - ``occ_cdc_config``
+     - level through ``occ_sync``
+   * - counters and status, core to fabric
+     - ``occ_cdc_status``
+     - four-phase snapshot handshake; the core holds the snapshot while the request is high
+   * - core events (frame in, frame out, framing error), core to fabric
+     - ``occ_cdc_status``
+     - carried in the snapshot as event counts, compared by the fabric
+   * - ``core_rst_n`` and the core copy of ``hresetn``
+     - ``occ_reset_sync``
+     - two flops, both edges
+
+Every crossing path is bounded by ``set_max_delay`` of one core period with ``-ignore_clock_latency`` and ``set_false_path -hold``.
+
+Scan and test
+=============
+
+The block has full scan with 16 chains and clock gating throughout.
+Every clock gate is an ``occ_clock_gate`` whose test enable is ``scan_en``.
+Chains never cross a clock domain, are balanced within each domain, and never end on a synchronizer's first stage.
+The synchronizer flops stay off the chains.
+In the ``shift`` mode both clocks run at 100 MHz from the tester, ``scan_en`` and ``test_mode`` are 1 by case analysis, and only the chains are timed.
+
+Hierarchy
+=========
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
+The static IR-drop limit of 3% is the block's share; the integration notes give the connection points on the M9 straps at which sign-off feeds each rail.
+
+Floorplan
+=========
+
+The outline, macro arrangement, pins, power grid and clock tree are derived in *Rhodolite-OCC floorplan*.
