@@ -1,0 +1,364 @@
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from occ_model import (
+    FRAME_WIDTH,
+    SLOPE_ONE,
+    FrameConfig,
+    compare,
+    dilate,
+    splat_frame,
+)
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ONE = 1 << 16
+
+# Frame fields in file order, with their hex digits.
+FIELD_DIGITS = (6,) * 12 + (4, 4, 3, 5, 3, 2)
+
+
+# SCENES
+def grid(rows):
+    v, u = np.mgrid[0:rows, 0:FRAME_WIDTH]
+    return u.astype(np.int64), v.astype(np.int64)
+
+
+def triangle(t, period):
+    """Integer triangle wave from 0 to period // 2."""
+    return np.abs(np.mod(t, period) - period // 2)
+
+
+def with_holes(depth, generator, fraction):
+    holes = np.array([generator.random() < fraction for _ in range(depth.size)])
+    return np.where(holes.reshape(depth.shape), 0, depth)
+
+
+def overlay_for(config, depth, generator, spread=3000, zeros=0.05):
+    """Overlay near the dilated eye depth, so alpha covers both clamps."""
+    eye_depth, _ = splat_frame(config, depth)
+    reference = dilate(eye_depth).ravel()
+    overlay = np.empty(reference.size, dtype=np.int64)
+    for index, value in enumerate(reference.tolist()):
+        draw = generator.random()
+        if draw < zeros:
+            overlay[index] = 0
+        elif value == 0:
+            overlay[index] = generator.randrange(1, 65536)
+        else:
+            overlay[index] = min(65535, max(1, value + generator.randrange(-spread, spread + 1)))
+    return overlay.reshape(depth.shape)
+
+
+def identity(**entries):
+    matrix = [ONE, 0, 0, 0, 0, ONE, 0, 0, 0, 0, ONE, 0]
+    names = {f"m{i}{j}": 4 * i + j for i in range(3) for j in range(4)}
+    for name, value in entries.items():
+        matrix[names[name]] = value
+    return tuple(matrix)
+
+
+# CASES
+def case_workload():
+    generator = random.Random(11)
+    config = FrameConfig(
+        matrix=identity(m02=ONE // 2, m03=4096, m13=2048),
+        thresh_near=0xFFFF,
+        thresh_far=0xFFFF,
+        band_base=-7,
+        band_slope=SLOPE_ONE,
+        frame_rows=48,
+        gain=16,
+    )
+    u, v = grid(48)
+    frames = []
+    for phase in (0, 350):
+        depth = (2000 + 2 * triangle(u + 3 * v + phase, 700)
+                 + 4 * triangle(2 * u - 5 * v + 2 * phase, 900))
+        frames.append((config, depth, overlay_for(config, depth, generator)))
+    return frames
+
+
+def helmet_matrix(focal, centre_x, centre_y, roll, pitch, yaw, lateral, forward):
+    """K R K^-1 with the offset K t in the fourth column, in register units.
+
+    Angles in degrees; offsets in depth units (0.25 mm).
+    """
+    def rotation():
+        r, p, y = (math.radians(a) for a in (roll, pitch, yaw))
+        about_z = [[math.cos(r), -math.sin(r), 0], [math.sin(r), math.cos(r), 0], [0, 0, 1]]
+        about_x = [[1, 0, 0], [0, math.cos(p), -math.sin(p)], [0, math.sin(p), math.cos(p)]]
+        about_y = [[math.cos(y), 0, math.sin(y)], [0, 1, 0], [-math.sin(y), 0, math.cos(y)]]
+        return product(product(about_z, about_x), about_y)
+
+    def product(left, right):
+        return [[sum(left[i][k] * right[k][j] for k in range(3)) for j in range(3)]
+                for i in range(3)]
+
+    camera = [[focal, 0, centre_x], [0, focal, centre_y], [0, 0, 1]]
+    inverse = [[1 / focal, 0, -centre_x / focal], [0, 1 / focal, -centre_y / focal], [0, 0, 1]]
+    linear = product(product(camera, rotation()), inverse)
+    offset = [focal * lateral + centre_x * forward, centre_y * forward, forward]
+    matrix = []
+    for i in range(3):
+        matrix += [round(linear[i][j] * ONE) for j in range(3)] + [round(offset[i])]
+    return tuple(matrix)
+
+
+def case_helmet():
+    generator = random.Random(12)
+    # 32 mm lateral and 60 mm forward, 600-pixel focal length, centred on
+    # the short frame so that its rows shrink about row 24
+    matrix = helmet_matrix(600, 512, 24, 0.1, 0.0, -0.6, lateral=128, forward=240)
+    config = FrameConfig(
+        matrix=matrix,
+        thresh_near=1300,
+        thresh_far=1450,
+        band_base=1,
+        band_slope=57016,
+        frame_rows=48,
+        gain=24,
+    )
+    u, v = grid(48)
+
+    # Bench surface sloping away from about 0.23 m, then a nearer object on it
+    wall = 900 + 5 * v + u // 16
+    bump = np.maximum(0, 300 - np.abs(u - 600) // 2 - 8 * np.abs(v - 30))
+    frames = [(config, wall), (config, with_holes(wall - bump, generator, 0.02))]
+    return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
+
+
+def case_edges():
+    generator = random.Random(13)
+    u, v = grid(16)
+
+    # Both sides, top and bottom, far left for small depths through the
+    # fourth column, band drops from the depth-dependent row offset
+    near = FrameConfig(
+        matrix=identity(m00=4 * ONE, m02=-100 * ONE, m03=-2000000, m13=16000),
+        thresh_near=2000,
+        thresh_far=4000,
+        band_base=-7,
+        band_slope=SLOPE_ONE,
+        frame_rows=16,
+        gain=32,
+    )
+    depth = 500 + np.mod(u * 37 + v * 101, 30000)
+    depth = np.where(np.mod(u, 5) == 2, 200 + np.mod(7 * u + v, 300), depth)
+    depth = np.where(np.mod(u, 64) == 7, 0, depth)
+
+    # Full-scale entries: x and y near u and v for depths below 512, over-range
+    # eye depth above, negative eye depth right of column 512, far right near it
+    full = FrameConfig(
+        matrix=(0x7FFFFF, -0x800000, -0x800000, 0,
+                0, 0x7FFFFF, -0x800000, 0,
+                -ONE // 4, 0, 0x7FFFFF, 0),
+        thresh_near=2000,
+        thresh_far=20000,
+        band_base=-5,
+        band_slope=SLOPE_ONE,
+        frame_rows=16,
+        gain=255,
+    )
+    scene = 1 + np.mod(u * 13 + v * 29, 511)
+    scene = np.where(np.mod(u + v, 17) == 0, 600 + np.mod(u * 97, 60000), scene)
+    scene = np.where(np.mod(u, 97) == 3, 0, scene)
+    frames = [(near, depth), (full, scene)]
+    return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
+
+
+def case_rows():
+    generator = random.Random(14)
+    frames = []
+    for rows, gain, slope in ((22, 16, SLOPE_ONE), (30, 90, 60000), (17, 200, SLOPE_ONE)):
+        config = FrameConfig(
+            matrix=identity(m03=3000 + 100 * rows, m13=-1000),
+            band_base=-7,
+            band_slope=slope,
+            frame_rows=rows,
+            gain=gain,
+        )
+        u, v = grid(rows)
+        depth = 1500 + 5 * triangle(u + 7 * v + rows, 600) + 3 * triangle(v * 40 - u, 500)
+        frames.append((config, with_holes(depth, generator, 0.03)))
+
+    # Eye rows 0 to 59 lie above every window and leave as empty rows
+    leading = FrameConfig(
+        matrix=identity(m12=62 * ONE),
+        band_base=60,
+        band_slope=SLOPE_ONE,
+        frame_rows=80,
+        gain=5,
+    )
+    u, v = grid(80)
+    frames.append((leading, 3000 + 2 * triangle(3 * u - v, 800)))
+    return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
+
+
+def random_config(generator, rows, anywhere):
+    if anywhere:
+        matrix = tuple(generator.randrange(-(1 << 23), 1 << 23) for _ in range(12))
+        base = generator.randrange(-2048, 2048)
+    else:
+        # Perturbed identity: scale and shear, shift, perspective, offset
+        spreads = (2000, 100, 200000, 20000, 100, 2000, 200000, 20000, 8, 8, 2000, 20000)
+        matrix = [entry + generator.randrange(-spread, spread + 1)
+                  for entry, spread in zip(identity(), spreads)]
+        base = generator.randrange(-14, 3)
+    near = generator.randrange(0, 1 << 16)
+    return FrameConfig(
+        matrix=tuple(matrix),
+        thresh_near=near,
+        thresh_far=generator.randrange(0, 1 << 16),
+        band_base=base,
+        band_slope=generator.randrange(0, SLOPE_ONE + 1),
+        frame_rows=rows,
+        gain=generator.randrange(0, 256),
+    )
+
+
+def case_random():
+    generator = random.Random(15)
+    frames = []
+    for anywhere in (True, False, False):
+        config = random_config(generator, 16, anywhere)
+        values = [0 if generator.random() < 0.08 else generator.randrange(1, 1 << 16)
+                  for _ in range(16 * FRAME_WIDTH)]
+        depth = np.array(values, dtype=np.int64).reshape(16, FRAME_WIDTH)
+        frames.append((config, depth, overlay_for(config, depth, generator, spread=20000)))
+    return frames
+
+
+def case_reset():
+    generator = random.Random(16)
+    config = FrameConfig(frame_rows=16, gain=16)
+    u, v = grid(16)
+    frames = []
+    for phase in (0, 200):
+        depth = 1800 + 3 * triangle(u + 2 * v + phase, 1000)
+        frames.append((config, with_holes(depth, generator, 0.02)))
+    return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
+
+
+CASES = {
+    "workload": case_workload,
+    "helmet": case_helmet,
+    "edges": case_edges,
+    "rows": case_rows,
+    "random": case_random,
+    "reset": case_reset,
+}
+
+
+# FILES
+COUNTER_ORDER = (
+    "FRAMES_IN",
+    "FRAMES_OUT",
+    "PIXELS_IN",
+    "INVALID_PIXELS",
+    "RANGE_DROPS",
+    "BAND_DROPS",
+    "CLIPPED",
+    "DEPTH_FRAMING",
+    "OVERLAY_FRAMING",
+)
+
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def render_case(frames):
+    """File name to text for one case, with the model's expected results."""
+    totals = dict.fromkeys(COUNTER_ORDER, 0)
+    frame_lines = [f"{len(frames):06x}\n"]
+    depth_text, overlay_text, alpha_text = [], [], []
+    for config, depth, overlay in frames:
+        shape = (config.frame_rows, FRAME_WIDTH)
+        depth = np.asarray(depth, dtype=np.int64).reshape(shape)
+        overlay = np.asarray(overlay, dtype=np.int64).reshape(shape)
+        if depth.min() < 0 or depth.max() > 0xFFFF or overlay.min() < 0 or overlay.max() > 0xFFFF:
+            raise ValueError("depth and overlay must be 16-bit")
+
+        eye_depth, counters = splat_frame(config, depth)
+        alpha = compare(dilate(eye_depth), overlay, config.gain)
+        for name, count in counters.items():
+            totals[name] += count
+        totals["FRAMES_IN"] += 1
+        totals["FRAMES_OUT"] += 1
+
+        for value, digits in zip(config.fields(), FIELD_DIGITS):
+            frame_lines.append(f"{value:0{digits}x}\n")
+        depth_text.append(hex_lines(depth.ravel().tolist(), 4))
+        overlay_text.append(hex_lines(overlay.ravel().tolist(), 4))
+        alpha_text.append(hex_lines(alpha.ravel().tolist(), 2))
+
+    return {
+        "frames.hex": "".join(frame_lines),
+        "depth.hex": "".join(depth_text),
+        "overlay.hex": "".join(overlay_text),
+        "alpha.hex": "".join(alpha_text),
+        "counters.hex": hex_lines([totals[name] & 0xFFFFFFFF for name in COUNTER_ORDER], 8),
+    }
+
+
+def read_hex(path):
+    return [int(line, 16) for line in Path(path).read_text().split()]
+
+
+def load_case(folder):
+    """Frames of a written case as (config, depth, overlay), read back from its files."""
+    folder = Path(folder)
+    fields = read_hex(folder / "frames.hex")
+    depth = read_hex(folder / "depth.hex")
+    overlay = read_hex(folder / "overlay.hex")
+    frames, offset = [], 0
+    for index in range(fields[0]):
+        config = FrameConfig.from_fields(fields[1 + 18 * index:19 + 18 * index])
+        size = config.frame_rows * FRAME_WIDTH
+        shape = (config.frame_rows, FRAME_WIDTH)
+        frames.append((config,
+                       np.array(depth[offset:offset + size]).reshape(shape),
+                       np.array(overlay[offset:offset + size]).reshape(shape)))
+        offset += size
+    if offset != len(depth) or offset != len(overlay):
+        raise ValueError(f"{folder}: pixel count does not match the frames")
+    return frames
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top-level test cases.")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files on disk instead of writing them")
+    arguments = parser.parse_args()
+
+    names = arguments.cases or list(CASES)
+    failed = 0
+    for name in names:
+        files = render_case(CASES[name]())
+        folder = CASES_DIR / name
+        if arguments.check:
+            for file_name, text in files.items():
+                path = folder / file_name
+                if not path.exists() or path.read_text() != text:
+                    print(f"{name}/{file_name}: differs from the model")
+                    failed += 1
+        else:
+            folder.mkdir(parents=True, exist_ok=True)
+            for file_name, text in files.items():
+                (folder / file_name).write_text(text)
+        counters = files["counters.hex"].split()
+        print(name, " ".join(f"{label}={int(value, 16)}"
+                             for label, value in zip(COUNTER_ORDER, counters)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
