@@ -1,0 +1,69 @@
+# Rhodolite-OCC build: synthesis, layout through placement, and the CI checks.
+# A stage reruns only when the content of its inputs changes: each keeps a
+# hash of its inputs in a stamp file under build/.
+
+TOP := rhodolite_occ
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+RTL_FILES ?= $(filter rtl/occ_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+EQUIV_DIR := $(FLOW_DIR)/equivalence
+SIGNOFF_CONFIG := signoff/occ.toml
+
+include tools/tools.mk
+
+export PLATFORM_DIR THREADS RTL_FILES SYNTH_DIR FLOW_DIR
+export NETLIST := $(SYNTH_DIR)/occ.v
+
+SDC := constraints/occ_common.sdc constraints/occ_func.sdc constraints/occ_shift.sdc
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
+
+# $(call hashed,stamp,inputs,recipe): runs the recipe unless the stamp holds
+# the hash of the inputs and the recipe.
+define hashed
+	@mkdir -p $(dir $(1))
+	@hash=$$( (cat $(2); echo '$(3)') | sha256sum | cut -c1-32); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(1); \
+		( $(3) ) && echo "$$hash" > $(1); \
+	fi
+endef
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan picture clean
+
+all: place
+
+synth:
+	$(call hashed,$(SYNTH_DIR)/synth.stamp,tools/synth.tcl $(SDC) $(RTL_FILES),$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+
+floorplan: synth
+	$(call hashed,$(FLOW_DIR)/floorplan.stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; })
+
+place: floorplan
+	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
+
+eqcheck: place
+	$(call hashed,$(EQUIV_DIR)/eqcheck.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) tools/eqcheck_job.sh,\
+		rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+		$(EQUIVALENCE_JOB) $(EQUIV_DIR) $(FLOW_DIR)/placed.v $(PLATFORM_DIR) $(THREADS) && \
+		rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
+		$(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 && \
+		cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; })
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def
+
+check-floorplan: place
+	DEF=$(FLOW_DIR)/placed.def SETTINGS=flow/config.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+picture: place
+	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$(FLOW_DIR)/placed.png $(PICTURE) flow/picture.tcl
+
+ci-flow: place eqcheck early check-floorplan
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,50 @@
+# SETUP
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_DIR)
+set netlist $::env(NETLIST)
+set top rhodolite_occ
+set site asap7sc7p5t
+set corner_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend corner_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+set sram_masters {fakeram_256x128 fakeram_256x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* *SRAM*}
+
+# FLOORPLAN
+set utilization 0.54                 ;# cells and macros over the L
+set notch_width 0.40                 ;# share of the die width
+set notch_height 0.35                ;# share of the die height
+set core_margin 1.08                 ;# four rows
+set edge_gap 0.0                     ;# macros sit flush with the core edge
+set bank_channel 20.0                ;# between the two banks of a pair
+set pair_gap 6.48                    ;# between stacked or adjacent pairs
+set strip_width 40.0                 ;# logic strip along the notch edge
+set macro_halo 2.16                  ;# rows cut around macros
+set tap_distance 20
+
+# PINS
+set pin_pitch 0.576
+set south_pin_start 6.0
+set notch_pin_start 8.0              ;# from the notch's inner corner
+
+# POWER
+set rail_width 0.018
+set strap_m5 {0.12 0.072 10.8 0.30}  ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 10.8 0.51}
+set strap_m7 {0.544 0.8 21.6 2.0}
+set mesh_m8 {1.6 1.6 21.6 4.0}
+set mesh_m9 {1.6 1.6 21.6 4.0}
+set macro_strap_m5 {0.12 0.072 2.16 0.6}
+
+# PLACEMENT
+set place_density 0.64
+set routing_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set fabric_chains {14 15}
+set synchronizer_pattern {*sync*stage_*}

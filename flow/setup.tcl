@@ -1,0 +1,22 @@
+source flow/config.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach master $sram_masters { read_lef $platform/lef/$master.lef }
+foreach lib $corner_libs { read_liberty $lib }
+foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
+
+if {[info exists start_db]} {
+    read_db $start_db
+} else {
+    read_verilog $netlist
+    link_design $top
+}
+read_sdc constraints/occ_func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# The layout times shift paths too, so that they get hold repair, while the
+# sign-off modes hold scan enable and test mode by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
