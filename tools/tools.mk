@@ -1,0 +1,10 @@
+# Synthesis, layout and equivalence commands. Everything that names a tool
+# stands here, so that the Makefile and the flow stay tool-neutral.
+
+SYNTH = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) --remove-port scan_out \
+	--lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+EQUIVALENCE = eqcheck --config
+EQUIVALENCE_JOB = tools/eqcheck_job.sh
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
