@@ -12,6 +12,9 @@ package occ_pkg;
   localparam int CROSSBAR_CYCLES = 4;
   localparam int WRITE_CYCLES    = CROSSBAR_CYCLES + 5;
 
+  // RETIRE READ TO DATA AT THE ROOT
+  localparam int RETIRE_RETURN_CYCLES = 7;
+
   // COMMITTED CONFIGURATION
   // matrix[4*i + j] is m[i][j], signed with 16 fractional bits.
   typedef struct packed {
