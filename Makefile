@@ -33,7 +33,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan picture clean
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
 
 all: place
 
@@ -51,7 +51,7 @@ eqcheck: place
 		rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR) $(FLOW_DIR)/placed.v $(PLATFORM_DIR) $(THREADS) && \
 		rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
-		$(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 && \
+		{ $(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }; } && \
 		cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; })
 
 early: place
@@ -60,10 +60,15 @@ early: place
 check-floorplan: place
 	DEF=$(FLOW_DIR)/placed.def SETTINGS=flow/config.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The check must also reject a copy of the placed design with a rotated SRAM
+# and a depth pin moved to the south edge.
+check-floorplan-case: place
+	sh tests/cases/floorplan_rotated_macro.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
+
 picture: place
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$(FLOW_DIR)/placed.png $(PICTURE) flow/picture.tcl
 
-ci-flow: place eqcheck early check-floorplan
+ci-flow: place eqcheck early check-floorplan check-floorplan-case
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

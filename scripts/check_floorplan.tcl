@@ -172,7 +172,7 @@ proc clock_root {net} {
 # The next flop of a chain, through any buffers that repair put on the way.
 proc next_flop {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 20 && [llength $frontier]} {incr depth} {
         set further {}
         foreach net $frontier {
             foreach iterm [$net getITerms] {
@@ -180,7 +180,7 @@ proc next_flop {net} {
                 set inst [$iterm getInst]
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "SI"} { return $inst }
-                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $pin eq "A"} {
+                if {[regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]] && $pin eq "A"} {
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} { lappend further $out }
                 }
@@ -195,13 +195,13 @@ proc next_flop {net} {
 proc reached_nets {net} {
     set found [list $net]
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 20 && [llength $frontier]} {incr depth} {
         set further {}
         foreach net $frontier {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                if {[regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]]} {
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} { lappend further $out; lappend found $out }
                 }
