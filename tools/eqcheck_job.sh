@@ -11,8 +11,7 @@ mkdir -p "$work/in"
 
 # The scan outputs are not in the reference, so they leave the netlist copy
 # too, as plain wires.
-sed -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-    -e '/^module rhodolite_occ/,/);/s/\bscan_out,\{0,1\}//' "$netlist" > "$work/in/net.v"
+perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\(\s*scan_out\s*,/(/; s/^(\s*)output\s+\[15:0\]\s+scan_out;/$1wire [15:0] scan_out;/m' "$netlist" > "$work/in/net.v"
 
 libs=""
 for vt in LVT RVT SLVT; do
@@ -23,7 +22,9 @@ done
 libs="$libs'$platform/lib/NLDM/fakeram_256x128.lib', '$platform/lib/NLDM/fakeram_256x64.lib'"
 
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'rhodolite_occ'
 verilog_design2_top: 'rhodolite_occ'
 liberty_files: [$libs]

@@ -4,6 +4,7 @@
 SYNTH = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) --remove-port scan_out \
+	--lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	--lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
