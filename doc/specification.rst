@@ -297,6 +297,61 @@ The SRAM model of the kit returns an unknown word in a cycle without a read, so 
 Two splats on one pixel give the minimum, whatever their order.
 A retire read never meets a splat or a pending write, because the retiring row lies outside every live window and all its writes are done.
 
+Bank pipeline
+~~~~~~~~~~~~~
+
+The crossbar registers every request four times on its way to a bank: at the root, twice along the arm and once beside the bank.
+Both arms have the same four stages, so a request that leaves the splat in cycle ``t`` and phase ``g`` reaches its banks in cycle ``t + 4``, again in phase ``g``.
+The bank stage picks, for its parity, the word of the footprint row and its half of the mask, and a bank whose half of the mask is empty sees no request.
+Retire requests take the same four stages.
+
+.. list-table:: A splat request that leaves the splat in cycle ``t``
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - action
+   * - ``t``
+     - ``g``
+     - request from the splat
+   * - ``t + 1`` to ``t + 3``
+     - ``g + 1`` to ``g + 3``
+     - root stage and the two arm stages
+   * - ``t + 4``
+     - ``g``
+     - bank stage, SRAM read; the address is compared with the pending write's
+   * - ``t + 5``
+     - ``g + 1``
+     - merge into the pending register, from the SRAM data or, on a match, from the pending word; the previous request is written back in the same cycle
+   * - ``t + 9``
+     - ``g + 1``
+     - write-back of the pending word (``WRITE_CYCLES`` = 9)
+
+The merged word waits in the pending register from ``t + 6`` to ``t + 9``.
+The next request of the same bank is read in cycle ``t + 8`` and merged in ``t + 9``, while this word is being written, so a match in ``t + 8`` makes its merge take the pending word.
+The match is registered in the read cycle, one copy per lane, so only a select reaches the cycle behind the SRAM access.
+
+.. list-table:: A retire request in cycle ``T`` (phase ``g + 2``)
+   :header-rows: 1
+
+   * - cycle
+     - phase
+     - action
+   * - ``T + 4``
+     - ``g + 2``
+     - bank stage, SRAM read of both banks of the group
+   * - ``T + 5``
+     - ``g + 3``
+     - clear (zeros to the same address); each bank captures its read data
+   * - ``T + 7``
+     - ``g + 1``
+     - ``retire_data`` and ``retire_data_valid`` from the return register at the root
+
+The return latency ``RETIRE_RETURN_CYCLES`` is therefore 7.
+The four row groups return in different phases, so one 256-bit register at the root collects them, with the even bank in the low half.
+
+After the core reset every bank writes zeros to address ``n`` in the ``n``-th cycle after the release (``n`` = 0 to 255), and ``sweep_done`` is high from cycle 256 on.
+
 Retire
 ------
 
