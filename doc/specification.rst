@@ -166,11 +166,17 @@ For source pixel ``(u, v)`` with depth ``d``:
 #. Two Newton steps, each
    ``t = (a*x) >> 24``, ``e = 2^24 - t``, ``x' = (x*e) >> 23``, all unsigned, giving ``x1`` and then ``x2`` (25 bits).
 #. Coordinates: for ``i`` = 0, 1, ``A[i] = P[i] << n`` (exact).
-   If any ``A[i] < -2^43`` or ``A[i] >= 2^43``, the eye position is more than 2048 pixels away and the pixel is off-frame (see `Splat`_).
+   If any ``A[i] < -2^43`` or ``A[i] >= 2^43``, the eye position is at least 2048 pixels outside the frame and the pixel is off-frame (see `Splat`_).
    Otherwise ``H[i] = A[i] >>> 16`` (28-bit signed) and the eye coordinates with four fractional bits are
    ``x = (H[0]*x2) >>> 35`` and ``y = (H[1]*x2) >>> 35`` (17-bit signed).
 
 The multipliers are shared across the round and pipelined; only the model's results are binding.
+
+Every pixel has exactly one outcome, tested in this order: invalid (depth zero, counted in ``INVALID_PIXELS`` only), range drop, off-frame, footprint.
+A depth-zero pixel is never counted as a range drop, even when ``m[2][3]`` alone would put its eye depth out of range.
+The eye coordinates are defined only for a pixel that reaches the footprint.
+All intermediate values fit the stated widths with room to spare: the seeds and ``x1`` fit 24 bits, ``x2`` reaches ``2^24`` only for ``a = 2^23``, and ``P`` fits 52 bits.
+The reciprocal's relative error after two steps is below 2^-22 for every ``a``.
 
 Splat
 -----
@@ -183,12 +189,12 @@ Its first column and row are
 * ``top = (y + 8 - 8*S) >>> 4``
 
 so it covers columns ``left`` to ``left + S - 1`` and eye rows ``top`` to ``top + S - 1``, and every covered pixel takes the value ``z``.
-An off-frame pixel (step 7 above) has no covered pixel in the frame, and counts ``S*S`` in ``CLIPPED``.
+An off-frame pixel (step 7 above) has no covered pixel in the frame, takes its size from its eye depth, and counts ``S*S`` in ``CLIPPED``.
 
 For each footprint row ``e`` of source row ``s``:
 
 * If ``e < 0`` or ``e >= FRAME_ROWS`` the row is clipped, and ``CLIPPED`` grows by ``S``.
-* Else, if ``e`` is outside the band window of source row ``s`` (``b(s) <= e <= b(s) + 14``), the row is dropped, and ``BAND_DROPS`` grows by one.
+* Else, if ``e`` is outside the band window of the pixel's own source row ``s`` (``b(s) <= e <= b(s) + 14``), the row is dropped, ``BAND_DROPS`` grows by one, and its lanes are not counted as clipped.
 * Else each lane is clipped to columns 0 to 1023 on the full-width column, before the word index is formed, so an off-frame footprint never wraps into another word or row (review finding R5).
   Each clipped lane adds one to ``CLIPPED``, and each remaining lane is merged into the band: the stored depth becomes the minimum of the stored and the splat depth, zero counting as larger than any valid depth.
 
@@ -381,6 +387,7 @@ Alpha is the overlay's opacity: an overlay in front of the scene (a larger scene
 
 * An invalid overlay depth (zero) gives alpha 0, since there is nothing to show.
 * An invalid dilated depth with a valid overlay gives alpha 255, since no scene depth hides the overlay.
+* When both are invalid the overlay rule wins and alpha is 0.
 
 ``overlay_sof`` must be high on the overlay pixel that pairs with eye pixel (0, 0) and low elsewhere; a mismatch increments ``OVERLAY_FRAMING`` and sets the framing interrupt, and the pixels are paired as they come.
 ``alpha_sof`` marks eye pixel (0, 0) and ``alpha_eol`` column 1023.
