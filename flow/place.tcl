@@ -13,8 +13,30 @@ source flow/scan_stitch.tcl
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
+global_connect
+
+# CHECKS
+# The stage fails on an illegal cell or macro, a supply pin off its net, a
+# broken supply grid or an endpoint that the constraints leave untimed.
 check_placement
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose]} { error "supply pins off the grid: [lrange $loose 0 9]" }
+check_power_grid -net VDD
+check_power_grid -net VSS
+with_output_to_variable setup_report { check_setup -verbose }
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    error "the constraints leave paths untimed"
+}
 
 # REPORTS
 estimate_parasitics -placement
