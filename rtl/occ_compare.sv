@@ -87,7 +87,11 @@ module occ_compare (
     assign queue_entry[index] = entry;
   end
 
-  assign {queue_sof, queue_depth} = queue_entry[queue_read];
+  // The entries are padded to four for the read index.
+  logic [3:0][16:0] queue_table;
+
+  assign queue_table              = {17'd0, queue_entry};
+  assign {queue_sof, queue_depth} = queue_table[queue_read];
   assign queue_count_next         = queue_count + 2'(pin_valid) - 2'(queue_pop);
 
   always_ff @(posedge core_clk) begin
