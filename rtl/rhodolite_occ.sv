@@ -1,5 +1,7 @@
 // Per-eye depth occlusion compositor top level.
-module rhodolite_occ (
+module rhodolite_occ #(
+  parameter int BANKS = 8
+) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -45,5 +47,483 @@ module rhodolite_occ (
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  import occ_pkg::*;
+
+  // SIZING CHECK
+  // Only the eight-bank band is built.
+  if (BANKS != 8) begin : g_unsupported_banks
+    $error("BANKS = %0d is not built, only 8", BANKS);
+  end
+
+  // RESETS
+  // Both edges of each reset are synchronized, so the core and the stream
+  // handshakes enter and leave reset on a core clock edge.
+  logic core_reset_n_sync;
+  logic bus_reset_n_sync;
+  logic core_reset;
+  logic bus_reset;
+
+  occ_reset_sync u_core_reset_sync (
+    .clk         (core_clk),
+    .reset_in_n  (core_rst_n),
+    .reset_out_n (core_reset_n_sync)
+  );
+
+  occ_reset_sync u_bus_reset_sync (
+    .clk         (core_clk),
+    .reset_in_n  (hresetn),
+    .reset_out_n (bus_reset_n_sync)
+  );
+
+  assign core_reset = !core_reset_n_sync;
+  assign bus_reset  = !bus_reset_n_sync;
+
+  // ROUND PHASE
+  logic [1:0] phase;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      phase <= 2'd0;
+    else
+      phase <= phase + 2'd1;
+  end
+
+  // CONFIGURATION AND READINESS
+  config_t pending_config;
+  config_t committed_config;
+  config_t config_data;
+  logic    config_update;
+  logic    config_loaded;
+  logic    core_ready;
+  logic    commit_write;
+  logic    commit_load;
+  logic    commit_busy;
+  logic    commit_done;
+  logic    sweep_done;
+  logic [7:0] bank_sweep_done;
+  logic    line_sweep_done;
+
+  assign sweep_done = &bank_sweep_done && line_sweep_done;
+
+  occ_config u_config (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .scan_en        (scan_en),
+    .config_update  (config_update),
+    .config_data    (config_data),
+    .sweep_done     (sweep_done),
+    .pending_config (pending_config),
+    .config_loaded  (config_loaded),
+    .core_ready     (core_ready)
+  );
+
+  // DEPTH INPUT AND BAND CONTROL
+  logic              count_pixel;
+  logic              count_invalid;
+  logic              count_depth_framing;
+  logic              count_stall;
+  logic              count_frame_in;
+
+  // REQUESTS
+  logic        request_valid;
+  logic [3:0]  request_row;
+  logic [6:0]  request_word;
+  logic [15:0] request_mask;
+  logic [15:0] request_depth;
+  logic        count_range_drop;
+  logic        count_band_drop;
+  logic [4:0]  count_clipped;
+
+  // CROSSBAR AND BANKS
+  logic               retire_valid;
+  logic [3:0]         retire_row;
+  logic [5:0]         retire_index;
+  logic [7:0]         bank_request_valid;
+  logic [7:0][7:0]    bank_request_address;
+  logic [7:0][7:0]    bank_request_mask;
+  logic [7:0][15:0]   bank_request_depth;
+  logic [7:0]         bank_retire_valid;
+  logic [7:0][7:0]    bank_retire_address;
+  logic [7:0]         bank_retire_data_valid;
+  logic [7:0][127:0]  bank_retire_data;
+  logic               retire_data_valid;
+  logic [255:0]       retire_data;
+
+  occ_crossbar u_crossbar (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .request_valid          (request_valid),
+    .request_row            (request_row),
+    .request_word           (request_word),
+    .request_mask           (request_mask),
+    .request_depth          (request_depth),
+    .retire_valid           (retire_valid),
+    .retire_row             (retire_row),
+    .retire_index           (retire_index),
+    .bank_request_valid     (bank_request_valid),
+    .bank_request_address   (bank_request_address),
+    .bank_request_mask      (bank_request_mask),
+    .bank_request_depth     (bank_request_depth),
+    .bank_retire_valid      (bank_retire_valid),
+    .bank_retire_address    (bank_retire_address),
+    .bank_retire_data_valid (bank_retire_data_valid),
+    .bank_retire_data       (bank_retire_data),
+    .retire_data_valid      (retire_data_valid),
+    .retire_data            (retire_data)
+  );
+
+  // Bank 2g + p holds row group g and word parity p.
+  occ_bank #(
+    .GROUP  (0),
+    .PARITY (0)
+  ) u_bank_0 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[0]),
+    .bank_request_address   (bank_request_address[0]),
+    .bank_request_mask      (bank_request_mask[0]),
+    .bank_request_depth     (bank_request_depth[0]),
+    .bank_retire_valid      (bank_retire_valid[0]),
+    .bank_retire_address    (bank_retire_address[0]),
+    .bank_retire_data_valid (bank_retire_data_valid[0]),
+    .bank_retire_data       (bank_retire_data[0]),
+    .sweep_done             (bank_sweep_done[0])
+  );
+
+  occ_bank #(
+    .GROUP  (0),
+    .PARITY (1)
+  ) u_bank_1 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[1]),
+    .bank_request_address   (bank_request_address[1]),
+    .bank_request_mask      (bank_request_mask[1]),
+    .bank_request_depth     (bank_request_depth[1]),
+    .bank_retire_valid      (bank_retire_valid[1]),
+    .bank_retire_address    (bank_retire_address[1]),
+    .bank_retire_data_valid (bank_retire_data_valid[1]),
+    .bank_retire_data       (bank_retire_data[1]),
+    .sweep_done             (bank_sweep_done[1])
+  );
+
+  occ_bank #(
+    .GROUP  (1),
+    .PARITY (0)
+  ) u_bank_2 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[2]),
+    .bank_request_address   (bank_request_address[2]),
+    .bank_request_mask      (bank_request_mask[2]),
+    .bank_request_depth     (bank_request_depth[2]),
+    .bank_retire_valid      (bank_retire_valid[2]),
+    .bank_retire_address    (bank_retire_address[2]),
+    .bank_retire_data_valid (bank_retire_data_valid[2]),
+    .bank_retire_data       (bank_retire_data[2]),
+    .sweep_done             (bank_sweep_done[2])
+  );
+
+  occ_bank #(
+    .GROUP  (1),
+    .PARITY (1)
+  ) u_bank_3 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[3]),
+    .bank_request_address   (bank_request_address[3]),
+    .bank_request_mask      (bank_request_mask[3]),
+    .bank_request_depth     (bank_request_depth[3]),
+    .bank_retire_valid      (bank_retire_valid[3]),
+    .bank_retire_address    (bank_retire_address[3]),
+    .bank_retire_data_valid (bank_retire_data_valid[3]),
+    .bank_retire_data       (bank_retire_data[3]),
+    .sweep_done             (bank_sweep_done[3])
+  );
+
+  occ_bank #(
+    .GROUP  (2),
+    .PARITY (0)
+  ) u_bank_4 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[4]),
+    .bank_request_address   (bank_request_address[4]),
+    .bank_request_mask      (bank_request_mask[4]),
+    .bank_request_depth     (bank_request_depth[4]),
+    .bank_retire_valid      (bank_retire_valid[4]),
+    .bank_retire_address    (bank_retire_address[4]),
+    .bank_retire_data_valid (bank_retire_data_valid[4]),
+    .bank_retire_data       (bank_retire_data[4]),
+    .sweep_done             (bank_sweep_done[4])
+  );
+
+  occ_bank #(
+    .GROUP  (2),
+    .PARITY (1)
+  ) u_bank_5 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[5]),
+    .bank_request_address   (bank_request_address[5]),
+    .bank_request_mask      (bank_request_mask[5]),
+    .bank_request_depth     (bank_request_depth[5]),
+    .bank_retire_valid      (bank_retire_valid[5]),
+    .bank_retire_address    (bank_retire_address[5]),
+    .bank_retire_data_valid (bank_retire_data_valid[5]),
+    .bank_retire_data       (bank_retire_data[5]),
+    .sweep_done             (bank_sweep_done[5])
+  );
+
+  occ_bank #(
+    .GROUP  (3),
+    .PARITY (0)
+  ) u_bank_6 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[6]),
+    .bank_request_address   (bank_request_address[6]),
+    .bank_request_mask      (bank_request_mask[6]),
+    .bank_request_depth     (bank_request_depth[6]),
+    .bank_retire_valid      (bank_retire_valid[6]),
+    .bank_retire_address    (bank_retire_address[6]),
+    .bank_retire_data_valid (bank_retire_data_valid[6]),
+    .bank_retire_data       (bank_retire_data[6]),
+    .sweep_done             (bank_sweep_done[6])
+  );
+
+  occ_bank #(
+    .GROUP  (3),
+    .PARITY (1)
+  ) u_bank_7 (
+    .core_clk               (core_clk),
+    .core_reset             (core_reset),
+    .scan_en                (scan_en),
+    .phase                  (phase),
+    .bank_request_valid     (bank_request_valid[7]),
+    .bank_request_address   (bank_request_address[7]),
+    .bank_request_mask      (bank_request_mask[7]),
+    .bank_request_depth     (bank_request_depth[7]),
+    .bank_retire_valid      (bank_retire_valid[7]),
+    .bank_retire_address    (bank_retire_address[7]),
+    .bank_retire_data_valid (bank_retire_data_valid[7]),
+    .bank_retire_data       (bank_retire_data[7]),
+    .sweep_done             (bank_sweep_done[7])
+  );
+
+  // RETIRE
+  logic        retire_pixel_valid;
+  logic        retire_pixel_ready;
+  logic [15:0] retire_pixel_depth;
+  logic        retire_pixel_sof;
+  logic        retire_pixel_eol;
+  logic        retire_pixel_last_row;
+  logic [7:0]  retire_pixel_gain;
+
+  // UNITS NOT YET INTEGRATED
+  // The depth input, reprojection, splat and retire are tied off until
+  // they are integrated.
+  logic depth_unused;
+  logic config_unused;
+
+  assign depth_unused          = ^{depth_valid, depth_data, depth_sof, depth_eol};
+  assign config_unused         = ^{pending_config, retire_data_valid, retire_data, retire_pixel_ready};
+  assign depth_ready           = 1'b0;
+  assign count_pixel           = 1'b0;
+  assign count_invalid         = 1'b0;
+  assign count_depth_framing   = 1'b0;
+  assign count_stall           = 1'b0;
+  assign count_frame_in        = 1'b0;
+  assign count_range_drop      = 1'b0;
+  assign count_band_drop       = 1'b0;
+  assign count_clipped         = 5'd0;
+  assign request_valid         = 1'b0;
+  assign request_row           = '0;
+  assign request_word          = '0;
+  assign request_mask          = '0;
+  assign request_depth         = '0;
+  assign retire_valid          = 1'b0;
+  assign retire_row            = '0;
+  assign retire_index          = '0;
+  assign retire_pixel_valid    = 1'b0;
+  assign retire_pixel_depth    = '0;
+  assign retire_pixel_sof      = 1'b0;
+  assign retire_pixel_eol      = 1'b0;
+  assign retire_pixel_last_row = 1'b0;
+  assign retire_pixel_gain     = '0;
+
+  // DILATION
+  logic        dilate_valid;
+  logic        dilate_ready;
+  logic [15:0] dilate_depth;
+  logic        dilate_sof;
+  logic        dilate_eol;
+  logic        dilate_last;
+  logic [7:0]  dilate_gain;
+
+  occ_dilate u_dilate (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .scan_en               (scan_en),
+    .retire_pixel_valid    (retire_pixel_valid),
+    .retire_pixel_ready    (retire_pixel_ready),
+    .retire_pixel_depth    (retire_pixel_depth),
+    .retire_pixel_sof      (retire_pixel_sof),
+    .retire_pixel_eol      (retire_pixel_eol),
+    .retire_pixel_last_row (retire_pixel_last_row),
+    .retire_pixel_gain     (retire_pixel_gain),
+    .dilate_valid          (dilate_valid),
+    .dilate_ready          (dilate_ready),
+    .dilate_depth          (dilate_depth),
+    .dilate_sof            (dilate_sof),
+    .dilate_eol            (dilate_eol),
+    .dilate_last           (dilate_last),
+    .dilate_gain           (dilate_gain),
+    .sweep_done            (line_sweep_done)
+  );
+
+  // COMPARE
+  logic count_overlay_framing;
+  logic count_frame_out;
+
+  occ_compare u_compare (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .scan_en               (scan_en),
+    .core_ready            (core_ready),
+    .dilate_valid          (dilate_valid),
+    .dilate_ready          (dilate_ready),
+    .dilate_depth          (dilate_depth),
+    .dilate_sof            (dilate_sof),
+    .dilate_eol            (dilate_eol),
+    .dilate_last           (dilate_last),
+    .dilate_gain           (dilate_gain),
+    .overlay_valid         (overlay_valid),
+    .overlay_ready         (overlay_ready),
+    .overlay_data          (overlay_data),
+    .overlay_sof           (overlay_sof),
+    .alpha_valid           (alpha_valid),
+    .alpha_ready           (alpha_ready),
+    .alpha_data            (alpha_data),
+    .alpha_sof             (alpha_sof),
+    .alpha_eol             (alpha_eol),
+    .count_overlay_framing (count_overlay_framing),
+    .count_frame_out       (count_frame_out)
+  );
+
+  // COUNTERS
+  logic [9:0][31:0] counters;
+
+  occ_status u_status (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .count_pixel           (count_pixel),
+    .count_invalid         (count_invalid),
+    .count_range_drop      (count_range_drop),
+    .count_band_drop       (count_band_drop),
+    .count_clipped         (count_clipped),
+    .count_depth_framing   (count_depth_framing),
+    .count_overlay_framing (count_overlay_framing),
+    .count_stall           (count_stall),
+    .count_frame_in        (count_frame_in),
+    .count_frame_out       (count_frame_out),
+    .counters              (counters)
+  );
+
+  // CROSSINGS
+  logic [9:0][31:0] status_counters;
+  logic             status_core_ready;
+  logic             frame_in_event;
+  logic             frame_out_event;
+  logic             framing_event;
+
+  occ_cdc_config u_cdc_config (
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .commit_write     (commit_write),
+    .commit_load      (commit_load),
+    .commit_busy      (commit_busy),
+    .commit_done      (commit_done),
+    .committed_config (committed_config),
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .bus_reset        (bus_reset),
+    .config_loaded    (config_loaded),
+    .config_update    (config_update),
+    .config_data      (config_data)
+  );
+
+  occ_cdc_status u_cdc_status (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .bus_reset         (bus_reset),
+    .scan_en           (scan_en),
+    .counters          (counters),
+    .core_ready        (core_ready),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .status_counters   (status_counters),
+    .status_core_ready (status_core_ready),
+    .frame_in_event    (frame_in_event),
+    .frame_out_event   (frame_out_event),
+    .framing_event     (framing_event)
+  );
+
+  // REGISTERS
+  // Every access acts on the whole word, so hsize and the two low address
+  // bits are not used.
+  logic ahb_unused;
+
+  assign ahb_unused = ^{ahb_hsize, ahb_haddr[1:0]};
+
+  occ_ahb_regs u_regs (
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .scan_en           (scan_en),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr[11:2]),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .irq               (irq),
+    .commit_write      (commit_write),
+    .commit_load       (commit_load),
+    .commit_busy       (commit_busy),
+    .commit_done       (commit_done),
+    .committed_config  (committed_config),
+    .status_counters   (status_counters),
+    .status_core_ready (status_core_ready),
+    .frame_in_event    (frame_in_event),
+    .frame_out_event   (frame_out_event),
+    .framing_event     (framing_event)
+  );
+
+  // SCAN
+  // The chains are stitched in the layout, which drives these outputs.
+  // Test mode and the scan inputs have no function before that.
+  logic scan_unused;
+
+  assign scan_out    = '0;
+  assign scan_unused = ^{test_mode, scan_in};
 
 endmodule
