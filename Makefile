@@ -33,7 +33,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
 
 all: place
 
@@ -45,6 +45,12 @@ floorplan: synth
 
 place: floorplan
 	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
+
+cts: place
+	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
+
+route: cts
+	$(call hashed,$(FLOW_DIR)/route.stamp,$(FLOW_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl,$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; })
 
 eqcheck: place
 	$(call hashed,$(EQUIV_DIR)/eqcheck.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) tools/eqcheck_job.sh,\

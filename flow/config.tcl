@@ -29,6 +29,7 @@ set tap_distance 20
 set pin_pitch 0.576
 set south_pin_start 6.0
 set notch_pin_start 8.0              ;# from the notch's inner corner
+set notch_pin_inset 0.072            ;# wide-metal spacing to the notch, which counts as an obstruction
 
 # POWER
 set rail_width 0.018
@@ -48,3 +49,17 @@ set clock_layers M4-M7
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
 set fabric_chains {14 15}
 set synchronizer_pattern {*sync*stage_*}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_offset 6.0            ;# inside the inner corner of the L
+set clock_max_skew 30
+set hold_margin 10
+
+# ROUTING
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+set route_adjustment 0.25

@@ -130,7 +130,10 @@ proc place_row {names layer edge start} {
         switch $edge {
             west  { place_pin -pin_name $name -layer $layer -location [list 0 $position] -force_to_die_boundary }
             south { place_pin -pin_name $name -layer $layer -location [list $position 0] -force_to_die_boundary }
-            notch { place_pin -pin_name $name -layer $layer -location [list $::notch_x $position] }
+            notch {
+                set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+                place_pin -pin_name $name -layer $layer -location [list [expr {$::notch_x - $::notch_pin_inset - 0.042}] $track] -pin_size {0.084 0.024}
+            }
         }
         set position [expr {$position + $::pin_pitch}]
     }

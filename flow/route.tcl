@@ -1,0 +1,38 @@
+set start_db $::env(FLOW_DIR)/3_cts.odb
+source flow/setup.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/occ_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+global_route -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 32
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/5_route.odb
+write_def $build/routed.def
+write_verilog $build/routed.v
+
+# REPORTS
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 > $build/route_paths.rpt
+report_checks -path_delay min -group_path_count 10 > $build/route_hold.rpt
