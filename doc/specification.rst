@@ -242,7 +242,9 @@ Input admission
 
 The depth input accepts the first pixel of source row ``s`` only when the physical rows of the whole window are free, that is when every global row below ``Q + min(b(s), FRAME_ROWS + 1) - 1`` has been retired and cleared.
 The cap matters only for a window that lies wholly below the frame, whose rows are all final.
-This is the only place where the band stalls the input.
+The input also holds a frame's last pixel while the output-side fields of two frames are still queued for the retire.
+That needs a window wholly above the frame together with alpha back-pressure, and it keeps the retire within one frame of the input.
+Apart from these two rules the band never stalls the input.
 
 Frames
 ~~~~~~
@@ -252,6 +254,24 @@ When the last pixel of frame ``N`` is accepted, the configuration of frame ``N +
 The retire then finishes frame ``N`` and goes straight on with the leading rows of frame ``N + 1`` that lie above its first window, during the blanking and before any of its pixels arrive (second review, case 4).
 The input accepts the first pixel of frame ``N + 1`` once the reprojection and splat hold no pixel of frame ``N`` and the admission rule above allows.
 
+Band controller
+~~~~~~~~~~~~~~~
+
+The depth input holds two copies of the frame configuration.
+The armed copy is captured whole from the pending configuration, for the first frame when the core becomes ready and for every later frame when the previous frame's last pixel is accepted.
+The current copy drives the reprojection and the splat.
+Arming also computes the frame's row offset ``Q' = Q + FRAME_ROWS`` (0 for the first frame after a core reset) and the lead bound ``L = Q' + min(max(BAND_BASE, 0), FRAME_ROWS)``, and queues ``GAIN`` and ``FRAME_ROWS`` for the retire in a two-entry queue.
+
+The issue side has three states: idle, active and ending.
+It moves from active to ending when the frame's last pixel is issued, and from ending to idle when the reprojection and the splat are empty and the splat's last write-back is done.
+In idle with a frame armed, the armed copy becomes the current one, the splat takes ``L`` as its final-row bound, and ``b`` starts at ``BAND_BASE`` with a zero fraction.
+``b(s)`` is kept as a 13-bit signed integer part and a 16-bit fraction, and each row start adds ``BAND_SLOPE`` to the fraction and its carry to the integer part.
+
+The splat holds ``final_rows``, a global row count below which every row is final.
+It is 0 after the core reset, takes ``L`` at each promotion, and takes ``Q + min(max(b(s), 0), FRAME_ROWS)`` 3 + ``WRITE_CYCLES`` cycles after the first pixel of source row ``s`` reaches the splat, when every request of earlier rows has been written back.
+The retire reads a row only while ``final_rows`` is ahead of its band pointer, and counts the row as retired ``CROSSBAR_CYCLES`` + 2 cycles after the read of its last word pair, when its last clear is done.
+The admission comparison is recomputed through three registers whenever ``b`` changes, so it stays off the ``depth_ready`` path.
+
 Boundary stall
 ~~~~~~~~~~~~~~
 
@@ -260,6 +280,7 @@ Frame ``N + 1``'s first row then needs every global row below ``Q + b(0) - 1``, 
 After frame ``N``'s last source row up to 15 rows remain, and the retire sends each row in 1,024 cycles, limited by the one pixel per cycle of the output.
 The stall is therefore at most about 14 x 1,024 = 14,336 cycles plus the pipeline latency, against 497,888 cycles of blanking in a 240 Hz frame (4,692,192 cycles of 888 ps, of which 4,194,304 carry pixels).
 The stall fits in the blanking by a factor of more than 30, so the ISP never sees it when it keeps the blanking.
+The unit bench of the band controller measured 14,375 cycles for this case with no blanking, which is 14 x 1,024 cycles plus 39 cycles of pipeline.
 
 Bank mapping
 ------------
