@@ -1,0 +1,1737 @@
+module occ_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDRESS         = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS    = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS     = 12'h008;
+  localparam logic [11:0] IRQ_STATUS_ADDRESS = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h010;
+  localparam logic [11:0] GAIN_ADDRESS       = 12'h094;
+  localparam logic [11:0] COUNTER_ADDRESS    = 12'h100;
+  localparam logic [11:0] STALL_ADDRESS      = 12'h124;
+  localparam logic [31:0] ID_VALUE           = 32'h4F43_0001;
+
+  localparam int FIELDS      = 18;
+  localparam int COUNTERS    = 9;
+  localparam int WIDTH       = 1024;
+  localparam int MAX_FRAMES  = 16;
+  localparam int MAX_PIXELS  = 256 * 1024;
+  localparam longint SWEEP   = 256;
+  localparam int HCLK_PERIOD = 4;
+
+  // Counter order in counters.hex and in the register map
+  localparam int FRAMES_IN       = 0;
+  localparam int FRAMES_OUT      = 1;
+  localparam int PIXELS_IN       = 2;
+  localparam int INVALID_PIXELS  = 3;
+  localparam int DEPTH_FRAMING   = 7;
+  localparam int OVERLAY_FRAMING = 8;
+
+  // CLOCKS
+  real    core_period;
+  logic   core_clk = 1'b0;
+  logic   hclk = 1'b0;
+  longint core_cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.888;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts out of phase with the core clock.
+  initial begin
+    #1.7;
+    forever #2.0 hclk = ~hclk;
+  end
+
+  // Keeps a reset edge at least 60 ps away from every core clock edge, so
+  // that the bench and the synchronizer agree on the edge that first sees it.
+  realtime last_core_edge;
+
+  task automatic clear_of_core_edges();
+    real since;
+    since = $realtime - last_core_edge;
+    while (since >= core_period / 2.0)
+      since -= core_period / 2.0;
+    if (since < 0.06 || core_period / 2.0 - since < 0.06)
+      #0.1;
+  endtask
+
+  // DUT
+  logic        core_rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        depth_valid = 1'b0;
+  logic        depth_ready;
+  logic [15:0] depth_data = '0;
+  logic        depth_sof = 1'b0;
+  logic        depth_eol = 1'b0;
+  logic        overlay_valid = 1'b0;
+  logic        overlay_ready;
+  logic [15:0] overlay_data = '0;
+  logic        overlay_sof = 1'b0;
+  logic        alpha_valid;
+  logic        alpha_ready = 1'b0;
+  logic [7:0]  alpha_data;
+  logic        alpha_sof;
+  logic        alpha_eol;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready = 1'b1;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        irq;
+  logic [15:0] scan_out;
+
+  rhodolite_occ dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .depth_valid   (depth_valid),
+    .depth_ready   (depth_ready),
+    .depth_data    (depth_data),
+    .depth_sof     (depth_sof),
+    .depth_eol     (depth_eol),
+    .overlay_valid (overlay_valid),
+    .overlay_ready (overlay_ready),
+    .overlay_data  (overlay_data),
+    .overlay_sof   (overlay_sof),
+    .alpha_valid   (alpha_valid),
+    .alpha_ready   (alpha_ready),
+    .alpha_data    (alpha_data),
+    .alpha_sof     (alpha_sof),
+    .alpha_eol     (alpha_eol),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  // RESULTS
+  int    errors;
+  string first_errors[$];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (first_errors.size() < 4)
+      first_errors.push_back(message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (first_errors[i])
+        $display("first mismatch %0d: %s", i + 1, first_errors[i]);
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // CASE DATA
+  // Bit 16 (bit 32, bit 8) marks a word that the file did not fill.
+  string       case_root;
+  string       case_name;
+  logic [32:0] frame_file [1 + FIELDS * MAX_FRAMES];
+  logic [16:0] depth_file [MAX_PIXELS + 1];
+  logic [16:0] overlay_file [MAX_PIXELS + 1];
+  logic [8:0]  alpha_file [MAX_PIXELS + 1];
+  logic [32:0] counter_file [COUNTERS + 1];
+  int          case_frames;
+  int          frame_rows [MAX_FRAMES];
+  int          frame_offset [MAX_FRAMES];
+  logic [31:0] frame_fields [MAX_FRAMES][FIELDS];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic int clamp_rows(logic [31:0] value);
+    if (value[10:0] < 16)
+      return 16;
+    if (value[10:0] > 1024)
+      return 1024;
+    return int'(value[10:0]);
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    int    pixels;
+    bit    missing;
+    case_name = name;
+    folder = {case_root, "/", name, "/"};
+    foreach (frame_file[i])
+      frame_file[i] = {1'b1, 32'h0};
+    foreach (depth_file[i]) begin
+      depth_file[i] = 17'h10000;
+      overlay_file[i] = 17'h10000;
+      alpha_file[i] = 9'h100;
+    end
+    foreach (counter_file[i])
+      counter_file[i] = {1'b1, 32'h0};
+
+    missing = 0;
+    if (!file_exists({folder, "frames.hex"}) || !file_exists({folder, "depth.hex"}) ||
+        !file_exists({folder, "overlay.hex"}) || !file_exists({folder, "alpha.hex"}) ||
+        !file_exists({folder, "counters.hex"})) begin
+      fail($sformatf("case %s: a file is missing in %s", name, folder));
+      finish_run();
+    end
+    $readmemh({folder, "frames.hex"}, frame_file);
+    $readmemh({folder, "depth.hex"}, depth_file);
+    $readmemh({folder, "overlay.hex"}, overlay_file);
+    $readmemh({folder, "alpha.hex"}, alpha_file);
+    $readmemh({folder, "counters.hex"}, counter_file);
+
+    case_frames = int'(frame_file[0][31:0]);
+    if (frame_file[0][32] || case_frames < 1 || case_frames > MAX_FRAMES) begin
+      fail($sformatf("case %s: frame count %0d is not 1 to %0d", name, case_frames, MAX_FRAMES));
+      finish_run();
+    end
+    pixels = 0;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        if (frame_file[1 + FIELDS * frame + field][32])
+          missing = 1;
+        frame_fields[frame][field] = frame_file[1 + FIELDS * frame + field][31:0];
+      end
+      frame_rows[frame] = clamp_rows(frame_fields[frame][16]);
+      frame_offset[frame] = pixels;
+      pixels += frame_rows[frame] * WIDTH;
+    end
+    if (!frame_file[1 + FIELDS * case_frames][32] || missing)
+      fail($sformatf("case %s: frames.hex does not hold %0d frames", name, case_frames));
+    if (pixels > MAX_PIXELS) begin
+      fail($sformatf("case %s: %0d pixels exceed the bench's %0d", name, pixels, MAX_PIXELS));
+      finish_run();
+    end
+    if (depth_file[pixels - 1][16] || !depth_file[pixels][16])
+      fail($sformatf("case %s: depth.hex does not hold %0d pixels", name, pixels));
+    if (overlay_file[pixels - 1][16] || !overlay_file[pixels][16])
+      fail($sformatf("case %s: overlay.hex does not hold %0d pixels", name, pixels));
+    if (alpha_file[pixels - 1][8] || !alpha_file[pixels][8])
+      fail($sformatf("case %s: alpha.hex does not hold %0d pixels", name, pixels));
+    if (counter_file[COUNTERS - 1][32] || !counter_file[COUNTERS][32])
+      fail($sformatf("case %s: counters.hex does not hold %0d counters", name, COUNTERS));
+    if (errors > 0)
+      finish_run();
+    $display("case %s: %0d frames, %0d pixels", name, case_frames, pixels);
+  endtask
+
+  function automatic int frame_pixels(int frame);
+    return frame_rows[frame] * WIDTH;
+  endfunction
+
+  // AHB-LITE MASTER
+  // Address and write data change at the falling edge of hclk, and read data
+  // is taken at the falling edge inside the data phase, so nothing races the
+  // slave's rising edge.
+  typedef struct packed {
+    logic        select;
+    logic [1:0]  trans;
+    logic        ready;
+    logic        write;
+    logic [2:0]  size;
+    logic [11:0] address;
+    logic [31:0] data;
+  } ahb_op_t;
+
+  ahb_op_t     ahb_ops[$];
+  logic [31:0] ahb_reads[$];
+  bit          ahb_release_reset;  // raise hresetn with the first address phase
+  bit          ahb_release_core;   // and core_rst_n with it
+  longint      ahb_transfers;
+
+  function automatic ahb_op_t write_op(logic [11:0] address, logic [31:0] data);
+    return '{select: 1'b1, trans: 2'b10, ready: 1'b1, write: 1'b1, size: 3'b010,
+             address: address, data: data};
+  endfunction
+
+  function automatic ahb_op_t read_op(logic [11:0] address);
+    return '{select: 1'b1, trans: 2'b10, ready: 1'b1, write: 1'b0, size: 3'b010,
+             address: address, data: 32'h0};
+  endfunction
+
+  task automatic ahb_run();
+    int count;
+    count = ahb_ops.size();
+    ahb_reads = {};
+    for (int slot = 0; slot <= count + 1; slot++) begin
+      @(negedge hclk);
+      if (slot == 0 && (ahb_release_reset || ahb_release_core))
+        clear_of_core_edges();
+      if (slot == 0 && ahb_release_reset) begin
+        hresetn = 1'b1;
+        ahb_release_reset = 0;
+      end
+      if (slot == 0 && ahb_release_core) begin
+        core_rst_n = 1'b1;
+        ahb_release_core = 0;
+      end
+
+      // data phase of the previous transfer
+      if (slot > 0 && slot <= count) begin
+        if (hresetn && ahb_ops[slot - 1].select && ahb_ops[slot - 1].trans[1] &&
+            ahb_ops[slot - 1].ready) begin
+          if (ahb_hreadyout !== 1'b1)
+            fail($sformatf("AHB: hreadyout is %b in the data phase at 0x%03h", ahb_hreadyout,
+                           ahb_ops[slot - 1].address));
+          if (ahb_hresp !== 1'b0)
+            fail($sformatf("AHB: hresp is %b at 0x%03h", ahb_hresp, ahb_ops[slot - 1].address));
+        end
+        ahb_reads.push_back(ahb_hrdata);
+        ahb_hwdata = ahb_ops[slot - 1].write ? ahb_ops[slot - 1].data : 32'h0;
+        ahb_transfers++;
+      end
+
+      // address phase
+      if (slot < count) begin
+        ahb_hsel = ahb_ops[slot].select;
+        ahb_htrans = ahb_ops[slot].trans;
+        ahb_hready = ahb_ops[slot].ready;
+        ahb_hwrite = ahb_ops[slot].write;
+        ahb_hsize = ahb_ops[slot].size;
+        ahb_haddr = ahb_ops[slot].address;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hready = 1'b1;
+        ahb_hwrite = 1'b0;
+        ahb_haddr = 12'h0;
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    ahb_ops = {write_op(address, data)};
+    ahb_run();
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    ahb_ops = {read_op(address)};
+    ahb_run();
+    data = ahb_reads[0];
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
+                            string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what,
+                     address, value, expected, mask));
+  endtask
+
+  function automatic logic [11:0] field_address(int field);
+    if (field < 12)
+      return 12'h040 + 12'(16 * (field / 4) + 4 * (field % 4));
+    return 12'h080 + 12'(4 * (field - 12));
+  endfunction
+
+  // The first `count` fields of a case frame's configuration, back to back
+  task automatic write_config(int frame, int count = FIELDS);
+    ahb_ops = {};
+    for (int field = 0; field < count; field++)
+      ahb_ops.push_back(write_op(field_address(field), frame_fields[frame][field]));
+    ahb_run();
+  endtask
+
+  task automatic wait_commit_done(string what);
+    logic [31:0] value;
+    for (int poll = 0; poll < 500; poll++) begin
+      reg_read(CONTROL_ADDRESS, value);
+      if (value[0] === 1'b0)
+        return;
+    end
+    fail($sformatf("%s: CONTROL.COMMIT still reads 1 after 500 polls", what));
+  endtask
+
+  task automatic commit(string what);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    wait_commit_done(what);
+  endtask
+
+  task automatic hclk_wait(int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // STREAM SCHEDULE
+  // Each stream walks the same list of case frames. A frame's last depth pixel
+  // goes out only when arm_limit is above its list position plus one, so the
+  // next frame's configuration is committed before its arming point.
+  int     stream_frames[$];
+  longint stream_pixels;
+  int     arm_limit;
+  longint last_progress;
+  int     progress_limit = 300000;
+
+  // depth source
+  bit     depth_enable;
+  int     depth_gap;          // percent of cycles left idle before a pixel
+  bit     depth_paced;        // one new pixel every four cycles
+  int     depth_blanking;     // paced cycles without new pixels after a frame
+  bit     depth_wait_ready;   // offer nothing before depth_ready is first seen
+  int     depth_position;
+  int     depth_pixel;
+  bit     depth_taken;
+  bit     depth_seen_ready;
+  longint depth_made;
+  int     made_position;
+  int     made_pixel;
+  int     pace_count;
+  int     blank_left;
+  longint made_cycle[$];
+  longint last_depth_cycle;
+  bit [1:0] depth_corrupt [longint];   // bit 0 flips sof, bit 1 flips eol
+
+  // overlay source
+  bit     overlay_enable;
+  int     overlay_gap;
+  int     overlay_position;
+  int     overlay_pixel;
+  bit     overlay_taken;
+  bit     overlay_corrupt [longint];
+
+  // alpha sink
+  int     alpha_gap;          // percent of cycles with alpha_ready low
+  int     alpha_end_pause;    // cycles of alpha_ready low at each frame's last row
+  longint alpha_pause_until;
+  int     alpha_position;
+  int     alpha_pixel;
+  int     alpha_frame_errors;
+  bit     alpha_waiting;
+  logic [9:0] alpha_held;
+
+  // counts since the last core reset
+  longint count_frames_in;
+  longint count_frames_out;
+  longint count_pixels_in;
+  longint count_invalid;
+  longint count_stall;
+  longint count_depth_framing;
+  longint count_overlay_framing;
+  longint depth_handshakes;
+  longint overlay_handshakes;
+  longint alpha_handshakes;
+
+  // paced-source figures
+  int     late_position = -1;
+  int     late_pixels;
+  longint frame_first_cycle [int];
+  longint frame_last_cycle [int];
+  longint frame_window_cycle [int];
+
+  function automatic longint corrupt_key(int position, int pixel);
+    return longint'(position) * 64'd4194304 + longint'(pixel);
+  endfunction
+
+  function automatic void push_frame(int frame);
+    stream_frames.push_back(frame);
+    stream_pixels += longint'(frame_pixels(frame));
+  endfunction
+
+  // Drops every stream's place, as the neighbours do when the core is reset.
+  function automatic void flush_streams();
+    stream_frames = {};
+    stream_pixels = 0;
+    arm_limit = 0;
+    depth_position = 0;
+    depth_pixel = 0;
+    depth_taken = 1;
+    depth_seen_ready = 0;
+    depth_made = 0;
+    made_position = 0;
+    made_pixel = 0;
+    pace_count = 0;
+    blank_left = 0;
+    made_cycle = {};
+    last_depth_cycle = -100;
+    depth_corrupt.delete();
+    overlay_position = 0;
+    overlay_pixel = 0;
+    overlay_taken = 1;
+    overlay_corrupt.delete();
+    alpha_position = 0;
+    alpha_pixel = 0;
+    alpha_frame_errors = 0;
+    count_frames_in = 0;
+    count_frames_out = 0;
+    count_pixels_in = 0;
+    count_invalid = 0;
+    count_stall = 0;
+    count_depth_framing = 0;
+    count_overlay_framing = 0;
+    late_position = -1;
+    late_pixels = 0;
+    frame_first_cycle.delete();
+    frame_last_cycle.delete();
+    frame_window_cycle.delete();
+  endfunction
+
+  // RESET WATCH
+  // From the third core edge after core_rst_n falls no handshake may complete
+  // until the ready or valid of that stream rises again after the reset.
+  int     reset_edges;
+  longint release_cycle;
+  bit     depth_blocked;
+  bit     overlay_blocked;
+  bit     alpha_blocked;
+  bit     edge_check;
+
+  // CORE-DOMAIN MONITORS
+  always @(posedge core_clk) begin
+    core_cycle++;
+    last_core_edge = $realtime;
+
+    if (!core_rst_n) begin
+      reset_edges++;
+      if (reset_edges == 3) begin
+        depth_blocked = 1;
+        overlay_blocked = 1;
+        alpha_blocked = 1;
+      end
+    end else begin
+      if (reset_edges > 0)
+        release_cycle = core_cycle;
+      reset_edges = 0;
+      if (depth_blocked && depth_ready === 1'b1) begin
+        depth_blocked = 0;
+        if (core_cycle - release_cycle < SWEEP)
+          fail($sformatf("depth_ready rose %0d cycles after the reset, before the %0d-cycle sweep",
+                         core_cycle - release_cycle, SWEEP));
+      end
+      if (overlay_blocked && overlay_ready === 1'b1) begin
+        overlay_blocked = 0;
+        if (core_cycle - release_cycle < SWEEP)
+          fail($sformatf("overlay_ready rose %0d cycles after the reset, before the sweep",
+                         core_cycle - release_cycle));
+      end
+      if (alpha_blocked && alpha_valid === 1'b1)
+        alpha_blocked = 0;
+    end
+
+    // depth
+    if (depth_ready === 1'b1)
+      depth_seen_ready = 1;
+    if (depth_valid && !depth_ready)
+      count_stall++;
+    if (depth_valid && depth_ready === 1'b1) begin
+      int frame;
+      last_progress = core_cycle;
+      depth_handshakes++;
+      if (depth_blocked)
+        fail($sformatf("depth transfer completed %0d core edges after core_rst_n fell",
+                       reset_edges));
+      if (core_cycle - last_depth_cycle < 4)
+        fail($sformatf("depth transfers %0d cycles apart, more than one per round",
+                       core_cycle - last_depth_cycle));
+      last_depth_cycle = core_cycle;
+      depth_taken = 1;
+      if (made_cycle.size() > 0) begin
+        longint made;
+        made = made_cycle.pop_front();
+        if (depth_position == late_position && core_cycle - made > 4)
+          late_pixels++;
+      end
+      if (depth_position < stream_frames.size()) begin
+        frame = stream_frames[depth_position];
+        count_pixels_in++;
+        if (depth_data == 16'h0)
+          count_invalid++;
+        if (depth_pixel == 0)
+          frame_first_cycle[depth_position] = core_cycle;
+        if (depth_pixel == 15 * WIDTH - 1)
+          frame_window_cycle[depth_position] = core_cycle;
+        if (depth_pixel == frame_pixels(frame) - 1) begin
+          frame_last_cycle[depth_position] = core_cycle;
+          count_frames_in++;
+          depth_position++;
+          depth_pixel = 0;
+        end else begin
+          depth_pixel++;
+        end
+      end
+    end
+
+    // overlay
+    if (overlay_valid && overlay_ready === 1'b1) begin
+      last_progress = core_cycle;
+      overlay_handshakes++;
+      if (overlay_blocked)
+        fail($sformatf("overlay transfer completed %0d core edges after core_rst_n fell",
+                       reset_edges));
+      overlay_taken = 1;
+      if (overlay_position < stream_frames.size()) begin
+        if (overlay_pixel == frame_pixels(stream_frames[overlay_position]) - 1) begin
+          overlay_position++;
+          overlay_pixel = 0;
+        end else begin
+          overlay_pixel++;
+        end
+      end
+    end
+
+    // alpha
+    if (alpha_waiting && reset_edges == 0 && !alpha_blocked) begin
+      if (alpha_valid !== 1'b1)
+        fail("alpha_valid fell before its transfer completed");
+      else if ({alpha_data, alpha_sof, alpha_eol} !== alpha_held)
+        fail("alpha data changed before its transfer completed");
+    end
+    alpha_waiting = alpha_valid === 1'b1 && !alpha_ready;
+    alpha_held = {alpha_data, alpha_sof, alpha_eol};
+    if (alpha_valid === 1'b1 && alpha_ready) begin
+      last_progress = core_cycle;
+      alpha_handshakes++;
+      if (alpha_blocked)
+        fail($sformatf("alpha transfer completed %0d core edges after core_rst_n fell",
+                       reset_edges));
+      check_alpha();
+    end
+  end
+
+  function automatic void check_alpha();
+    int   frame;
+    int   row;
+    int   column;
+    logic [7:0] expected;
+    if (alpha_position >= stream_frames.size()) begin
+      fail($sformatf("alpha 0x%02h beyond the %0d frames sent", alpha_data, stream_frames.size()));
+      return;
+    end
+    frame = stream_frames[alpha_position];
+    row = alpha_pixel / WIDTH;
+    column = alpha_pixel % WIDTH;
+    expected = alpha_file[frame_offset[frame] + alpha_pixel][7:0];
+    if (alpha_data !== expected || alpha_sof !== (alpha_pixel == 0) ||
+        alpha_eol !== (column == WIDTH - 1)) begin
+      alpha_frame_errors++;
+      fail($sformatf("alpha of %s frame %0d (list %0d) row %0d column %0d: 0x%02h sof %b eol %b, expected 0x%02h sof %b eol %b",
+                     case_name, frame, alpha_position, row, column, alpha_data, alpha_sof,
+                     alpha_eol, expected, alpha_pixel == 0, column == WIDTH - 1));
+    end
+    if (alpha_end_pause > 0 && alpha_pixel == frame_pixels(frame) - WIDTH)
+      alpha_pause_until = core_cycle + longint'(alpha_end_pause);
+    if (alpha_pixel == frame_pixels(frame) - 1) begin
+      $display("frame %0d of %s (list %0d) out at cycle %0d: %0d alpha errors", frame, case_name,
+               alpha_position, core_cycle, alpha_frame_errors);
+      alpha_frame_errors = 0;
+      count_frames_out++;
+      alpha_position++;
+      alpha_pixel = 0;
+    end else begin
+      alpha_pixel++;
+    end
+  endfunction
+
+  // Handshake outputs change only at a core clock edge, never when
+  // core_rst_n moves (second review, case 3).
+  always @(depth_ready, overlay_ready, alpha_valid) begin
+    if (edge_check && $realtime != last_core_edge)
+      fail($sformatf("a handshake output changed %0.3f ns after the last core clock edge",
+                     $realtime - last_core_edge));
+  end
+
+  // CORE-DOMAIN DRIVERS
+  always @(negedge core_clk) begin
+    int  frame;
+    bit  offer;
+    bit [1:0] flip;
+
+    if (core_cycle - last_progress > longint'(progress_limit) && last_progress > 0) begin
+      fail($sformatf("watchdog: no transfer for %0d core cycles (depth list %0d pixel %0d, alpha list %0d pixel %0d)",
+                     progress_limit, depth_position, depth_pixel, alpha_position, alpha_pixel));
+      finish_run();
+    end
+
+    // paced source
+    if (depth_enable && depth_paced && (!depth_wait_ready || depth_seen_ready)) begin
+      if (blank_left > 0) begin
+        blank_left--;
+      end else if (pace_count > 0) begin
+        pace_count--;
+      end else if (depth_made < stream_pixels) begin
+        made_cycle.push_back(core_cycle);
+        depth_made++;
+        pace_count = 3;
+        if (made_pixel == frame_pixels(stream_frames[made_position]) - 1) begin
+          made_position++;
+          made_pixel = 0;
+          blank_left = depth_blanking;
+        end else begin
+          made_pixel++;
+        end
+      end
+    end
+
+    // depth
+    if (!depth_valid || depth_taken) begin
+      depth_taken = 0;
+      offer = depth_enable && depth_position < stream_frames.size() &&
+              (!depth_wait_ready || depth_seen_ready);
+      if (offer) begin
+        frame = stream_frames[depth_position];
+        if (depth_pixel == frame_pixels(frame) - 1 && arm_limit <= depth_position + 1)
+          offer = 0;
+        if (depth_paced)
+          offer &= made_cycle.size() > 0;
+        else if (depth_gap > 0 && $urandom_range(99) < depth_gap)
+          offer = 0;
+      end
+      if (offer) begin
+        flip = depth_corrupt.exists(corrupt_key(depth_position, depth_pixel)) ?
+               depth_corrupt[corrupt_key(depth_position, depth_pixel)] : 2'b00;
+        depth_valid <= 1'b1;
+        depth_data <= depth_file[frame_offset[frame] + depth_pixel][15:0];
+        depth_sof <= (depth_pixel == 0) ^ flip[0];
+        depth_eol <= (depth_pixel % WIDTH == WIDTH - 1) ^ flip[1];
+      end else begin
+        depth_valid <= 1'b0;
+        depth_sof <= 1'b0;
+        depth_eol <= 1'b0;
+      end
+    end
+
+    // overlay
+    if (!overlay_valid || overlay_taken) begin
+      overlay_taken = 0;
+      offer = overlay_enable && overlay_position < stream_frames.size();
+      if (offer && overlay_gap > 0 && $urandom_range(99) < overlay_gap)
+        offer = 0;
+      if (offer) begin
+        frame = stream_frames[overlay_position];
+        overlay_valid <= 1'b1;
+        overlay_data <= overlay_file[frame_offset[frame] + overlay_pixel][15:0];
+        overlay_sof <= (overlay_pixel == 0) ^
+                       overlay_corrupt.exists(corrupt_key(overlay_position, overlay_pixel));
+      end else begin
+        overlay_valid <= 1'b0;
+        overlay_sof <= 1'b0;
+      end
+    end
+
+    // alpha
+    if (core_cycle < alpha_pause_until)
+      alpha_ready <= 1'b0;
+    else
+      alpha_ready <= alpha_gap == 0 || $urandom_range(99) >= alpha_gap;
+  end
+
+  // FABRIC-DOMAIN MONITOR
+  // The slave has no wait states and never answers ERROR.
+  bit bus_check;
+  int irq_high_cycles;
+
+  always @(negedge hclk) begin
+    if (bus_check && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("AHB: hreadyout %b hresp %b outside a transfer", ahb_hreadyout, ahb_hresp));
+    if (bus_check && $isunknown(irq))
+      fail("irq is unknown");
+    if (irq === 1'b1)
+      irq_high_cycles++;
+  end
+
+  // RESETS
+  // The core reset falls at a time unrelated to either clock edge.
+  // A reset scheduled from the test, to fall inside a bus transfer
+  event schedule_reset;
+  real  reset_delay;
+
+  always @(schedule_reset) begin
+    #(reset_delay);
+    clear_of_core_edges();
+    core_rst_n = 1'b0;
+  end
+
+  task automatic core_reset_fall();
+    @(negedge core_clk);
+    #(core_period / 5.0);
+    core_rst_n = 1'b0;
+  endtask
+
+  // Waits until the core takes no more transfers, then restarts every stream
+  // with an empty list.
+  task automatic core_reset_flush();
+    while (reset_edges < 3)
+      @(negedge core_clk);
+    flush_streams();
+  endtask
+
+  task automatic core_reset_release(real low_ns, realtime fell);
+    realtime now;
+    now = $realtime;
+    if (fell + low_ns > now)
+      #(fell + low_ns - now);
+    clear_of_core_edges();
+    core_rst_n = 1'b1;
+  endtask
+
+  // Asserts hresetn for `cycles` rising edges of hclk; the next AHB run
+  // releases it with its first address phase.
+  task automatic bus_reset_assert(int cycles);
+    @(negedge hclk);
+    clear_of_core_edges();
+    hresetn = 1'b0;
+    repeat (cycles - 1) @(negedge hclk);
+    ahb_release_reset = 1;
+  endtask
+
+  function automatic real minimum_core_reset_ns();
+    return (8.0 * core_period > 3.0 * HCLK_PERIOD) ? 8.0 * core_period : 3.0 * HCLK_PERIOD;
+  endfunction
+
+  // SEQUENCES
+  // Power-up: both resets low, the bus released first, the first frame's
+  // configuration committed while the core is still in reset.
+  task automatic power_up(int first_frame);
+    flush_streams();
+    hclk_wait(6);
+    ahb_release_reset = 1;
+    write_config(first_frame);
+    bus_check = 1;
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    core_wait(3);
+    #(core_period / 3.0);
+    core_rst_n = 1'b1;
+    edge_check = 1;
+  endtask
+
+  task automatic wait_core_ready(string what);
+    longint start;
+    start = core_cycle;
+    while (depth_ready !== 1'b1) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("%s: depth_ready did not rise within 20000 cycles", what));
+        finish_run();
+      end
+    end
+    last_progress = core_cycle;
+  endtask
+
+  // Waits until pixel `pixel` of list position `position` has been accepted.
+  task automatic wait_depth(int position, int pixel);
+    while (depth_position < position || (depth_position == position && depth_pixel <= pixel))
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_alpha(int position);
+    while (alpha_position < position)
+      @(negedge core_clk);
+  endtask
+
+  // Streams case frames in order. The configuration of each next frame, and
+  // after the last one that of `next_frame`, is written and committed while
+  // the frame before it streams, once `commit_at` of its pixels are in
+  // (negative: at a random pixel).
+  task automatic run_frames(int frames[$], int commit_at, int next_frame = -1);
+    int base;
+    int at;
+    int next;
+    base = stream_frames.size();
+    foreach (frames[k])
+      push_frame(frames[k]);
+    for (int k = 0; k < frames.size(); k++) begin
+      at = commit_at >= 0 ? commit_at : $urandom_range(frame_pixels(frames[k]) - 2);
+      wait_depth(base + k, at);
+      next = k + 1 < frames.size() ? frames[k + 1] : next_frame;
+      if (next >= 0) begin
+        write_config(next);
+        commit($sformatf("commit of %s frame %0d", case_name, next));
+      end
+      arm_limit = base + k + 2;
+    end
+    wait_alpha(base + frames.size());
+  endtask
+
+  function automatic void stream_defaults();
+    depth_enable = 1;
+    depth_gap = 0;
+    depth_paced = 0;
+    depth_blanking = 0;
+    depth_wait_ready = 0;
+    overlay_enable = 1;
+    overlay_gap = 0;
+    alpha_gap = 0;
+    alpha_end_pause = 0;
+    alpha_pause_until = 0;
+  endfunction
+
+  // Reads every counter once the snapshot has settled and compares it with
+  // the case totals (or, when `model_counts` is clear, with the bench's own
+  // counts), plus the framing errors that the bench injected.
+  task automatic check_counters(string what, bit model_counts, bit check_stall);
+    logic [31:0] expected [COUNTERS];
+    logic [31:0] value;
+    hclk_wait(60);
+    for (int index = 0; index < COUNTERS; index++)
+      expected[index] = counter_file[index][31:0];
+    expected[DEPTH_FRAMING] += 32'(count_depth_framing);
+    expected[OVERLAY_FRAMING] += 32'(count_overlay_framing);
+    if (!model_counts) begin
+      expected[FRAMES_IN] = 32'(count_frames_in);
+      expected[FRAMES_OUT] = 32'(count_frames_out);
+      expected[PIXELS_IN] = 32'(count_pixels_in);
+      expected[INVALID_PIXELS] = 32'(count_invalid);
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (!model_counts && index > INVALID_PIXELS && index < DEPTH_FRAMING)
+        continue;
+      reg_read(COUNTER_ADDRESS + 12'(4 * index), value);
+      if (value !== expected[index])
+        fail($sformatf("%s: counter at 0x%03h reads %0d, expected %0d", what,
+                       COUNTER_ADDRESS + 12'(4 * index), value, expected[index]));
+    end
+    if (check_stall) begin
+      reg_read(STALL_ADDRESS, value);
+      if (value !== 32'(count_stall))
+        fail($sformatf("%s: STALL_CYCLES reads %0d, expected %0d", what, value, count_stall));
+    end
+  endtask
+
+  // A clean run sets FRAME_IN and FRAME_OUT and never FRAMING.
+  task automatic check_clean_irq(string what);
+    logic [31:0] value;
+    reg_read(IRQ_STATUS_ADDRESS, value);
+    if (value[3:1] !== 3'b011)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected FRAME_IN and FRAME_OUT without FRAMING",
+                     what, value));
+  endtask
+
+  // Confirms that no alpha arrives after the last expected frame.
+  task automatic drain(int cycles);
+    core_wait(cycles);
+    if (alpha_position != stream_frames.size())
+      fail($sformatf("%0d of %0d frames came out", alpha_position, stream_frames.size()));
+  endtask
+
+  function automatic void clear_progress();
+    last_progress = core_cycle;
+  endfunction
+
+  // HELPERS FOR THE TESTS
+  function automatic void start_paced();
+    depth_made = count_pixels_in;
+    made_position = depth_position;
+    made_pixel = depth_pixel;
+    made_cycle = {};
+    pace_count = 0;
+    blank_left = 0;
+    depth_paced = 1;
+  endfunction
+
+  function automatic longint handshakes(int stream);
+    case (stream)
+      0:       return depth_handshakes;
+      1:       return overlay_handshakes;
+      default: return alpha_handshakes;
+    endcase
+  endfunction
+
+  function automatic string stream_name(int stream);
+    case (stream)
+      0:       return "depth";
+      1:       return "overlay";
+      default: return "alpha";
+    endcase
+  endfunction
+
+  // Drops core_rst_n inside the cycle `offset` cycles after a transfer of
+  // `stream` completes, flushes the streams at the third edge, queues
+  // `frames`, and releases the reset after `low_ns`.
+  task automatic core_reset_at_transfer(int stream, int offset, real low_ns, int frames[$]);
+    longint  seen;
+    realtime fell;
+    seen = handshakes(stream);
+    while (handshakes(stream) == seen)
+      @(negedge core_clk);
+    repeat (offset) @(negedge core_clk);
+    #(core_period / 5.0);
+    core_rst_n = 1'b0;
+    fell = $realtime;
+    core_reset_flush();
+    foreach (frames[k])
+      push_frame(frames[k]);
+    core_reset_release(low_ns, fell);
+  endtask
+
+  task automatic core_reset_now(real low_ns, int frames[$]);
+    realtime fell;
+    core_reset_fall();
+    fell = $realtime;
+    core_reset_flush();
+    foreach (frames[k])
+      push_frame(frames[k]);
+    core_reset_release(low_ns, fell);
+  endtask
+
+  // Every configuration register of a case frame reads back as written.
+  task automatic expect_config(int frame, string what);
+    for (int field = 0; field < FIELDS; field++)
+      reg_expect(field_address(field), frame_fields[frame][field], 32'hFFFF_FFFF, what);
+  endtask
+
+  // Reset values of every register of the fabric that software can write
+  task automatic expect_reset_values(string what);
+    logic [31:0] reset_value [FIELDS];
+    for (int field = 0; field < 12; field++)
+      reset_value[field] = (field == 0 || field == 5 || field == 10) ? 32'h0001_0000 : 32'h0;
+    reset_value[12] = 32'd2000;
+    reset_value[13] = 32'd4000;
+    reset_value[14] = 32'h0000_0FF9;
+    reset_value[15] = 32'h0001_0000;
+    reset_value[16] = 32'd1024;
+    reset_value[17] = 32'd16;
+    ahb_ops = {};
+    for (int field = 0; field < FIELDS; field++)
+      ahb_ops.push_back(read_op(field_address(field)));
+    ahb_ops.push_back(read_op(ID_ADDRESS));
+    ahb_ops.push_back(read_op(CONTROL_ADDRESS));
+    ahb_ops.push_back(read_op(IRQ_ENABLE_ADDRESS));
+    ahb_run();
+    for (int field = 0; field < FIELDS; field++)
+      if (ahb_reads[field] !== reset_value[field])
+        fail($sformatf("%s: register 0x%03h reads 0x%08h after reset, expected 0x%08h", what,
+                       field_address(field), ahb_reads[field], reset_value[field]));
+    if (ahb_reads[FIELDS] !== ID_VALUE)
+      fail($sformatf("%s: ID reads 0x%08h", what, ahb_reads[FIELDS]));
+    if (ahb_reads[FIELDS + 1] !== 32'h0)
+      fail($sformatf("%s: CONTROL reads 0x%08h after reset", what, ahb_reads[FIELDS + 1]));
+    if (ahb_reads[FIELDS + 2] !== 32'h0)
+      fail($sformatf("%s: IRQ_ENABLE reads 0x%08h after reset", what, ahb_reads[FIELDS + 2]));
+  endtask
+
+  task automatic print_figures();
+    longint cycles;
+    longint window;
+    longint stall;
+    longint worst_rate;
+    longint worst_stall;
+    worst_rate = 0;
+    worst_stall = 0;
+    foreach (stream_frames[position]) begin
+      longint rows;
+      rows = longint'(frame_rows[stream_frames[position]]);
+      if (!frame_window_cycle.exists(position) || !frame_last_cycle.exists(position)) begin
+        fail($sformatf("workload: list position %0d has no row 15 or last pixel time", position));
+        continue;
+      end
+      cycles = frame_last_cycle[position] - frame_window_cycle[position];
+      window = (rows - 15) * 1024;
+      if ((cycles * 1000 + window / 2) / window > worst_rate)
+        worst_rate = (cycles * 1000 + window / 2) / window;
+      if (position > 0) begin
+        stall = frame_first_cycle[position] - frame_last_cycle[position - 1] - 4;
+        if (stall > worst_stall)
+          worst_stall = stall;
+      end
+    end
+    $display("FIGURE cycles_per_kpixel %0d", worst_rate);
+    $display("FIGURE boundary_stall_cycles %0d", worst_stall);
+  endtask
+
+  // TESTS
+  // Sustained worst case: every footprint 4x4, depth made at one pixel per
+  // four cycles with no blanking, overlay always valid, alpha always ready.
+  task automatic test_workload();
+    int frames[$];
+    load_case("workload");
+    for (int frame = 0; frame < case_frames; frame++)
+      frames.push_back(frame);
+    depth_wait_ready = 1;
+    start_paced();
+    power_up(0);
+    wait_core_ready("power-up");
+    run_frames(frames, 3 * WIDTH);
+    drain(2000);
+    print_figures();
+    check_counters("workload", 1, 1);
+    check_clean_irq("workload");
+  endtask
+
+  // Random valid gaps on depth and overlay, back-pressure on alpha, and each
+  // next configuration committed at a random point of the frame before it.
+  task automatic test_random();
+    int frames[$];
+    load_case("random");
+    for (int frame = 0; frame < case_frames; frame++)
+      frames.push_back(frame);
+    depth_wait_ready = 1;
+    depth_gap = 40;
+    overlay_gap = 30;
+    alpha_gap = 30;
+    power_up(0);
+    wait_core_ready("power-up");
+    run_frames(frames, -1);
+    drain(2000);
+    check_counters("random", 1, 1);
+    check_clean_irq("random");
+  endtask
+
+  // A model case run once, with light back-pressure
+  task automatic test_case_frames(string name);
+    int frames[$];
+    load_case(name);
+    for (int frame = 0; frame < case_frames; frame++)
+      frames.push_back(frame);
+    depth_wait_ready = 1;
+    alpha_gap = 10;
+    overlay_gap = 10;
+    power_up(0);
+    wait_core_ready("power-up");
+    run_frames(frames, 3 * WIDTH);
+    drain(2000);
+    check_counters(name, 1, 1);
+    check_clean_irq(name);
+  endtask
+
+  // FRAME_ROWS of 22, 30, 17 and 80 in one run, a new gain in every frame,
+  // and 60 leading empty rows in the last frame.
+  task automatic test_rows();
+    int frames[$];
+    int leading;
+    load_case("rows");
+    for (int frame = 0; frame < case_frames; frame++)
+      frames.push_back(frame);
+    leading = case_frames - 1;
+
+    // No blanking, and alpha held back over each frame's last row so that
+    // the retire starts the next frame while that row is still in the
+    // dilation and compare (second review, case 5).
+    depth_wait_ready = 1;
+    alpha_gap = 20;
+    alpha_end_pause = 600;
+    power_up(0);
+    wait_core_ready("power-up");
+    run_frames(frames, 3 * WIDTH, leading - 1);
+    drain(500);
+    check_counters("rows", 1, 1);
+    check_clean_irq("rows");
+
+    // Fixed-rate source with 90,000 cycles of blanking before the frame with
+    // the leading empty rows: they must go out during the blanking, so no
+    // pixel of that frame waits (second review, case 4).
+    alpha_gap = 0;
+    alpha_end_pause = 0;
+    depth_blanking = 90000;
+    start_paced();
+    late_position = stream_frames.size() + 1;
+    late_pixels = 0;
+    run_frames({leading - 1, leading}, 3 * WIDTH);
+    drain(500);
+    if (late_pixels > 0)
+      fail($sformatf("rows: %0d pixels of the frame with leading empty rows waited past their round after the blanking",
+                     late_pixels));
+    $display("rows: %0d late pixels after the blanking", late_pixels);
+  endtask
+
+  // Core reset alone: in mid-frame, in each cycle of a depth, overlay and
+  // alpha transfer, during the sweep and in the blanking. The streams keep
+  // valid and ready high through each reset, so the first cycle of
+  // depth_ready and overlay_ready takes a transfer, and every reset is
+  // followed by a frame checked bit for bit (review finding R1).
+  task automatic test_core_reset();
+    int stream;
+    int offset;
+    load_case("reset");
+    alpha_gap = 40;
+    power_up(0);
+    wait_core_ready("power-up");
+    arm_limit = 1000;
+    push_frame(0);
+    wait_alpha(1);
+
+    // transfers of each stream: depth in each cycle of its round, overlay
+    // and alpha in each of three cycles
+    for (int target = 0; target < 10; target++) begin
+      stream = target < 4 ? 0 : target < 7 ? 1 : 2;
+      offset = target < 4 ? target : target < 7 ? target - 4 : target - 7;
+      push_frame(target % 2);
+      wait_depth(stream_frames.size() - 1, stream == 0 ? WIDTH : 9 * WIDTH + 100 * target);
+      $display("core reset in cycle %0d after a %s transfer", offset, stream_name(stream));
+      core_reset_at_transfer(stream, offset, 20.0, {(target + 1) % 2});
+      arm_limit = 1000;
+      wait_alpha(1);
+    end
+
+    // a second reset 100 cycles into the sweep of the first
+    $display("core reset during the sweep");
+    push_frame(0);
+    wait_depth(stream_frames.size() - 1, 9 * WIDTH);
+    core_reset_now(20.0, {1});
+    core_wait(100);
+    core_reset_now(20.0, {1});
+    arm_limit = 1000;
+    wait_alpha(1);
+
+    // a reset in the blanking, with no stream active, then the whole case
+    $display("core reset in the blanking");
+    core_wait(3000);
+    core_reset_now(20.0, {0, 1});
+    arm_limit = 1000;
+    wait_alpha(2);
+    drain(1000);
+    check_counters("core_reset", 1, 0);
+    check_clean_irq("core_reset");
+    reg_expect(STATUS_ADDRESS, 32'h1, 32'h3, "core_reset: STATUS after the frames");
+  endtask
+
+  // Bus reset alone in mid-frame with a commit in flight, at its minimum
+  // length, with a write while it is low; then the core reset alone and both
+  // together at their minimum lengths. AHB accesses start in the first cycle
+  // after hresetn rises (review finding R7).
+  task automatic test_bus_reset();
+    load_case("reset");
+    power_up(0);
+    wait_core_ready("power-up");
+
+    // hresetn alone while frame 0 streams; frame 1 waits for a new commit
+    push_frame(0);
+    push_frame(1);
+    arm_limit = 1;
+    wait_depth(0, 5 * WIDTH);
+    write_config(1);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    $display("bus reset alone at 3 hclk cycles, with a commit in flight");
+    @(negedge hclk);
+    clear_of_core_edges();
+    hresetn = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = GAIN_ADDRESS;
+    @(negedge hclk);
+    ahb_hwdata = 32'h0000_0055;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(negedge hclk);
+    ahb_release_reset = 1;
+    ahb_ops = {write_op(IRQ_ENABLE_ADDRESS, 32'h0000_0006), read_op(IRQ_ENABLE_ADDRESS),
+               read_op(GAIN_ADDRESS), read_op(CONTROL_ADDRESS), read_op(IRQ_STATUS_ADDRESS),
+               read_op(ID_ADDRESS)};
+    ahb_run();
+    if (ahb_reads[1] !== 32'h6)
+      fail($sformatf("bus_reset: IRQ_ENABLE written in the first cycle after hresetn reads 0x%08h",
+                     ahb_reads[1]));
+    if (ahb_reads[2] !== 32'd16)
+      fail($sformatf("bus_reset: GAIN reads 0x%08h, so a write during hresetn took effect",
+                     ahb_reads[2]));
+    if (ahb_reads[3] !== 32'h0)
+      fail($sformatf("bus_reset: CONTROL reads 0x%08h right after hresetn", ahb_reads[3]));
+    if (ahb_reads[4] !== 32'h0)
+      fail($sformatf("bus_reset: IRQ_STATUS reads 0x%08h right after hresetn", ahb_reads[4]));
+    if (ahb_reads[5] !== ID_VALUE)
+      fail($sformatf("bus_reset: ID reads 0x%08h right after hresetn", ahb_reads[5]));
+    if (irq !== 1'b0)
+      fail("bus_reset: irq is high right after hresetn");
+    reg_write(IRQ_ENABLE_ADDRESS, 32'h0);
+    expect_reset_values("bus_reset");
+    write_config(1);
+    commit("bus_reset: commit after hresetn");
+    arm_limit = 2;
+    wait_alpha(2);
+
+    // core reset alone at its minimum length
+    $display("core reset alone at %0.3f ns", minimum_core_reset_ns());
+    push_frame(0);
+    arm_limit = 1000;
+    wait_depth(stream_frames.size() - 1, 10 * WIDTH);
+    core_reset_now(minimum_core_reset_ns(), {1});
+    arm_limit = 1000;
+    wait_alpha(1);
+
+    // both at their minimum lengths, released together; the first frame's
+    // configuration is committed right after, before the sweep ends
+    $display("core and bus resets together at their minimum lengths");
+    push_frame(0);
+    wait_depth(stream_frames.size() - 1, 10 * WIDTH);
+    @(negedge hclk);
+    clear_of_core_edges();
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    core_reset_flush();
+    push_frame(0);
+    push_frame(1);
+    arm_limit = 0;
+    repeat (2) @(negedge hclk);
+    ahb_release_reset = 1;
+    ahb_release_core = 1;
+    write_config(0);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    wait_commit_done("bus_reset: commit after both resets");
+    if (depth_seen_ready)
+      fail("bus_reset: the sweep ended before the commit after both resets finished");
+    arm_limit = 1000;
+    wait_alpha(2);
+    drain(1000);
+    check_counters("bus_reset", 1, 0);
+    check_clean_irq("bus_reset");
+  endtask
+
+  // Commit outcomes, on the three frames of the random case, each with its
+  // own configuration (frames 0, 1 and 2 below).
+  task automatic test_commits();
+    longint  start;
+    longint  handshake;
+    realtime fell;
+    logic [31:0] stall_before;
+    logic [31:0] stall_during;
+    load_case("random");
+    power_up(0);
+    wait_core_ready("power-up");
+
+    // A write to a configuration register while a commit is in flight
+    // changes the register only: frame 1 runs with its own gain and matrix.
+    $display("commits: register writes while a commit is in flight");
+    push_frame(0);
+    wait_depth(0, 2 * WIDTH);
+    write_config(1);
+    ahb_ops = {write_op(CONTROL_ADDRESS, 32'h1), write_op(GAIN_ADDRESS, frame_fields[2][17]),
+               write_op(field_address(0), frame_fields[2][0])};
+    ahb_run();
+    wait_commit_done("commits: commit with writes in flight");
+    reg_expect(GAIN_ADDRESS, frame_fields[2][17], 32'hFFFF_FFFF, "commits: GAIN written in flight");
+    push_frame(1);
+    arm_limit = 2;
+
+    // A second commit while one is in flight is held and copies the
+    // registers as they are when it starts: frame 2 gets its own gain.
+    $display("commits: a held second commit");
+    wait_depth(1, 2 * WIDTH);
+    ahb_ops = {};
+    for (int field = 0; field < FIELDS - 1; field++)
+      ahb_ops.push_back(write_op(field_address(field), frame_fields[2][field]));
+    ahb_ops.push_back(write_op(GAIN_ADDRESS, frame_fields[1][17]));
+    ahb_ops.push_back(write_op(CONTROL_ADDRESS, 32'h1));
+    ahb_ops.push_back(write_op(GAIN_ADDRESS, frame_fields[2][17]));
+    ahb_ops.push_back(write_op(CONTROL_ADDRESS, 32'h1));
+    ahb_ops.push_back(read_op(CONTROL_ADDRESS));
+    ahb_run();
+    if (ahb_reads[FIELDS + 3] !== 32'h1)
+      fail($sformatf("commits: CONTROL reads 0x%08h with a second commit held",
+                     ahb_reads[FIELDS + 3]));
+    wait_commit_done("commits: held second commit");
+    push_frame(2);
+    arm_limit = 3;
+
+    // A commit that reaches the core just after a frame's arming point goes
+    // to the frame after it.
+    $display("commits: a commit just after the arming point");
+    push_frame(2);
+    arm_limit = 4;
+    wait_depth(2, frame_pixels(2) - 1);
+    write_config(1);
+    commit("commits: commit after the arming point");
+    push_frame(1);
+    arm_limit = 5;
+
+    // A core reset between register writes and their commit: the first
+    // frame after it uses the last commit (second review, case 6).
+    $display("commits: a core reset between register writes and their commit");
+    wait_depth(4, 2 * WIDTH);
+    write_config(0, 6);
+    core_reset_now(20.0, {1});
+    arm_limit = 1;
+    wait_depth(0, 2 * WIDTH);
+    write_config(0);
+    commit("commits: commit after the core reset");
+    push_frame(0);
+    arm_limit = 2;
+
+    // A commit made while the core is in reset: the first frame after the
+    // reset uses it.
+    $display("commits: a commit during a core reset");
+    wait_depth(1, 2 * WIDTH);
+    core_reset_fall();
+    fell = $realtime;
+    core_reset_flush();
+    write_config(2);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    push_frame(2);
+    arm_limit = 1000;
+    core_reset_release(0.0, fell);
+    wait_commit_done("commits: commit during a core reset");
+    wait_alpha(1);
+
+    // The core reset in each cycle of the commit handshake. The handshake
+    // is timed once with the core running, then the reset falls at every
+    // fourth core cycle from the commit to its end.
+    write_config(1);
+    start = core_cycle;
+    commit("commits: timed commit");
+    handshake = core_cycle - start;
+    $display("commits: a commit takes %0d core cycles from the write to CONTROL reading 0", handshake);
+    for (longint offset = 0; offset <= handshake; offset += 4) begin
+      int frame;
+      frame = int'(offset / 4) % 3;
+      $display("commits: core reset %0d cycles into the commit of frame %0d", offset, frame);
+      write_config(frame);
+      reg_write(CONTROL_ADDRESS, 32'h1);
+      core_wait(int'(offset));
+      core_reset_now(minimum_core_reset_ns(), {frame});
+      arm_limit = 1000;
+      wait_commit_done("commits: commit cut by a core reset");
+      wait_alpha(1);
+    end
+
+    // The core reset in each core cycle of a STALL_CYCLES read, with the
+    // counters still: the read returns the old snapshot or the cleared one.
+    // The stall count comes from depth_valid held high through the sweep.
+    for (int offset = 0; offset < 10; offset++) begin
+      depth_enable = 1;
+      wait_core_ready("commits: reset in a register access");
+      depth_enable = 0;
+      core_wait(40);
+      hclk_wait(30);
+      reg_read(STALL_ADDRESS, stall_before);
+      reset_delay = offset * core_period + core_period / 5.0 + 2.0;
+      -> schedule_reset;
+      reg_read(STALL_ADDRESS, stall_during);
+      if (stall_during !== stall_before && stall_during !== 32'h0)
+        fail($sformatf("commits: STALL_CYCLES read during a core reset gives %0d, neither %0d nor 0",
+                       stall_during, stall_before));
+      if (stall_before == 32'h0)
+        fail("commits: STALL_CYCLES is 0 before the reset, so the read proves nothing");
+      core_reset_flush();
+      push_frame(1);
+      depth_enable = 1;
+      hclk_wait(4);
+      clear_of_core_edges();
+      core_rst_n = 1'b1;
+    end
+    depth_enable = 1;
+    wait_core_ready("commits: after the register access resets");
+
+    // the whole case once more after a last reset, for the counters
+    core_reset_fall();
+    fell = $realtime;
+    core_reset_flush();
+    write_config(0);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    core_reset_release(0.0, fell);
+    wait_commit_done("commits: last commit during a core reset");
+    run_frames({0, 1, 2}, -1);
+    drain(1000);
+    check_counters("commits", 1, 0);
+    check_clean_irq("commits");
+  endtask
+
+  // Registers: reset values, read and write, clamps, read-only and unmapped
+  // addresses, back-to-back write and read, hsize and haddr[1:0], transfers
+  // that must not happen, W1C with the set-wins rule, and irq.
+  task automatic test_registers();
+    logic [31:0] mask [FIELDS];
+    logic [31:0] shadow [FIELDS];
+    logic [31:0] written [FIELDS];
+    logic [31:0] value;
+    // field masks of the configuration registers
+    for (int field = 0; field < 12; field++)
+      mask[field] = 32'h00FF_FFFF;
+    mask[12] = 32'h0000_FFFF;
+    mask[13] = 32'h0000_FFFF;
+    mask[14] = 32'h0000_0FFF;
+    mask[15] = 32'h0001_FFFF;
+    mask[16] = 32'h0000_07FF;
+    mask[17] = 32'h0000_00FF;
+
+    // reset values in the first cycle after hresetn, the core still in reset
+    flush_streams();
+    hclk_wait(4);
+    ahb_release_reset = 1;
+    bus_check = 1;
+    expect_reset_values("registers");
+    reg_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "registers: STATUS with the core in reset");
+    reg_expect(IRQ_STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "registers: IRQ_STATUS after reset");
+    for (int index = 0; index <= COUNTERS; index++)
+      reg_expect(COUNTER_ADDRESS + 12'(4 * index), 32'h0, 32'hFFFF_FFFF, "registers: counter after reset");
+
+    // the core comes up with the reset configuration, without any commit
+    core_wait(3);
+    core_rst_n = 1'b1;
+    edge_check = 1;
+    wait_core_ready("registers: core reset without a commit");
+    hclk_wait(40);
+    reg_expect(STATUS_ADDRESS, 32'h1, 32'hFFFF_FFFF, "registers: STATUS with the core ready");
+
+    // read and write, three patterns each
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      logic [31:0] data;
+      data = pattern == 0 ? 32'hFFFF_FFFF : pattern == 1 ? 32'hA5A5_5A5A : 32'h1234_0C11;
+      ahb_ops = {};
+      // The clamped fields get no bits above the field, whose clamp is
+      // defined only on the field's own range.
+      for (int field = 0; field < FIELDS; field++) begin
+        written[field] = data ^ 32'(field * 32'h0101_0101);
+        if (field == 15 || field == 16)
+          written[field] &= mask[field];
+        ahb_ops.push_back(write_op(field_address(field), written[field]));
+      end
+      ahb_ops.push_back(write_op(IRQ_ENABLE_ADDRESS, data));
+      ahb_run();
+      for (int field = 0; field < FIELDS; field++) begin
+        shadow[field] = written[field] & mask[field];
+        if (field == 15 && shadow[field] > 32'h1_0000)
+          shadow[field] = 32'h1_0000;
+        if (field == 16 && shadow[field] > 32'd1024)
+          shadow[field] = 32'd1024;
+        if (field == 16 && shadow[field] < 32'd16)
+          shadow[field] = 32'd16;
+        reg_expect(field_address(field), shadow[field], 32'hFFFF_FFFF, "registers: read back");
+      end
+      reg_expect(IRQ_ENABLE_ADDRESS, data & 32'hF, 32'hFFFF_FFFF, "registers: IRQ_ENABLE read back");
+    end
+
+    // clamps
+    begin
+      logic [31:0] rows_in [8] = '{0, 15, 16, 17, 1023, 1024, 1025, 32'h7FF};
+      logic [31:0] rows_out [8] = '{16, 16, 16, 17, 1023, 1024, 1024, 1024};
+      logic [31:0] slope_in [6] = '{0, 32'hFFFF, 32'h1_0000, 32'h1_0001, 32'h1_FFFF, 32'hFFFF_FFFF};
+      logic [31:0] slope_out [6] = '{0, 32'hFFFF, 32'h1_0000, 32'h1_0000, 32'h1_0000, 32'h1_0000};
+      for (int index = 0; index < 8; index++) begin
+        ahb_ops = {write_op(field_address(16), rows_in[index]), read_op(field_address(16))};
+        ahb_run();
+        if (ahb_reads[1] !== rows_out[index])
+          fail($sformatf("registers: FRAME_ROWS written %0d reads %0d, expected %0d",
+                         rows_in[index], ahb_reads[1], rows_out[index]));
+      end
+      for (int index = 0; index < 6; index++) begin
+        ahb_ops = {write_op(field_address(15), slope_in[index]), read_op(field_address(15))};
+        ahb_run();
+        if (ahb_reads[1] !== slope_out[index])
+          fail($sformatf("registers: BAND_SLOPE written 0x%0h reads 0x%0h, expected 0x%0h",
+                         slope_in[index], ahb_reads[1], slope_out[index]));
+      end
+      shadow[15] = 32'h1_0000;
+      shadow[16] = 32'd1024;
+    end
+
+    // back-to-back writes and reads of one address and of neighbours
+    ahb_ops = {write_op(GAIN_ADDRESS, 32'h5A), read_op(GAIN_ADDRESS), write_op(GAIN_ADDRESS, 32'hC3),
+               write_op(field_address(12), 32'h1357), read_op(GAIN_ADDRESS),
+               read_op(field_address(12)), write_op(GAIN_ADDRESS, 32'h11), read_op(GAIN_ADDRESS)};
+    ahb_run();
+    if (ahb_reads[1] !== 32'h5A || ahb_reads[4] !== 32'hC3 || ahb_reads[5] !== 32'h1357 ||
+        ahb_reads[7] !== 32'h11)
+      fail($sformatf("registers: back-to-back reads give 0x%0h 0x%0h 0x%0h 0x%0h, expected 0x5a 0xc3 0x1357 0x11",
+                     ahb_reads[1], ahb_reads[4], ahb_reads[5], ahb_reads[7]));
+    shadow[17] = 32'h11;
+    shadow[12] = 32'h1357;
+
+    // hsize and haddr[1:0] are ignored
+    ahb_ops = {write_op(GAIN_ADDRESS + 12'h1, 32'h0000_00E7), write_op(field_address(13) + 12'h2, 32'h0000_BEEF),
+               read_op(GAIN_ADDRESS + 12'h3), read_op(field_address(13) + 12'h1)};
+    ahb_ops[0].size = 3'b000;
+    ahb_ops[1].size = 3'b001;
+    ahb_ops[2].size = 3'b000;
+    ahb_ops[3].size = 3'b001;
+    ahb_run();
+    if (ahb_reads[2] !== 32'hE7 || ahb_reads[3] !== 32'hBEEF)
+      fail($sformatf("registers: byte and halfword accesses read 0x%08h and 0x%08h, expected the whole words 0xe7 and 0xbeef",
+                     ahb_reads[2], ahb_reads[3]));
+    shadow[17] = 32'hE7;
+    shadow[13] = 32'hBEEF;
+
+    // transfers that must not take place: hsel low, IDLE, BUSY, hready low
+    ahb_ops = {write_op(GAIN_ADDRESS, 32'h01), write_op(GAIN_ADDRESS, 32'h02),
+               write_op(GAIN_ADDRESS, 32'h03), write_op(GAIN_ADDRESS, 32'h04)};
+    ahb_ops[0].select = 1'b0;
+    ahb_ops[1].trans = 2'b00;
+    ahb_ops[2].trans = 2'b01;
+    ahb_ops[3].ready = 1'b0;
+    ahb_run();
+    reg_expect(GAIN_ADDRESS, 32'hE7, 32'hFFFF_FFFF, "registers: GAIN after transfers that must not happen");
+
+    // unmapped addresses read zero and ignore writes, read-only registers
+    // ignore writes; no mapped register changes
+    begin
+      logic [11:0] unmapped [12] = '{12'h014, 12'h018, 12'h03C, 12'h070, 12'h07C, 12'h098,
+                                     12'h0FC, 12'h128, 12'h200, 12'h840, 12'hC94, 12'hFFC};
+      ahb_ops = {};
+      foreach (unmapped[index])
+        ahb_ops.push_back(write_op(unmapped[index], 32'hFFFF_FFFF));
+      ahb_ops.push_back(write_op(ID_ADDRESS, 32'hFFFF_FFFF));
+      ahb_ops.push_back(write_op(STATUS_ADDRESS, 32'hFFFF_FFFF));
+      for (int index = 0; index <= COUNTERS; index++)
+        ahb_ops.push_back(write_op(COUNTER_ADDRESS + 12'(4 * index), 32'hFFFF_FFFF));
+      ahb_run();
+      foreach (unmapped[index])
+        reg_expect(unmapped[index], 32'h0, 32'hFFFF_FFFF, "registers: unmapped address");
+      for (int field = 0; field < FIELDS; field++)
+        reg_expect(field_address(field), shadow[field], 32'hFFFF_FFFF,
+                   "registers: after writes to unmapped and read-only addresses");
+      reg_expect(ID_ADDRESS, ID_VALUE, 32'hFFFF_FFFF, "registers: ID after a write");
+      reg_expect(STATUS_ADDRESS, 32'h1, 32'hFFFF_FFFF, "registers: STATUS after a write");
+      for (int index = 0; index <= COUNTERS; index++)
+        reg_expect(COUNTER_ADDRESS + 12'(4 * index), 32'h0, 32'hFFFF_FFFF,
+                   "registers: counter after a write");
+    end
+
+    // CONTROL: 0 does nothing, 1 commits and reads 1 until done
+    ahb_ops = {write_op(CONTROL_ADDRESS, 32'h0), read_op(CONTROL_ADDRESS), read_op(IRQ_STATUS_ADDRESS),
+               write_op(CONTROL_ADDRESS, 32'hFFFF_FFFF), read_op(CONTROL_ADDRESS),
+               read_op(STATUS_ADDRESS)};
+    ahb_run();
+    if (ahb_reads[1] !== 32'h0 || ahb_reads[2] !== 32'h0)
+      fail($sformatf("registers: writing 0 to CONTROL gives CONTROL 0x%08h IRQ_STATUS 0x%08h",
+                     ahb_reads[1], ahb_reads[2]));
+    if (ahb_reads[4] !== 32'h1 || ahb_reads[5] !== 32'h3)
+      fail($sformatf("registers: during a commit CONTROL reads 0x%08h and STATUS 0x%08h, expected 1 and 3",
+                     ahb_reads[4], ahb_reads[5]));
+    wait_commit_done("registers: commit");
+    reg_expect(STATUS_ADDRESS, 32'h1, 32'hFFFF_FFFF, "registers: STATUS after a commit");
+
+    // W1C: zeros and other bits leave COMMIT_DONE set, a one clears it;
+    // irq follows IRQ_STATUS and IRQ_ENABLE
+    ahb_ops = {write_op(IRQ_ENABLE_ADDRESS, 32'h0), read_op(IRQ_STATUS_ADDRESS), write_op(IRQ_STATUS_ADDRESS, 32'h0),
+               write_op(IRQ_STATUS_ADDRESS, 32'hFFFF_FFFE), read_op(IRQ_STATUS_ADDRESS)};
+    ahb_run();
+    if (ahb_reads[1] !== 32'h1 || ahb_reads[4] !== 32'h1)
+      fail($sformatf("registers: IRQ_STATUS reads 0x%08h after a commit and 0x%08h after writing zeros to bit 0",
+                     ahb_reads[1], ahb_reads[4]));
+    hclk_wait(3);
+    if (irq !== 1'b0)
+      fail("registers: irq is high with IRQ_ENABLE 0");
+    reg_write(IRQ_ENABLE_ADDRESS, 32'hE);
+    hclk_wait(3);
+    if (irq !== 1'b0)
+      fail("registers: irq is high with only other bits enabled");
+    reg_write(IRQ_ENABLE_ADDRESS, 32'h1);
+    hclk_wait(3);
+    if (irq !== 1'b1)
+      fail("registers: irq is low with COMMIT_DONE set and enabled");
+    reg_write(IRQ_STATUS_ADDRESS, 32'h1);
+    hclk_wait(3);
+    if (irq !== 1'b0)
+      fail("registers: irq stays high after COMMIT_DONE is cleared");
+    reg_expect(IRQ_STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "registers: IRQ_STATUS after W1C");
+
+    // Set wins: a commit followed by a W1C of COMMIT_DONE in every cycle.
+    // The event must still show on irq for at least a cycle.
+    ahb_ops = {write_op(CONTROL_ADDRESS, 32'h1)};
+    for (int index = 0; index < 80; index++)
+      ahb_ops.push_back(write_op(IRQ_STATUS_ADDRESS, 32'h1));
+    irq_high_cycles = 0;
+    ahb_run();
+    reg_expect(CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, "registers: CONTROL after the set-wins commit");
+    if (irq_high_cycles == 0)
+      fail("registers: COMMIT_DONE never showed on irq while W1C writes hit every cycle (the set must win)");
+    reg_write(IRQ_ENABLE_ADDRESS, 32'h0);
+  endtask
+
+  // Malformed frames: wrong depth_sof, depth_eol and overlay_sof are counted
+  // and raise the framing interrupt, and the pixels are processed where the
+  // counters put them, so alpha still matches the model.
+  task automatic test_framing();
+    load_case("reset");
+    power_up(0);
+    wait_core_ready("power-up");
+    reg_write(IRQ_ENABLE_ADDRESS, 32'h8);
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    hclk_wait(3);
+    if (irq !== 1'b0)
+      fail("framing: irq is high before any framing error");
+
+    // depth: sof missing, sof extra, eol missing, eol extra, both wrong on one pixel
+    depth_corrupt[corrupt_key(0, 0)] = 2'b01;
+    depth_corrupt[corrupt_key(0, 5000)] = 2'b01;
+    depth_corrupt[corrupt_key(0, 2 * WIDTH - 1)] = 2'b10;
+    depth_corrupt[corrupt_key(0, 3000)] = 2'b10;
+    depth_corrupt[corrupt_key(1, WIDTH - 1)] = 2'b11;
+    depth_corrupt[corrupt_key(1, 0)] = 2'b10;
+    count_depth_framing = 6;
+
+    // overlay: sof missing, sof extra twice
+    overlay_corrupt[corrupt_key(0, 0)] = 1;
+    overlay_corrupt[corrupt_key(0, 7000)] = 1;
+    overlay_corrupt[corrupt_key(1, 1)] = 1;
+    count_overlay_framing = 3;
+
+    arm_limit = 1000;
+    push_frame(0);
+    push_frame(1);
+    wait_alpha(2);
+    drain(1000);
+    check_counters("framing", 1, 0);
+    reg_expect(IRQ_STATUS_ADDRESS, 32'h8, 32'h8, "framing: IRQ_STATUS.FRAMING");
+    if (irq !== 1'b1)
+      fail("framing: irq is low with FRAMING set and enabled");
+    reg_write(IRQ_STATUS_ADDRESS, 32'h8);
+    hclk_wait(3);
+    if (irq !== 1'b0)
+      fail("framing: irq stays high after FRAMING is cleared");
+  endtask
+
+  // TEST SELECTION
+  string test_name;
+  int    seed;
+
+  initial begin
+    realtime start;
+    start = $realtime;
+    #0.001;
+    if ($realtime == start) begin
+      $display("BENCH FAIL: the time precision is coarser than 1 ps");
+      $finish;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, core clock %0.3f ns", test_name, core_period);
+    stream_defaults();
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "helmet":     test_case_frames("helmet");
+      "edges":      test_case_frames("edges");
+      "rows":       test_rows();
+      "core_reset": test_core_reset();
+      "bus_reset":  test_bus_reset();
+      "commits":    test_commits();
+      "registers":  test_registers();
+      "framing":    test_framing();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #8ms;
+    fail("watchdog: the run passed 8 ms of simulated time");
+    finish_run();
+  end
+
+endmodule
