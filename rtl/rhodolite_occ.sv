@@ -119,13 +119,104 @@ module rhodolite_occ #(
   );
 
   // DEPTH INPUT AND BAND CONTROL
+  logic              pixel_valid;
+  logic [9:0]        pixel_u;
+  logic [9:0]        pixel_v;
+  logic [15:0]       pixel_depth;
+  logic [13:0]       pixel_tag;
+  logic [11:0][23:0] frame_matrix;
+  logic              reproject_busy;
+  logic [15:0]       frame_thresh_near;
+  logic [15:0]       frame_thresh_far;
+  logic [10:0]       frame_rows;
+  logic [15:0]       frame_offset;
+  logic              lead_valid;
+  logic [15:0]       lead_rows;
+  logic              splat_busy;
+  logic [15:0]       retired_rows;
+  logic [15:0]       final_rows;
+  logic              retire_frame_valid;
+  logic [10:0]       retire_frame_rows;
+  logic [7:0]        retire_frame_gain;
+  logic              retire_frame_take;
   logic              count_pixel;
   logic              count_invalid;
   logic              count_depth_framing;
   logic              count_stall;
   logic              count_frame_in;
 
-  // REQUESTS
+  occ_depth_in u_depth_in (
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .scan_en             (scan_en),
+    .phase               (phase),
+    .depth_valid         (depth_valid),
+    .depth_ready         (depth_ready),
+    .depth_data          (depth_data),
+    .depth_sof           (depth_sof),
+    .depth_eol           (depth_eol),
+    .pending_config      (pending_config),
+    .core_ready          (core_ready),
+    .pixel_valid         (pixel_valid),
+    .pixel_u             (pixel_u),
+    .pixel_v             (pixel_v),
+    .pixel_depth         (pixel_depth),
+    .pixel_tag           (pixel_tag),
+    .frame_matrix        (frame_matrix),
+    .reproject_busy      (reproject_busy),
+    .frame_thresh_near   (frame_thresh_near),
+    .frame_thresh_far    (frame_thresh_far),
+    .frame_rows          (frame_rows),
+    .frame_offset        (frame_offset),
+    .lead_valid          (lead_valid),
+    .lead_rows           (lead_rows),
+    .splat_busy          (splat_busy),
+    .retired_rows        (retired_rows),
+    .retire_frame_valid  (retire_frame_valid),
+    .retire_frame_rows   (retire_frame_rows),
+    .retire_frame_gain   (retire_frame_gain),
+    .retire_frame_take   (retire_frame_take),
+    .count_pixel         (count_pixel),
+    .count_invalid       (count_invalid),
+    .count_depth_framing (count_depth_framing),
+    .count_stall         (count_stall),
+    .count_frame_in      (count_frame_in)
+  );
+
+  // REPROJECTION
+  logic               eye_valid;
+  logic [13:0]        eye_tag;
+  logic               eye_invalid;
+  logic               eye_range_drop;
+  logic               eye_far;
+  logic signed [16:0] eye_x;
+  logic signed [16:0] eye_y;
+  logic [15:0]        eye_z;
+
+  occ_reproject #(
+    .TAG_BITS (14)
+  ) u_reproject (
+    .core_clk       (core_clk),
+    .core_reset     (core_reset),
+    .scan_en        (scan_en),
+    .pixel_valid    (pixel_valid),
+    .pixel_u        (pixel_u),
+    .pixel_v        (pixel_v),
+    .pixel_depth    (pixel_depth),
+    .pixel_tag      (pixel_tag),
+    .frame_matrix   (frame_matrix),
+    .eye_valid      (eye_valid),
+    .eye_tag        (eye_tag),
+    .eye_invalid    (eye_invalid),
+    .eye_range_drop (eye_range_drop),
+    .eye_far        (eye_far),
+    .eye_x          (eye_x),
+    .eye_y          (eye_y),
+    .eye_z          (eye_z),
+    .reproject_busy (reproject_busy)
+  );
+
+  // SPLAT
   logic        request_valid;
   logic [3:0]  request_row;
   logic [6:0]  request_word;
@@ -134,6 +225,38 @@ module rhodolite_occ #(
   logic        count_range_drop;
   logic        count_band_drop;
   logic [4:0]  count_clipped;
+
+  occ_splat u_splat (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .scan_en           (scan_en),
+    .phase             (phase),
+    .eye_valid         (eye_valid),
+    .eye_tag           (eye_tag),
+    .eye_invalid       (eye_invalid),
+    .eye_range_drop    (eye_range_drop),
+    .eye_far           (eye_far),
+    .eye_x             (eye_x),
+    .eye_y             (eye_y),
+    .eye_z             (eye_z),
+    .frame_thresh_near (frame_thresh_near),
+    .frame_thresh_far  (frame_thresh_far),
+    .frame_rows        (frame_rows),
+    .frame_offset      (frame_offset),
+    .lead_valid        (lead_valid),
+    .lead_rows         (lead_rows),
+    .splat_busy        (splat_busy),
+    .final_rows        (final_rows),
+    .retired_rows      (retired_rows),
+    .request_valid     (request_valid),
+    .request_row       (request_row),
+    .request_word      (request_word),
+    .request_mask      (request_mask),
+    .request_depth     (request_depth),
+    .count_range_drop  (count_range_drop),
+    .count_band_drop   (count_band_drop),
+    .count_clipped     (count_clipped)
+  );
 
   // CROSSBAR AND BANKS
   logic               retire_valid;
@@ -336,37 +459,32 @@ module rhodolite_occ #(
   logic        retire_pixel_last_row;
   logic [7:0]  retire_pixel_gain;
 
-  // UNITS NOT YET INTEGRATED
-  // The depth input, reprojection, splat and retire are tied off until
-  // they are integrated.
-  logic depth_unused;
-  logic config_unused;
-
-  assign depth_unused          = ^{depth_valid, depth_data, depth_sof, depth_eol};
-  assign config_unused         = ^{pending_config, retire_data_valid, retire_data, retire_pixel_ready};
-  assign depth_ready           = 1'b0;
-  assign count_pixel           = 1'b0;
-  assign count_invalid         = 1'b0;
-  assign count_depth_framing   = 1'b0;
-  assign count_stall           = 1'b0;
-  assign count_frame_in        = 1'b0;
-  assign count_range_drop      = 1'b0;
-  assign count_band_drop       = 1'b0;
-  assign count_clipped         = 5'd0;
-  assign request_valid         = 1'b0;
-  assign request_row           = '0;
-  assign request_word          = '0;
-  assign request_mask          = '0;
-  assign request_depth         = '0;
-  assign retire_valid          = 1'b0;
-  assign retire_row            = '0;
-  assign retire_index          = '0;
-  assign retire_pixel_valid    = 1'b0;
-  assign retire_pixel_depth    = '0;
-  assign retire_pixel_sof      = 1'b0;
-  assign retire_pixel_eol      = 1'b0;
-  assign retire_pixel_last_row = 1'b0;
-  assign retire_pixel_gain     = '0;
+  occ_retire #(
+    .RETURN_CYCLES (RETIRE_RETURN_CYCLES)
+  ) u_retire (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .scan_en               (scan_en),
+    .phase                 (phase),
+    .final_rows            (final_rows),
+    .retired_rows          (retired_rows),
+    .retire_frame_valid    (retire_frame_valid),
+    .retire_frame_rows     (retire_frame_rows),
+    .retire_frame_gain     (retire_frame_gain),
+    .retire_frame_take     (retire_frame_take),
+    .retire_valid          (retire_valid),
+    .retire_row            (retire_row),
+    .retire_index          (retire_index),
+    .retire_data_valid     (retire_data_valid),
+    .retire_data           (retire_data),
+    .retire_pixel_valid    (retire_pixel_valid),
+    .retire_pixel_ready    (retire_pixel_ready),
+    .retire_pixel_depth    (retire_pixel_depth),
+    .retire_pixel_sof      (retire_pixel_sof),
+    .retire_pixel_eol      (retire_pixel_eol),
+    .retire_pixel_last_row (retire_pixel_last_row),
+    .retire_pixel_gain     (retire_pixel_gain)
+  );
 
   // DILATION
   logic        dilate_valid;
