@@ -237,10 +237,12 @@ module occ_compare (
         skid_valid                           <= 1'b0;
         alpha_data                           <= skid_alpha;
         {output_last, alpha_eol, alpha_sof}  <= skid_marks;
-      end else begin
-        output_valid                         <= push;
+      end else if (push) begin
+        output_valid                         <= 1'b1;
         alpha_data                           <= alpha;
         {output_last, alpha_eol, alpha_sof}  <= product_marks;
+      end else begin
+        output_valid                         <= 1'b0;
       end
     end else if (push) begin
       skid_valid <= 1'b1;

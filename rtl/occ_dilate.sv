@@ -435,7 +435,7 @@ module occ_dilate (
         dilate_eol   <= skid_eol;
         dilate_last  <= skid_last;
         dilate_gain  <= skid_gain;
-      end else begin
+      end else if (push) begin
         dilate_depth <= pixel_depth;
         dilate_sof   <= pixel_sof;
         dilate_eol   <= pixel_eol;
