@@ -88,17 +88,25 @@ module occ_cdc_status (
   end
 
   // FABRIC COPY
+  // The copy is cleared from a registered copy of hresetn. Its data inputs
+  // are bounded as a crossing, and the port's late arrival would otherwise
+  // share that bound.
   logic copy_clk;
+  logic copy_clear;
+
+  always_ff @(posedge hclk) begin
+    copy_clear <= !hresetn;
+  end
 
   occ_clock_gate u_gate_copy (
     .clk         (hclk),
-    .enable      (capture || !hresetn),
+    .enable      (capture || copy_clear),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (!hresetn) begin
+    if (copy_clear) begin
       status_counters   <= '0;
       status_core_ready <= 1'b0;
     end else begin
