@@ -18,7 +18,7 @@ export PLATFORM_DIR THREADS RTL_FILES SYNTH_DIR FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/occ.v
 
 SDC := constraints/occ_common.sdc constraints/occ_func.sdc constraints/occ_shift.sdc
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC) $(LAYOUT_HOOK)
 
 # $(call hashed,stamp,inputs,recipe): runs the recipe unless the stamp holds
 # the hash of the inputs and the recipe.

@@ -4,12 +4,20 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 foreach master $sram_masters { read_lef $platform/lef/$master.lef }
 read_def $::env(PICTURE_DEF)
 
-# Supply and cell outlines only, so that the macros and the L read clearly.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/StdCells/*" visible true
-save_image -resolution 0.25 $::env(PICTURE)
+# Cells and macros over the outline, without the supply and signal wiring.
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    lappend options [list "Layers/[$layer getName]" false]
+}
+foreach kind {Signal Power Ground Clock} {
+    lappend options [list "Nets/$kind" false]
+}
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    set group 0
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+        select -type Instance -name $pattern -highlight $group
+        incr group
+    }
+}
+save_image -resolution 0.25 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE)

@@ -20,3 +20,6 @@ set_dont_use $dont_use
 # The layout times shift paths too, so that they get hold repair, while the
 # sign-off modes hold scan enable and test mode by case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Settings of the place-and-route tool itself, kept with the tools.
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
