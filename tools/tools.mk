@@ -9,3 +9,4 @@ REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) --remove-port scan_out
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+export LAYOUT_HOOK := tools/layout_hook.tcl
