@@ -162,6 +162,9 @@ module occ_depth_in (
   // Ready is a register. It falls for three cycles after each transfer, so
   // at most one pixel is accepted in four cycles, and it stays low while the
   // next pixel would close a frame whose output-side fields have no room.
+  // The synchronized reset also masks it at the pin, so that no transfer
+  // completes from the edge at which the core enters reset.
+  logic       ready_register;
   logic       started;
   logic [1:0] cooldown;
   logic       next_is_frame_end;
@@ -172,10 +175,10 @@ module occ_depth_in (
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      depth_ready <= 1'b0;
-      cooldown    <= '0;
+      ready_register <= 1'b0;
+      cooldown       <= '0;
     end else begin
-      depth_ready <= started && !transfer && cooldown <= 2'd1 && buffer_count_next != 2'd2
+      ready_register <= started && !transfer && cooldown <= 2'd1 && buffer_count_next != 2'd2
                   && !(next_is_frame_end && queue_full);
       if (transfer)
         cooldown <= 2'd3;
@@ -183,6 +186,8 @@ module occ_depth_in (
         cooldown <= cooldown - 2'd1;
     end
   end
+
+  assign depth_ready = ready_register && !core_reset;
 
   // ARMING
   // The first frame is armed when the core is ready, and every later frame
