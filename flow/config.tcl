@@ -5,9 +5,11 @@ set netlist $::env(NETLIST)
 set top rhodolite_occ
 set site asap7sc7p5t
 set corner_libs {}
+set fast_libs {}
 foreach vt {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        lappend corner_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        lappend corner_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt SS]
+        lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt FF]
     }
 }
 set sram_masters {fakeram_256x128 fakeram_256x64}

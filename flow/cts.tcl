@@ -1,4 +1,5 @@
 set start_db $::env(FLOW_DIR)/2_place.odb
+set fast_corner 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
@@ -52,7 +53,7 @@ check_placement
 
 report_clock_skew
 report_clock_latency -include_internal_latency -clock core_clk > $build/cts_latency.rpt
-foreach pin $sram_latency { report_arrival $pin }
+foreach pin $sram_latency { report_arrival -scene slow $pin }
 report_worst_slack -max
 report_tns
 report_worst_slack -min

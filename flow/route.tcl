@@ -1,4 +1,5 @@
 set start_db $::env(FLOW_DIR)/3_cts.odb
+set fast_corner 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers

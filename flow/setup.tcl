@@ -4,8 +4,20 @@ set_thread_count $::env(THREADS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach master $sram_masters { read_lef $platform/lef/$master.lef }
-foreach lib $corner_libs { read_liberty $lib }
-foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
+# The slow corner sets up the design; the fast one, from the clock tree on,
+# gives hold repair its own delays. The SRAMs have a typical view only.
+if {[info exists fast_corner]} {
+    define_corners slow fast
+    foreach lib $corner_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+    foreach master $sram_masters {
+        read_liberty -corner slow $platform/lib/NLDM/$master.lib
+        read_liberty -corner fast $platform/lib/NLDM/$master.lib
+    }
+} else {
+    foreach lib $corner_libs { read_liberty $lib }
+    foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
+}
 
 if {[info exists start_db]} {
     read_db $start_db
