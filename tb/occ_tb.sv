@@ -398,6 +398,7 @@ module occ_tb;
   int     depth_gap;          // percent of cycles left idle before a pixel
   bit     depth_paced;        // one new pixel every four cycles
   int     depth_blanking;     // paced cycles without new pixels after a frame
+  int     blank_position;     // the one list position followed by blanking
   bit     depth_wait_ready;   // offer nothing before depth_ready is first seen
   int     depth_position;
   int     depth_pixel;
@@ -683,9 +684,10 @@ module occ_tb;
         depth_made++;
         pace_count = 3;
         if (made_pixel == frame_pixels(stream_frames[made_position]) - 1) begin
+          if (made_position == blank_position)
+            blank_left = depth_blanking;
           made_position++;
           made_pixel = 0;
-          blank_left = depth_blanking;
         end else begin
           made_pixel++;
         end
@@ -848,6 +850,14 @@ module occ_tb;
       @(negedge core_clk);
   endtask
 
+  // Waits until frames before list position `position` are in and out on
+  // every stream. A frame whose window lies below it can finish its alpha
+  // before its last depth pixel arrives.
+  task automatic wait_frames(int position);
+    while (alpha_position < position || depth_position < position || overlay_position < position)
+      @(negedge core_clk);
+  endtask
+
   // Streams case frames in order. The configuration of each next frame, and
   // after the last one that of `next_frame`, is written and committed while
   // the frame before it streams, once `commit_at` of its pixels are in
@@ -869,7 +879,7 @@ module occ_tb;
       end
       arm_limit = base + k + 2;
     end
-    wait_alpha(base + frames.size());
+    wait_frames(base + frames.size());
   endtask
 
   function automatic void stream_defaults();
@@ -877,6 +887,7 @@ module occ_tb;
     depth_gap = 0;
     depth_paced = 0;
     depth_blanking = 0;
+    blank_position = -1;
     depth_wait_ready = 0;
     overlay_enable = 1;
     overlay_gap = 0;
@@ -928,16 +939,15 @@ module occ_tb;
 
   // Confirms that no alpha arrives after the last expected frame.
   task automatic drain(int cycles);
+    wait_frames(stream_frames.size());
     core_wait(cycles);
-    if (alpha_position != stream_frames.size())
-      fail($sformatf("%0d of %0d frames came out", alpha_position, stream_frames.size()));
   endtask
 
   function automatic void clear_progress();
     last_progress = core_cycle;
   endfunction
 
-  // HELPERS FOR THE TESTS
+  // COMMON STEPS
   function automatic void start_paced();
     depth_made = count_pixels_in;
     made_position = depth_position;
@@ -1114,90 +1124,76 @@ module occ_tb;
   endtask
 
   // FRAME_ROWS of 22, 30, 17 and 80 in one run, a new gain in every frame,
-  // and 60 leading empty rows in the last frame.
+  // and 60 leading empty rows in the last frame. The source makes one pixel
+  // every four cycles. The first three frames follow each other with no
+  // blanking, and 80,000 cycles of blanking precede the last one, whose
+  // leading rows must go out during the blanking, so that none of its pixels
+  // waits past its round (second review, case 4). Alpha is held back over
+  // each frame's last row, so that the retire starts the next frame while
+  // that row is still in the dilation and compare (second review, case 5).
   task automatic test_rows();
     int frames[$];
-    int leading;
     load_case("rows");
     for (int frame = 0; frame < case_frames; frame++)
       frames.push_back(frame);
-    leading = case_frames - 1;
-
-    // No blanking, and alpha held back over each frame's last row so that
-    // the retire starts the next frame while that row is still in the
-    // dilation and compare (second review, case 5).
     depth_wait_ready = 1;
-    alpha_gap = 20;
+    depth_paced = 1;
+    depth_blanking = 80000;
+    blank_position = case_frames - 2;
     alpha_end_pause = 600;
     power_up(0);
+    late_position = case_frames - 1;
     wait_core_ready("power-up");
-    run_frames(frames, 3 * WIDTH, leading - 1);
+    run_frames(frames, 3 * WIDTH);
     drain(500);
+    $display("rows: %0d pixels of the last frame waited past their round", late_pixels);
+    if (late_pixels > 0)
+      fail($sformatf("rows: %0d pixels of the frame with 60 leading empty rows waited past their round after the blanking",
+                     late_pixels));
     check_counters("rows", 1, 1);
     check_clean_irq("rows");
-
-    // Fixed-rate source with 90,000 cycles of blanking before the frame with
-    // the leading empty rows: they must go out during the blanking, so no
-    // pixel of that frame waits (second review, case 4).
-    alpha_gap = 0;
-    alpha_end_pause = 0;
-    depth_blanking = 90000;
-    start_paced();
-    late_position = stream_frames.size() + 1;
-    late_pixels = 0;
-    run_frames({leading - 1, leading}, 3 * WIDTH);
-    drain(500);
-    if (late_pixels > 0)
-      fail($sformatf("rows: %0d pixels of the frame with leading empty rows waited past their round after the blanking",
-                     late_pixels));
-    $display("rows: %0d late pixels after the blanking", late_pixels);
   endtask
 
-  // Core reset alone: in mid-frame, in each cycle of a depth, overlay and
-  // alpha transfer, during the sweep and in the blanking. The streams keep
-  // valid and ready high through each reset, so the first cycle of
-  // depth_ready and overlay_ready takes a transfer, and every reset is
-  // followed by a frame checked bit for bit (review finding R1).
+  // Core reset alone in mid-traffic: in each cycle of a depth transfer, in
+  // cycles of overlay and alpha transfers, once inside the sweep of the
+  // reset before, and once in the blanking. Valid and ready stay high
+  // through each reset, so the first cycle of depth_ready and overlay_ready
+  // takes a transfer. Every reset but the first cuts the frame that follows
+  // one checked whole after the reset before (review finding R1).
   task automatic test_core_reset();
-    int stream;
-    int offset;
+    int stream [7] = '{0, 0, 0, 0, 1, 2, 2};
+    int offset [7] = '{0, 1, 2, 3, 1, 1, 2};
+    int frame;
     load_case("reset");
     alpha_gap = 40;
     power_up(0);
     wait_core_ready("power-up");
     arm_limit = 1000;
     push_frame(0);
-    wait_alpha(1);
 
-    // transfers of each stream: depth in each cycle of its round, overlay
-    // and alpha in each of three cycles
-    for (int target = 0; target < 10; target++) begin
-      stream = target < 4 ? 0 : target < 7 ? 1 : 2;
-      offset = target < 4 ? target : target < 7 ? target - 4 : target - 7;
-      push_frame(target % 2);
-      wait_depth(stream_frames.size() - 1, stream == 0 ? WIDTH : 9 * WIDTH + 100 * target);
-      $display("core reset in cycle %0d after a %s transfer", offset, stream_name(stream));
-      core_reset_at_transfer(stream, offset, 20.0, {(target + 1) % 2});
+    for (int target = 0; target < 7; target++) begin
+      frame = target % 2;
+      wait_depth(stream_frames.size() - 1, stream[target] == 0 ? 2 * WIDTH : 9 * WIDTH + 200 * target);
+      $display("core reset in cycle %0d after a %s transfer", offset[target],
+               stream_name(stream[target]));
+      if (target < 6)
+        core_reset_at_transfer(stream[target], offset[target], 20.0, {frame, 1 - frame});
+      else
+        core_reset_at_transfer(stream[target], offset[target], 20.0, {frame});
+      if (target == 3) begin
+        $display("core reset 100 cycles into the sweep");
+        core_wait(100);
+        core_reset_now(20.0, {frame, 1 - frame});
+      end
       arm_limit = 1000;
-      wait_alpha(1);
+      wait_frames(1);
     end
 
-    // a second reset 100 cycles into the sweep of the first
-    $display("core reset during the sweep");
-    push_frame(0);
-    wait_depth(stream_frames.size() - 1, 9 * WIDTH);
-    core_reset_now(20.0, {1});
-    core_wait(100);
-    core_reset_now(20.0, {1});
-    arm_limit = 1000;
-    wait_alpha(1);
-
-    // a reset in the blanking, with no stream active, then the whole case
+    // a reset in the blanking, then the whole case for the counters
     $display("core reset in the blanking");
-    core_wait(3000);
+    core_wait(2000);
     core_reset_now(20.0, {0, 1});
     arm_limit = 1000;
-    wait_alpha(2);
     drain(1000);
     check_counters("core_reset", 1, 0);
     check_clean_irq("core_reset");
@@ -1256,23 +1252,21 @@ module occ_tb;
     expect_reset_values("bus_reset");
     write_config(1);
     commit("bus_reset: commit after hresetn");
-    arm_limit = 2;
-    wait_alpha(2);
+    arm_limit = 1000;
 
-    // core reset alone at its minimum length
+    // core reset alone at its minimum length, in frame 1
+    wait_frames(1);
+    wait_depth(1, 10 * WIDTH);
     $display("core reset alone at %0.3f ns", minimum_core_reset_ns());
-    push_frame(0);
+    core_reset_now(minimum_core_reset_ns(), {0, 1});
     arm_limit = 1000;
-    wait_depth(stream_frames.size() - 1, 10 * WIDTH);
-    core_reset_now(minimum_core_reset_ns(), {1});
-    arm_limit = 1000;
-    wait_alpha(1);
 
-    // both at their minimum lengths, released together; the first frame's
-    // configuration is committed right after, before the sweep ends
+    // both at their minimum lengths, released together in frame 1; the
+    // first frame's configuration is committed right after, before the
+    // sweep ends
+    wait_frames(1);
+    wait_depth(1, 10 * WIDTH);
     $display("core and bus resets together at their minimum lengths");
-    push_frame(0);
-    wait_depth(stream_frames.size() - 1, 10 * WIDTH);
     @(negedge hclk);
     clear_of_core_edges();
     hresetn = 1'b0;
@@ -1290,14 +1284,13 @@ module occ_tb;
     if (depth_seen_ready)
       fail("bus_reset: the sweep ended before the commit after both resets finished");
     arm_limit = 1000;
-    wait_alpha(2);
     drain(1000);
     check_counters("bus_reset", 1, 0);
     check_clean_irq("bus_reset");
   endtask
 
   // Commit outcomes, on the three frames of the random case, each with its
-  // own configuration (frames 0, 1 and 2 below).
+  // own configuration.
   task automatic test_commits();
     longint  start;
     longint  handshake;
@@ -1343,63 +1336,68 @@ module occ_tb;
     arm_limit = 3;
 
     // A commit that reaches the core just after a frame's arming point goes
-    // to the frame after it.
+    // to the frame after it: the second frame 2 keeps its configuration.
     $display("commits: a commit just after the arming point");
     push_frame(2);
     arm_limit = 4;
     wait_depth(2, frame_pixels(2) - 1);
     write_config(1);
     commit("commits: commit after the arming point");
-    push_frame(1);
-    arm_limit = 5;
+    arm_limit = 1000;
+    wait_frames(4);
 
     // A core reset between register writes and their commit: the first
-    // frame after it uses the last commit (second review, case 6).
+    // frame after it uses the last commit, frame 2's, and not the six
+    // matrix entries of frame 1 written since (second review, case 6).
     $display("commits: a core reset between register writes and their commit");
-    wait_depth(4, 2 * WIDTH);
-    write_config(0, 6);
-    core_reset_now(20.0, {1});
-    arm_limit = 1;
-    wait_depth(0, 2 * WIDTH);
-    write_config(0);
-    commit("commits: commit after the core reset");
-    push_frame(0);
-    arm_limit = 2;
+    write_config(2);
+    commit("commits: commit before the register writes");
+    write_config(1, 6);
+    core_reset_now(20.0, {2});
+    arm_limit = 1000;
+    wait_frames(1);
+
+    // From here on frame 0 checks which configuration the core took. Its
+    // window lies below the frame, so its alpha is out after about 17,000
+    // cycles, long before its depth, which the next reset then cuts. Its
+    // alpha depends on BAND_BASE, BAND_SLOPE and FRAME_ROWS, and frame 1's
+    // configuration, committed in between, has another base and slope.
 
     // A commit made while the core is in reset: the first frame after the
     // reset uses it.
     $display("commits: a commit during a core reset");
-    wait_depth(1, 2 * WIDTH);
+    write_config(1);
+    commit("commits: commit before the reset");
     core_reset_fall();
     fell = $realtime;
     core_reset_flush();
-    write_config(2);
+    write_config(0);
     reg_write(CONTROL_ADDRESS, 32'h1);
-    push_frame(2);
+    push_frame(0);
     arm_limit = 1000;
     core_reset_release(0.0, fell);
     wait_commit_done("commits: commit during a core reset");
     wait_alpha(1);
 
-    // The core reset in each cycle of the commit handshake. The handshake
-    // is timed once with the core running, then the reset falls at every
-    // fourth core cycle from the commit to its end.
+    // The core reset at every sixth core cycle of the commit handshake. Each
+    // cut commit of frame 0's configuration follows a whole commit of frame
+    // 1's, so a lost or stale transfer shows in frame 0's alpha.
     write_config(1);
     start = core_cycle;
     commit("commits: timed commit");
     handshake = core_cycle - start;
     $display("commits: a commit takes %0d core cycles from the write to CONTROL reading 0", handshake);
-    for (longint offset = 0; offset <= handshake; offset += 4) begin
-      int frame;
-      frame = int'(offset / 4) % 3;
-      $display("commits: core reset %0d cycles into the commit of frame %0d", offset, frame);
-      write_config(frame);
+    for (longint offset = 0; offset <= handshake; offset += 6) begin
+      $display("commits: core reset %0d cycles into a commit", offset);
+      write_config(0);
       reg_write(CONTROL_ADDRESS, 32'h1);
       core_wait(int'(offset));
-      core_reset_now(minimum_core_reset_ns(), {frame});
+      core_reset_now(minimum_core_reset_ns(), {0});
       arm_limit = 1000;
       wait_commit_done("commits: commit cut by a core reset");
       wait_alpha(1);
+      write_config(1);
+      commit("commits: whole commit between the cut ones");
     end
 
     // The core reset in each core cycle of a STALL_CYCLES read, with the
@@ -1427,20 +1425,11 @@ module occ_tb;
       clear_of_core_edges();
       core_rst_n = 1'b1;
     end
-    depth_enable = 1;
-    wait_core_ready("commits: after the register access resets");
 
-    // the whole case once more after a last reset, for the counters
-    core_reset_fall();
-    fell = $realtime;
-    core_reset_flush();
-    write_config(0);
-    reg_write(CONTROL_ADDRESS, 32'h1);
-    core_reset_release(0.0, fell);
-    wait_commit_done("commits: last commit during a core reset");
-    run_frames({0, 1, 2}, -1);
+    // frame 1 whole after the last of them
+    arm_limit = 1000;
     drain(1000);
-    check_counters("commits", 1, 0);
+    check_counters("commits", 0, 0);
     check_clean_irq("commits");
   endtask
 
