@@ -71,8 +71,10 @@ check-floorplan: place
 check-floorplan-case: place
 	sh tests/cases/floorplan_rotated_macro.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
 
+# The placement picture at 0.25 um a pixel, and a small copy for the run records.
 picture: place
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$(FLOW_DIR)/placed.png $(PICTURE) flow/picture.tcl
+	convert $(FLOW_DIR)/placed.png -resize 50% -colors 4 -posterize 4 $(FLOW_DIR)/placed_small.png
 
 ci-flow: place eqcheck early check-floorplan check-floorplan-case
 

@@ -34,4 +34,4 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Settings of the place-and-route tool itself, kept with the tools.
-if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} { source $::env(LAYOUT_HOOK) }

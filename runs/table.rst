@@ -1,0 +1,63 @@
+Runs
+====
+
+Slacks are in ps at the SS corner (0.63 V, 100 C) with 5% OCV, 10% on the
+SRAMs and 27 ps of setup uncertainty on the core clock. Hold is the worst of
+the slow and fast corners from the clock tree on, and ideal before it. Area
+is standard-cell area in um2; the ten SRAMs add 12,640 um2 to every row.
+Cells exclude taps, fill and macros. Figures that rest on the SRAM timing are
+estimates, because the SRAMs have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - cells
+   * - r01
+     - 163a9ff
+     - synthesis
+     - -84 (estimate)
+     -
+     -
+     -
+     -
+     - 5,000
+     - 33,514
+   * - r02
+     - 163a9ff
+     - placement
+     - -1,131.3
+     - -32,150.8
+     - -5.7 (ideal clocks)
+     -
+     -
+     - 6,320
+     - not recorded
+   * - r03
+     - db10d95
+     - placement
+     - -1,131.2
+     - -1,137.9
+     - -5.2 (ideal clocks)
+     -
+     -
+     - 6,415
+     - not recorded
+   * - r04
+     - a7eedf4
+     - routing
+     - -1,288.4
+     - -1,288.4
+     - 8.6
+     - 0
+     - 0
+     - 6,854
+     - 42,684
