@@ -506,6 +506,8 @@ module occ_tb;
   bit     overlay_blocked;
   bit     alpha_blocked;
   bit     edge_check;
+  int     ready_rises;             // depth_ready rising after a core reset
+  int     first_cycle_transfers;   // of them, with depth and overlay valid waiting
 
   // CORE-DOMAIN MONITORS
   always @(posedge core_clk) begin
@@ -525,6 +527,9 @@ module occ_tb;
       reset_edges = 0;
       if (depth_blocked && depth_ready === 1'b1) begin
         depth_blocked = 0;
+        ready_rises++;
+        if (depth_valid && overlay_valid)
+          first_cycle_transfers++;
         if (core_cycle - release_cycle < SWEEP)
           fail($sformatf("depth_ready rose %0d cycles after the reset, before the %0d-cycle sweep",
                          core_cycle - release_cycle, SWEEP));
@@ -1168,6 +1173,9 @@ module occ_tb;
     alpha_gap = 40;
     power_up(0);
     wait_core_ready("power-up");
+    core_wait(2);
+    ready_rises = 0;
+    first_cycle_transfers = 0;
     arm_limit = 1000;
     push_frame(0);
 
@@ -1195,6 +1203,11 @@ module occ_tb;
     core_reset_now(20.0, {0, 1});
     arm_limit = 1000;
     drain(1000);
+    $display("core_reset: %0d of %0d starts after a reset took depth and overlay in their first cycle",
+             first_cycle_transfers, ready_rises);
+    if (first_cycle_transfers != ready_rises)
+      fail($sformatf("core_reset: depth and overlay waited with valid high at only %0d of %0d starts after a reset",
+                     first_cycle_transfers, ready_rises));
     check_counters("core_reset", 1, 0);
     check_clean_irq("core_reset");
     reg_expect(STATUS_ADDRESS, 32'h1, 32'h3, "core_reset: STATUS after the frames");
