@@ -39,12 +39,14 @@ all: place
 
 synth:
 	$(call hashed,$(SYNTH_DIR)/synth.stamp,tools/synth.tcl $(SDC) $(RTL_FILES),$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/synth.log | tr '\n' ' '; echo
 
 floorplan: synth
 	$(call hashed,$(FLOW_DIR)/floorplan.stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; })
 
 place: floorplan
 	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
+	@grep -E '^(OUTLINE|FLOORPLAN)' $(FLOW_DIR)/floorplan.log; grep -E '^(worst slack|tns)' $(FLOW_DIR)/place.log
 
 cts: place
 	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
@@ -59,6 +61,7 @@ eqcheck: place
 		rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
 		{ $(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }; } && \
 		cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; })
+	@grep -o 'Verdict: [A-Z]*[^:]*' $(EQUIV_DIR)/run.log
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def

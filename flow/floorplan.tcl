@@ -125,7 +125,8 @@ proc ports {patterns} {
     return [lsort -dictionary -unique $names]
 }
 
-proc place_row {names layer edge start} {
+proc place_row {names layer edge start {pitch ""}} {
+    if {$pitch eq ""} { set pitch $::pin_pitch }
     set position $start
     foreach name $names {
         switch $edge {
@@ -136,7 +137,7 @@ proc place_row {names layer edge start} {
                 place_pin -pin_name $name -layer $layer -location [list [expr {$::notch_x - $::notch_pin_inset - 0.042}] $track] -pin_size {0.084 0.024}
             }
         }
-        set position [expr {$position + $::pin_pitch}]
+        set position [expr {$position + $pitch}]
     }
     return $position
 }
@@ -146,9 +147,17 @@ set west_names [concat [ports {core_clk core_rst_n}] [ports depth_*]]
 set west_free [expr {$top_y - $pair_gap - $bank_height - $m}]
 set west_start [expr {$m + max(0.5, ($west_free - [llength $west_names] * $pin_pitch) / 2)}]
 place_row $west_names M4 west $west_start
-set next [place_row [concat [ports {scan_en test_mode}] [ports scan_in*] [ports scan_out*]] M5 south $south_pin_start]
-set next [place_row [concat [ports {hclk hresetn}] [ports ahb_*] [ports irq]] M5 south [expr {$next + 2.0}]]
-place_row [ports overlay_*] M5 south [expr {$next + 2.0}]
+# South pins stay west of the south bank pairs, closer than the usual pitch
+# where the stretch needs it, on whole M5 tracks.
+set test_names [concat [ports {scan_en test_mode}] [ports scan_in*] [ports scan_out*]]
+set fabric_names [concat [ports {hclk hresetn}] [ports ahb_*] [ports irq]]
+set overlay_names [ports overlay_*]
+set south_count [expr {[llength $test_names] + [llength $fabric_names] + [llength $overlay_names]}]
+set south_end [expr {$east_x - $pair_gap - $pair_width - $edge_gap - 2.0}]
+set south_pitch [expr {min($pin_pitch, floor(($south_end - $south_pin_start - 4.0) / $south_count / 0.048) * 0.048)}]
+set next [place_row $test_names M5 south $south_pin_start $south_pitch]
+set next [place_row $fabric_names M5 south [expr {$next + 2.0}] $south_pitch]
+place_row $overlay_names M5 south [expr {$next + 2.0}] $south_pitch
 place_row [ports alpha_*] M4 notch [expr {$notch_y + $notch_pin_start}]
 
 source flow/power.tcl
