@@ -271,8 +271,13 @@ module occ_dilate (
     .gated_clk   (write_clk)
   );
 
+  // Each lane is written under a constant index, because the Yosys reading
+  // of a part-select write with a variable base wrote lane 0 only.
   always_ff @(posedge write_clk) begin
-    write_data[16*lane +: 16] <= retire_pixel_depth;
+    for (int index = 0; index < 4; index++) begin
+      if (lane == 2'(index))
+        write_data[16*index +: 16] <= retire_pixel_depth;
+    end
     if (lane == 2'd3) begin
       write_word  <= column[9:2];
       write_upper <= write_select;
