@@ -10,6 +10,8 @@ global_placement -density $place_density -timing_driven -skip_io
 source flow/scan_stitch.tcl
 
 # PLACEMENT WITH CHAINS
+# Every switching port gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
