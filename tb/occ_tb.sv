@@ -1413,28 +1413,47 @@ module occ_tb;
       commit("commits: whole commit between the cut ones");
     end
 
-    // The core reset in each core cycle of a STALL_CYCLES read, with the
-    // counters still: the read returns the old snapshot or the cleared one.
-    // The stall count comes from depth_valid held high through the sweep.
+    // The core reset in each core cycle of a STALL_CYCLES read. Reads run
+    // back to back through the reset, with the counters still before it:
+    // each returns the old snapshot or the cleared one whole, never the old
+    // one after the cleared one, and the cleared one within 40 reads, twice
+    // the age that a snapshot may have. STATUS then shows the core not
+    // ready. The stall count comes from depth_valid held high through the
+    // sweep.
     for (int offset = 0; offset < 10; offset++) begin
+      bit cleared;
       depth_enable = 1;
       wait_core_ready("commits: reset in a register access");
       depth_enable = 0;
       core_wait(40);
       hclk_wait(30);
       reg_read(STALL_ADDRESS, stall_before);
+      if (stall_before == 32'h0)
+        fail("commits: STALL_CYCLES is 0 before the reset, so the reads prove nothing");
       reset_delay = offset * core_period + core_period / 5.0 + 2.0;
       -> schedule_reset;
-      reg_read(STALL_ADDRESS, stall_during);
-      if (stall_during !== stall_before && stall_during !== 32'h0)
-        fail($sformatf("commits: STALL_CYCLES read during a core reset gives %0d, neither %0d nor 0",
-                       stall_during, stall_before));
-      if (stall_before == 32'h0)
-        fail("commits: STALL_CYCLES is 0 before the reset, so the read proves nothing");
+      ahb_ops = {};
+      for (int index = 0; index < 40; index++)
+        ahb_ops.push_back(read_op(STALL_ADDRESS));
+      ahb_ops.push_back(read_op(STATUS_ADDRESS));
+      ahb_run();
+      if (ahb_reads[40][0] !== 1'b0)
+        fail($sformatf("commits: STATUS reads 0x%08h 40 cycles into a core reset, with CORE_READY set",
+                       ahb_reads[40]));
+      void'(ahb_reads.pop_back());
+      cleared = 0;
+      foreach (ahb_reads[index]) begin
+        if (ahb_reads[index] === 32'h0)
+          cleared = 1;
+        else if (ahb_reads[index] !== stall_before || cleared)
+          fail($sformatf("commits: STALL_CYCLES read %0d of a core reset gives %0d after %0d and %s",
+                         index, ahb_reads[index], stall_before, cleared ? "0" : "nothing else"));
+      end
+      if (!cleared)
+        fail("commits: STALL_CYCLES still reads the old count 40 reads after a core reset");
       core_reset_flush();
       push_frame(1);
       depth_enable = 1;
-      hclk_wait(4);
       clear_of_core_edges();
       core_rst_n = 1'b1;
     end
