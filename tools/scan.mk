@@ -14,7 +14,7 @@ SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_shift
 
 .PHONY: scan scan-case
 
-$(SCAN_CELLS): $(SCAN_MODELS)
+$(SCAN_CELLS) &: $(SCAN_MODELS)
 	@mkdir -p $(SCAN_DIR)/cells
 	@for vt in $(SCAN_FLAVOURS); do for model in $(SCAN_MODELS); do \
 		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SCAN_DIR)/cells/$${vt}_$$(basename $$model); \
