@@ -61,3 +61,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,854
      - 42,684
+   * - r05
+     - ec18a6c
+     - routing, sign-off timing and layout
+     - -1,318.2
+     - -1,318.2
+     - 7.5
+     - 0
+     - 0
+     - 6,895
+     - 43,210
