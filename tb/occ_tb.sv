@@ -31,7 +31,7 @@ module occ_tb;
   real    core_period;
   logic   core_clk = 1'b0;
   logic   hclk = 1'b0;
-  longint core_cycle;
+  longint core_cycle = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -47,7 +47,7 @@ module occ_tb;
 
   // Keeps a reset edge at least 60 ps away from every core clock edge, so
   // that the bench and the synchronizer agree on the edge that first sees it.
-  realtime last_core_edge;
+  realtime last_core_edge = 0;
 
   task automatic clear_of_core_edges();
     real since;
@@ -125,7 +125,7 @@ module occ_tb;
   );
 
   // RESULTS
-  int    errors;
+  int    errors = 0;
   string first_errors[$];
 
   function automatic void fail(string message);
@@ -156,7 +156,7 @@ module occ_tb;
   logic [16:0] overlay_file [MAX_PIXELS + 1];
   logic [8:0]  alpha_file [MAX_PIXELS + 1];
   logic [32:0] counter_file [COUNTERS + 1];
-  int          case_frames;
+  int          case_frames = 0;
   int          frame_rows [MAX_FRAMES];
   int          frame_offset [MAX_FRAMES];
   logic [31:0] frame_fields [MAX_FRAMES][FIELDS];
@@ -262,9 +262,9 @@ module occ_tb;
 
   ahb_op_t     ahb_ops[$];
   logic [31:0] ahb_reads[$];
-  bit          ahb_release_reset;  // raise hresetn with the first address phase
-  bit          ahb_release_core;   // and core_rst_n with it
-  longint      ahb_transfers;
+  bit          ahb_release_reset = 0;  // raise hresetn with the first address phase
+  bit          ahb_release_core = 0; // and core_rst_n with it
+  longint      ahb_transfers = 0;
 
   function automatic ahb_op_t write_op(logic [11:0] address, logic [31:0] data);
     return '{select: 1'b1, trans: 2'b10, ready: 1'b1, write: 1'b1, size: 3'b010,
@@ -388,64 +388,64 @@ module occ_tb;
   // goes out only when arm_limit is above its list position plus one, so the
   // next frame's configuration is committed before its arming point.
   int     stream_frames[$];
-  longint stream_pixels;
-  int     arm_limit;
-  longint last_progress;
+  longint stream_pixels = 0;
+  int     arm_limit = 0;
+  longint last_progress = 0;
   int     progress_limit = 300000;
 
   // depth source
-  bit     depth_enable;
-  int     depth_gap;          // percent of cycles left idle before a pixel
-  bit     depth_paced;        // one new pixel every four cycles
-  int     depth_blanking;     // paced cycles without new pixels after a frame
-  int     blank_position;     // the one list position followed by blanking
-  bit     depth_wait_ready;   // offer nothing before depth_ready is first seen
-  int     depth_position;
-  int     depth_pixel;
-  bit     depth_taken;
-  bit     depth_seen_ready;
-  longint depth_made;
-  int     made_position;
-  int     made_pixel;
-  int     pace_count;
-  int     blank_left;
+  bit     depth_enable = 0;
+  int     depth_gap = 0;             // percent of cycles left idle before a pixel
+  bit     depth_paced = 0;           // one new pixel every four cycles
+  int     depth_blanking = 0;        // paced cycles without new pixels after a frame
+  int     blank_position = 0;        // the one list position followed by blanking
+  bit     depth_wait_ready = 0;      // offer nothing before depth_ready is first seen
+  int     depth_position = 0;
+  int     depth_pixel = 0;
+  bit     depth_taken = 0;
+  bit     depth_seen_ready = 0;
+  longint depth_made = 0;
+  int     made_position = 0;
+  int     made_pixel = 0;
+  int     pace_count = 0;
+  int     blank_left = 0;
   longint made_cycle[$];
-  longint last_depth_cycle;
-  bit [1:0] depth_corrupt [longint];   // bit 0 flips sof, bit 1 flips eol
+  longint last_depth_cycle = 0;
+  bit [1:0] depth_corrupt [longint]; // bit 0 flips sof, bit 1 flips eol
 
   // overlay source
-  bit     overlay_enable;
-  int     overlay_gap;
-  int     overlay_position;
-  int     overlay_pixel;
-  bit     overlay_taken;
+  bit     overlay_enable = 0;
+  int     overlay_gap = 0;
+  int     overlay_position = 0;
+  int     overlay_pixel = 0;
+  bit     overlay_taken = 0;
   bit     overlay_corrupt [longint];
 
   // alpha sink
-  int     alpha_gap;          // percent of cycles with alpha_ready low
-  int     alpha_end_pause;    // cycles of alpha_ready low at each frame's last row
-  longint alpha_pause_until;
-  int     alpha_position;
-  int     alpha_pixel;
-  int     alpha_frame_errors;
-  bit     alpha_waiting;
-  logic [9:0] alpha_held;
+  int     alpha_gap = 0;             // percent of cycles with alpha_ready low
+  int     alpha_end_pause = 0;       // cycles of alpha_ready low at each frame's last row
+  longint alpha_pause_until = 0;
+  int     alpha_position = 0;
+  int     alpha_pixel = 0;
+  int     alpha_frame_errors = 0;
+  bit     alpha_waiting = 0;
+  logic [9:0] alpha_held = 0;
 
   // counts since the last core reset
-  longint count_frames_in;
-  longint count_frames_out;
-  longint count_pixels_in;
-  longint count_invalid;
-  longint count_stall;
-  longint count_depth_framing;
-  longint count_overlay_framing;
-  longint depth_handshakes;
-  longint overlay_handshakes;
-  longint alpha_handshakes;
+  longint count_frames_in = 0;
+  longint count_frames_out = 0;
+  longint count_pixels_in = 0;
+  longint count_invalid = 0;
+  longint count_stall = 0;
+  longint count_depth_framing = 0;
+  longint count_overlay_framing = 0;
+  longint depth_handshakes = 0;
+  longint overlay_handshakes = 0;
+  longint alpha_handshakes = 0;
 
   // paced-source figures
   int     late_position = -1;
-  int     late_pixels;
+  int     late_pixels = 0;
   longint frame_first_cycle [int];
   longint frame_last_cycle [int];
   longint frame_window_cycle [int];
@@ -500,14 +500,15 @@ module occ_tb;
   // RESET WATCH
   // From the third core edge after core_rst_n falls no handshake may complete
   // until the ready or valid of that stream rises again after the reset.
-  int     reset_edges;
-  longint release_cycle;
-  bit     depth_blocked;
-  bit     overlay_blocked;
-  bit     alpha_blocked;
-  bit     edge_check;
-  int     ready_rises;             // depth_ready rising after a core reset
-  int     first_cycle_transfers;   // of them, with depth and overlay valid waiting
+  int     reset_edges = 0;
+  longint release_cycle = 0;
+  bit     depth_blocked = 0;
+  bit     overlay_blocked = 0;
+  bit     alpha_blocked = 0;
+  bit     edge_check = 0;
+  bit     monitors_on = 0;           // the first core reset has acted
+  int     ready_rises = 0;           // depth_ready rising after a core reset
+  int     first_cycle_transfers = 0; // of them, with depth and overlay valid waiting
 
   // CORE-DOMAIN MONITORS
   always @(posedge core_clk) begin
@@ -517,6 +518,7 @@ module occ_tb;
     if (!core_rst_n) begin
       reset_edges++;
       if (reset_edges == 3) begin
+        monitors_on = 1;
         depth_blocked = 1;
         overlay_blocked = 1;
         alpha_blocked = 1;
@@ -606,7 +608,7 @@ module occ_tb;
     end
 
     // alpha
-    if (alpha_waiting && reset_edges == 0 && !alpha_blocked) begin
+    if (monitors_on && alpha_waiting && reset_edges == 0 && !alpha_blocked) begin
       if (alpha_valid !== 1'b1)
         fail("alpha_valid fell before its transfer completed");
       else if ({alpha_data, alpha_sof, alpha_eol} !== alpha_held)
@@ -614,7 +616,7 @@ module occ_tb;
     end
     alpha_waiting = alpha_valid === 1'b1 && !alpha_ready;
     alpha_held = {alpha_data, alpha_sof, alpha_eol};
-    if (alpha_valid === 1'b1 && alpha_ready) begin
+    if (monitors_on && alpha_valid === 1'b1 && alpha_ready) begin
       last_progress = core_cycle;
       alpha_handshakes++;
       if (alpha_blocked)
@@ -746,7 +748,7 @@ module occ_tb;
     end
 
     // alpha
-    if (core_cycle < alpha_pause_until)
+    if (!monitors_on || core_cycle < alpha_pause_until)
       alpha_ready <= 1'b0;
     else
       alpha_ready <= alpha_gap == 0 || $urandom_range(99) >= alpha_gap;
@@ -754,8 +756,8 @@ module occ_tb;
 
   // FABRIC-DOMAIN MONITOR
   // The slave has no wait states and never answers ERROR.
-  bit bus_check;
-  int irq_high_cycles;
+  bit bus_check = 0;
+  int irq_high_cycles = 0;
 
   always @(negedge hclk) begin
     if (bus_check && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
@@ -770,7 +772,7 @@ module occ_tb;
   // The core reset falls at a time unrelated to either clock edge.
   // A reset scheduled from the test, to fall inside a bus transfer
   event schedule_reset;
-  real  reset_delay;
+  real  reset_delay = 0;
 
   always @(schedule_reset) begin
     #(reset_delay);
@@ -1712,7 +1714,7 @@ module occ_tb;
 
   // TEST SELECTION
   string test_name;
-  int    seed;
+  int    seed = 0;
 
   initial begin
     realtime start;
