@@ -23,6 +23,8 @@ set utilization 0.54                 ;# cells and macros over the L
 set notch_width 0.40                 ;# share of the die width
 set notch_height 0.35                ;# share of the die height
 set core_margin 1.08                 ;# four rows
+set notch_x [expr {round($die_side * (1.0 - $notch_width) / 0.054) * 0.054}]
+set notch_y [expr {round($die_side * (1.0 - $notch_height) / 0.27) * 0.27}]
 set edge_gap 0.0                     ;# macros sit flush with the core edge
 set bank_channel 20.0                ;# between the two banks of a pair
 set pair_gap 6.48                    ;# between stacked or adjacent pairs
@@ -47,6 +49,8 @@ set macro_strap_m5 {0.12 0.072 2.16 0.6}
 
 # PLACEMENT
 set place_density 0.64
+set strip_pattern {^u_(compare|dilate)\.}
+set strip_extension 20.0             ;# strip reaches below the notch edge
 set routing_layers M2-M7
 set clock_layers M4-M7
 

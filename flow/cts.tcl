@@ -9,17 +9,6 @@ set_wire_rc -clock -layer M5
 # ROOT
 # The core tree starts from a buffer at the inner corner of the L, which is
 # about as far from both arms.
-set notch_x 0
-set notch_y 0
-set die_x [um [[$block getDieArea] xMax]]
-set die_y [um [[$block getDieArea] yMax]]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-    lassign [lmap value $point { um $value }] x y
-    if {$x > 0 && $x < $die_x && $y > 0 && $y < $die_y} {
-        set notch_x $x
-        set notch_y $y
-    }
-}
 set root [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets core_clk] \
     -location [list [expr {$notch_x - $clock_root_offset}] [expr {$notch_y - $clock_root_offset}]] \
     -buffer_name core_clk_root -net_name core_clk_tree]

@@ -34,8 +34,6 @@ set site_width 0.054
 set wanted [expr {sqrt($l_area / (1.0 - $notch_width * $notch_height)) + 2 * $core_margin}]
 set wanted [expr {ceil($wanted / $row_height) * $row_height}]
 set side $die_side
-set notch_x [expr {round($side * (1.0 - $notch_width) / $site_width) * $site_width}]
-set notch_y [expr {round($side * (1.0 - $notch_height) / $row_height) * $row_height}]
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, side %.3f um (this netlist asks for %.3f), notch corner (%.3f, %.3f)" \
     $cell_area $macro_area $side $wanted $notch_x $notch_y]
 

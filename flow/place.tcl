@@ -5,6 +5,24 @@ proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnit
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
+# LOGIC STRIP
+# The dilation and compare registers stay in the strip along the notch edge,
+# between the line buffer pins and the alpha pins. Their logic follows them.
+set strip_box [list [expr {$notch_x - $core_margin - $strip_width}] [expr {$notch_y - $strip_extension}] \
+    [expr {$notch_x - $core_margin}] [expr {$die_side - $core_margin}]]
+set region [odb::dbRegion_create $block strip]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $strip_box { expr {round($value * [$block getDefUnits])} }]
+set group [odb::dbGroup_create $region strip]
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[regexp $strip_pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr fenced
+    }
+}
+puts "PLACEMENT $fenced registers of the dilation and compare units kept to the strip"
+
 # FIRST PLACEMENT
 global_placement -density $place_density -timing_driven -skip_io
 source flow/scan_stitch.tcl
@@ -18,6 +36,11 @@ repair_design
 repair_timing -setup
 detailed_placement
 global_connect
+
+# The strip only guides placement. Later stages move its cells freely, so
+# that clock and hold buffers are legalized without it.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # CHECKS
 # The stage fails on an illegal cell or macro, a supply pin off its net, a
