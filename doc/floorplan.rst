@@ -81,8 +81,11 @@ The west pairs stack from the top edge with 6.48 um between them, which
 leaves 26 um at the south end of the west edge for the depth pins and the
 reprojection. The south pairs stand side by side with 6.48 um between them.
 
-The line buffers face a 40 um strip along the notch's inner edge that is
-meant for the dilation, compare and alpha registers. Side by side they would
+The line buffers face a 40 um strip along the notch's inner edge that holds
+the dilation, compare and alpha registers. Placement keeps the 758 registers
+of ``u_dilate`` and ``u_compare`` to a region over the strip, reaching 20 um
+below the notch edge, and drops the region once the cells are placed, so that
+the clock tree and hold repair are not hemmed in by it. Side by side they would
 narrow that strip to 19.5 um, so they stack in one column. The lower one then
 reaches 20.5 um below the notch edge, 41 um west of the inner corner.
 
@@ -165,8 +168,8 @@ about equal distance from both arms. The SRAM clock pins are ordinary sinks
 of the register tree, and their latency falls inside the registers' range.
 The tree is estimated with M5's wire values. After the tree the constraints
 are read again, so that the port budgets count from the mean clock arrival.
-Run r04 has 16.8 ps of skew on the core tree (282 to 299 ps of latency) and
-6.7 ps on the fabric tree.
+Run r06 has 24.2 ps of skew on the core tree (297 to 321 ps of latency) and
+9.9 ps on the fabric tree.
 
 Scan
 ----
@@ -198,5 +201,4 @@ Margins
   r02 to r04).
 * Hold: 10 ps of margin in repair, at the fast corner as well.
 * Area: 54% at the floorplan leaves 46% of the L free for the tree, repair
-  and hold buffers. The picture of the placement shows the logic gathered in
-  the middle of the L, with the strip along the notch edge nearly empty.
+  and hold buffers, of which hold repair alone adds about 5,000 (run r06).

@@ -53,7 +53,7 @@ Failing ends by unit in r03: u_bus_reset_sync 1 (-1,131.2 ps), u_reproject 3
 The picture of r04's placement (``r04_placed.png``) shows the same shape. The
 logic gathers in the middle of the L and in the bank channels, and the strip
 along the notch edge stays nearly empty although the alpha pins are there.
-The alpha budget is met, so we did not fence the compare unit into the strip.
+r06 guides the dilation and compare registers into it.
 
 Open: the hresetn path needs the RTL to take the core copy of hresetn from a
 fabric register, so that the crossing starts at a flop.

@@ -71,3 +71,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,895
      - 43,210
+   * - r06
+     - 4ef13a2
+     - routing
+     - -1,286.3
+     - -1,286.3
+     - 7.1
+     - 0
+     - 0
+     - 6,801
+     - 42,499
