@@ -233,7 +233,8 @@ Counters and status bits from the core are a snapshot, refreshed by a handshake 
      - core cycles in which ``depth_valid`` was high and ``depth_ready`` low
 
 The counters are 32 bits, wrap, and are cleared by the core reset.
-``IRQ_STATUS`` bits 1 to 3 are set when the snapshot shows ``FRAMES_IN``, ``FRAMES_OUT`` or either framing counter changed.
+``IRQ_STATUS`` bits 1 to 3 are set when the snapshot shows ``FRAMES_IN``, ``FRAMES_OUT`` or either framing counter changed to a value other than zero, so a core reset that clears the counters raises no interrupt.
+The snapshot keeps running while the core alone is in reset, so ``STATUS.CORE_READY`` reads 0 and the counters read 0 within about 20 ``hclk`` cycles of the core reset.
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is high in both.
 
 Configuration registers are ``MATRIX_ij``, ``THRESH_NEAR``, ``THRESH_FAR``, ``BAND_BASE``, ``BAND_SLOPE``, ``FRAME_ROWS`` and ``GAIN``.

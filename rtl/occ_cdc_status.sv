@@ -2,7 +2,6 @@
 module occ_cdc_status (
   // CORE SIDE
   input  logic             core_clk,
-  input  logic             core_reset,
   input  logic             bus_reset,           // core copy of hresetn
   input  logic             scan_en,
   input  logic [9:0][31:0] counters,
@@ -43,7 +42,9 @@ module occ_cdc_status (
     .data_out (request_sync)
   );
 
-  assign core_half_reset = core_reset || bus_reset;
+  // The core reset alone leaves the handshake running, so the fabric sees
+  // the cleared counters and CORE_READY low while the core is in reset.
+  assign core_half_reset = bus_reset;
   assign snapshot_load   = request_sync && !acknowledge && !core_half_reset;
 
   always_ff @(posedge core_clk) begin
@@ -117,7 +118,8 @@ module occ_cdc_status (
 
   // EVENTS
   // Events compare each new copy with the one before it. The first copy
-  // after the bus reset has nothing to compare with and raises none.
+  // after the bus reset has nothing to compare with and raises none, and a
+  // count cleared by the core reset raises none either.
   logic            compare;
   logic            copy_valid;
   logic [3:0][31:0] previous;
@@ -144,7 +146,7 @@ module occ_cdc_status (
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_changed
-    assign changed[index] = compare && copy_valid && current[index] != previous[index];
+    assign changed[index] = compare && copy_valid && current[index] != previous[index] && current[index] != '0;
   end
 
   always_ff @(posedge hclk) begin

@@ -70,9 +70,17 @@ module rhodolite_occ #(
     .reset_out_n (core_reset_n_sync)
   );
 
+  // The core copy of the bus reset starts from an hclk register, so that its
+  // crossing is bounded from a register and not from the late AHB input.
+  logic bus_reset_n_fabric;
+
+  always_ff @(posedge hclk) begin
+    bus_reset_n_fabric <= hresetn;
+  end
+
   occ_reset_sync u_bus_reset_sync (
     .clk         (core_clk),
-    .reset_in_n  (hresetn),
+    .reset_in_n  (bus_reset_n_fabric),
     .reset_out_n (bus_reset_n_sync)
   );
 
@@ -589,7 +597,6 @@ module rhodolite_occ #(
 
   occ_cdc_status u_cdc_status (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
     .bus_reset         (bus_reset),
     .scan_en           (scan_en),
     .counters          (counters),

@@ -37,6 +37,5 @@ reason = "asynchronous core reset, synchronized on both edges by u_core_reset_sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_bus_reset_sync*"]
-reason = "core copy of the bus reset, synchronized on both edges"
+from = ["bus_reset_n_fabric"]
+reason = "core copy of the bus reset, registered on hclk and synchronized on both edges into the core"
