@@ -89,7 +89,7 @@ Results
 =======
 
 Both models pass.
-Run times are with two threads on the shared machine.
+Run times are with two threads.
 
 .. list-table::
    :header-rows: 1
