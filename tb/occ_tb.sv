@@ -1269,9 +1269,13 @@ module occ_tb;
     commit("bus_reset: commit after hresetn");
     arm_limit = 1000;
 
-    // core reset alone at its minimum length, in frame 1
-    wait_frames(1);
-    wait_depth(1, 10 * WIDTH);
+    // The counters live in the core, so they keep counting through hresetn.
+    wait_frames(2);
+    check_counters("bus_reset: counters through hresetn", 1, 0);
+
+    // core reset alone at its minimum length, in a third frame
+    push_frame(0);
+    wait_depth(2, 10 * WIDTH);
     $display("core reset alone at %0.3f ns", minimum_core_reset_ns());
     core_reset_now(minimum_core_reset_ns(), {0, 1});
     arm_limit = 1000;
