@@ -233,9 +233,10 @@ Retiring a row reads all 128 of its words, passes the 1024 pixels on, and writes
 A row ``G = Q + e`` of a frame may be retired when
 
 * its frame's last source pixel has been splatted and written back, or
-* the input has started source row ``s`` of its frame with ``e < b(s)``, and every splat of source rows before ``s`` has been written back.
+* ``e < b(s)`` for the input's next source row ``s`` of its frame (row 0 from the moment the frame is armed), and every splat of source rows before ``s`` has been written back.
 
 Rows that no window reached, including rows above ``b(0)``, are read as the zeros that the sweep or an earlier retire left, and go out as empty rows.
+Taking row 0 from the arming point matters: with ``b(0) >= 2`` the first row can be admitted only after rows of its own frame are retired, and a rule that waited for the first pixel would deadlock (found by the bank pipeline model).
 
 Input admission
 ~~~~~~~~~~~~~~~
@@ -418,8 +419,10 @@ Configuration
 =============
 
 Software writes the configuration registers and then sets ``CONTROL.COMMIT``.
-The commit copies every configuration register into the fabric's committed copy at once, and a four-phase handshake then carries that copy into the core's pending configuration.
+The commit copies every configuration register into the fabric's committed copy at once.
+A transfer register, loaded from the committed copy in the cycle that raises the request, is then carried into the core's pending configuration by a four-phase handshake.
 The committed copy changes only on a commit or on ``hresetn``.
+The transfer register has no reset, because ``hresetn`` clears the committed copy and would otherwise change the data under a sample in flight (found by the configuration model).
 
 Frame configuration
 -------------------
@@ -437,6 +440,9 @@ Core reset between writes and commit
 ------------------------------------
 
 After a core reset the core asks the fabric for its committed copy, which a core reset does not touch.
+The request is the inverse of the core's configuration-loaded flag, so a ``hresetn`` that arrives while the core waits is followed by a transfer of the reset values.
+A reload transfer does not set ``CONTROL.COMMIT`` or ``COMMIT_DONE``, and a commit written during one is held until it ends.
+``hresetn`` alone leaves the core's configuration as it is.
 The first frame after the reset therefore uses the last commit, even when software has since written some registers without committing them (second review, case 6).
 
 Writes during a commit

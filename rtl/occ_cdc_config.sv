@@ -5,6 +5,7 @@ module occ_cdc_config
   // FABRIC SIDE
   input  logic    hclk,
   input  logic    hresetn,
+  input  logic    scan_en,
   input  logic    commit_write,        // software wrote CONTROL.COMMIT = 1
   output logic    commit_load,         // copy the registers into the committed copy
   output logic    commit_busy,
@@ -22,6 +23,7 @@ module occ_cdc_config
 
   typedef enum logic [1:0] {
     IDLE,
+    LOAD,
     REQUEST,
     RELEASE
   } state_t;
@@ -55,10 +57,13 @@ module occ_cdc_config
       case (state)
         IDLE: begin
           if (commit_held || reload_sync) begin
-            request       <= 1'b1;
             commit_active <= commit_held;
-            state         <= REQUEST;
+            state         <= LOAD;
           end
+        end
+        LOAD: begin
+          request <= 1'b1;
+          state   <= REQUEST;
         end
         REQUEST: begin
           if (acknowledge_sync) begin
@@ -73,11 +78,27 @@ module occ_cdc_config
             state         <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
+  end
+
+  // TRANSFER REGISTER
+  // The core samples this register and not the committed copy, because the
+  // bus reset clears the committed copy and could change it under a sample
+  // in flight. It loads in the cycle that raises the request, one cycle after
+  // a commit has updated the committed copy, and it has no reset.
+  config_t transfer_config;
+  logic    transfer_clk;
+
+  occ_clock_gate u_gate_transfer (
+    .clk         (hclk),
+    .enable      (hresetn && state == LOAD),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    transfer_config <= committed_config;
   end
 
   occ_sync u_acknowledge_sync (
@@ -103,7 +124,7 @@ module occ_cdc_config
 
   assign core_half_reset = core_reset || bus_reset;
   assign config_update   = request_sync && !acknowledge && !core_half_reset;
-  assign config_data     = committed_config;
+  assign config_data     = transfer_config;
 
   // The level request asks for the committed copy after a core reset, which
   // clears the pending configuration but not the fabric's copy.

@@ -582,6 +582,7 @@ module rhodolite_occ #(
   occ_cdc_config u_cdc_config (
     .hclk             (hclk),
     .hresetn          (hresetn),
+    .scan_en          (scan_en),
     .commit_write     (commit_write),
     .commit_load      (commit_load),
     .commit_busy      (commit_busy),
