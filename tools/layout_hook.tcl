@@ -1,7 +1,7 @@
 # laypnr settings that OpenROAD's own commands don't cover. setup.tcl sources
 # this file after the constraints in every layout stage.
 
-# Until the core copy of hresetn leaves the fabric from a register, its path
-# misses by over a nanosecond, and the repair would otherwise judge every end
-# by it and give up on the rest.
+# The setup repair judges its progress by the worst end. One end far out of
+# reach (the hresetn crossing before the RTL registered it) made it give up
+# on every other end, so it is told to close all ends within reach.
 set_opt_config -close_reachable 1

@@ -30,12 +30,6 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 read_sdc -read_dir /opt/signoff -read_dir constraints constraints/occ_func.sdc
 
-# The core copy of hresetn enters its synchronizer straight from the port,
-# whose 2.0 ns AHB budget alone breaks the one-period crossing bound. gatesyn
-# would then relax the whole core clock (FLOW-042), so synthesis alone leaves
-# that path out. The layout and sign-off still time it.
-set_false_path -from [get_ports hresetn] -to [get_clocks core_clk]
-
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
