@@ -425,6 +425,10 @@ module occ_tb;
   int     alpha_gap = 0;             // percent of cycles with alpha_ready low
   int     alpha_end_pause = 0;       // cycles of alpha_ready low at each frame's last row
   longint alpha_pause_until = 0;
+  int     pause_position = -1;       // one long pause, at this list position
+  int     pause_pixel = 0;           // and pixel
+  int     pause_cycles = 0;
+  longint longest_depth_wait = 0;    // most cycles between two depth transfers
   int     alpha_position = 0;
   int     alpha_pixel = 0;
   int     alpha_frame_errors = 0;
@@ -475,6 +479,7 @@ module occ_tb;
     blank_left = 0;
     made_cycle = {};
     last_depth_cycle = -100;
+    pause_position = -1;
     depth_corrupt.delete();
     overlay_position = 0;
     overlay_pixel = 0;
@@ -561,6 +566,8 @@ module occ_tb;
       if (core_cycle - last_depth_cycle < 4)
         fail($sformatf("depth transfers %0d cycles apart, more than one per round",
                        core_cycle - last_depth_cycle));
+      if (last_depth_cycle >= 0 && core_cycle - last_depth_cycle > longest_depth_wait)
+        longest_depth_wait = core_cycle - last_depth_cycle;
       last_depth_cycle = core_cycle;
       depth_taken = 1;
       if (made_cycle.size() > 0) begin
@@ -648,6 +655,8 @@ module occ_tb;
     end
     if (alpha_end_pause > 0 && alpha_pixel == frame_pixels(frame) - WIDTH)
       alpha_pause_until = core_cycle + longint'(alpha_end_pause);
+    if (alpha_position == pause_position && alpha_pixel == pause_pixel)
+      alpha_pause_until = core_cycle + longint'(pause_cycles);
     if (alpha_pixel == frame_pixels(frame) - 1) begin
       $display("frame %0d of %s (list %0d) out at cycle %0d: %0d alpha errors", frame, case_name,
                alpha_position, core_cycle, alpha_frame_errors);
@@ -1107,8 +1116,18 @@ module occ_tb;
     alpha_gap = 30;
     power_up(0);
     wait_core_ready("power-up");
+
+    // Alpha stops for 25,000 cycles in frame 1, so the band fills and the
+    // admission rule must hold the depth input until rows are retired.
+    pause_position = 1;
+    pause_pixel = 4 * WIDTH;
+    pause_cycles = 25000;
+    longest_depth_wait = 0;
     run_frames(frames, -1);
     drain(2000);
+    $display("random: the longest wait between depth transfers was %0d cycles", longest_depth_wait);
+    if (longest_depth_wait < 10000)
+      fail($sformatf("random: the alpha pause held the depth input for only %0d cycles", longest_depth_wait));
     check_counters("random", 1, 1);
     check_clean_irq("random");
   endtask
