@@ -504,7 +504,8 @@ module occ_tb;
 
   // RESET WATCH
   // From the third core edge after core_rst_n falls no handshake may complete
-  // until the ready or valid of that stream rises again after the reset.
+  // until the ready or valid of that stream rises again after the reset
+  // (review finding R6).
   int     reset_edges = 0;
   longint release_cycle = 0;
   bit     depth_blocked = 0;
@@ -1087,6 +1088,7 @@ module occ_tb;
   // TESTS
   // Sustained worst case: every footprint 4x4, depth made at one pixel per
   // four cycles with no blanking, overlay always valid, alpha always ready.
+  // The band must roll across the frame boundary (review finding R4).
   task automatic test_workload();
     int frames[$];
     load_case("workload");
@@ -1104,7 +1106,8 @@ module occ_tb;
   endtask
 
   // Random valid gaps on depth and overlay, back-pressure on alpha, and each
-  // next configuration committed at a random point of the frame before it.
+  // next configuration committed at a random point of the frame before it
+  // (review finding R8).
   task automatic test_random();
     int frames[$];
     load_case("random");
@@ -1132,7 +1135,9 @@ module occ_tb;
     check_clean_irq("random");
   endtask
 
-  // A model case run once, with light back-pressure
+  // A model case run once, with light back-pressure: helmet for a real
+  // camera-to-eye offset and a sloped band (review findings R2 and R3),
+  // edges for full-scale entries and clipped footprints (R2 and R5).
   task automatic test_case_frames(string name);
     int frames[$];
     load_case(name);
@@ -1149,8 +1154,10 @@ module occ_tb;
     check_clean_irq(name);
   endtask
 
-  // FRAME_ROWS of 22, 30, 17 and 80 in one run, a new gain in every frame,
-  // and 60 leading empty rows in the last frame. The source makes one pixel
+  // FRAME_ROWS of 22, 30, 17 and 80 in one run, so that the band offset Q is
+  // not a multiple of 4 (second review, case 2), a new gain in every frame,
+  // committed at source row 3 of the frame before (case 1), and 60 leading
+  // empty rows in the last frame. The source makes one pixel
   // every four cycles. The first three frames follow each other with no
   // blanking, and 80,000 cycles of blanking precede the last one, whose
   // leading rows must go out during the blanking, so that none of its pixels
@@ -1417,7 +1424,7 @@ module occ_tb;
     wait_commit_done("commits: commit during a core reset");
     wait_alpha(1);
 
-    // The core reset at every sixth core cycle of the commit handshake. Each
+    // The core reset at every fourth core cycle of the commit handshake. Each
     // cut commit of frame 0's configuration follows a whole commit of frame
     // 1's, so a lost or stale transfer shows in frame 0's alpha.
     write_config(1);
@@ -1425,7 +1432,7 @@ module occ_tb;
     commit("commits: timed commit");
     handshake = core_cycle - start;
     $display("commits: a commit takes %0d core cycles from the write to CONTROL reading 0", handshake);
-    for (longint offset = 0; offset <= handshake; offset += 6) begin
+    for (longint offset = 0; offset <= handshake; offset += 4) begin
       $display("commits: core reset %0d cycles into a commit", offset);
       write_config(0);
       reg_write(CONTROL_ADDRESS, 32'h1);
