@@ -28,7 +28,7 @@ module occ_tb;
   localparam int OVERLAY_FRAMING = 8;
 
   // CLOCKS
-  real    core_period;
+  real    core_period = 0.888;
   logic   core_clk = 1'b0;
   logic   hclk = 1'b0;
   longint core_cycle = 0;
@@ -263,8 +263,7 @@ module occ_tb;
   ahb_op_t     ahb_ops[$];
   logic [31:0] ahb_reads[$];
   bit          ahb_release_reset = 0;  // raise hresetn with the first address phase
-  bit          ahb_release_core = 0; // and core_rst_n with it
-  longint      ahb_transfers = 0;
+  bit          ahb_release_core = 0;   // and core_rst_n with it
 
   function automatic ahb_op_t write_op(logic [11:0] address, logic [31:0] data);
     return '{select: 1'b1, trans: 2'b10, ready: 1'b1, write: 1'b1, size: 3'b010,
@@ -305,7 +304,6 @@ module occ_tb;
         end
         ahb_reads.push_back(ahb_hrdata);
         ahb_hwdata = ahb_ops[slot - 1].write ? ahb_ops[slot - 1].data : 32'h0;
-        ahb_transfers++;
       end
 
       // address phase
@@ -813,16 +811,6 @@ module occ_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // Asserts hresetn for `cycles` rising edges of hclk; the next AHB run
-  // releases it with its first address phase.
-  task automatic bus_reset_assert(int cycles);
-    @(negedge hclk);
-    clear_of_core_edges();
-    hresetn = 1'b0;
-    repeat (cycles - 1) @(negedge hclk);
-    ahb_release_reset = 1;
-  endtask
-
   function automatic real minimum_core_reset_ns();
     return (8.0 * core_period > 3.0 * HCLK_PERIOD) ? 8.0 * core_period : 3.0 * HCLK_PERIOD;
   endfunction
@@ -960,10 +948,6 @@ module occ_tb;
     core_wait(cycles);
   endtask
 
-  function automatic void clear_progress();
-    last_progress = core_cycle;
-  endfunction
-
   // COMMON STEPS
   function automatic void start_paced();
     depth_made = count_pixels_in;
@@ -1018,12 +1002,6 @@ module occ_tb;
     foreach (frames[k])
       push_frame(frames[k]);
     core_reset_release(low_ns, fell);
-  endtask
-
-  // Every configuration register of a case frame reads back as written.
-  task automatic expect_config(int frame, string what);
-    for (int field = 0; field < FIELDS; field++)
-      reg_expect(field_address(field), frame_fields[frame][field], 32'hFFFF_FFFF, what);
   endtask
 
   // Reset values of every register of the fabric that software can write
