@@ -72,7 +72,8 @@
       "+test=commits +seed=4",
       "+test=registers",
       "+test=framing"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/occ_model.py",

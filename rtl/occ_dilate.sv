@@ -254,9 +254,9 @@ module occ_dilate (
   end
 
   // STREAM CHECKS
-  assert property (@(posedge core_clk) disable iff (core_reset)
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
                    accept |-> retire_pixel_eol == row_end);
-  assert property (@(posedge core_clk) disable iff (core_reset)
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
                    accept && retire_pixel_sof |-> column == 10'd0);
 
   // ROW WRITE
