@@ -3,6 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach master $sram_masters { read_lef $platform/lef/$master.lef }
 read_def $::env(PICTURE_DEF)
+set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 
 # Cells and macros over the outline, without the supply and signal wiring.
 set options {}
@@ -20,4 +21,4 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
         incr group
     }
 }
-save_image -resolution 0.25 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE)
+save_image -resolution $picture_resolution {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE)
