@@ -14,11 +14,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
 foreach kind {Signal Power Ground Clock} {
     lappend options [list "Nets/$kind" false]
 }
-if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-    set group 0
-    foreach pattern $::env(PICTURE_HIGHLIGHT) {
-        select -type Instance -name $pattern -highlight $group
-        incr group
-    }
-}
 save_image -resolution $picture_resolution {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE)
