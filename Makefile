@@ -13,6 +13,10 @@ EQUIV_DIR := $(FLOW_DIR)/equivalence
 SIGNOFF_CONFIG := signoff/occ.toml
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/scan.mk
+include model/murphi/model.mk
+include ci.mk
 
 export PLATFORM_DIR THREADS RTL_FILES SYNTH_DIR FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/occ.v

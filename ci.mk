@@ -1,0 +1,24 @@
+# Checks that every landing runs, in order, with one closing count.
+CI_STEPS := ci-model ci-signoff ci-flow ci-xprop
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# Reference model's own tests.
+ci-model:
+	python3 -m pytest -q model
+
+# Lock, design description, bench, coverage and mutants on the RTL.
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-xprop: xprop
