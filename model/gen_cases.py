@@ -175,11 +175,22 @@ def case_edges():
 
 def case_rows():
     generator = random.Random(14)
+
+    # FRAME_ROWS of 18, 19 and 17 put Q off a multiple of 4. The second frame
+    # keeps b at -7 (BAND_SLOPE 0), so its input may run a whole frame ahead
+    # of the retire; the third ends with 15 rows in the band, which the
+    # fourth (BAND_BASE 0) must wait for.
+    shapes = (
+        (18, 16, -7, SLOPE_ONE, 0),
+        (19, 90, -7, 0, 0),
+        (17, 200, -14, SLOPE_ONE, 0),
+        (16, 40, 0, SLOPE_ONE, 0),
+    )
     frames = []
-    for rows, gain, slope in ((22, 16, SLOPE_ONE), (30, 90, 60000), (17, 200, SLOPE_ONE)):
+    for rows, gain, base, slope, shift in shapes:
         config = FrameConfig(
-            matrix=identity(m03=3000 + 100 * rows, m13=-1000),
-            band_base=-7,
+            matrix=identity(m03=3000 + 100 * rows, m12=shift, m13=-1000),
+            band_base=base,
             band_slope=slope,
             frame_rows=rows,
             gain=gain,
@@ -193,11 +204,22 @@ def case_rows():
         matrix=identity(m12=62 * ONE),
         band_base=60,
         band_slope=SLOPE_ONE,
-        frame_rows=80,
+        frame_rows=64,
         gain=5,
     )
-    u, v = grid(80)
+    u, v = grid(64)
     frames.append((leading, 3000 + 2 * triangle(3 * u - v, 800)))
+
+    # 14 leading rows, sent during the blanking before the frame
+    late = FrameConfig(
+        matrix=identity(m12=15 * ONE),
+        band_base=14,
+        band_slope=SLOPE_ONE,
+        frame_rows=16,
+        gain=70,
+    )
+    u, v = grid(16)
+    frames.append((late, 2500 + 4 * triangle(u - 2 * v, 400)))
     return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
 
 
@@ -246,6 +268,32 @@ def case_reset():
     return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
 
 
+def case_bus():
+    """Two depth frames, each under two configurations.
+
+    A commit cut by hresetn leaves either configuration in the core, so the
+    frames after it are checked against both.
+    """
+    generator = random.Random(17)
+    first = FrameConfig(frame_rows=16, gain=16)
+    second = FrameConfig(
+        matrix=identity(m02=-2 * ONE, m03=3000, m12=ONE, m13=-2000),
+        thresh_near=1800,
+        thresh_far=2500,
+        band_base=-5,
+        band_slope=60000,
+        frame_rows=16,
+        gain=60,
+    )
+    u, v = grid(16)
+    frames = []
+    for phase in (0, 300):
+        depth = with_holes(1700 + 4 * triangle(2 * u + 3 * v + phase, 800), generator, 0.03)
+        overlay = overlay_for(first, depth, generator)
+        frames += [(first, depth, overlay), (second, depth, overlay)]
+    return frames
+
+
 CASES = {
     "workload": case_workload,
     "helmet": case_helmet,
@@ -253,6 +301,7 @@ CASES = {
     "rows": case_rows,
     "random": case_random,
     "reset": case_reset,
+    "bus": case_bus,
 }
 
 
