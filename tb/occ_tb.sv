@@ -386,6 +386,7 @@ module occ_tb;
   // goes out only when arm_limit is above its list position plus one, so the
   // next frame's configuration is committed before its arming point.
   int     stream_frames[$];
+  int     stream_alternatives[$];    // a second case frame that the position may match, or -1
   longint stream_pixels = 0;
   int     arm_limit = 0;
   longint last_progress = 0;
@@ -430,6 +431,10 @@ module occ_tb;
   int     alpha_position = 0;
   int     alpha_pixel = 0;
   int     alpha_frame_errors = 0;
+  int     either_misses [2] = '{0, 0};  // pixels unlike each choice of an either position
+  string  either_first [2];
+  int     either_choice [int];       // list position to the case frame it matched
+  longint long_pause_end = 0;
   bit     alpha_waiting = 0;
   logic [9:0] alpha_held = 0;
 
@@ -451,6 +456,7 @@ module occ_tb;
   longint frame_first_cycle [int];
   longint frame_last_cycle [int];
   longint frame_window_cycle [int];
+  longint frame_settled_cycle [int]; // ninth pixel, behind the input's buffer
 
   function automatic longint corrupt_key(int position, int pixel);
     return longint'(position) * 64'd4194304 + longint'(pixel);
@@ -458,12 +464,21 @@ module occ_tb;
 
   function automatic void push_frame(int frame);
     stream_frames.push_back(frame);
+    stream_alternatives.push_back(-1);
     stream_pixels += longint'(frame_pixels(frame));
+  endfunction
+
+  // A position whose configuration is either of two case frames with the
+  // same depth and overlay, after a commit that hresetn may have cut
+  function automatic void push_either(int frame, int alternative);
+    push_frame(frame);
+    stream_alternatives[stream_alternatives.size() - 1] = alternative;
   endfunction
 
   // Drops every stream's place, as the neighbours do when the core is reset.
   function automatic void flush_streams();
     stream_frames = {};
+    stream_alternatives = {};
     stream_pixels = 0;
     arm_limit = 0;
     depth_position = 0;
@@ -486,6 +501,7 @@ module occ_tb;
     alpha_position = 0;
     alpha_pixel = 0;
     alpha_frame_errors = 0;
+    either_misses = '{0, 0};
     count_frames_in = 0;
     count_frames_out = 0;
     count_pixels_in = 0;
@@ -498,6 +514,7 @@ module occ_tb;
     frame_first_cycle.delete();
     frame_last_cycle.delete();
     frame_window_cycle.delete();
+    frame_settled_cycle.delete();
   endfunction
 
   // RESET WATCH
@@ -582,11 +599,25 @@ module occ_tb;
           count_invalid++;
         if (depth_pixel == 0)
           frame_first_cycle[depth_position] = core_cycle;
+        if (depth_pixel == 8)
+          frame_settled_cycle[depth_position] = core_cycle;
         if (depth_pixel == 15 * WIDTH - 1)
           frame_window_cycle[depth_position] = core_cycle;
         if (depth_pixel == frame_pixels(frame) - 1) begin
           frame_last_cycle[depth_position] = core_cycle;
           count_frames_in++;
+
+          // The blanking starts once the frame is in, and the paced source
+          // restarts its schedule after it, so a stall before it leaves no
+          // backlog of pixels behind it.
+          if (depth_paced && depth_position == blank_position) begin
+            made_cycle = {};
+            depth_made = count_pixels_in;
+            made_position = depth_position + 1;
+            made_pixel = 0;
+            pace_count = 0;
+            blank_left = depth_blanking;
+          end
           depth_position++;
           depth_pixel = 0;
         end else begin
@@ -645,6 +676,20 @@ module occ_tb;
     row = alpha_pixel / WIDTH;
     column = alpha_pixel % WIDTH;
     expected = alpha_file[frame_offset[frame] + alpha_pixel][7:0];
+    if (stream_alternatives[alpha_position] >= 0) begin
+      int choices [2];
+      choices = '{frame, stream_alternatives[alpha_position]};
+      foreach (choices[index]) begin
+        expected = alpha_file[frame_offset[choices[index]] + alpha_pixel][7:0];
+        if (alpha_data !== expected) begin
+          if (either_misses[index] == 0)
+            either_first[index] = $sformatf("row %0d column %0d: 0x%02h, expected 0x%02h", row,
+                                            column, alpha_data, expected);
+          either_misses[index]++;
+        end
+      end
+      expected = alpha_data;
+    end
     if (alpha_data !== expected || alpha_sof !== (alpha_pixel == 0) ||
         alpha_eol !== (column == WIDTH - 1)) begin
       alpha_frame_errors++;
@@ -654,9 +699,25 @@ module occ_tb;
     end
     if (alpha_end_pause > 0 && alpha_pixel == frame_pixels(frame) - WIDTH)
       alpha_pause_until = core_cycle + longint'(alpha_end_pause);
-    if (alpha_position == pause_position && alpha_pixel == pause_pixel)
+    if (alpha_position == pause_position && alpha_pixel == pause_pixel) begin
       alpha_pause_until = core_cycle + longint'(pause_cycles);
+      long_pause_end = alpha_pause_until;
+    end
     if (alpha_pixel == frame_pixels(frame) - 1) begin
+      if (stream_alternatives[alpha_position] >= 0) begin
+        if (either_misses[0] == 0)
+          either_choice[alpha_position] = frame;
+        else if (either_misses[1] == 0)
+          either_choice[alpha_position] = stream_alternatives[alpha_position];
+        else
+          fail($sformatf("alpha of %s list %0d matches neither frame %0d (%0d pixels differ, first at %s) nor frame %0d (%0d pixels, first at %s)",
+                         case_name, alpha_position, frame, either_misses[0], either_first[0],
+                         stream_alternatives[alpha_position], either_misses[1], either_first[1]));
+        if (either_choice.exists(alpha_position))
+          $display("list %0d of %s used the configuration of frame %0d", alpha_position, case_name,
+                   either_choice[alpha_position]);
+        either_misses = '{0, 0};
+      end
       $display("frame %0d of %s (list %0d) out at cycle %0d: %0d alpha errors", frame, case_name,
                alpha_position, core_cycle, alpha_frame_errors);
       alpha_frame_errors = 0;
@@ -699,8 +760,6 @@ module occ_tb;
         depth_made++;
         pace_count = 3;
         if (made_pixel == frame_pixels(stream_frames[made_position]) - 1) begin
-          if (made_position == blank_position)
-            blank_left = depth_blanking;
           made_position++;
           made_pixel = 0;
         end else begin
@@ -1034,6 +1093,18 @@ module occ_tb;
       fail($sformatf("%s: IRQ_ENABLE reads 0x%08h after reset", what, ahb_reads[FIELDS + 2]));
   endtask
 
+  // Cycles that the input lost between two frames. The first pixels of a
+  // frame enter the input's buffer before the band admits its first row, so
+  // the gap is taken to the ninth pixel, less nine rounds.
+  function automatic longint boundary_stall(int position);
+    if (!frame_settled_cycle.exists(position) || !frame_last_cycle.exists(position - 1)) begin
+      fail($sformatf("list position %0d has no time for its ninth pixel or the last pixel before it",
+                     position));
+      return 0;
+    end
+    return frame_settled_cycle[position] - frame_last_cycle[position - 1] - 36;
+  endfunction
+
   task automatic print_figures();
     longint cycles;
     longint window;
@@ -1054,7 +1125,7 @@ module occ_tb;
       if ((cycles * 1000 + window / 2) / window > worst_rate)
         worst_rate = (cycles * 1000 + window / 2) / window;
       if (position > 0) begin
-        stall = frame_first_cycle[position] - frame_last_cycle[position - 1] - 4;
+        stall = boundary_stall(position);
         if (stall > worst_stall)
           worst_stall = stall;
       end
@@ -1132,34 +1203,78 @@ module occ_tb;
     check_clean_irq(name);
   endtask
 
-  // FRAME_ROWS of 22, 30, 17 and 80 in one run, so that the band offset Q is
-  // not a multiple of 4 (second review, case 2), a new gain in every frame,
-  // committed at source row 3 of the frame before (case 1), and 60 leading
-  // empty rows in the last frame. The source makes one pixel
-  // every four cycles. The first three frames follow each other with no
-  // blanking, and 80,000 cycles of blanking precede the last one, whose
-  // leading rows must go out during the blanking, so that none of its pixels
-  // waits past its round (second review, case 4). Alpha is held back over
-  // each frame's last row, so that the retire starts the next frame while
-  // that row is still in the dilation and compare (second review, case 5).
+  // Six frames of 18, 19, 17, 16, 64 and 16 rows from a source at one pixel
+  // per four cycles, so that Q is not a multiple of 4 (second review, case
+  // 2), with a new gain in every frame committed at source row 3 of the
+  // frame before (case 1), and alpha held back over each frame's last row,
+  // so that the retire starts the next frame while that row is still in the
+  // dilation and compare (case 5).
+  // * Alpha stops for 85,000 cycles from frame 0's row 9, with rows 11 to 17
+  //   still in the band, while frame 1, whose window stays at -7
+  //   (BAND_SLOPE 0), streams in whole. Only frame 1's fields are queued
+  //   when its last pixel arrives, so neither rule holds it, and the retire
+  //   falls a frame behind the input.
+  // * Frame 3 has BAND_BASE 0 after a frame that ends with 15 rows in the
+  //   band, the worst boundary stall, and splats on row b(s) from the last
+  //   pixel of every source row.
+  // * Frame 4 has 60 leading empty rows and follows without blanking.
+  // * Frame 5 has 14 leading rows, which must go out during the 20,000
+  //   cycles of blanking before it, so that none of its pixels waits past
+  //   its round (case 4).
   task automatic test_rows();
     int frames[$];
+    longint stall;
+    longint lead_wait;
     load_case("rows");
+    if (case_frames != 6) begin
+      fail($sformatf("rows: the case has %0d frames, the run expects 6", case_frames));
+      finish_run();
+    end
     for (int frame = 0; frame < case_frames; frame++)
       frames.push_back(frame);
     depth_wait_ready = 1;
     depth_paced = 1;
-    depth_blanking = 80000;
-    blank_position = case_frames - 2;
+    depth_blanking = 20000;
+    blank_position = 4;
     alpha_end_pause = 600;
     power_up(0);
-    late_position = case_frames - 1;
+    pause_position = 0;
+    pause_pixel = 9 * WIDTH;
+    pause_cycles = 85000;
+    late_position = 5;
     wait_core_ready("power-up");
     run_frames(frames, 3 * WIDTH);
     drain(500);
+
+    // frame 1 in whole while frame 0 is held in the band
+    $display("rows: frame 1's last pixel went in %0d cycles before alpha resumed",
+             long_pause_end - frame_last_cycle[1]);
+    if (frame_last_cycle[1] >= long_pause_end)
+      fail("rows: frame 1's input waited for alpha, though its window needs no row of frame 0");
+
+    // Worst boundary stall. Frame 3's first row needs every row of frame 2
+    // but its last, and 14 of them are left when frame 2's input ends. The
+    // retire sends one row in 1,024 cycles.
+    stall = boundary_stall(3);
+    $display("FIGURE worst_boundary_stall_cycles %0d", stall);
+    if (stall > 14 * 1024 + 100)
+      fail($sformatf("rows: the stall before BAND_BASE 0 is %0d cycles, above 14 rows of 1,024 and 100 of pipeline",
+                     stall));
+    if (stall < 13 * 1024)
+      fail($sformatf("rows: the stall before BAND_BASE 0 is only %0d cycles, so the frame did not wait for the 14 rows",
+                     stall));
+
+    // 60 leading rows without blanking: the first pixel waits for them and
+    // for the last row of frame 3, each at 1,024 cycles, plus the hold of
+    // alpha at frame 3's last row.
+    lead_wait = boundary_stall(4);
+    $display("rows: the frame with 60 leading rows waited %0d cycles without blanking", lead_wait);
+    if (lead_wait > 61 * 1024 + 600 + 100)
+      fail($sformatf("rows: the frame with 60 leading rows waited %0d cycles", lead_wait));
+
     $display("rows: %0d pixels of the last frame waited past their round", late_pixels);
     if (late_pixels > 0)
-      fail($sformatf("rows: %0d pixels of the frame with 60 leading empty rows waited past their round after the blanking",
+      fail($sformatf("rows: %0d pixels of the frame with 14 leading rows waited past their round after the blanking",
                      late_pixels));
     check_counters("rows", 1, 1);
     check_clean_irq("rows");
@@ -1219,19 +1334,72 @@ module occ_tb;
     reg_expect(STATUS_ADDRESS, 32'h1, 32'h3, "core_reset: STATUS after the frames");
   endtask
 
-  // Bus reset alone in mid-frame with a commit in flight, at its minimum
-  // length, with a write while it is low; then the core reset alone and both
-  // together at their minimum lengths. AHB accesses start in the first cycle
-  // after hresetn rises (review finding R7).
+  // Adds a framing error on a depth pixel a few rounds ahead and waits
+  // until it has been taken in.
+  task automatic framing_error_ahead();
+    int position;
+    int pixel;
+    position = depth_position;
+    pixel = depth_pixel + 3;
+    depth_corrupt[corrupt_key(position, pixel)] = 2'b01;
+    count_depth_framing++;
+    wait_depth(position, pixel);
+    core_wait(8);
+  endtask
+
+  task automatic bus_reset_fall();
+    @(negedge hclk);
+    clear_of_core_edges();
+    hresetn = 1'b0;
+  endtask
+
+  task automatic bus_reset_rise();
+    @(negedge hclk);
+    clear_of_core_edges();
+    hresetn = 1'b1;
+  endtask
+
+  // Bus reset alone, at several lengths, with a framing error counted while
+  // it is low; a commit cut by hresetn at several points; hresetn while the
+  // core waits for its reload; the core reset alone at its minimum length;
+  // both together at their minimum lengths. AHB accesses start in the first
+  // cycle after hresetn rises (review finding R7). The case holds two depth
+  // frames, each under configurations A and B.
   task automatic test_bus_reset();
-    load_case("reset");
+    logic [31:0] value;
+    realtime     fell;
+    realtime     rose;
+    int          offset [2] = '{12, 30};
+    load_case("bus");
     power_up(0);
     wait_core_ready("power-up");
-
-    // hresetn alone while frame 0 streams; frame 1 waits for a new commit
     push_frame(0);
-    push_frame(1);
     arm_limit = 1;
+
+    // The first snapshot after hresetn has nothing to compare with and
+    // raises no event, even for a count that changed while hresetn was low.
+    // A later change raises one.
+    wait_depth(0, WIDTH);
+    for (int length = 3; length < 11; length++) begin
+      bus_reset_fall();
+      framing_error_ahead();
+      hclk_wait(length);
+      bus_reset_rise();
+      hclk_wait(40);
+      reg_expect(IRQ_STATUS_ADDRESS, 32'h0, 32'hF,
+                 $sformatf("bus_reset: IRQ_STATUS after a %0d-cycle hresetn with a framing error under it",
+                           length));
+      framing_error_ahead();
+      hclk_wait(40);
+      reg_expect(IRQ_STATUS_ADDRESS, 32'h8, 32'hF,
+                 "bus_reset: IRQ_STATUS after a framing error once hresetn has risen");
+      reg_write(IRQ_STATUS_ADDRESS, 32'h8);
+    end
+
+    // hresetn alone for 3 hclk cycles right after a commit of B, with a write
+    // while it is low. The core keeps the configuration it has, so frame 1
+    // runs with B if the core took the transfer and with A if not, and no
+    // commit is made again.
     wait_depth(0, 5 * WIDTH);
     write_config(1);
     reg_write(CONTROL_ADDRESS, 32'h1);
@@ -1269,24 +1437,90 @@ module occ_tb;
       fail("bus_reset: irq is high right after hresetn");
     reg_write(IRQ_ENABLE_ADDRESS, 32'h0);
     expect_reset_values("bus_reset");
-    write_config(1);
-    commit("bus_reset: commit after hresetn");
+    push_either(1, 0);
+    arm_limit = 2;
+
+    // hresetn after a commit, later in the handshake. A whole commit of B
+    // comes first, so frame 2 runs with A (the cut commit) or with B, never
+    // with a mix of the two. Frame 3 likewise, with A first and B cut.
+    for (int index = 0; index < 2; index++) begin
+      wait_depth(index + 1, 5 * WIDTH);
+      write_config(index == 0 ? 3 : 2);
+      commit("bus_reset: whole commit before a cut one");
+      write_config(index == 0 ? 2 : 3);
+      reg_write(CONTROL_ADDRESS, 32'h1);
+      core_wait(offset[index]);
+      $display("bus reset alone %0d core cycles after a commit", offset[index]);
+      bus_reset_fall();
+      hclk_wait(3);
+      bus_reset_rise();
+      reg_expect(STATUS_ADDRESS, 32'h0, 32'h2, "bus_reset: COMMIT_BUSY right after hresetn cut a commit");
+      if (index == 0)
+        push_either(2, 3);
+      else
+        push_either(3, 2);
+      arm_limit = index + 3;
+    end
     arm_limit = 1000;
 
     // The counters live in the core, so they keep counting through hresetn.
-    wait_frames(2);
-    check_counters("bus_reset: counters through hresetn", 1, 0);
+    wait_frames(4);
+    check_counters("bus_reset: counters through hresetn", 0, 0);
 
-    // core reset alone at its minimum length, in a third frame
+    // hresetn while the core waits for its reload. Frame 0's configuration
+    // with m[2][3] at full scale, which would drop every pixel as out of
+    // range, is committed, then both resets fall and the core is released
+    // alone. The core must load the reset values once hresetn rises.
+    write_config(0);
+    reg_write(field_address(11), 32'h007F_FFFF);
+    commit("bus_reset: commit before the reload");
+    $display("bus reset while the core waits for its reload");
+    bus_reset_fall();
+    core_rst_n = 1'b0;
+    fell = $realtime;
+    core_reset_flush();
+    core_reset_release(minimum_core_reset_ns(), fell);
+    core_wait(400);
+    if (depth_ready !== 1'b0)
+      fail("bus_reset: depth_ready rose before hresetn, with no configuration to load");
+    // The core copy of hresetn clears the reload level. Once hresetn rises,
+    // that copy must be released through its synchronizer, the level must
+    // cross into the fabric through two hclk flops, and the request must come
+    // back through two core flops, before the core can be ready.
+    bus_reset_rise();
+    rose = $realtime;
+    wait_core_ready("bus_reset: reload after hresetn");
+    $display("bus_reset: depth_ready rose %0.3f ns after hresetn", $realtime - rose);
+    if ($realtime - rose < 3 * HCLK_PERIOD + 6 * core_period)
+      fail($sformatf("bus_reset: depth_ready rose %0.3f ns after hresetn, sooner than the reload level can cross again",
+                     $realtime - rose));
     push_frame(0);
-    wait_depth(2, 10 * WIDTH);
+    wait_depth(0, 2 * WIDTH);
+    depth_enable = 0;
+    hclk_wait(60);
+    reg_expect(COUNTER_ADDRESS + 12'h10, 32'h0, 32'hFFFF_FFFF,
+               "bus_reset: RANGE_DROPS after the reload (the core kept the commit from before hresetn)");
+    reg_expect(COUNTER_ADDRESS + 12'h08, 32'(count_pixels_in), 32'hFFFF_FFFF,
+               "bus_reset: PIXELS_IN after the reload");
+    reg_expect(CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, "bus_reset: CONTROL after the reload");
+    depth_enable = 1;
+
+    // The core reset alone at its minimum length cuts that frame. The fabric
+    // holds the reset values now, so A is committed again before the sweep
+    // ends.
     $display("core reset alone at %0.3f ns", minimum_core_reset_ns());
-    core_reset_now(minimum_core_reset_ns(), {0, 1});
+    core_reset_fall();
+    fell = $realtime;
+    core_reset_flush();
+    core_reset_release(minimum_core_reset_ns(), fell);
+    write_config(0);
+    commit("bus_reset: commit after the core reset");
+    push_frame(0);
+    push_frame(2);
     arm_limit = 1000;
 
-    // both at their minimum lengths, released together in frame 1; the
-    // first frame's configuration is committed right after, before the
-    // sweep ends
+    // both at their minimum lengths, released together in the second frame;
+    // A is committed right after, before the sweep ends
     wait_frames(1);
     wait_depth(1, 10 * WIDTH);
     $display("core and bus resets together at their minimum lengths");
@@ -1296,7 +1530,7 @@ module occ_tb;
     core_rst_n = 1'b0;
     core_reset_flush();
     push_frame(0);
-    push_frame(1);
+    push_frame(2);
     arm_limit = 0;
     repeat (2) @(negedge hclk);
     ahb_release_reset = 1;
@@ -1308,7 +1542,7 @@ module occ_tb;
       fail("bus_reset: the sweep ended before the commit after both resets finished");
     arm_limit = 1000;
     drain(1000);
-    check_counters("bus_reset", 1, 0);
+    check_counters("bus_reset", 0, 0);
     check_clean_irq("bus_reset");
   endtask
 
