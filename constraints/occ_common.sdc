@@ -9,11 +9,11 @@ set ahb_inputs     [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ah
 set ahb_outputs    [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 set test_inputs    [get_ports {scan_en test_mode}]
 
-# Chains 0 to 13 hold core registers and chains 14 and 15 fabric registers.
-set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set fabric_scan_in  [get_ports {scan_in[14] scan_in[15]}]
-set fabric_scan_out [get_ports {scan_out[14] scan_out[15]}]
+# Chains 0 to 12 hold core registers and chains 13 to 15 fabric registers.
+set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
+set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set fabric_scan_in  [get_ports {scan_in[13] scan_in[14] scan_in[15]}]
+set fabric_scan_out [get_ports {scan_out[13] scan_out[14] scan_out[15]}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -55,8 +55,8 @@ set routing_layers M2-M7
 set clock_layers M4-M7
 
 # SCAN
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
-set fabric_chains {14 15}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
+set fabric_chains {13 14 15}
 set synchronizer_pattern {*sync*stage_*}
 
 # CLOCK TREE

@@ -2,7 +2,6 @@ set start_db $::env(FLOW_DIR)/2_place.odb
 set fast_corner 1
 source flow/setup.tcl
 set block [ord::get_db_block]
-proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 

@@ -3,7 +3,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
 
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {

@@ -1,7 +1,6 @@
 set start_db $::env(FLOW_DIR)/1_floorplan.odb
 source flow/setup.tcl
 set block [ord::get_db_block]
-proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
 

@@ -78,9 +78,10 @@ foreach {root chains} [list core_clk $core_chains hclk $fabric_chains] {
     set count [llength $flops]
     set chain_count [llength $chains]
     set first 0
-    foreach chain $chains index [lsort -integer [lrange [lsort -integer $chains] 0 end]] {
-        set position [lsearch -exact $chains $chain]
-        set last [expr {($position + 1) * $count / $chain_count}]
+    set position 0
+    foreach chain $chains {
+        incr position
+        set last [expr {$position * $count / $chain_count}]
         set members [lrange $flops $first [expr {$last - 1}]]
         set net [port_net "scan_in\[$chain\]"]
         foreach flop $members {

@@ -26,6 +26,7 @@ if {[info exists start_db]} {
     link_design $top
 }
 read_sdc constraints/occ_func.sdc
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
