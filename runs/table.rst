@@ -81,3 +81,23 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,801
      - 42,499
+   * - r07
+     - 3418ef0
+     - full sign-off run
+     - 23.6
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 7,064
+     - 44,186
+   * - r08
+     - f195583
+     - routing
+     - 23.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 7,006
+     - 43,848
