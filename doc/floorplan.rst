@@ -157,8 +157,9 @@ Power grid
 M6 and M8 both run horizontally, so the M7 straps carry the connection
 between them. The vias between M6 and M7 use a 0.078 um cut pitch, and those
 between M8 and M9 0.114 um. Signals route on M2 to M7, with clocks from M4.
-Taps stand every 20 um, inside the 30 um rule. The static IR drop has not been
-measured yet.
+Taps stand every 20 um, inside the 30 um rule. Sign-off reads a static IR
+drop of 2.30% (run r07), fed over every M9 pin shape, not yet at the SoC's
+connection points.
 
 Clock tree
 ----------
@@ -168,8 +169,8 @@ about equal distance from both arms. The SRAM clock pins are ordinary sinks
 of the register tree, and their latency falls inside the registers' range.
 The tree is estimated with M5's wire values. After the tree the constraints
 are read again, so that the port budgets count from the mean clock arrival.
-Run r06 has 24.2 ps of skew on the core tree (297 to 321 ps of latency) and
-9.9 ps on the fabric tree.
+Run r08 has 18.2 ps of skew on the core tree (271 to 289 ps of latency) and
+11.8 ps on the fabric tree.
 
 Scan
 ----
@@ -184,12 +185,12 @@ serpentine over 20 um bands and cut into chains.
    * - chains
      - domain
      - flops each
-   * - 0 to 13
+   * - 0 to 12
      - ``core_clk``
-     - 611 or 612
-   * - 14, 15
+     - 658 or 659
+   * - 13 to 15
      - ``hclk``
-     - 608 or 609
+     - 528 or 529
 
 A buffer drives each ``scan_out`` from the last flop of its chain.
 
@@ -197,8 +198,9 @@ Margins
 -------
 
 * Core clock: 27 ps of setup uncertainty, 5% OCV on cells and nets, 10% on the
-  SRAMs. After placement every end meets but one, the hresetn crossing (runs
-  r02 to r04).
-* Hold: 10 ps of margin in repair, at the fast corner as well.
+  SRAMs. Every end meets after placement (32.6 ps) and at sign-off (23.6 ps
+  in run r07), with the SRAM paths as estimates.
+* Hold: 10 ps of margin in repair, at the fast corner as well. Sign-off reads
+  8.1 ps at FF.
 * Area: 54% at the floorplan leaves 46% of the L free for the tree, repair
   and hold buffers, of which hold repair alone adds about 5,000 (run r06).

@@ -55,5 +55,5 @@ logic gathers in the middle of the L and in the bank channels, and the strip
 along the notch edge stays nearly empty although the alpha pins are there.
 r06 guides the dilation and compare registers into it.
 
-Open: the hresetn path needs the RTL to take the core copy of hresetn from a
-fabric register, so that the crossing starts at a flop.
+The hresetn path needed the RTL to take the core copy of hresetn from a
+fabric register, so that the crossing starts at a flop. r07 has that change.
