@@ -37,7 +37,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final signoff ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route recover final signoff ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
 
 all: place
 
@@ -58,8 +58,12 @@ cts: place
 route: cts
 	$(call hashed,$(FLOW_DIR)/route.stamp,$(FLOW_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl,$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; })
 
-final: route
-	$(call hashed,$(FLOW_DIR)/final.stamp,$(FLOW_DIR)/5_route.odb $(FLOW_COMMON) flow/final.tcl,$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; })
+recover: route
+	$(call hashed,$(FLOW_DIR)/recover.stamp,$(FLOW_DIR)/5_route.odb $(FLOW_COMMON) flow/recover.tcl,$(LAYOUT) flow/recover.tcl > $(FLOW_DIR)/recover.log 2>&1 || { tail -20 $(FLOW_DIR)/recover.log; exit 1; })
+	@grep -E '^RECOVERY' $(FLOW_DIR)/recover.log
+
+final: recover
+	$(call hashed,$(FLOW_DIR)/final.stamp,$(FLOW_DIR)/5_recover.odb $(FLOW_COMMON) flow/final.tcl,$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; })
 	$(call hashed,$(FLOW_DIR)/gds.stamp,$(FLOW_DIR)/final/occ_final.def flow/gds_merge.py,klayout -zz -rd def=$(FLOW_DIR)/final/occ_final.def -rd gds=$(FLOW_DIR)/final/occ_final.gds -rd platform=$(PLATFORM_DIR) -r flow/gds_merge.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; })
 	@mkdir -p $(FLOW_DIR)/synth && cp $(NETLIST) $(FLOW_DIR)/synth/occ_synth.v
 	@grep -E '^(worst slack|tns)' $(FLOW_DIR)/final.log

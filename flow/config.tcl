@@ -72,3 +72,7 @@ foreach vt {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
 set route_adjustment 0.25
+
+# LEAKAGE RECOVERY
+set recovery_steps {150 100 70 50 35}  ;# setup slack in ps above which a cell goes to RVT
+set recovery_margin 10                 ;# setup slack every end keeps

@@ -1,4 +1,4 @@
-set start_db $::env(FLOW_DIR)/5_route.odb
+set start_db $::env(FLOW_DIR)/5_recover.odb
 set fast_corner 1
 source flow/setup.tcl
 set block [ord::get_db_block]
