@@ -72,7 +72,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG)
 
 eqcheck: place
-	$(call hashed,$(EQUIV_DIR)/eqcheck.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) tools/eqcheck_job.sh,\
+	$(call hashed,$(EQUIV_DIR)/equivalence.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_JOB),\
 		rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR) $(FLOW_DIR)/placed.v $(PLATFORM_DIR) $(THREADS) && \
 		rm -rf $(EQUIV_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages && \
