@@ -199,6 +199,8 @@ Band and retire
   The models add one admission condition: the first pixel of a frame's last source row is accepted only when every row of the previous frame has been retired.
   With the reset values (``BAND_BASE`` -7, ``BAND_SLOPE`` 1.0) this condition already holds, so it never stalls.
   The retire then keeps the configuration of at most two frames, its own and the input's.
+  The RTL settles this differently: the retire takes a frame's fields from a two-entry queue when it starts the frame, and the input holds a frame's last pixel while that queue is full, so the retire holds at most three frames' fields and the input may be two frames ahead.
+  The model's stricter condition is therefore not in the specification, and the bench checks the RTL's rule (run ``rows``, frames 0 to 2).
 * **Admission bound and cap are exact.**
   ``Q + min(b(s), FRAME_ROWS + 1) - 1`` is confirmed.
   One row less lets a splat land in a physical row that the retire has not cleared, and dropping the cap deadlocks a window below the frame.

@@ -244,7 +244,8 @@ Input admission
 The depth input accepts the first pixel of source row ``s`` only when the physical rows of the whole window are free, that is when every global row below ``Q + min(b(s), FRAME_ROWS + 1) - 1`` has been retired and cleared.
 The cap matters only for a window that lies wholly below the frame, whose rows are all final.
 The input also holds a frame's last pixel while the output-side fields of two frames are still queued for the retire.
-That needs a window wholly above the frame together with alpha back-pressure, and it keeps the retire within one frame of the input.
+That needs a window wholly above the frame together with alpha back-pressure.
+The retire takes a frame's fields from the queue when it starts the frame, so it holds the fields of the frame it is sending and of up to two more, and the input is at most two frames ahead of it.
 Apart from these two rules the band never stalls the input.
 
 Frames
