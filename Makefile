@@ -37,7 +37,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover final signoff ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route recover final handoff signoff ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
 
 all: place
 
@@ -67,6 +67,19 @@ final: recover
 	$(call hashed,$(FLOW_DIR)/gds.stamp,$(FLOW_DIR)/final/occ_final.def flow/gds_merge.py,klayout -zz -rd def=$(FLOW_DIR)/final/occ_final.def -rd gds=$(FLOW_DIR)/final/occ_final.gds -rd platform=$(PLATFORM_DIR) -r flow/gds_merge.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; })
 	@mkdir -p $(FLOW_DIR)/synth && cp $(NETLIST) $(FLOW_DIR)/synth/occ_synth.v
 	@grep -E '^(worst slack|tns)' $(FLOW_DIR)/final.log
+
+# Views for chip integration: each timing view in a session of its own.
+HANDOFF_DIR := build/handoff
+
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)
+	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/vt_counts.tcl,\
+		for corner in ss ff shift; do \
+			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+		done && \
+		cp $(FLOW_DIR)/final/occ_final.gds $(HANDOFF_DIR)/rhodolite_occ.gds && \
+		VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(HANDOFF_DIR)/vt_counts.txt; exit 1; })
+	@ls $(HANDOFF_DIR)
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
