@@ -37,7 +37,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover final handoff signoff ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route recover final handoff signoff own-checks ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
 
 all: place
 
@@ -81,8 +81,23 @@ handoff: final
 		VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(HANDOFF_DIR)/vt_counts.txt; exit 1; })
 	@ls $(HANDOFF_DIR)
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# The sign-off command, then the project's own checks of what it does not
+# measure. Both run even when the first fails, and either failure fails.
+signoff: final handoff
+	@rc=0; signoff run $(SIGNOFF_CONFIG) || rc=1; \
+	$(MAKE) --no-print-directory own-checks || rc=1; \
+	exit $$rc
+
+own-checks: final handoff
+	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(FLOW_DIR)/final/occ_final.v
+	$(MAKE) --no-print-directory xprop
+	DEF=$(FLOW_DIR)/final/occ_final.def SETTINGS=flow/config.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
+	VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
+	@mkdir -p $(FLOW_DIR)/cases
+	@if VT_INPUT=tests/cases/vt_mix/slvt_heavy.v VT_TOP=vt_mix_case openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(FLOW_DIR)/cases/vt_mix.log 2>&1; then \
+		echo "Vt mix check passed an SLVT-heavy netlist"; exit 1; fi
+	@grep "^VT MIX FAIL" $(FLOW_DIR)/cases/vt_mix.log
 
 eqcheck: place
 	$(call hashed,$(EQUIV_DIR)/equivalence.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_JOB),\
