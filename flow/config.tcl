@@ -40,11 +40,11 @@ set notch_pin_inset 0.072            ;# wide-metal spacing to the notch, which c
 
 # POWER
 set rail_width 0.018
-set strap_m5 {0.12 0.072 10.8 0.30}  ;# width spacing pitch offset
-set strap_m6 {0.288 0.096 10.8 0.51}
-set strap_m7 {0.544 0.8 21.6 2.0}
-set mesh_m8 {1.6 1.6 21.6 4.0}
-set mesh_m9 {1.6 1.6 21.6 4.0}
+set strap_m5 {0.12 0.072 5.4 0.30}  ;# width spacing pitch offset
+set strap_m6 {0.288 0.096 5.4 0.51}
+set strap_m7 {0.544 0.8 10.8 2.0}
+set mesh_m8 {2.0 1.6 10.8 4.0}
+set mesh_m9 {1.6 1.6 10.8 4.0}
 set macro_strap_m5 {0.12 0.072 2.16 0.6}
 
 # PLACEMENT
