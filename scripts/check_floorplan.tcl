@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } else {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
