@@ -90,7 +90,7 @@ The SRAM macros are counted at 1.5 mW for each 256x128 and 0.9 mW for each 256x6
 Test
 ====
 
-The block has 16 scan chains: chains 0 to 13 in the ``core_clk`` domain and chains 14 and 15 in the ``hclk`` domain, each of 608 to 612 flops.
+The block has 16 scan chains: chains 0 to 12 in the ``core_clk`` domain with 658 or 659 flops each, and chains 13 to 15 in the ``hclk`` domain with 528 or 529 flops each (run r08).
 ``scan_en`` shifts, and it is also the test enable of every clock gate.
 ``test_mode`` is held at 1 during test.
 Both clocks shift at 100 MHz from the tester.

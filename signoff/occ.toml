@@ -45,3 +45,28 @@ reason = "asynchronous core reset, synchronized on both edges by u_core_reset_sy
 scheme = "synchroniser"
 from = ["bus_reset_n_fabric"]
 reason = "core copy of the bus reset, registered on hclk and synchronized on both edges into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.request", "u_cdc_config.acknowledge", "u_cdc_config.reload_request", "u_cdc_status.request", "u_cdc_status.acknowledge"]
+modes = ["func"]
+reason = "four-phase request and acknowledge of the configuration transfer and the status snapshot, and the core's level reload request, each through occ_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.transfer_config"]
+to = ["u_config.pending_config"]
+modes = ["func"]
+reason = "configuration held stable from before the request rises until the acknowledge returns; the core loads it only in the cycle that the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.snapshot_counters", "u_cdc_status.snapshot_core_ready"]
+to = ["u_cdc_status.status_counters", "u_cdc_status.status_core_ready"]
+modes = ["func"]
+reason = "snapshot held by the core from the synchronized request until the request falls; the fabric copies it when the synchronized acknowledge is seen"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has zero wait states and never answers ERROR, as the interface specifies"

@@ -4,9 +4,9 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int MAX_LENGTH = 2048;         // longest chain looked for
   localparam int PATTERN_LENGTH = 256;      // checked bits per chain after its length
-  localparam int CORE_FIRST = 0;            // chains 0 to 13 hold core registers
-  localparam int CORE_LAST = 13;
-  localparam int FABRIC_FIRST = 14;         // chains 14 and 15 hold fabric registers
+  localparam int CORE_FIRST = 0;            // chains 0 to 12 hold core registers
+  localparam int CORE_LAST = 12;
+  localparam int FABRIC_FIRST = 13;         // chains 13 to 15 hold fabric registers
   localparam int FABRIC_LAST = 15;
   localparam int BALANCE = 1;               // most that two chains of one domain may differ
 
