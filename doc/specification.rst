@@ -488,6 +488,7 @@ Every clock gate is an ``occ_clock_gate`` whose test enable is ``scan_en``.
 Chains never cross a clock domain, are balanced within each domain, and never end on a synchronizer's first stage.
 The synchronizer flops stay off the chains.
 In the ``shift`` mode both clocks run at 100 MHz from the tester, ``scan_en`` and ``test_mode`` are 1 by case analysis, and only the chains are timed.
+The block needs no logic on ``test_mode``, because every reset is synchronous and no clock is muxed, so the port is kept only for the SoC's test controller and is unread inside.
 
 Hierarchy
 =========

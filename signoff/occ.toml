@@ -70,3 +70,13 @@ reason = "snapshot held by the core from the synchronized request until the requ
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave has zero wait states and never answers ERROR, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access acts on the whole word, so the byte address and size are ignored, and NONSEQ and SEQ transfers are treated alike, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every reset is synchronous and no clock is muxed, so the block needs no test-mode logic; the port is kept for the SoC's test controller, as the specification says"
