@@ -140,26 +140,32 @@ Power grid
      - 0.018
    * - M5
      - straps
-     - 0.12, 10.8
+     - 0.12, 5.4
    * - M5 over each SRAM
      - straps across the macro's M4 supply bars
      - 0.12, 2.16
    * - M6
      - straps
-     - 0.288, 10.8
+     - 0.288, 5.4
    * - M7
-     - sparse straps that join M6 to M8
-     - 0.544, 21.6
-   * - M8, M9
-     - mesh; the M9 straps are the block's supply pins
-     - 1.6, 21.6
+     - straps that join M6 to M8
+     - 0.544, 10.8
+   * - M8
+     - mesh
+     - 2.0, 10.8
+   * - M9
+     - mesh; these straps are the block's supply pins
+     - 1.6, 10.8
 
 M6 and M8 both run horizontally, so the M7 straps carry the connection
 between them. The vias between M6 and M7 use a 0.078 um cut pitch, and those
 between M8 and M9 0.114 um. Signals route on M2 to M7, with clocks from M4.
-Taps stand every 20 um, inside the 30 um rule. Sign-off reads a static IR
-drop of 2.30% (run r07), fed over every M9 pin shape, not yet at the SoC's
-connection points.
+Taps stand every 20 um, inside the 30 um rule. Fed at the SoC's connection
+points on every other M9 strap, 43.2 um apart, the grid of run r07 (straps at
+half this density above M4) dropped 5.24% on VDD. Doubling M7, M8 and M9
+brought that to 3.54%, and M5 and M6 at 5.4 um to 2.15% (15.0 mV, run r09),
+against the 3% limit. The VDD and VSS pairs on M9 keep their places, so the
+feed points stay on them.
 
 Clock tree
 ----------

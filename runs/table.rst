@@ -101,3 +101,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 7,006
      - 43,848
+   * - r09
+     - 28ee28d
+     - full sign-off run
+     - 15.5
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 7,132
+     - 44,456
