@@ -24,7 +24,7 @@ swaps keep each cell's footprint, so nothing is routed again.
 
 At the slow corner the leakage of the standard cells fell from 0.71 mW to
 0.47 mW (the SRAMs add 1.29 mW either way). SLVT is 10.2% of the cells and
-RVT 86.6%.
+RVT 86.5%.
 
 Supply grid
 -----------
