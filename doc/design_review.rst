@@ -5,6 +5,7 @@ Design review record
 The plan was reviewed twice before design work, by reviewers who had no part in it and saw only the requirements and the plan.
 The first round reported findings R1 to R11, which were fixed in the plan.
 The second round reported cases C1 to C6, which we settled in the specification before the RTL was written.
+Rows M1 to M3 come from the protocol models and the first sign-off runs, which changed the architecture after the plan was fixed.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -61,17 +62,17 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - Feeding the grid over every M9 strap measures almost nothing.
      - moderate
      - Sign-off feeds each rail at the SoC's connection points on M9, at the pitch the integration notes give.
-     - sign-off ``ir`` with ``[power] sources``; not run yet
+     - sign-off ``ir`` fed at the 21 connection points of each rail (runs r09, r10: 2.15%)
    * - R10
      - Sizing the outline from the final count makes utilization read two points low.
      - minor
      - The 54% is taken from the synthesized netlist with scan flops.
-     - floorplan utilization figure in the runs table
+     - floorplan utilization over the L from the synthesized netlist with scan flops, 54.1% (run r01, ``doc/floorplan.rst``)
    * - R11
      - Four banks and two line buffers do not fit across the west arm's north end.
      - minor
      - Banks in facing pairs, groups 0 and 1 along the west edge, 2 and 3 along the south edge; line buffers in the west arm's north-east corner.
-     - layout picture of the first placed run; the floorplan check in CI
+     - layout pictures of runs r02 to r10; the floorplan check in CI (macro places and orientations); the lower line buffer still reaches 20.5 um below the notch edge, since side by side they would narrow the logic strip to 19.5 um
    * - C1
      - A commit during the first source rows gives one frame two configurations and can hang the block.
      - serious
@@ -102,3 +103,18 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - moderate
      - The fabric keeps a committed copy, changed only by a commit; the core reloads it after its reset.
      - ``commits`` (core reset between writes and commit)
+   * - M1
+     - With ``b(0) >= 2`` the first source row waits for a row of its own frame to retire, which waited for the first source row to start: a deadlock.
+     - serious
+     - Rows above the first window may retire from the frame's arming point.
+     - bank pipeline model; ``rows`` (60 and 14 leading rows), ``random`` (``BAND_BASE`` 1772)
+   * - M2
+     - ``hresetn`` clears the committed copy while the core samples it, so the core can load a torn configuration.
+     - serious
+     - The core samples a transfer register without reset, loaded as the request rises.
+     - configuration model; ``bus_reset`` (``hresetn`` cutting a commit at three points)
+   * - M3
+     - The core copy of ``hresetn`` entered its synchronizer straight from the AHB input, whose 2.0 ns budget broke the one-period crossing bound by 1.3 ns.
+     - serious
+     - The core copy starts from an ``hclk`` register.
+     - runs r02 to r07; sign-off ``slack`` and ``crossings`` in run r10

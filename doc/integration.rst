@@ -47,7 +47,7 @@ Clocks and resets
 * ``core_clk`` runs at 1.125 GHz and ``hclk`` at 250 MHz. They are asynchronous, and both must run during either reset.
 * ``core_rst_n`` may be asserted and released at any time; the block synchronizes both edges. It must stay low for at least 8 ``core_clk`` and 3 ``hclk`` cycles.
 * ``hresetn`` is the AHB bus reset, released synchronously to ``hclk``. It must stay low for at least 3 ``hclk`` and 8 ``core_clk`` cycles.
-* The insertion delay of the core tree is about 263 ps at the slow corner and 173 ps at the fast corner, and that of the fabric tree about 151 ps and 93 ps (run r05). The SoC's clock tree should balance its own sinks near the block's pins against these.
+* The mean clock arrival at the core registers is 269 ps at the slow corner and 179 ps at the fast corner, and at the fabric registers 175 ps and 109 ps (run r10). The SoC's clock tree should balance its own sinks near the block's pins against these.
 
 Port budgets
 ============
@@ -81,8 +81,8 @@ The block takes its inputs from a BUFx4 driver and drives 5 fF.
 Power
 =====
 
-The block's supply pins are its M9 straps, vertical, 1.6 um wide, at a pitch of 21.6 um with VDD and VSS interleaved.
-The SoC connects each rail at points 43.2 um apart on every other M9 strap of that rail, that is, on a 43.2 x 43.2 um grid.
+The block's supply pins are its M9 straps, vertical, 1.6 um wide, at a pitch of 10.8 um for each rail, with VDD and VSS interleaved.
+The SoC connects each rail at points 43.2 um apart on every fourth M9 strap of that rail, that is, on a 43.2 x 43.2 um grid (21 points a rail).
 Sign-off feeds the static IR-drop analysis at exactly these points (``[power] sources`` in ``signoff/occ.toml``), so the figure includes the block's own spreading on M9.
 The block's share of the IR-drop budget is 3% of the supply on each rail; the drop of the SoC's grid above the connection points comes on top and must be budgeted at the SoC level.
 The SRAM macros are counted at 1.5 mW for each 256x128 and 0.9 mW for each 256x64.

@@ -11,6 +11,7 @@ We implement the block as one flat level (``occ``, top module ``rhodolite_occ``)
 It has about 48,000 placed cells and ten SRAM macros.
 Ports and registers are tabulated in the interface document (*Rhodolite-OCC interface*).
 The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.py``, and the RTL matches it.
+The RTL is frozen at commit 3418ef0. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
 
 .. contents::
    :local:

@@ -111,3 +111,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 7,132
      - 44,456
+   * - r10
+     - 7b97c74
+     - clean checkout to GDS, full sign-off (SIGNOFF PASS)
+     - 15.5
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 7,132
+     - 44,456

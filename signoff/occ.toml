@@ -16,7 +16,7 @@ name = "shift"
 sdc = ["constraints/occ_shift.sdc"]
 
 [power]
-# SoC connection points: every other M9 strap of each rail, every 43.2 um
+# SoC connection points: every fourth M9 strap of each rail, every 43.2 um
 # along it, as the integration notes state.
 sources.VDD = [["M9", 8.28, 10.8], ["M9", 8.28, 54.0], ["M9", 8.28, 97.2], ["M9", 8.28, 140.4], ["M9", 8.28, 183.6], ["M9", 51.48, 10.8], ["M9", 51.48, 54.0], ["M9", 51.48, 97.2], ["M9", 51.48, 140.4], ["M9", 51.48, 183.6], ["M9", 94.68, 10.8], ["M9", 94.68, 54.0], ["M9", 94.68, 97.2], ["M9", 94.68, 140.4], ["M9", 94.68, 183.6], ["M9", 137.88, 10.8], ["M9", 137.88, 54.0], ["M9", 137.88, 97.2], ["M9", 181.08, 10.8], ["M9", 181.08, 54.0], ["M9", 181.08, 97.2]]
 sources.VSS = [["M9", 5.08, 10.8], ["M9", 5.08, 54.0], ["M9", 5.08, 97.2], ["M9", 5.08, 140.4], ["M9", 5.08, 183.6], ["M9", 48.28, 10.8], ["M9", 48.28, 54.0], ["M9", 48.28, 97.2], ["M9", 48.28, 140.4], ["M9", 48.28, 183.6], ["M9", 91.48, 10.8], ["M9", 91.48, 54.0], ["M9", 91.48, 97.2], ["M9", 91.48, 140.4], ["M9", 91.48, 183.6], ["M9", 134.68, 10.8], ["M9", 134.68, 54.0], ["M9", 134.68, 97.2], ["M9", 177.88, 10.8], ["M9", 177.88, 54.0], ["M9", 177.88, 97.2]]
