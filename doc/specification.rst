@@ -68,7 +68,7 @@ This suits the ASAP7 scan flop, which has no reset pin.
   A copy passes a second core-domain synchronizer and resets the core half of each crossing.
 
 We chose to synchronize the assertion as well as the release of ``core_rst_n``.
-An asynchronous assertion would drive ``depth_ready`` and ``alpha_valid`` into the ISP and the scaler at any moment inside their setup window (second review, case 3).
+An asynchronous assertion would drive ``depth_ready`` and ``alpha_valid`` into the ISP and the scaler at any moment inside their setup window (review case C3).
 The cost is that the core keeps running for two core cycles after ``core_rst_n`` falls.
 Transfers that complete in those two cycles are accepted and then discarded by the reset, as is any data already inside the block.
 
@@ -210,7 +210,7 @@ A footprint spans at most four consecutive rows, so every row group is requested
 That is what lets eight banks sustain one source pixel per round for any footprint.
 
 The plan ordered the walk by the eye row modulo 4.
-That disagrees with the bank slots whenever ``Q`` is not a multiple of 4, which happens after a frame whose ``FRAME_ROWS`` is not a multiple of 4 (second review, case 2), so we use the physical row.
+That disagrees with the bank slots whenever ``Q`` is not a multiple of 4, which happens after a frame whose ``FRAME_ROWS`` is not a multiple of 4 (review case C2), so we use the physical row.
 
 Band, window and roll
 ---------------------
@@ -254,7 +254,7 @@ Frames
 
 The band rolls on across a frame boundary without draining (review finding R4).
 When the last pixel of frame ``N`` is accepted, the configuration of frame ``N + 1`` is armed (see `Configuration`_).
-The retire then finishes frame ``N`` and goes straight on with the leading rows of frame ``N + 1`` that lie above its first window, during the blanking and before any of its pixels arrive (second review, case 4).
+The retire then finishes frame ``N`` and goes straight on with the leading rows of frame ``N + 1`` that lie above its first window, during the blanking and before any of its pixels arrive (review case C4).
 The input accepts the first pixel of frame ``N + 1`` once the reprojection and splat hold no pixel of frame ``N`` and the admission rule above allows.
 
 Band controller
@@ -434,8 +434,8 @@ A frame's configuration is captured whole, once, from the core's pending configu
 * the first frame after the core reset is armed when the sweep has finished and the first transfer from the fabric has arrived;
 * every later frame is armed when the previous frame's last pixel is accepted.
 
-The input side (matrix, thresholds, ``BAND_BASE``, ``BAND_SLOPE``, ``FRAME_ROWS``) and the output side (``GAIN``, ``FRAME_ROWS``) both come from that capture, so one frame never mixes two commits (second review, case 1).
-The output side travels down the output pipeline with the frame's first pixel, and the dilation and compare units switch to it when that pixel reaches them (second review, case 5).
+The input side (matrix, thresholds, ``BAND_BASE``, ``BAND_SLOPE``, ``FRAME_ROWS``) and the output side (``GAIN``, ``FRAME_ROWS``) both come from that capture, so one frame never mixes two commits (review case C1).
+The output side travels down the output pipeline with the frame's first pixel, and the dilation and compare units switch to it when that pixel reaches them (review case C5).
 A commit that reaches the core after a frame is armed applies to the next frame.
 
 Core reset between writes and commit
@@ -445,7 +445,7 @@ After a core reset the core asks the fabric for its committed copy, which a core
 The request is the inverse of the core's configuration-loaded flag, so a ``hresetn`` that arrives while the core waits is followed by a transfer of the reset values.
 A reload transfer does not set ``CONTROL.COMMIT`` or ``COMMIT_DONE``, and a commit written during one is held until it ends.
 ``hresetn`` alone leaves the core's configuration as it is.
-The first frame after the reset therefore uses the last commit, even when software has since written some registers without committing them (second review, case 6).
+The first frame after the reset therefore uses the last commit, even when software has since written some registers without committing them (review case C6).
 
 Writes during a commit
 ----------------------

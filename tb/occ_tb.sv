@@ -730,7 +730,7 @@ module occ_tb;
   endfunction
 
   // Handshake outputs change only at a core clock edge, never when
-  // core_rst_n moves (second review, case 3).
+  // core_rst_n moves (review case C3).
   always @(depth_ready, overlay_ready, alpha_valid) begin
     if (edge_check && $realtime != last_core_edge)
       fail($sformatf("a handshake output changed %0.3f ns after the last core clock edge",
@@ -1204,9 +1204,9 @@ module occ_tb;
   endtask
 
   // Six frames of 18, 19, 17, 16, 64 and 16 rows from a source at one pixel
-  // per four cycles, so that Q is not a multiple of 4 (second review, case
-  // 2), with a new gain in every frame committed at source row 3 of the
-  // frame before (case 1), and alpha held back over each frame's last row,
+  // per four cycles, so that Q is not a multiple of 4 (review case C2),
+  // with a new gain in every frame committed at source row 3 of the frame
+  // before (case C1), and alpha held back over each frame's last row,
   // so that the retire starts the next frame while that row is still in the
   // dilation and compare (case 5).
   // * Alpha stops for 85,000 cycles from frame 0's row 9, with rows 11 to 17
@@ -1605,7 +1605,7 @@ module occ_tb;
 
     // A core reset between register writes and their commit: the first
     // frame after it uses the last commit, frame 2's, and not the six
-    // matrix entries of frame 1 written since (second review, case 6).
+    // matrix entries of frame 1 written since (review case C6).
     $display("commits: a core reset between register writes and their commit");
     write_config(2);
     commit("commits: commit before the register writes");
