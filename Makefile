@@ -89,10 +89,14 @@ signoff: final handoff
 	exit $$rc
 
 own-checks: final handoff
+	@mkdir -p $(FLOW_DIR)/cases
 	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(FLOW_DIR)/final/occ_final.v
 	$(MAKE) --no-print-directory xprop
 	DEF=$(FLOW_DIR)/final/occ_final.def SETTINGS=flow/config.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
+	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \
+		echo "port skew check passed a 5 ps bound"; exit 1; fi
+	@grep "^PORT SKEW FAIL" $(FLOW_DIR)/cases/port_skew.log
 	VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
 	@mkdir -p $(FLOW_DIR)/cases
 	@if VT_INPUT=tests/cases/vt_mix/slvt_heavy.v VT_TOP=vt_mix_case openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(FLOW_DIR)/cases/vt_mix.log 2>&1; then \
