@@ -80,3 +80,8 @@ reason = "every access acts on the whole word, so the byte address and size are 
 what = "unread_input"
 names = ["test_mode"]
 reason = "every reset is synchronous and no clock is muxed, so the block needs no test-mode logic; the port is kept for the SoC's test controller, as the specification says"
+
+[[fault]]
+patch = "tests/faults/alpha_marks_no_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
