@@ -13,10 +13,6 @@ Ports and registers are tabulated in the interface document (*Rhodolite-OCC inte
 The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.py``, and the RTL matches it.
 The RTL is frozen at commit 3418ef0. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
 
-.. contents::
-   :local:
-   :depth: 1
-
 Normal operation
 ================
 
