@@ -70,3 +70,14 @@ its ten runs in this run, just over the 40 s that the bench aims at.
 
 .. image:: r10_placed.png
    :width: 300
+
+r11 repeated the whole build with ``make signoff`` from a clean checkout of
+commit 2d3fcf4, which adds a planted fault for the four-state check and the
+port-skew check's failing bound. The layout came out the same, every figure
+matched ``runs/signoff.csv``, and all 30 checks passed (15 min 13 s in all)::
+
+    PASS  faults       1 of 1 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS occ: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The bench's ten runs took 34.5 s together in r11.

@@ -121,3 +121,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 7,132
      - 44,456
+   * - r11
+     - 2d3fcf4
+     - clean checkout, make signoff (SIGNOFF PASS, 30 checks)
+     - 15.5
+     - 0
+     - 3.1
+     - 0
+     - 0
+     - 7,132
+     - 44,456
