@@ -65,3 +65,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_kpixel"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 41006.25
