@@ -37,7 +37,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover final handoff signoff own-checks ci-flow eqcheck early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks ci-flow equivalence early check-floorplan check-floorplan-case picture clean
 
 all: place
 
@@ -55,29 +55,59 @@ place: floorplan
 cts: place
 	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
 
+# $(call extract,def,spef): sign-off's extraction of a routed layout.
+extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -no_splash -exit flow/extract.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+# $(call timing,db,spef,prefix): each mode and corner in a session of its own.
+timing = for mode in func shift; do for corner in slow fast; do \
+		TIMING_DB=$(1) TIMING_SPEF=$(2) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(3)_$${mode}_$$corner \
+		$(LAYOUT) flow/timing.tcl > $(3)_$${mode}_$$corner.log 2>&1 || { tail -20 $(3)_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
 route: cts
-	$(call hashed,$(FLOW_DIR)/route.stamp,$(FLOW_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl,$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; })
+	$(call hashed,$(FLOW_DIR)/route.stamp,$(FLOW_DIR)/3_cts.odb $(FLOW_COMMON) flow/route.tcl flow/extract.tcl,\
+		$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }; \
+		mkdir -p $(FLOW_DIR)/route && $(call extract,$(FLOW_DIR)/routed.def,$(FLOW_DIR)/route/routed.spef))
 
 recover: route
-	$(call hashed,$(FLOW_DIR)/recover.stamp,$(FLOW_DIR)/5_route.odb $(FLOW_COMMON) flow/recover.tcl,$(LAYOUT) flow/recover.tcl > $(FLOW_DIR)/recover.log 2>&1 || { tail -20 $(FLOW_DIR)/recover.log; exit 1; })
+	$(call hashed,$(FLOW_DIR)/recover.stamp,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/route/routed.spef $(FLOW_COMMON) flow/recover.tcl,$(LAYOUT) flow/recover.tcl > $(FLOW_DIR)/recover.log 2>&1 || { tail -20 $(FLOW_DIR)/recover.log; exit 1; })
 	@grep -E '^RECOVERY' $(FLOW_DIR)/recover.log
 
-final: recover
-	$(call hashed,$(FLOW_DIR)/final.stamp,$(FLOW_DIR)/5_recover.odb $(FLOW_COMMON) flow/final.tcl,$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; })
+# Hold ECO on the routed, recovered layout, with the timing of every mode and
+# corner before and after it.
+HOLD_DIR := $(FLOW_DIR)/hold
+
+hold: recover
+	$(call hashed,$(HOLD_DIR)/hold.stamp,$(FLOW_DIR)/5_recover.odb $(FLOW_DIR)/5_recover.def $(FLOW_COMMON) flow/hold.tcl flow/extract.tcl flow/timing.tcl,\
+		rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR) && \
+		$(call extract,$(FLOW_DIR)/5_recover.def,$(HOLD_DIR)/recover.spef) && \
+		$(call timing,$(FLOW_DIR)/5_recover.odb,$(HOLD_DIR)/recover.spef,$(HOLD_DIR)/before) && \
+		{ $(LAYOUT) flow/hold.tcl > $(HOLD_DIR)/hold.log 2>&1 || { tail -20 $(HOLD_DIR)/hold.log; exit 1; }; } && \
+		$(call extract,$(FLOW_DIR)/5_hold.def,$(HOLD_DIR)/hold.spef) && \
+		$(call timing,$(FLOW_DIR)/5_hold.odb,$(HOLD_DIR)/hold.spef,$(HOLD_DIR)/after))
+	@grep -h '^TIMING' $(HOLD_DIR)/before_*.log | sed 's/^/before /'
+	@grep -h '^HOLD added' $(HOLD_DIR)/hold.log
+	@grep -h '^TIMING' $(HOLD_DIR)/after_*.log | sed 's/^/after  /'
+	@grep -h '^PORTS' $(HOLD_DIR)/after_*.log | sed 's/^/after  /'
+
+final: hold
+	$(call hashed,$(FLOW_DIR)/final.stamp,$(FLOW_DIR)/5_hold.odb $(HOLD_DIR)/hold.spef $(FLOW_COMMON) flow/final.tcl,\
+		$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }; \
+		cp $(HOLD_DIR)/hold.spef $(FLOW_DIR)/final/occ_final.spef)
 	$(call hashed,$(FLOW_DIR)/gds.stamp,$(FLOW_DIR)/final/occ_final.def flow/gds_merge.py,klayout -zz -rd def=$(FLOW_DIR)/final/occ_final.def -rd gds=$(FLOW_DIR)/final/occ_final.gds -rd platform=$(PLATFORM_DIR) -r flow/gds_merge.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; })
 	@mkdir -p $(FLOW_DIR)/synth && cp $(NETLIST) $(FLOW_DIR)/synth/occ_synth.v
-	@grep -E '^(worst slack|tns)' $(FLOW_DIR)/final.log
 
 # Views for chip integration: each timing view in a session of its own.
 HANDOFF_DIR := build/handoff
 
 handoff: final
 	@mkdir -p $(HANDOFF_DIR)
-	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/vt_counts.tcl,\
+	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.spef $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/vt_counts.tcl,\
 		for corner in ss ff shift; do \
 			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 		done && \
 		cp $(FLOW_DIR)/final/occ_final.gds $(HANDOFF_DIR)/rhodolite_occ.gds && \
+		cp $(FLOW_DIR)/final/occ_final.spef $(HANDOFF_DIR)/rhodolite_occ.spef && \
 		VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(HANDOFF_DIR)/vt_counts.txt; exit 1; })
 	@ls $(HANDOFF_DIR)
 
@@ -97,13 +127,17 @@ own-checks: final handoff
 	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \
 		echo "port skew check passed a 5 ps bound"; exit 1; fi
 	@grep "^PORT SKEW FAIL" $(FLOW_DIR)/cases/port_skew.log
+	sh scripts/timing_target.sh $(HOLD_DIR)/after
+	@if sh scripts/timing_target.sh tests/cases/timing_target/low_hold > $(FLOW_DIR)/cases/timing_target.log 2>&1; then \
+		echo "timing target check passed 3.1 ps of hold"; exit 1; fi
+	@grep -m1 "^TIMING TARGET FAIL" $(FLOW_DIR)/cases/timing_target.log
 	VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
 	@mkdir -p $(FLOW_DIR)/cases
 	@if VT_INPUT=tests/cases/vt_mix/slvt_heavy.v VT_TOP=vt_mix_case openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(FLOW_DIR)/cases/vt_mix.log 2>&1; then \
 		echo "Vt mix check passed an SLVT-heavy netlist"; exit 1; fi
 	@grep "^VT MIX FAIL" $(FLOW_DIR)/cases/vt_mix.log
 
-eqcheck: place
+equivalence: place
 	$(call hashed,$(EQUIV_DIR)/equivalence.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_JOB),\
 		rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 		$(EQUIVALENCE_JOB) $(EQUIV_DIR) $(FLOW_DIR)/placed.v $(PLATFORM_DIR) $(THREADS) && \
@@ -128,7 +162,7 @@ picture: place
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$(FLOW_DIR)/placed.png $(PICTURE) flow/picture.tcl
 	convert $(FLOW_DIR)/placed.png -resize 50% -colors 4 -posterize 4 $(FLOW_DIR)/placed_small.png
 
-ci-flow: place eqcheck early check-floorplan check-floorplan-case
+ci-flow: place equivalence early check-floorplan check-floorplan-case
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -75,4 +75,9 @@ set route_adjustment 0.25
 
 # LEAKAGE RECOVERY
 set recovery_steps {150 100 70 50 35}  ;# setup slack in ps above which a cell goes to RVT
-set recovery_margin 10                 ;# setup slack every end keeps
+set recovery_margin 15                 ;# setup slack every end keeps
+
+# HOLD ECO
+# Sign-off's fast corner, as the stage reads it, with 2 ps over the 10 ps that
+# the block keeps for the SoC's flat timing.
+set eco_hold_margin 12

@@ -20,6 +20,7 @@ foreach lib $libs { read_liberty $lib }
 foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
 
 read_db $build/6_final.odb
+read_spef $build/final/occ_final.spef
 set ::clock_tree_built 1
 
 # The shift mode gives its constraints alone.
@@ -34,14 +35,10 @@ if {$corner eq "shift"} {
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc constraints/occ_func.sdc
-
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
 write_timing_model -library_name rhodolite_occ_$corner $handoff/rhodolite_occ_$corner.lib
 
 # CORNER-FREE VIEWS
 if {$corner eq "ss"} {
-    write_spef $handoff/rhodolite_occ.spef
     write_verilog $handoff/rhodolite_occ.v
     write_abstract_lef -bloat_occupied_layers $handoff/rhodolite_occ.lef
 }

@@ -1,12 +1,11 @@
+# Recovery judges setup at the slow corner alone, on sign-off's extraction.
 set start_db $::env(FLOW_DIR)/5_route.odb
-set fast_corner 1
+set spef $::env(FLOW_DIR)/route/routed.spef
+set only_corner slow
+set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::clock_tree_built 1
-read_sdc constraints/occ_func.sdc
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
 
 proc vt_counts {} {
     set counts {}
@@ -51,7 +50,7 @@ proc candidates {} {
 # enough, the whole step goes back.
 proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
 puts [format "RECOVERY Vt before: %s, worst setup %.1f ps" [vt_counts] [worst_setup]]
-report_power -scene slow
+report_power
 foreach step $recovery_steps {
     set moved {}
     foreach candidate [candidates] {
@@ -79,10 +78,9 @@ foreach step $recovery_steps {
 }
 
 puts "RECOVERY Vt after: [vt_counts]"
-report_power -scene slow
+report_power
 report_worst_slack -max
 report_tns
-report_worst_slack -min
 
 write_db $build/5_recover.odb
 write_def $build/5_recover.def

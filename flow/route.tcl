@@ -30,10 +30,5 @@ write_def $build/routed.def
 write_verilog $build/routed.v
 
 # REPORTS
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 > $build/route_paths.rpt
-report_checks -path_delay min -group_path_count 10 > $build/route_hold.rpt
+# Timing after routing is reported on sign-off's extraction, by the stages
+# that follow.

@@ -6,7 +6,12 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 foreach master $sram_masters { read_lef $platform/lef/$master.lef }
 # The slow corner sets up the design; the fast one, from the clock tree on,
 # gives hold repair its own delays. The SRAMs have a typical view only.
-if {[info exists fast_corner]} {
+# After routing, each corner is timed in a session of its own, as sign-off
+# times it.
+if {[info exists only_corner]} {
+    foreach lib [expr {$only_corner eq "fast" ? $fast_libs : $corner_libs}] { read_liberty $lib }
+    foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
+} elseif {[info exists fast_corner]} {
     define_corners slow fast
     foreach lib $corner_libs { read_liberty -corner slow $lib }
     foreach lib $fast_libs { read_liberty -corner fast $lib }
@@ -25,6 +30,9 @@ if {[info exists start_db]} {
     read_verilog $netlist
     link_design $top
 }
+# Extracted parasitics go in ahead of the constraints, because the port delays
+# follow the mean clock arrival that the routed tree gives.
+if {[info exists spef]} { read_spef $spef }
 read_sdc constraints/occ_func.sdc
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
 source $platform/setRC.tcl
