@@ -15,6 +15,7 @@ SIGNOFF_CONFIG := signoff/occ.toml
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/rules.mk
 include tools/frame.mk
 include model/murphi/model.mk
 include ci.mk
@@ -124,6 +125,7 @@ own-checks: final handoff
 	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(FLOW_DIR)/final/occ_final.v
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory full-frame full-frame-case
+	$(MAKE) --no-print-directory rules rules-mutants
 	DEF=$(FLOW_DIR)/final/occ_final.def SETTINGS=flow/config.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
 	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \

@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-flow ci-xprop
+CI_STEPS := ci-model ci-signoff ci-flow ci-xprop ci-rules
 
 .PHONY: ci $(CI_STEPS)
 
@@ -22,3 +22,6 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-xprop: xprop
+
+# Rules on internal registers, on the RTL, and the patches that each must catch.
+ci-rules: rules rules-mutants
