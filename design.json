@@ -70,6 +70,7 @@
       "+test=core_reset +seed=2",
       "+test=bus_reset +seed=3",
       "+test=commits +seed=4",
+      "+test=reset_sweep +seed=5",
       "+test=registers",
       "+test=framing"
     ],

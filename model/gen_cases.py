@@ -1,7 +1,9 @@
 import argparse
+import itertools
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -14,6 +16,8 @@ from occ_model import (
     FrameConfig,
     compare,
     dilate,
+    footprint_rows,
+    reproject_pixel,
     splat_frame,
 )
 
@@ -294,6 +298,149 @@ def case_bus():
     return frames
 
 
+# RESET SWEEP PROBE
+# After each reset the sweep sends these depths as the first pixels of row 0
+# and reads what they added to RANGE_DROPS, BAND_DROPS and CLIPPED. The four
+# configurations differ from each other and from the reset values in every
+# field that acts on row 0, and taking any one such field from another of
+# them changes those counts. The values came from a random search, and
+# render_probe repeats the check on them. The reset values keep every
+# footprint in rows -2 to 1, so their BAND_BASE and FRAME_ROWS are the
+# exception.
+SWEEP_PROBE = (
+    1541, 3290, 8107, 11682, 9381, 13781, 18285, 15446,
+    17851, 17794, 18154, 11288, 10904, 6837, 4604, 2822,
+    62332, 2073, 14592, 6877, 5174, 7789, 4882, 15653,
+    34381, 4136, 11273, 61377, 663, 52871, 6053, 16149,
+)
+
+SWEEP_CONFIGS = (
+    FrameConfig(
+        matrix=(-220032, 0, 3431056, 11317,
+                -472717, ONE, 1012216, 325855,
+                -609, 0, 45641, 10818),
+        thresh_near=12227,
+        thresh_far=26180,
+        band_base=-6,
+        band_slope=10560,
+        frame_rows=17,
+        gain=204,
+    ),
+    FrameConfig(
+        matrix=(-63641, 0, -1265001, 188794,
+                -116091, ONE, -428639, 371065,
+                2892, 0, 198866, -7499),
+        thresh_near=17579,
+        thresh_far=32530,
+        band_base=-4,
+        band_slope=2869,
+        frame_rows=22,
+        gain=198,
+    ),
+    FrameConfig(
+        matrix=(-339510, 0, 3061470, 363325,
+                179478, ONE, -3150891, -20269,
+                2633, 0, 41983, -3804),
+        thresh_near=14588,
+        thresh_far=17995,
+        band_base=-5,
+        band_slope=34802,
+        frame_rows=24,
+        gain=142,
+    ),
+    FrameConfig(
+        matrix=(-202838, 0, 2181567, 78373,
+                -379022, ONE, 3012803, 287240,
+                3476, 0, 206916, 11896),
+        thresh_near=15513,
+        thresh_far=38880,
+        band_base=-3,
+        band_slope=25842,
+        frame_rows=18,
+        gain=194,
+    ),
+)
+
+# Matrix entries by index, then scalar fields. Column 1 multiplies the row
+# number and BAND_SLOPE the source row, so neither acts on row 0.
+ROW_ZERO_FIELDS = (0, 2, 3, 4, 6, 7, 8, 10, 11,
+                   "thresh_near", "thresh_far", "band_base", "frame_rows")
+
+
+def probe_counts(config, depths):
+    """RANGE_DROPS, BAND_DROPS and CLIPPED of pixels at the start of row 0."""
+    range_drops = band_drops = clipped = 0
+    for u, depth in enumerate(depths):
+        eye = reproject_pixel(config.matrix, u, 0, depth)
+        if eye.invalid:
+            continue
+        if eye.range_drop:
+            range_drops += 1
+            continue
+        size, walk = footprint_rows(config, 0, eye)
+        if eye.far:
+            clipped += size * size
+            continue
+        for item in walk:
+            clipped += item.clipped
+            band_drops += item.outcome == "band_drop"
+    return range_drops, band_drops, clipped
+
+
+def field_value(config, name):
+    return config.matrix[name] if isinstance(name, int) else getattr(config, name)
+
+
+def with_field(config, other, name):
+    if isinstance(name, int):
+        matrix = list(config.matrix)
+        matrix[name] = other.matrix[name]
+        return replace(config, matrix=tuple(matrix))
+    return replace(config, **{name: getattr(other, name)})
+
+
+def case_sweep():
+    """The probe configurations, each frame zero behind the probe."""
+    generator = random.Random(18)
+    frames = []
+    for config in SWEEP_CONFIGS:
+        depth = np.zeros((config.frame_rows, FRAME_WIDTH), dtype=np.int64)
+        depth[0, :len(SWEEP_PROBE)] = SWEEP_PROBE
+        overlay = np.array([generator.randrange(1 << 16) for _ in range(depth.size)],
+                           dtype=np.int64).reshape(depth.shape)
+        frames.append((config, depth, overlay))
+    return frames
+
+
+def render_probe(frames):
+    """probe.hex: the probe length, then the three counts of each frame's
+    configuration and of the reset values."""
+    configs = [config for config, _, _ in frames] + [FrameConfig()]
+    counts = [probe_counts(config, SWEEP_PROBE) for config in configs]
+    for (config, depth, _), expected in zip(frames, counts):
+        if np.count_nonzero(depth) != np.count_nonzero(SWEEP_PROBE) or \
+                list(depth[0, :len(SWEEP_PROBE)]) != list(SWEEP_PROBE):
+            raise ValueError("a sweep frame holds more than the probe")
+        _, totals = splat_frame(config, depth)
+        if (totals["RANGE_DROPS"], totals["BAND_DROPS"], totals["CLIPPED"]) != expected:
+            raise ValueError("the probe counts disagree with the frame's splat")
+    if len(set(counts)) != len(counts):
+        raise ValueError(f"two configurations give the same probe counts: {counts}")
+    reset = len(configs) - 1
+    for first, second in itertools.permutations(range(len(configs)), 2):
+        for name in ROW_ZERO_FIELDS:
+            if first == reset and name in ("band_base", "frame_rows"):
+                continue
+            if field_value(configs[first], name) == field_value(configs[second], name):
+                raise ValueError(f"configurations {first} and {second} share field {name}")
+            mixed = with_field(configs[first], configs[second], name)
+            if probe_counts(mixed, SWEEP_PROBE) == counts[first]:
+                raise ValueError(f"field {name} of configuration {second} in configuration "
+                                 f"{first} leaves the probe counts unchanged")
+    values = [len(SWEEP_PROBE)] + [value for entry in counts for value in entry]
+    return f"{values[0]:06x}\n" + hex_lines(values[1:], 8)
+
+
 CASES = {
     "workload": case_workload,
     "helmet": case_helmet,
@@ -302,6 +449,7 @@ CASES = {
     "random": case_random,
     "reset": case_reset,
     "bus": case_bus,
+    "sweep": case_sweep,
 }
 
 
@@ -391,7 +539,10 @@ def main():
     names = arguments.cases or list(CASES)
     failed = 0
     for name in names:
-        files = render_case(CASES[name]())
+        frames = CASES[name]()
+        files = render_case(frames)
+        if name == "sweep":
+            files["probe.hex"] = render_probe(frames)
         folder = CASES_DIR / name
         if arguments.check:
             for file_name, text in files.items():

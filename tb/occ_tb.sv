@@ -264,6 +264,7 @@ module occ_tb;
   logic [31:0] ahb_reads[$];
   bit          ahb_release_reset = 0;  // raise hresetn with the first address phase
   bit          ahb_release_core = 0;   // and core_rst_n with it
+  realtime     ahb_start = 0;          // falling hclk edge of the first address phase
 
   function automatic ahb_op_t write_op(logic [11:0] address, logic [31:0] data);
     return '{select: 1'b1, trans: 2'b10, ready: 1'b1, write: 1'b1, size: 3'b010,
@@ -281,6 +282,8 @@ module occ_tb;
     ahb_reads = {};
     for (int slot = 0; slot <= count + 1; slot++) begin
       @(negedge hclk);
+      if (slot == 0)
+        ahb_start = $realtime;
       if (slot == 0 && (ahb_release_reset || ahb_release_core))
         clear_of_core_edges();
       if (slot == 0 && ahb_release_reset) begin
@@ -837,14 +840,15 @@ module occ_tb;
 
   // RESETS
   // The core reset falls at a time unrelated to either clock edge.
-  // A reset scheduled from the test, to fall inside a bus transfer
-  event schedule_reset;
-  real  reset_delay = 0;
+  // A minimum-length core reset scheduled from the test, to fall inside a run
+  // of bus transfers
+  event    schedule_pulse;
+  realtime pulse_at = 0;
+  int      pulse_frame = 0;
 
-  always @(schedule_reset) begin
-    #(reset_delay);
-    clear_of_core_edges();
-    core_rst_n = 1'b0;
+  always @(schedule_pulse) begin
+    #(pulse_at - $realtime);
+    sweep_core_reset(pulse_frame);
   end
 
   task automatic core_reset_fall();
@@ -1530,7 +1534,6 @@ module occ_tb;
     core_rst_n = 1'b0;
     core_reset_flush();
     push_frame(0);
-    push_frame(2);
     arm_limit = 0;
     repeat (2) @(negedge hclk);
     ahb_release_reset = 1;
@@ -1549,11 +1552,7 @@ module occ_tb;
   // Commit outcomes, on the three frames of the random case, each with its
   // own configuration.
   task automatic test_commits();
-    longint  start;
-    longint  handshake;
     realtime fell;
-    logic [31:0] stall_before;
-    logic [31:0] stall_during;
     load_case("random");
     power_up(0);
     wait_core_ready("power-up");
@@ -1636,77 +1635,544 @@ module occ_tb;
     wait_commit_done("commits: commit during a core reset");
     wait_alpha(1);
 
-    // The core reset at every fourth core cycle of the commit handshake. Each
-    // cut commit of frame 0's configuration follows a whole commit of frame
-    // 1's, so a lost or stale transfer shows in frame 0's alpha.
-    write_config(1);
-    start = core_cycle;
-    commit("commits: timed commit");
-    handshake = core_cycle - start;
-    $display("commits: a commit takes %0d core cycles from the write to CONTROL reading 0", handshake);
-    for (longint offset = 0; offset <= handshake; offset += 4) begin
-      $display("commits: core reset %0d cycles into a commit", offset);
-      write_config(0);
-      reg_write(CONTROL_ADDRESS, 32'h1);
-      core_wait(int'(offset));
-      core_reset_now(minimum_core_reset_ns(), {0});
-      arm_limit = 1000;
-      wait_commit_done("commits: commit cut by a core reset");
-      wait_alpha(1);
-      write_config(1);
-      commit("commits: whole commit between the cut ones");
-    end
-
-    // The core reset in each core cycle of a STALL_CYCLES read. Reads run
-    // back to back through the reset, with the counters still before it:
-    // each returns the old snapshot or the cleared one whole, never the old
-    // one after the cleared one, and the cleared one within 40 reads, twice
-    // the age that a snapshot may have. STATUS then shows the core not
-    // ready. The stall count comes from depth_valid held high through the
-    // sweep.
-    for (int offset = 0; offset < 10; offset++) begin
-      bit cleared;
-      depth_enable = 1;
-      wait_core_ready("commits: reset in a register access");
-      depth_enable = 0;
-      core_wait(40);
-      hclk_wait(30);
-      reg_read(STALL_ADDRESS, stall_before);
-      if (stall_before == 32'h0)
-        fail("commits: STALL_CYCLES is 0 before the reset, so the reads prove nothing");
-      reset_delay = offset * core_period + core_period / 5.0 + 2.0;
-      -> schedule_reset;
-      ahb_ops = {};
-      for (int index = 0; index < 40; index++)
-        ahb_ops.push_back(read_op(STALL_ADDRESS));
-      ahb_ops.push_back(read_op(STATUS_ADDRESS));
-      ahb_run();
-      if (ahb_reads[40][0] !== 1'b0)
-        fail($sformatf("commits: STATUS reads 0x%08h 40 cycles into a core reset, with CORE_READY set",
-                       ahb_reads[40]));
-      void'(ahb_reads.pop_back());
-      cleared = 0;
-      foreach (ahb_reads[index]) begin
-        if (ahb_reads[index] === 32'h0)
-          cleared = 1;
-        else if (ahb_reads[index] !== stall_before || cleared)
-          fail($sformatf("commits: STALL_CYCLES read %0d of a core reset gives %0d after %0d and %s",
-                         index, ahb_reads[index], stall_before, cleared ? "0" : "nothing else"));
-      end
-      if (!cleared)
-        fail("commits: STALL_CYCLES still reads the old count 40 reads after a core reset");
-      core_reset_flush();
-      push_frame(1);
-      depth_enable = 1;
-      clear_of_core_edges();
-      core_rst_n = 1'b1;
-    end
-
-    // frame 1 whole after the last of them
-    arm_limit = 1000;
-    drain(1000);
+    // Frame 0's window lies below it, so its depth has no check left once
+    // its alpha is out, and the source stops there.
+    depth_enable = 0;
+    core_wait(1000);
     check_counters("commits", 0, 0);
     check_clean_irq("commits");
+  endtask
+
+  // RESET SWEEPS
+  // Each configuration of the sweep case is recognized by what its probe
+  // pixels, the first of row 0, add to RANGE_DROPS, BAND_DROPS and CLIPPED.
+  // The frames hold zeros behind the probe, so these counts stay as they are
+  // while the source runs on. The source never leaves row 0, so no row is
+  // retired and no alpha leaves the block.
+  localparam logic [11:0] PIXELS_ADDRESS = COUNTER_ADDRESS + 12'h008;
+  localparam logic [11:0] ROWS_ADDRESS   = 12'h090;
+  localparam int          RANGE_DROPS    = 4;
+
+  logic [32:0] probe_file [2 + 3 * (MAX_FRAMES + 1)];
+  logic [31:0] probe_counts [MAX_FRAMES + 1][3];
+  int          probe_length = 0;
+  int          reset_choice = 0;       // probe_counts entry of the reset values
+
+  task automatic load_probe();
+    string path;
+    path = {case_root, "/", case_name, "/probe.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s: %s is missing", case_name, path));
+      finish_run();
+    end
+    foreach (probe_file[i])
+      probe_file[i] = {1'b1, 32'h0};
+    $readmemh(path, probe_file);
+    probe_length = int'(probe_file[0][31:0]);
+    reset_choice = case_frames;
+    for (int entry = 0; entry <= case_frames; entry++)
+      for (int counter = 0; counter < 3; counter++) begin
+        if (probe_file[1 + 3 * entry + counter][32])
+          fail($sformatf("case %s: probe.hex has no counts for entry %0d", case_name, entry));
+        probe_counts[entry][counter] = probe_file[1 + 3 * entry + counter][31:0];
+      end
+    if (probe_file[0][32] || probe_length < 1 || probe_length > 64 ||
+        !probe_file[1 + 3 * (case_frames + 1)][32])
+      fail($sformatf("case %s: probe.hex does not hold a probe length and %0d entries",
+                     case_name, case_frames + 1));
+    if (errors > 0)
+      finish_run();
+  endtask
+
+  function automatic string choice_name(int choice);
+    return choice == reset_choice ? "the reset values" : $sformatf("frame %0d", choice);
+  endfunction
+
+  function automatic int other_choice(int choice);
+    int pick;
+    pick = $urandom_range(case_frames - 2);
+    return pick >= choice ? pick + 1 : pick;
+  endfunction
+
+  // Depth stays idle from the flush until 16 cycles after the release, so
+  // that the bench and the core count STALL_CYCLES from the same edge.
+  task automatic depth_after_release();
+    depth_enable = 0;
+    fork
+      begin
+        wait (core_rst_n === 1'b1);
+        core_wait(16);
+        count_stall = 0;
+        depth_enable = 1;
+      end
+    join_none
+  endtask
+
+  // The core reset alone at its minimum length, falling now
+  task automatic sweep_core_reset(int frame);
+    realtime fell;
+    clear_of_core_edges();
+    core_rst_n = 1'b0;
+    fell = $realtime;
+    core_reset_flush();
+    depth_after_release();
+    push_frame(frame);
+    arm_limit = 1000;
+    core_reset_release(minimum_core_reset_ns(), fell);
+  endtask
+
+  // Both resets fall now. The caller releases them together three hclk
+  // cycles later with its first transfer.
+  task automatic sweep_both_fall(int frame);
+    clear_of_core_edges();
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    core_reset_flush();
+    depth_after_release();
+    push_frame(frame);
+    arm_limit = 1000;
+    hclk_wait(2);
+    ahb_release_reset = 1;
+    ahb_release_core = 1;
+  endtask
+
+  // hresetn alone falls now, for three hclk cycles
+  task automatic sweep_bus_fall();
+    clear_of_core_edges();
+    hresetn = 1'b0;
+    hclk_wait(2);
+    ahb_release_reset = 1;
+  endtask
+
+  // Sends the probe and up to 31 zeros behind it once the core is ready, and
+  // waits until the last of them is in a fresh snapshot. A pixel reaches the
+  // counters about 45 core cycles after its transfer, and the snapshot is at
+  // most 8 hclk cycles old, so 24 hclk cycles leave a third to spare.
+  task automatic run_probe(string what);
+    wait_core_ready(what);
+    wait_depth(0, probe_length - 1 + $urandom_range(31));
+    depth_enable = 0;
+    hclk_wait(24);
+  endtask
+
+  // Reads the ten counters. All but the probe counts must equal the bench's
+  // own, and the probe counts must be those of configuration `first` or
+  // `second`, which `matched` returns (-1 for neither).
+  task automatic check_sweep_counters(string what, int first, int second, output int matched);
+    logic [31:0] expected [COUNTERS + 1];
+    ahb_ops = {};
+    for (int index = 0; index <= COUNTERS; index++)
+      ahb_ops.push_back(read_op(COUNTER_ADDRESS + 12'(4 * index)));
+    ahb_run();
+    if (depth_position != 0 || depth_pixel >= WIDTH)
+      fail($sformatf("%s: the source reached pixel %0d of list position %0d, beyond row 0", what,
+                     depth_pixel, depth_position));
+    expected[FRAMES_IN] = 32'(count_frames_in);
+    expected[FRAMES_OUT] = 32'(count_frames_out);
+    expected[PIXELS_IN] = 32'(count_pixels_in);
+    expected[INVALID_PIXELS] = 32'(count_invalid);
+    expected[DEPTH_FRAMING] = 32'(count_depth_framing);
+    expected[OVERLAY_FRAMING] = 32'(count_overlay_framing);
+    expected[COUNTERS] = 32'(count_stall);
+    for (int index = 0; index <= COUNTERS; index++) begin
+      if (index >= RANGE_DROPS && index < RANGE_DROPS + 3)
+        continue;
+      if (ahb_reads[index] !== expected[index])
+        fail($sformatf("%s: counter at 0x%03h reads %0d, expected %0d", what,
+                       COUNTER_ADDRESS + 12'(4 * index), ahb_reads[index], expected[index]));
+    end
+    matched = -1;
+    foreach (probe_counts[choice])
+      if ((choice == first || choice == second) && ahb_reads[RANGE_DROPS] === probe_counts[choice][0] &&
+          ahb_reads[RANGE_DROPS + 1] === probe_counts[choice][1] &&
+          ahb_reads[RANGE_DROPS + 2] === probe_counts[choice][2])
+        matched = choice;
+    if (matched < 0 && first == second)
+      fail($sformatf("%s: the probe added RANGE_DROPS %0d BAND_DROPS %0d CLIPPED %0d, not %0d %0d %0d as under %s",
+                     what, ahb_reads[RANGE_DROPS], ahb_reads[RANGE_DROPS + 1], ahb_reads[RANGE_DROPS + 2],
+                     probe_counts[first][0], probe_counts[first][1], probe_counts[first][2],
+                     choice_name(first)));
+    else if (matched < 0)
+      fail($sformatf("%s: the probe added RANGE_DROPS %0d BAND_DROPS %0d CLIPPED %0d, which is neither %s (%0d %0d %0d) nor %s (%0d %0d %0d)",
+                     what, ahb_reads[RANGE_DROPS], ahb_reads[RANGE_DROPS + 1], ahb_reads[RANGE_DROPS + 2],
+                     choice_name(first), probe_counts[first][0], probe_counts[first][1],
+                     probe_counts[first][2], choice_name(second), probe_counts[second][0],
+                     probe_counts[second][1], probe_counts[second][2]));
+  endtask
+
+  // IRQ_STATUS and the irq pin since `irq_high_cycles` was last cleared
+  task automatic check_sweep_irq(string what, logic [31:0] expected);
+    reg_expect(IRQ_STATUS_ADDRESS, expected, 32'hF, what);
+    if (irq_high_cycles > 0)
+      fail($sformatf("%s: irq was high for %0d hclk cycles", what, irq_high_cycles));
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    irq_high_cycles = 0;
+  endtask
+
+  // Checks the first transfers after hresetn rose: IRQ_ENABLE written in the
+  // first cycle reads back, and CONTROL, COMMIT_BUSY and IRQ_STATUS are 0.
+  function automatic void check_first_transfers(string what, logic [31:0] enable);
+    if (ahb_reads[1] !== enable)
+      fail($sformatf("%s: IRQ_ENABLE written in the first cycle after hresetn reads 0x%08h",
+                     what, ahb_reads[1]));
+    if (ahb_reads[2] !== 32'h0)
+      fail($sformatf("%s: CONTROL reads 0x%08h right after hresetn", what, ahb_reads[2]));
+    if (ahb_reads[3][1] !== 1'b0)
+      fail($sformatf("%s: STATUS reads 0x%08h right after hresetn, with COMMIT_BUSY set", what,
+                     ahb_reads[3]));
+    if (ahb_reads[4] !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%08h right after hresetn", what, ahb_reads[4]));
+  endfunction
+
+  // hclk cycles from the end of a commit write to the first read of CONTROL
+  // that gives 0
+  task automatic measure_commit(output int cycles);
+    ahb_ops = {write_op(CONTROL_ADDRESS, 32'h1)};
+    repeat (30)
+      ahb_ops.push_back(read_op(CONTROL_ADDRESS));
+    ahb_run();
+    cycles = -1;
+    for (int index = 30; index > 0; index--)
+      if (ahb_reads[index] === 32'h0)
+        cycles = index - 1;
+    if (cycles < 1) begin
+      fail($sformatf("reset_sweep: a commit did not end within 30 hclk cycles (%0d)", cycles));
+      finish_run();
+    end
+  endtask
+
+  // Back-to-back reads of PIXELS_IN with the source running show the
+  // snapshot updates. Returns the rising hclk edge of the last update seen
+  // and the period in hclk cycles, which must not vary.
+  task automatic find_snapshot(string what, output realtime update, output int period);
+    int changes[$];
+    ahb_ops = {};
+    repeat (16)
+      ahb_ops.push_back(read_op(PIXELS_ADDRESS));
+    ahb_run();
+    for (int index = 1; index < 16; index++)
+      if (ahb_reads[index] !== ahb_reads[index - 1])
+        changes.push_back(index);
+    if (changes.size() < 2) begin
+      fail($sformatf("%s: 16 reads of PIXELS_IN saw %0d snapshot updates", what, changes.size()));
+      finish_run();
+    end
+    period = changes[1] - changes[0];
+    for (int index = 2; index < changes.size(); index++)
+      if (changes[index] - changes[index - 1] != period)
+        fail($sformatf("%s: snapshot updates %0d and %0d hclk cycles apart", what, period,
+                       changes[index] - changes[index - 1]));
+    update = ahb_start + HCLK_PERIOD * (changes[changes.size() - 1] + 1) - HCLK_PERIOD / 2.0;
+  endtask
+
+  // Waits for the falling hclk edge `offset` cycles after a snapshot update
+  task automatic wait_after_update(realtime update, int period, int offset);
+    realtime target;
+    target = update + HCLK_PERIOD / 2.0 + offset * HCLK_PERIOD;
+    while (target < $realtime + 1.0)
+      target += period * HCLK_PERIOD;
+    hclk_wait(int'((target - $realtime) / HCLK_PERIOD + 0.5));
+  endtask
+
+  // Reads of PIXELS_IN from `first` to `last`, after `earlier`. Counts never
+  // fall. With `clears` set (a core reset) counts come before cleared copies,
+  // otherwise (hresetn) after them. Returns the index of the first cleared
+  // copy, or -1.
+  function automatic int check_snapshot_reads(string what, int first, int last,
+                                              logic [31:0] earlier, bit clears);
+    logic [31:0] previous;
+    int          cleared;
+    bit          counted;
+    previous = earlier;
+    cleared = -1;
+    counted = 0;
+    for (int index = first; index <= last; index++) begin
+      if (ahb_reads[index] === 32'h0) begin
+        if (cleared < 0)
+          cleared = index;
+        if (!clears && counted)
+          fail($sformatf("%s: PIXELS_IN read %0d gives a cleared copy after %0d", what,
+                         index - first, previous));
+      end else if (clears && cleared >= 0) begin
+        fail($sformatf("%s: PIXELS_IN read %0d gives %0d after a cleared copy", what,
+                       index - first, ahb_reads[index]));
+      end else if ($isunknown(ahb_reads[index]) || ahb_reads[index] < previous) begin
+        fail($sformatf("%s: PIXELS_IN read %0d gives %0d after %0d", what, index - first,
+                       ahb_reads[index], previous));
+      end else begin
+        previous = ahb_reads[index];
+        counted = 1;
+      end
+    end
+    return cleared;
+  endfunction
+
+  // COMMIT HANDSHAKE
+  // The core reset alone, `offset` core cycles after the end of a commit
+  // write. The fabric keeps the commit, so the core loads it after the reset,
+  // and the commit ends and sets COMMIT_DONE.
+  task automatic sweep_commit_core(int offset, inout int current);
+    int    upcoming;
+    int    matched;
+    string what;
+    what = $sformatf("reset_sweep: core reset %0d core cycles into a commit", offset);
+    upcoming = other_choice(current);
+    write_config(upcoming);
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    #(offset * core_period + $urandom_range(800) / 1000.0 * core_period);
+    sweep_core_reset(upcoming);
+    wait_commit_done(what);
+    run_probe(what);
+    check_sweep_counters(what, upcoming, upcoming, matched);
+    check_sweep_irq(what, 32'h1);
+    current = upcoming;
+    depth_enable = 1;
+  endtask
+
+  // hresetn alone, `offset` hclk cycles after the end of a commit write. A
+  // core reset first makes the core load `current`, and the commit of another
+  // configuration is cut before the sweep after that reset ends, so the
+  // core's first frame shows what the cut left: one configuration or the
+  // other, whole.
+  task automatic sweep_commit_bus(int offset, inout int current);
+    int      upcoming;
+    int      matched;
+    realtime released;
+    string   what;
+    what = $sformatf("reset_sweep: hresetn %0d hclk cycles into a commit", offset);
+    upcoming = other_choice(current);
+    write_config(current);
+    commit(what);
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    #($urandom_range(800) / 1000.0 * core_period);
+    sweep_core_reset(current);
+    released = $realtime;
+    write_config(upcoming);
+    while ($realtime < released + 30 * HCLK_PERIOD)
+      @(negedge hclk);
+    irq_high_cycles = 0;
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    hclk_wait(offset);
+    sweep_bus_fall();
+    if (depth_seen_ready)
+      fail($sformatf("%s: the sweep ended before hresetn, so the frame shows nothing", what));
+    ahb_ops = {write_op(IRQ_ENABLE_ADDRESS, 32'hE), read_op(IRQ_ENABLE_ADDRESS),
+               read_op(CONTROL_ADDRESS), read_op(STATUS_ADDRESS), read_op(IRQ_STATUS_ADDRESS)};
+    ahb_run();
+    check_first_transfers(what, 32'hE);
+    run_probe(what);
+    check_sweep_counters(what, current, upcoming, matched);
+    if (matched == upcoming)
+      $display("%s: the cut commit reached the core", what);
+    else
+      $display("%s: the core kept its configuration", what);
+    check_sweep_irq(what, 32'h0);
+    if (matched >= 0)
+      current = matched;
+    depth_enable = 1;
+  endtask
+
+  // Both resets, `offset` hclk cycles after the end of a commit write. The
+  // fabric loses the commit, so the core loads the reset values.
+  task automatic sweep_commit_both(int offset, inout int current);
+    int    upcoming;
+    int    matched;
+    string what;
+    what = $sformatf("reset_sweep: both resets %0d hclk cycles into a commit", offset);
+    upcoming = other_choice(current);
+    write_config(upcoming);
+    irq_high_cycles = 0;
+    reg_write(CONTROL_ADDRESS, 32'h1);
+    hclk_wait(offset);
+    sweep_both_fall(upcoming);
+    ahb_ops = {write_op(IRQ_ENABLE_ADDRESS, 32'hE), read_op(IRQ_ENABLE_ADDRESS),
+               read_op(CONTROL_ADDRESS), read_op(STATUS_ADDRESS), read_op(IRQ_STATUS_ADDRESS),
+               read_op(GAIN_ADDRESS), read_op(ROWS_ADDRESS)};
+    ahb_run();
+    check_first_transfers(what, 32'hE);
+    if (ahb_reads[5] !== 32'd16 || ahb_reads[6] !== 32'd1024)
+      fail($sformatf("%s: GAIN and FRAME_ROWS read %0d and %0d after the resets", what,
+                     ahb_reads[5], ahb_reads[6]));
+    run_probe(what);
+    check_sweep_counters(what, reset_choice, reset_choice, matched);
+    check_sweep_irq(what, 32'h0);
+    current = upcoming;
+    depth_enable = 1;
+  endtask
+
+  // STATUS SNAPSHOT HANDSHAKE
+  // The core reset alone, `offset` core cycles after a snapshot update, with
+  // reads of PIXELS_IN running back to back through it. Each gives a copy of
+  // the count or a cleared one, never an older count after a cleared one,
+  // and a cleared one within 40 reads. STATUS then shows the core not ready.
+  task automatic sweep_status_core(int offset, int current);
+    realtime     update;
+    int          period;
+    int          matched;
+    logic [31:0] earlier;
+    string       what;
+    what = $sformatf("reset_sweep: core reset %0d core cycles after a snapshot update", offset);
+    find_snapshot(what, update, period);
+    earlier = ahb_reads[15];
+    pulse_at = update + offset * core_period + $urandom_range(800) / 1000.0 * core_period;
+    while (pulse_at < $realtime + 1.0)
+      pulse_at += period * HCLK_PERIOD;
+    pulse_frame = current;
+    -> schedule_pulse;
+    ahb_ops = {};
+    repeat (40)
+      ahb_ops.push_back(read_op(PIXELS_ADDRESS));
+    ahb_ops.push_back(read_op(STATUS_ADDRESS));
+    ahb_run();
+    if (check_snapshot_reads(what, 0, 39, earlier, 1) < 0)
+      fail($sformatf("%s: PIXELS_IN still reads %0d 40 reads later", what, ahb_reads[39]));
+    if (ahb_reads[40][0] !== 1'b0)
+      fail($sformatf("%s: STATUS reads 0x%08h 40 reads later, with CORE_READY set", what,
+                     ahb_reads[40]));
+    run_probe(what);
+    check_sweep_counters(what, current, current, matched);
+    check_sweep_irq(what, 32'h0);
+    depth_enable = 1;
+  endtask
+
+  // hresetn alone, `offset` hclk cycles after a snapshot update. The copy
+  // reads cleared until the first snapshot after hresetn, then the core's
+  // counts, which kept running. A framing count from before must raise no
+  // event.
+  task automatic sweep_status_bus(int offset, int current);
+    realtime     update;
+    int          period;
+    int          matched;
+    logic [31:0] earlier;
+    string       what;
+    what = $sformatf("reset_sweep: hresetn %0d hclk cycles after a snapshot update", offset);
+    find_snapshot(what, update, period);
+    earlier = ahb_reads[15];
+    wait_after_update(update, period, offset);
+    sweep_bus_fall();
+    ahb_ops = {write_op(IRQ_ENABLE_ADDRESS, 32'hF), read_op(IRQ_ENABLE_ADDRESS),
+               read_op(CONTROL_ADDRESS), read_op(STATUS_ADDRESS), read_op(IRQ_STATUS_ADDRESS)};
+    repeat (16)
+      ahb_ops.push_back(read_op(PIXELS_ADDRESS));
+    ahb_ops.push_back(read_op(STATUS_ADDRESS));
+    ahb_run();
+    check_first_transfers(what, 32'hF);
+    void'(check_snapshot_reads(what, 5, 20, earlier, 0));
+    if (ahb_reads[20] === 32'h0)
+      fail($sformatf("%s: PIXELS_IN still reads 0 16 reads after hresetn", what));
+    if (ahb_reads[21] !== 32'h1)
+      fail($sformatf("%s: STATUS reads 0x%08h 16 reads after hresetn", what, ahb_reads[21]));
+    depth_enable = 0;
+    hclk_wait(24);
+    check_sweep_counters(what, current, current, matched);
+    check_sweep_irq(what, 32'h0);
+    depth_enable = 1;
+  endtask
+
+  // Both resets, `offset` hclk cycles after a snapshot update. The copy reads
+  // cleared, and the core loads the reset values.
+  task automatic sweep_status_both(int offset, int current);
+    realtime update;
+    int      period;
+    int      matched;
+    string   what;
+    what = $sformatf("reset_sweep: both resets %0d hclk cycles after a snapshot update", offset);
+    find_snapshot(what, update, period);
+    wait_after_update(update, period, offset);
+    sweep_both_fall(current);
+    ahb_ops = {write_op(IRQ_ENABLE_ADDRESS, 32'hF), read_op(IRQ_ENABLE_ADDRESS),
+               read_op(CONTROL_ADDRESS), read_op(STATUS_ADDRESS), read_op(IRQ_STATUS_ADDRESS)};
+    repeat (12)
+      ahb_ops.push_back(read_op(PIXELS_ADDRESS));
+    ahb_run();
+    check_first_transfers(what, 32'hF);
+    if (ahb_reads[3] !== 32'h0)
+      fail($sformatf("%s: STATUS reads 0x%08h right after the resets", what, ahb_reads[3]));
+    for (int index = 5; index < 17; index++)
+      if (ahb_reads[index] !== 32'h0)
+        fail($sformatf("%s: PIXELS_IN read %0d after the resets gives %0d", what, index - 5,
+                       ahb_reads[index]));
+    run_probe(what);
+    check_sweep_counters(what, reset_choice, reset_choice, matched);
+    check_sweep_irq(what, 32'h0);
+    depth_enable = 1;
+  endtask
+
+  // Each reset alone and both together at their minimum lengths, starting in
+  // every core cycle (core reset) or hclk cycle (hresetn, both) of the commit
+  // handshake and of the status snapshot handshake. The configurations come
+  // in random order from the seed, and the source runs on row 0 with random
+  // gaps between the points, so no two points start alike.
+  task automatic test_reset_sweep();
+    int      current;
+    int      commit_cycles;
+    int      core_offsets;
+    realtime update;
+    int      period;
+    load_case("sweep");
+    load_probe();
+    current = $urandom_range(case_frames - 1);
+    depth_after_release();
+    power_up(current);
+    push_frame(current);
+    arm_limit = 1000;
+    ready_rises = 0;
+    first_cycle_transfers = 0;
+    begin
+      int matched;
+      run_probe("reset_sweep: power-up");
+      check_sweep_counters("reset_sweep: power-up", current, current, matched);
+    end
+    reg_write(IRQ_ENABLE_ADDRESS, 32'hE);
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    depth_enable = 1;
+
+    // commit handshake
+    measure_commit(commit_cycles);
+    core_offsets = int'($ceil(commit_cycles * HCLK_PERIOD / core_period));
+    $display("reset_sweep: a commit ends %0d hclk cycles after its write (%0d core cycles)",
+             commit_cycles, core_offsets);
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    irq_high_cycles = 0;
+    for (int offset = 0; offset <= core_offsets; offset++) begin
+      depth_gap = $urandom_range(50);
+      sweep_commit_core(offset, current);
+    end
+    for (int offset = 0; offset <= commit_cycles; offset++)
+      sweep_commit_bus(offset, current);
+    for (int offset = 0; offset <= commit_cycles; offset++)
+      sweep_commit_both(offset, current);
+
+    // status snapshot handshake, with the fabric holding a commit again
+    depth_gap = 0;
+    write_config(current);
+    commit("reset_sweep: commit before the snapshot sweep");
+    reg_write(IRQ_ENABLE_ADDRESS, 32'hF);
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    irq_high_cycles = 0;
+    find_snapshot("reset_sweep: snapshot period", update, period);
+    core_offsets = int'($ceil(period * HCLK_PERIOD / core_period));
+    $display("reset_sweep: the snapshot is updated every %0d hclk cycles (%0d core cycles)",
+             period, core_offsets);
+    for (int offset = 0; offset < core_offsets; offset++)
+      sweep_status_core(offset, current);
+
+    // A framing count that hresetn alone must not turn into an event
+    framing_error_ahead();
+    hclk_wait(40);
+    reg_expect(IRQ_STATUS_ADDRESS, 32'h8, 32'hF, "reset_sweep: IRQ_STATUS after a framing error");
+    reg_write(IRQ_STATUS_ADDRESS, 32'hF);
+    irq_high_cycles = 0;
+    for (int offset = 0; offset < period; offset++)
+      sweep_status_bus(offset, current);
+    for (int offset = 0; offset < period; offset++)
+      sweep_status_both(offset, current);
+
+    $display("reset_sweep: %0d of %0d starts after a core reset took depth and overlay in their first cycle",
+             first_cycle_transfers, ready_rises);
+    if (ready_rises == 0 || first_cycle_transfers != ready_rises)
+      fail($sformatf("reset_sweep: depth and overlay waited with valid high at only %0d of %0d starts after a reset",
+                     first_cycle_transfers, ready_rises));
   endtask
 
   // Registers: reset values, read and write, clamps, read-only and unmapped
@@ -1986,6 +2452,7 @@ module occ_tb;
       "core_reset": test_core_reset();
       "bus_reset":  test_bus_reset();
       "commits":    test_commits();
+      "reset_sweep": test_reset_sweep();
       "registers":  test_registers();
       "framing":    test_framing();
       default:      fail($sformatf("unknown test %s", test_name));
