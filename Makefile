@@ -11,6 +11,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 SIGNOFF_CONFIG := signoff/occ.toml
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -116,7 +117,7 @@ handoff: final
 # The sign-off command, then the project's own checks of what it does not
 # measure. Both run even when the first fails, and either failure fails.
 signoff: final handoff
-	@rc=0; signoff run $(SIGNOFF_CONFIG) || rc=1; \
+	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	exit $$rc
 
