@@ -10,7 +10,7 @@ RULES_DIR   := build/tb_rules
 RULES_OUT   ?= $(RULES_DIR)/rules
 RULES_RTL   ?= $(RTL_FILES)
 RULES_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RULES_BENCH := tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/occ_tb.sv tb/occ_rules.sv
+RULES_BENCH := tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/occ_sram_rules.sv tb/occ_tb.sv tb/occ_rules.sv
 RULES_RUNS  := workload core_reset,seed=2
 
 .PHONY: rules rules-mutants
