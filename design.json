@@ -54,6 +54,7 @@
     "files": [
       "tb/fakeram_256x128.sv",
       "tb/fakeram_256x64.sv",
+      "tb/occ_sram_rules.sv",
       "tb/occ_tb.sv"
     ],
     "inc": [],
