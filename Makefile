@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks ci-flow equivalence early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -166,6 +166,11 @@ check-floorplan-case: place
 picture: place
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$(FLOW_DIR)/placed.png $(PICTURE) flow/picture.tcl
 	convert $(FLOW_DIR)/placed.png -resize 50% -colors 4 -posterize 4 $(FLOW_DIR)/placed_small.png
+
+# The routed layout at 0.25 um a pixel, with its signal wiring.
+final-picture: final
+	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final/occ_final.def PICTURE=$(FLOW_DIR)/final.png $(PICTURE) flow/picture.tcl
+	convert $(FLOW_DIR)/final.png -resize 50% $(FLOW_DIR)/final_small.png
 
 ci-flow: place equivalence early check-floorplan check-floorplan-case
 
