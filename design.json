@@ -54,7 +54,6 @@
     "files": [
       "tb/fakeram_256x128.sv",
       "tb/fakeram_256x64.sv",
-      "tb/occ_sram_rules.sv",
       "tb/occ_tb.sv"
     ],
     "inc": [],
