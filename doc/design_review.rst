@@ -92,7 +92,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - Leading empty rows stall the depth input for about 12 source rows after the blanking.
      - serious
      - The next frame is armed at the previous frame's last pixel, so its leading rows go out in the blanking.
-     - ``rows`` (60 leading empty rows at a fixed input rate)
+     - ``rows`` (20 leading empty rows at a fixed input rate)
    * - C5
      - The last alpha row of a frame can take the next frame's gain.
      - moderate
@@ -107,7 +107,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - With ``b(0) >= 2`` the first source row waits for a row of its own frame to retire, which waited for the first source row to start: a deadlock.
      - serious
      - Rows above the first window may retire from the frame's arming point.
-     - bank pipeline model; ``rows`` (60 and 14 leading rows), ``random`` (``BAND_BASE`` 1772)
+     - bank pipeline model; ``rows`` (20 and 14 leading rows), ``random`` (``BAND_BASE`` 1772)
    * - M2
      - ``hresetn`` clears the committed copy while the core samples it, so the core can load a torn configuration.
      - serious

@@ -125,6 +125,8 @@ Every file holds one hexadecimal value per line, for ``$readmemh``.
      - the expected alpha, in the same order (2 digits)
    * - ``counters.hex``
      - the expected totals over the case (8 digits): ``FRAMES_IN``, ``FRAMES_OUT``, ``PIXELS_IN``, ``INVALID_PIXELS``, ``RANGE_DROPS``, ``BAND_DROPS``, ``CLIPPED``, ``DEPTH_FRAMING``, ``OVERLAY_FRAMING``
+   * - ``frame_counters.hex``
+     - the same nine counts for each frame, which add up to ``counters.hex``, so that a run that streams only part of a case can be checked
 
 The framing counters are zero because every case is well formed.
 The overlay is drawn near the dilated depth, with some zeros, so that alpha covers both clamps and the slope between them.
@@ -136,23 +138,26 @@ The overlay is drawn near the dilated depth, with some zeros, so that alpha cove
      - frames
      - what it exercises
    * - ``workload``
-     - 2 x 48 rows
+     - 48 and 32 rows
      - identity matrix with a small offset, every footprint 4x4, ``BAND_BASE`` -7 and ``BAND_SLOPE`` 1.0, a smooth scene without zeros
    * - ``helmet``
-     - 2 x 48 rows
-     - a helmet matrix with 32 mm lateral and 60 mm forward offsets and a small rotation, ``BAND_SLOPE`` 0.87, a sloped bench surface with a nearer object, empty rows at the top and bottom, some band drops
+     - 1 x 32 rows
+     - a helmet matrix with 32 mm lateral and 60 mm forward offsets and a small rotation, ``BAND_SLOPE`` 0.87, a sloped wall with a nearer object and holes, empty rows at the top and bottom, some band drops
    * - ``edges``
      - 2 x 16 rows
      - footprints off both sides, the top and the bottom, off-frame on both sides, full-scale matrix entries, depth 0, negative, zero and over-range eye depths
    * - ``rows``
-     - 22, 30, 17 and 80 rows
-     - frame heights that are not multiples of 4, a new ``GAIN`` in each frame, and ``BAND_BASE`` 60 with 60 empty leading rows
+     - 18, 19, 17, 16, 24 and 16 rows
+     - frame heights that are not multiples of 4, a new ``GAIN`` in each frame, ``BAND_BASE`` -7, -14 and 0 in frames 1 to 3, and ``BAND_BASE`` 20 with 20 empty leading rows in frame 4
    * - ``random``
      - 3 x 16 rows
      - random fields (one frame anywhere in the register ranges, two near the identity) and random depths with zeros, from a fixed seed
+   * - ``sweep``
+     - four frames, one for each configuration
+     - frames that are zero but for 32 probe pixels at the start of row 0, under four configurations whose probe counts differ in every field that acts on row 0; ``probe.hex`` gives what the probe adds to ``RANGE_DROPS``, ``BAND_DROPS`` and ``CLIPPED`` under each configuration and under the reset values
    * - ``reset``
      - 2 x 16 rows
-     - reset values of the configuration, for replay after a reset
+     - ``BAND_BASE`` 2 with the eye rows shifted down by 4, so that a frame's alpha is out before its last source rows, for replay after a reset
 
 ``python3 model/gen_cases.py --check`` compares the files with the model, and ``model/test_model.py`` does the same for every case, together with the properties of the arithmetic above.
 

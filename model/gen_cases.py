@@ -71,18 +71,20 @@ def identity(**entries):
 # CASES
 def case_workload():
     generator = random.Random(11)
-    config = FrameConfig(
-        matrix=identity(m02=ONE // 2, m03=4096, m13=2048),
-        thresh_near=0xFFFF,
-        thresh_far=0xFFFF,
-        band_base=-7,
-        band_slope=SLOPE_ONE,
-        frame_rows=48,
-        gain=16,
-    )
-    u, v = grid(48)
     frames = []
-    for phase in (0, 350):
+
+    # Rows 15 to the last of the second frame still span more than the band
+    for rows, phase in ((48, 0), (32, 350)):
+        config = FrameConfig(
+            matrix=identity(m02=ONE // 2, m03=4096, m13=2048),
+            thresh_near=0xFFFF,
+            thresh_far=0xFFFF,
+            band_base=-7,
+            band_slope=SLOPE_ONE,
+            frame_rows=rows,
+            gain=16,
+        )
+        u, v = grid(rows)
         depth = (2000 + 2 * triangle(u + 3 * v + phase, 700)
                  + 4 * triangle(2 * u - 5 * v + 2 * phase, 900))
         frames.append((config, depth, overlay_for(config, depth, generator)))
@@ -118,24 +120,25 @@ def helmet_matrix(focal, centre_x, centre_y, roll, pitch, yaw, lateral, forward)
 def case_helmet():
     generator = random.Random(12)
     # 32 mm lateral and 60 mm forward, 600-pixel focal length, centred on
-    # the short frame so that its rows shrink about row 24
-    matrix = helmet_matrix(600, 512, 24, 0.1, 0.0, -0.6, lateral=128, forward=240)
+    # the short frame so that its rows shrink about row 16, which leaves
+    # rows 0 and 31 empty
+    matrix = helmet_matrix(600, 512, 16, 0.1, 0.0, -0.6, lateral=128, forward=240)
     config = FrameConfig(
         matrix=matrix,
         thresh_near=1300,
         thresh_far=1450,
-        band_base=1,
+        band_base=0,
         band_slope=57016,
-        frame_rows=48,
+        frame_rows=32,
         gain=24,
     )
-    u, v = grid(48)
+    u, v = grid(32)
 
-    # Bench surface sloping away from about 0.23 m, then a nearer object on it
+    # Bench surface sloping away from about 0.23 m, with a nearer object on it
     wall = 900 + 5 * v + u // 16
-    bump = np.maximum(0, 300 - np.abs(u - 600) // 2 - 8 * np.abs(v - 30))
-    frames = [(config, wall), (config, with_holes(wall - bump, generator, 0.02))]
-    return [(c, d, overlay_for(c, d, generator)) for c, d in frames]
+    bump = np.maximum(0, 300 - np.abs(u - 600) // 2 - 8 * np.abs(v - 20))
+    depth = with_holes(wall - bump, generator, 0.02)
+    return [(config, depth, overlay_for(config, depth, generator))]
 
 
 def case_edges():
@@ -203,15 +206,16 @@ def case_rows():
         depth = 1500 + 5 * triangle(u + 7 * v + rows, 600) + 3 * triangle(v * 40 - u, 500)
         frames.append((config, with_holes(depth, generator, 0.03)))
 
-    # Eye rows 0 to 59 lie above every window and leave as empty rows
+    # Eye rows 0 to 19 lie above every window and leave as empty rows, more
+    # than the band holds
     leading = FrameConfig(
-        matrix=identity(m12=62 * ONE),
-        band_base=60,
+        matrix=identity(m12=22 * ONE),
+        band_base=20,
         band_slope=SLOPE_ONE,
-        frame_rows=64,
+        frame_rows=24,
         gain=5,
     )
-    u, v = grid(64)
+    u, v = grid(24)
     frames.append((leading, 3000 + 2 * triangle(3 * u - v, 800)))
 
     # 14 leading rows, sent during the blanking before the frame
@@ -263,7 +267,10 @@ def case_random():
 
 def case_reset():
     generator = random.Random(16)
-    config = FrameConfig(frame_rows=16, gain=16)
+
+    # BAND_BASE 2 over eye rows shifted down by 4: rows 0 and 1 lead, and
+    # the last row is final two source rows before the frame ends
+    config = FrameConfig(matrix=identity(m12=4 * ONE), band_base=2, frame_rows=16, gain=16)
     u, v = grid(16)
     frames = []
     for phase in (0, 200):
@@ -475,7 +482,7 @@ def render_case(frames):
     """File name to text for one case, with the model's expected results."""
     totals = dict.fromkeys(COUNTER_ORDER, 0)
     frame_lines = [f"{len(frames):06x}\n"]
-    depth_text, overlay_text, alpha_text = [], [], []
+    depth_text, overlay_text, alpha_text, count_text = [], [], [], []
     for config, depth, overlay in frames:
         shape = (config.frame_rows, FRAME_WIDTH)
         depth = np.asarray(depth, dtype=np.int64).reshape(shape)
@@ -485,10 +492,11 @@ def render_case(frames):
 
         eye_depth, counters = splat_frame(config, depth)
         alpha = compare(dilate(eye_depth), overlay, config.gain)
-        for name, count in counters.items():
-            totals[name] += count
-        totals["FRAMES_IN"] += 1
-        totals["FRAMES_OUT"] += 1
+        own = dict.fromkeys(COUNTER_ORDER, 0)
+        own.update(counters, FRAMES_IN=1, FRAMES_OUT=1)
+        for name in COUNTER_ORDER:
+            totals[name] += own[name]
+        count_text.append(hex_lines([own[name] for name in COUNTER_ORDER], 8))
 
         for value, digits in zip(config.fields(), FIELD_DIGITS):
             frame_lines.append(f"{value:0{digits}x}\n")
@@ -502,6 +510,7 @@ def render_case(frames):
         "overlay.hex": "".join(overlay_text),
         "alpha.hex": "".join(alpha_text),
         "counters.hex": hex_lines([totals[name] & 0xFFFFFFFF for name in COUNTER_ORDER], 8),
+        "frame_counters.hex": "".join(count_text),
     }
 
 

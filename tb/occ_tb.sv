@@ -156,6 +156,7 @@ module occ_tb;
   logic [16:0] overlay_file [MAX_PIXELS + 1];
   logic [8:0]  alpha_file [MAX_PIXELS + 1];
   logic [32:0] counter_file [COUNTERS + 1];
+  logic [32:0] frame_counter_file [COUNTERS * MAX_FRAMES + 1];
   int          case_frames = 0;
   int          frame_rows [MAX_FRAMES];
   int          frame_offset [MAX_FRAMES];
@@ -193,11 +194,13 @@ module occ_tb;
     end
     foreach (counter_file[i])
       counter_file[i] = {1'b1, 32'h0};
+    foreach (frame_counter_file[i])
+      frame_counter_file[i] = {1'b1, 32'h0};
 
     missing = 0;
     if (!file_exists({folder, "frames.hex"}) || !file_exists({folder, "depth.hex"}) ||
         !file_exists({folder, "overlay.hex"}) || !file_exists({folder, "alpha.hex"}) ||
-        !file_exists({folder, "counters.hex"})) begin
+        !file_exists({folder, "counters.hex"}) || !file_exists({folder, "frame_counters.hex"})) begin
       fail($sformatf("case %s: a file is missing in %s", name, folder));
       finish_run();
     end
@@ -206,6 +209,7 @@ module occ_tb;
     $readmemh({folder, "overlay.hex"}, overlay_file);
     $readmemh({folder, "alpha.hex"}, alpha_file);
     $readmemh({folder, "counters.hex"}, counter_file);
+    $readmemh({folder, "frame_counters.hex"}, frame_counter_file);
 
     case_frames = int'(frame_file[0][31:0]);
     if (frame_file[0][32] || case_frames < 1 || case_frames > MAX_FRAMES) begin
@@ -237,6 +241,21 @@ module occ_tb;
       fail($sformatf("case %s: alpha.hex does not hold %0d pixels", name, pixels));
     if (counter_file[COUNTERS - 1][32] || !counter_file[COUNTERS][32])
       fail($sformatf("case %s: counters.hex does not hold %0d counters", name, COUNTERS));
+    if (frame_counter_file[COUNTERS * case_frames - 1][32] ||
+        !frame_counter_file[COUNTERS * case_frames][32])
+      fail($sformatf("case %s: frame_counters.hex does not hold %0d counters for each of %0d frames",
+                     name, COUNTERS, case_frames));
+
+    // The frames' own counts add up to the case totals.
+    for (int index = 0; index < COUNTERS; index++) begin
+      logic [31:0] total;
+      total = 0;
+      for (int frame = 0; frame < case_frames; frame++)
+        total += frame_counter_file[COUNTERS * frame + index][31:0];
+      if (total !== counter_file[index][31:0])
+        fail($sformatf("case %s: counter %0d of the frames adds up to %0d, counters.hex gives %0d",
+                       name, index, total, counter_file[index][31:0]));
+    end
     if (errors > 0)
       finish_run();
     $display("case %s: %0d frames, %0d pixels", name, case_frames, pixels);
@@ -430,7 +449,7 @@ module occ_tb;
   int     pause_position = -1;       // one long pause, at this list position
   int     pause_pixel = 0;           // and pixel
   int     pause_cycles = 0;
-  longint longest_depth_wait = 0;    // most cycles between two depth transfers
+  longint longest_depth_wait = 0;    // longest gap between depth transfers since the long pause
   int     alpha_position = 0;
   int     alpha_pixel = 0;
   int     alpha_frame_errors = 0;
@@ -705,6 +724,7 @@ module occ_tb;
     if (alpha_position == pause_position && alpha_pixel == pause_pixel) begin
       alpha_pause_until = core_cycle + longint'(pause_cycles);
       long_pause_end = alpha_pause_until;
+      longest_depth_wait = 0;
     end
     if (alpha_pixel == frame_pixels(frame) - 1) begin
       if (stream_alternatives[alpha_position] >= 0) begin
@@ -965,14 +985,18 @@ module occ_tb;
   endfunction
 
   // Reads every counter once the snapshot has settled and compares it with
-  // the case totals (or, when `model_counts` is clear, with the bench's own
-  // counts), plus the framing errors that the bench injected.
+  // the model's counts of the frames listed since the last core reset (or,
+  // when `model_counts` is clear, with the bench's own counts), plus the
+  // framing errors that the bench injected.
   task automatic check_counters(string what, bit model_counts, bit check_stall);
     logic [31:0] expected [COUNTERS];
     logic [31:0] value;
     hclk_wait(60);
-    for (int index = 0; index < COUNTERS; index++)
-      expected[index] = counter_file[index][31:0];
+    for (int index = 0; index < COUNTERS; index++) begin
+      expected[index] = 0;
+      foreach (stream_frames[position])
+        expected[index] += frame_counter_file[COUNTERS * stream_frames[position] + index][31:0];
+    end
     expected[DEPTH_FRAMING] += 32'(count_depth_framing);
     expected[OVERLAY_FRAMING] += 32'(count_overlay_framing);
     if (!model_counts) begin
@@ -1173,15 +1197,17 @@ module occ_tb;
     power_up(0);
     wait_core_ready("power-up");
 
-    // Alpha stops for 25,000 cycles in frame 1, so the band fills and the
-    // admission rule must hold the depth input until rows are retired.
+    // Alpha stops for 25,000 cycles from frame 1's first alpha pixel, so the
+    // band fills and the admission rule must hold the depth input of frame 2
+    // until rows are retired. Only waits that end after the pause began
+    // count, because frame 0's window below the frame also holds the input.
     pause_position = 1;
-    pause_pixel = 4 * WIDTH;
+    pause_pixel = 0;
     pause_cycles = 25000;
-    longest_depth_wait = 0;
     run_frames(frames, -1);
     drain(2000);
-    $display("random: the longest wait between depth transfers was %0d cycles", longest_depth_wait);
+    $display("random: the longest wait between depth transfers since the pause began was %0d cycles",
+             longest_depth_wait);
     if (longest_depth_wait < 10000)
       fail($sformatf("random: the alpha pause held the depth input for only %0d cycles", longest_depth_wait));
     check_counters("random", 1, 1);
@@ -1207,13 +1233,13 @@ module occ_tb;
     check_clean_irq(name);
   endtask
 
-  // Six frames of 18, 19, 17, 16, 64 and 16 rows from a source at one pixel
+  // Six frames of 18, 19, 17, 16, 24 and 16 rows from a source at one pixel
   // per four cycles, so that Q is not a multiple of 4 (review case C2),
   // with a new gain in every frame committed at source row 3 of the frame
   // before (case C1), and alpha held back over each frame's last row,
   // so that the retire starts the next frame while that row is still in the
   // dilation and compare (case 5).
-  // * Alpha stops for 85,000 cycles from frame 0's row 9, with rows 11 to 17
+  // * Alpha stops for 80,000 cycles from frame 0's row 9, with rows 11 to 17
   //   still in the band, while frame 1, whose window stays at -7
   //   (BAND_SLOPE 0), streams in whole. Only frame 1's fields are queued
   //   when its last pixel arrives, so neither rule holds it, and the retire
@@ -1221,14 +1247,16 @@ module occ_tb;
   // * Frame 3 has BAND_BASE 0 after a frame that ends with 15 rows in the
   //   band, the worst boundary stall, and splats on row b(s) from the last
   //   pixel of every source row.
-  // * Frame 4 has 60 leading empty rows and follows without blanking.
-  // * Frame 5 has 14 leading rows, which must go out during the 20,000
+  // * Frame 4 has 20 leading empty rows, more than the band holds, and
+  //   follows without blanking.
+  // * Frame 5 has 14 leading rows, which must go out during the 16,000
   //   cycles of blanking before it, so that none of its pixels waits past
   //   its round (case 4).
   task automatic test_rows();
     int frames[$];
     longint stall;
     longint lead_wait;
+    int     leading;
     load_case("rows");
     if (case_frames != 6) begin
       fail($sformatf("rows: the case has %0d frames, the run expects 6", case_frames));
@@ -1238,13 +1266,13 @@ module occ_tb;
       frames.push_back(frame);
     depth_wait_ready = 1;
     depth_paced = 1;
-    depth_blanking = 20000;
+    depth_blanking = 16000;
     blank_position = 4;
     alpha_end_pause = 600;
     power_up(0);
     pause_position = 0;
     pause_pixel = 9 * WIDTH;
-    pause_cycles = 85000;
+    pause_cycles = 80000;
     late_position = 5;
     wait_core_ready("power-up");
     run_frames(frames, 3 * WIDTH);
@@ -1268,13 +1296,15 @@ module occ_tb;
       fail($sformatf("rows: the stall before BAND_BASE 0 is only %0d cycles, so the frame did not wait for the 14 rows",
                      stall));
 
-    // 60 leading rows without blanking: the first pixel waits for them and
-    // for the last row of frame 3, each at 1,024 cycles, plus the hold of
-    // alpha at frame 3's last row.
+    // Leading rows without blanking: the first pixel waits for them (frame
+    // 4's BAND_BASE) and for the last row of frame 3, each at 1,024 cycles,
+    // plus the hold of alpha at frame 3's last row.
+    leading = int'(signed'(frame_fields[4][14][11:0]));
     lead_wait = boundary_stall(4);
-    $display("rows: the frame with 60 leading rows waited %0d cycles without blanking", lead_wait);
-    if (lead_wait > 61 * 1024 + 600 + 100)
-      fail($sformatf("rows: the frame with 60 leading rows waited %0d cycles", lead_wait));
+    $display("rows: the frame with %0d leading rows waited %0d cycles without blanking", leading,
+             lead_wait);
+    if (lead_wait > longint'(leading + 1) * 1024 + 600 + 100)
+      fail($sformatf("rows: the frame with %0d leading rows waited %0d cycles", leading, lead_wait));
 
     $display("rows: %0d pixels of the last frame waited past their round", late_pixels);
     if (late_pixels > 0)
@@ -1290,6 +1320,11 @@ module occ_tb;
   // through each reset, so the first cycle of depth_ready and overlay_ready
   // takes a transfer. Every reset but the first cuts the frame that follows
   // one checked whole after the reset before (review finding R1).
+  // The case's frames have BAND_BASE 2, so a frame's alpha is out before its
+  // last source rows, and the next frame's two leading rows go out from its
+  // start. Each reset therefore falls in the first two source rows of the
+  // cut frame, with its first pixels in the band and its leading rows going
+  // out.
   task automatic test_core_reset();
     int stream [7] = '{0, 0, 0, 0, 1, 2, 2};
     int offset [7] = '{0, 1, 2, 3, 1, 1, 2};
@@ -1306,7 +1341,7 @@ module occ_tb;
 
     for (int target = 0; target < 7; target++) begin
       frame = target % 2;
-      wait_depth(stream_frames.size() - 1, stream[target] == 0 ? 2 * WIDTH : 9 * WIDTH + 200 * target);
+      wait_depth(stream_frames.size() - 1, WIDTH / 4 + 100 * target);
       $display("core reset in cycle %0d after a %s transfer", offset[target],
                stream_name(stream[target]));
       if (target < 6)
@@ -1322,10 +1357,10 @@ module occ_tb;
       wait_frames(1);
     end
 
-    // a reset in the blanking, then the whole case for the counters
+    // a reset in the blanking, then one frame for the counters
     $display("core reset in the blanking");
-    core_wait(2000);
-    core_reset_now(20.0, {0, 1});
+    core_wait(500);
+    core_reset_now(20.0, {0});
     arm_limit = 1000;
     drain(1000);
     $display("core_reset: %0d of %0d starts after a reset took depth and overlay in their first cycle",
@@ -1499,7 +1534,7 @@ module occ_tb;
       fail($sformatf("bus_reset: depth_ready rose %0.3f ns after hresetn, sooner than the reload level can cross again",
                      $realtime - rose));
     push_frame(0);
-    wait_depth(0, 2 * WIDTH);
+    wait_depth(0, WIDTH / 4);
     depth_enable = 0;
     hclk_wait(60);
     reg_expect(COUNTER_ADDRESS + 12'h10, 32'h0, 32'hFFFF_FFFF,
@@ -1526,7 +1561,7 @@ module occ_tb;
     // both at their minimum lengths, released together in the second frame;
     // A is committed right after, before the sweep ends
     wait_frames(1);
-    wait_depth(1, 10 * WIDTH);
+    wait_depth(1, 2 * WIDTH);
     $display("core and bus resets together at their minimum lengths");
     @(negedge hclk);
     clear_of_core_edges();
@@ -1554,13 +1589,13 @@ module occ_tb;
   task automatic test_commits();
     realtime fell;
     load_case("random");
-    power_up(0);
+    power_up(2);
     wait_core_ready("power-up");
 
     // A write to a configuration register while a commit is in flight
     // changes the register only: frame 1 runs with its own gain and matrix.
     $display("commits: register writes while a commit is in flight");
-    push_frame(0);
+    push_frame(2);
     wait_depth(0, 2 * WIDTH);
     write_config(1);
     ahb_ops = {write_op(CONTROL_ADDRESS, 32'h1), write_op(GAIN_ADDRESS, frame_fields[2][17]),
@@ -1591,33 +1626,36 @@ module occ_tb;
     push_frame(2);
     arm_limit = 3;
 
+    // From here on frame 0 checks which configuration the core took. Its
+    // window lies below the frame, so its alpha is out once the rows before
+    // it and its own 16 empty rows are retired, long before its depth ends,
+    // and the next core reset cuts the depth there. Under frame 1's
+    // configuration, or under frame 1's matrix, thresholds and band fields,
+    // the same depth leaves some 8,000 alpha pixels different.
+
     // A commit that reaches the core just after a frame's arming point goes
-    // to the frame after it: the second frame 2 keeps its configuration.
+    // to the frame after it: frame 0 keeps its configuration.
     $display("commits: a commit just after the arming point");
-    push_frame(2);
+    wait_depth(2, 2 * WIDTH);
+    write_config(0);
+    commit("commits: commit before the arming point");
+    push_frame(0);
     arm_limit = 4;
     wait_depth(2, frame_pixels(2) - 1);
     write_config(1);
     commit("commits: commit after the arming point");
-    arm_limit = 1000;
-    wait_frames(4);
+    wait_alpha(4);
 
     // A core reset between register writes and their commit: the first
-    // frame after it uses the last commit, frame 2's, and not the six
-    // matrix entries of frame 1 written since (review case C6).
+    // frame after it uses the last commit, frame 0's, and not the 16 fields
+    // of frame 1 written since (review case C6).
     $display("commits: a core reset between register writes and their commit");
-    write_config(2);
+    write_config(0);
     commit("commits: commit before the register writes");
-    write_config(1, 6);
-    core_reset_now(20.0, {2});
+    write_config(1, 16);
+    core_reset_now(20.0, {0});
     arm_limit = 1000;
-    wait_frames(1);
-
-    // From here on frame 0 checks which configuration the core took. Its
-    // window lies below the frame, so its alpha is out after about 17,000
-    // cycles, long before its depth, which the next reset then cuts. Its
-    // alpha depends on BAND_BASE, BAND_SLOPE and FRAME_ROWS, and frame 1's
-    // configuration, committed in between, has another base and slope.
+    wait_alpha(1);
 
     // A commit made while the core is in reset: the first frame after the
     // reset uses it.
