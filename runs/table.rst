@@ -131,3 +131,23 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 7,132
      - 44,456
+   * - r12
+     - dae2231
+     - routed timing on sign-off's extraction, hold ECO, sign-off slack and clocks
+     - 15.4
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 7,139
+     - 44,553
+   * - r13
+     - 736712e
+     - clean checkout, make signoff (SIGNOFF PASS, 29 checks)
+     - 15.4
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 7,139
+     - 44,553
