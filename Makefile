@@ -102,16 +102,24 @@ final: hold
 
 # Views for chip integration: each timing view in a session of its own.
 HANDOFF_DIR := build/handoff
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 handoff: final
 	@mkdir -p $(HANDOFF_DIR)
-	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.spef $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/vt_counts.tcl,\
+	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.spef $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
 		for corner in ss ff shift; do \
 			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 		done && \
+		klayout -zz -rd mode=shape -rd lef=$(FLOW_DIR)/final/occ_box.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
+			-rd tech=$(TECH_LEF) -rd out=$(HANDOFF_DIR)/rhodolite_occ.lef -r scripts/abstract_notch.py && \
 		cp $(FLOW_DIR)/final/occ_final.gds $(HANDOFF_DIR)/rhodolite_occ.gds && \
 		cp $(FLOW_DIR)/final/occ_final.spef $(HANDOFF_DIR)/rhodolite_occ.spef && \
-		VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(HANDOFF_DIR)/vt_counts.txt; exit 1; })
+		VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(HANDOFF_DIR)/vt_counts.txt; exit 1; } && \
+		for corner in slow fast; do \
+			PORT_CORNER=$$corner PORT_INPUT=$(FLOW_DIR)/final/occ_final.def PORT_SPEF=$(FLOW_DIR)/final/occ_final.spef \
+				openroad -no_init -no_splash -exit scripts/port_slack.tcl > $(HANDOFF_DIR)/port_slack_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/port_slack_$$corner.log; exit 1; }; \
+		done && \
+		grep -h '^PORT SLACK' $(HANDOFF_DIR)/port_slack_slow.log $(HANDOFF_DIR)/port_slack_fast.log > $(HANDOFF_DIR)/port_slack.txt)
 	@ls $(HANDOFF_DIR)
 
 # The sign-off command, then the project's own checks of what it does not
@@ -132,6 +140,12 @@ own-checks: final handoff
 	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \
 		echo "port skew check passed a 5 ps bound"; exit 1; fi
 	@grep "^PORT SKEW FAIL" $(FLOW_DIR)/cases/port_skew.log
+	klayout -zz -rd mode=check -rd lef=$(HANDOFF_DIR)/rhodolite_occ.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
+		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py
+	@if klayout -zz -rd mode=check -rd lef=$(FLOW_DIR)/final/occ_box.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
+		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py > $(FLOW_DIR)/cases/abstract.log 2>&1; then \
+		echo "abstract check passed an abstract that closes the notch"; exit 1; fi
+	@grep -m1 "^ABSTRACT FAIL" $(FLOW_DIR)/cases/abstract.log
 	sh scripts/timing_target.sh $(HOLD_DIR)/after
 	@if sh scripts/timing_target.sh tests/cases/timing_target/low_hold > $(FLOW_DIR)/cases/timing_target.log 2>&1; then \
 		echo "timing target check passed 3.1 ps of hold"; exit 1; fi

@@ -40,7 +40,9 @@ write_timing_model -library_name rhodolite_occ_$corner $handoff/rhodolite_occ_$c
 # CORNER-FREE VIEWS
 if {$corner eq "ss"} {
     write_verilog $handoff/rhodolite_occ.v
-    write_abstract_lef -bloat_occupied_layers $handoff/rhodolite_occ.lef
+    # The abstract closes the bounding box, notch included, so a later step
+    # clips it to the L and opens the notch pins' paths.
+    write_abstract_lef -bloat_occupied_layers $build/final/occ_box.lef
 }
 
 # The constraints handed over keep the block's driver.
