@@ -20,10 +20,11 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "TIMING %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup $hold]
 # PORT REGISTERS
+# The search gives one path for each clock group, so the worst is their least.
 proc worst_min {args} {
     set paths [find_timing_paths -path_delay min {*}$args]
     if {![llength $paths]} { return nan }
-    return [get_property [lindex $paths 0] slack]
+    return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 set clock_inputs [get_ports {core_clk hclk}]
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [lindex $clock_inputs 0]]
