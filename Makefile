@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -185,6 +185,10 @@ picture: place
 final-picture: final
 	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final/occ_final.def PICTURE=$(FLOW_DIR)/final.png $(PICTURE) flow/picture.tcl
 	convert $(FLOW_DIR)/final.png -resize 50% $(FLOW_DIR)/final_small.png
+
+# The pin table of doc/integration.rst, from the final layout.
+pin-table: final
+	python3 scripts/pin_table.py $(FLOW_DIR)/final/occ_final.def
 
 ci-flow: place equivalence early check-floorplan check-floorplan-case
 
