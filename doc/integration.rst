@@ -4,42 +4,103 @@ Integration notes
 
 Rhodolite-OCC is delivered as one hard macro, placed twice in the helmet SoC, once per eye.
 Both copies come from the same views.
-The figures below name the run in ``runs/`` that gave them.
+Release 1.0 is commit 4e41682 (tag ``v1.0``), and every view and figure below comes from its release build, run r15 (``runs/r15_release.rst``), unless a line names another run.
 
 Views
 =====
 
-``make handoff`` rebuilds every view from the repository and the installed tools.
+``make handoff`` rebuilds every view from the repository and the installed tools, and ``make signoff`` runs it.
+In run r15 all of them were written by ``make signoff`` from a clean checkout of the release commit.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file under ``build/handoff/``
+     - written from
    * - layout
      - ``rhodolite_occ.gds``
+     - the final DEF, with the kit's cell layouts
    * - abstract
      - ``rhodolite_occ.lef``
-   * - timing, slow and fast corner
-     - ``rhodolite_occ_ss.lib``, ``rhodolite_occ_ff.lib``
+     - the final database, clipped to the L (see below)
+   * - timing, slow corner (SS, 0.63 V, 100 C)
+     - ``rhodolite_occ_ss.lib``
+     - the final database and SPEF, in a session with the SS libraries alone
+   * - timing, fast corner (FF)
+     - ``rhodolite_occ_ff.lib``
+     - the same, in a session with the FF libraries alone
    * - netlist
      - ``rhodolite_occ.v``
+     - the final database
    * - parasitics
      - ``rhodolite_occ.spef``
+     - the final DEF, by OpenROAD's extractor with sign-off's rules
    * - constraints, by mode
      - ``rhodolite_occ_func.sdc``, ``rhodolite_occ_shift.sdc``
+     - ``constraints/``, as read on the final layout
    * - Vt counts of the final netlist
      - ``vt_counts.txt``
+     - the final DEF
+   * - port slack by interface
+     - ``port_slack.txt``
+     - the final DEF and SPEF, one corner a session
 
-The timing views are written one corner per session, from constraints without the port driving cells, so that the fast view does not carry the slow corner's clock-to-output.
+The timing views are written one corner per session, so that the fast view does not carry the slow corner's clock-to-output.
+They are written from the functional constraints with the port driving cells muted, because the SoC's own drivers stand at the inputs.
+The handed-over SDC keeps the block's BUFx4 driver and 5 fF load.
+The model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block's own timing.
 
 Outline and pins
 ================
 
 The block is an L of 202.5 x 202.5 um with a notch of 81.0 x 71.0 um in its north-east corner, which belongs to the display scaler.
+The L's corners are (0, 0), (0, 202.5), (121.5, 202.5), (121.5, 131.49), (202.5, 131.49) and (202.5, 0) um, as the final DEF's die area gives them.
 Nothing of the block reaches into the notch, on any layer.
-Pins sit on three edges, as *Rhodolite-OCC floorplan* tabulates: the depth stream, ``core_clk`` and ``core_rst_n`` on the west edge, the overlay stream, the AHB port, ``hclk``, ``hresetn``, ``irq`` and the scan ports on the south edge, and the alpha stream on the notch's inner vertical edge, facing the scaler.
-Signals use M1 to M7 inside the block, and the pins are on M4 and M5.
+
+The abstract's ``SIZE`` is the bounding box, because the kit's technology LEF defines no overlap layer to draw the L with.
+Its obstructions cover the L alone, on every layer, and leave the notch free.
+A top whose placer blocks a macro's whole ``SIZE`` must free the notch for the scaler itself, for example by a placement region.
+On M4 the abstract leaves a path from each alpha pin to the notch edge, 72 nm wider than the pin on each side for the wide-metal spacing to the obstruction.
+The own check ``scripts/abstract_notch.py`` holds the abstract to this, and finds no other metal of the block in those paths in the GDS.
+
+The pins, from ``scripts/pin_table.py`` on run r15's final DEF, are grouped here by interface.
+Signal pins are 24 nm wide and 84 nm deep, on M4 along the vertical edges and on M5 along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``core_clk``, ``core_rst_n``, ``depth_*`` (20 bits)
+     - west
+     - M4
+     - y = 7.7 to 19.8
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5
+     - x = 6.0 to 23.4
+   * - ``hclk``, ``hresetn``, ``ahb_*`` (86 bits), ``irq``
+     - south
+     - M5
+     - x = 25.9 to 72.4
+   * - ``overlay_*`` (19 bits)
+     - south
+     - M5
+     - x = 74.9 to 84.4
+   * - ``alpha_*`` (12 bits)
+     - notch, inner vertical edge, 72 nm inside it
+     - M4
+     - y = 139.5 to 145.8
+   * - ``VDD``, ``VSS``
+     - straps over the L
+     - M9
+     - see Power
+
+Signals use M2 to M7 inside the block.
+M8 and M9 carry only the power grid.
 
 Clocks and resets
 =================
@@ -47,7 +108,26 @@ Clocks and resets
 * ``core_clk`` runs at 1.125 GHz and ``hclk`` at 250 MHz. They are asynchronous, and both must run during either reset.
 * ``core_rst_n`` may be asserted and released at any time; the block synchronizes both edges. It must stay low for at least 8 ``core_clk`` and 3 ``hclk`` cycles.
 * ``hresetn`` is the AHB bus reset, released synchronously to ``hclk``. It must stay low for at least 3 ``hclk`` and 8 ``core_clk`` cycles.
-* The mean clock arrival at the core registers is 269 ps at the slow corner and 179 ps at the fast corner, and at the fabric registers 175 ps and 109 ps (run r13). The SoC's clock tree should balance its own sinks near the block's pins against these.
+
+The mean clock arrival at the block's registers, which the port budgets count from, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 269.2 ps
+     - 210.0 ps
+     - 178.8 ps
+   * - ``hclk``
+     - 174.6 ps
+     - 131.8 ps
+     - 108.7 ps
+
+The SoC's clock tree should balance its own sinks near the block's pins against these.
 
 Port budgets
 ============
@@ -55,6 +135,7 @@ Port budgets
 Budgets are the external delays each way, against the mean clock arrival at the block's port registers.
 Minimum external delays are 0.
 The block takes its inputs from a BUFx4 driver and drives 5 fF.
+The slack columns are the block's worst paths of each interface, setup at SS and hold at FF (``port_slack.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -62,29 +143,51 @@ The block takes its inputs from a BUFx4 driver and drives 5 fF.
    * - ports
      - clock
      - outside the block
+     - setup at SS, in and out
+     - hold at FF, in and out
    * - ``depth_*``
      - ``core_clk``
      - 310 ps
+     - 193.7 ps, 46.3 ps
+     - 18.6 ps, 138.1 ps
    * - ``overlay_*``
      - ``core_clk``
      - 445 ps
+     - 113.7 ps, 62.5 ps
+     - 15.5 ps, 114.1 ps
    * - ``alpha_*``
      - ``core_clk``
      - 310 ps
+     - 203.8 ps, 108.2 ps
+     - 16.3 ps, 67.6 ps
    * - ``ahb_*``, ``irq``, ``hresetn``
      - ``hclk``
      - 2.0 ns
+     - 1,091.3 ps, 707.7 ps
+     - 19.1 ps, 80.1 ps
+   * - scan ports, ``func`` mode
+     - ``core_clk`` and ``hclk``
+     - 310 ps (core chains), 2.0 ns (fabric chains)
+     - 174.9 ps, 138.2 ps
+     - 14.2 ps, 66.3 ps
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 310 ps, and at most 888 ps from the pin to its synchronizer
+     - 237.2 ps
+     - not timed (asynchronous assertion)
    * - scan ports, ``shift`` mode
      - 100 MHz tester clock
      - 2.0 ns
+     - inside the shift slack of 675.1 ps
+     - inside the hold slack of 12.1 ps
 
-Hold at the ports
------------------
+Hold at the port registers
+--------------------------
 
 The port budgets place the SoC's registers at the block's mean clock arrival.
-At the fast corner the block keeps 15.1 ps of hold on its worst input path and 51.1 ps on its worst output path, and 12.1 ps on its worst internal path (run r13).
-The input margin holds while the SoC clocks the registers that drive the block's inputs no more than 15 ps before the mean arrival of 179 ps (``core_clk``) or 109 ps (``hclk``), with no delay of their own to the pins.
-The output margin holds while the SoC clocks the registers that capture the block's outputs no more than 51 ps after it.
+At FF the block keeps 14.2 ps of hold on its worst input (``scan_in[10]``), 15.5 ps on its worst functional input (``overlay_*``), 66.3 ps on its worst output (``scan_out[1]``), and 12.1 ps on its worst internal path.
+The input margin holds while the SoC clocks the registers that drive the block's inputs no more than 14 ps before the mean arrival of 178.8 ps (``core_clk``) or 108.7 ps (``hclk``), with no delay of their own to the pins.
+The output margin holds while the SoC clocks the registers that capture the block's outputs no more than 66 ps after it.
 Hold inside a block can read 4 to 6 ps worse in the SoC's flat timing than in the block alone, which the 12.1 ps leave room for.
 
 Power
@@ -94,18 +197,93 @@ The block's supply pins are its M9 straps, vertical, 1.6 um wide, at a pitch of 
 The SoC connects each rail at points 43.2 um apart on every fourth M9 strap of that rail, that is, on a 43.2 x 43.2 um grid (21 points a rail).
 Sign-off feeds the static IR-drop analysis at exactly these points (``[power] sources`` in ``signoff/occ.toml``), so the figure includes the block's own spreading on M9.
 The 3% IR-drop budget of each rail covers the whole way from the SoC's bumps to the cells, and the drops add.
-The block's own share, from the connection points down to its cells, is 2.15% on VDD and 1.68% on VSS (15.0 mV and 11.8 mV of 0.7 V, run r13).
+The block's own share, from the connection points down to its cells, is 2.15% on VDD and 1.68% on VSS (15.0 mV and 11.8 mV of 0.7 V).
 That leaves 0.85% (6 mV) on VDD and 1.32% (9 mV) on VSS for the SoC's grid down to the connection points.
 The SRAM macros are counted at 1.5 mW for each 256x128 and 0.9 mW for each 256x64.
+The block draws 58.4 mW at the typical corner in sign-off's workload, 47.4 mW of it in the SRAMs and 1.37 mW of leakage.
 
 Test
 ====
 
-The block has 16 scan chains: chains 0 to 12 in the ``core_clk`` domain with 658 or 659 flops each, and chains 13 to 15 in the ``hclk`` domain with 528 or 529 flops each (run r13).
-``scan_en`` shifts, and it is also the test enable of every clock gate.
-``test_mode`` is held at 1 during test.
-Both clocks shift at 100 MHz from the tester.
-Both must be 0 in functional use.
+The block has 16 scan chains, each in one clock domain and ending at its own ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - ``scan_in[12:0]`` to ``scan_out[12:0]``
+     - ``core_clk``
+     - 658 or 659
+   * - ``scan_in[15:13]`` to ``scan_out[15:13]``
+     - ``hclk``
+     - 528 or 529
+
+Each flop passes its inverted output to the next, because the kit's scan flop has no other, so a chain with an odd number of flops inverts.
+In run r15 chains 1, 3, 5, 7, 9, 11, 12, 14 and 15 invert (659 or 529 flops), and the others do not.
+Every clock gate takes ``scan_en`` as its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func`` mode
+     - ``shift`` mode
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0 (unread inside the block)
+     - 1
+   * - ``core_rst_n``, ``hresetn``
+     - free
+     - 1
+   * - ``core_clk``, ``hclk``
+     - 1.125 GHz, 250 MHz
+     - 100 MHz each, from the tester
+
+The project's own scan check (``make scan``) shifted a marker through every chain of the final netlist in run r15.
+No ATPG was run, so fault coverage is not known.
+
+Vt counts
+=========
+
+The final netlist, counted on the final DEF (``vt_counts.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flavour
+     - cells
+     - share
+   * - SLVT
+     - 4,499
+     - 10.1%
+   * - LVT
+     - 1,423
+     - 3.2%
+   * - RVT
+     - 38,631
+     - 86.7%
+   * - counted
+     - 44,553
+     - 
+
+The count takes in every logic cell, clock buffers and tie cells included.
+The 10 SRAM macros, 69,227 fill and decap cells and 6,307 tap cells are listed apart.
+The specification allows SLVT up to 35% and asks for RVT at 30% or more.
+
+What rests on the SRAMs' typical-only views
+===========================================
+
+The kit gives the SRAMs (``fakeram_256x128``, ``fakeram_256x64``) one typical Liberty view, an abstract LEF and no layout.
+This affects the views as follows:
+
+* Both timing views, and every slack above on a path that starts or ends at an SRAM, use the SRAMs' typical timing at SS and at FF. The slack figures on those paths are estimates.
+* The SRAMs' power, and so the power and IR-drop figures, are the 1.5 mW and 0.9 mW per macro that the specification gives, not a characterized figure.
+* The GDS holds each SRAM as an empty cell of its master's name. The SoC's GDS merge must supply those layouts.
+* Sign-off's LVS and DRC take the SRAMs as black boxes at their LEF pins.
 
 Two instances
 =============

@@ -151,3 +151,23 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 7,139
      - 44,553
+   * - r14
+     - 3f32dd4
+     - release trial: clean checkout, make signoff and --release (SIGNOFF PASS, 30 checks, both)
+     - 15.4
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 7,139
+     - 44,553
+   * - r15
+     - 4e41682
+     - release 1.0: clean checkout, make signoff and --release (SIGNOFF PASS, 30 checks, both)
+     - 15.4
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 7,139
+     - 44,553
