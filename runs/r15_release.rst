@@ -27,12 +27,13 @@ two faults, which commits e00fd59 and 4e41682 fixed before this run:
 * The flow's ``PORTS`` line took the first clock group's path and so gave
   15.14 ps of input hold at FF, where the fabric inputs hold 14.62 ps.
   The hand-off now also writes each interface's worst setup at SS and hold
-  at FF, on sign-off's timer and one corner a session (``port_slack.txt``).
+  at FF, on OpenROAD's timer and one corner a session (``port_slack.txt``).
   There the worst input is ``scan_in[10]`` at 14.2 ps and the worst output
   ``scan_out[1]`` at 66.3 ps, the latter equal to sign-off's own
   ``output_hold/func/FF``. The flow's timer places the port reference
   registers a little differently, so its port figures (14.62 and 51.10 ps)
-  differ from these. We quote the sign-off timer's figures.
+  differ from these. We quote OpenROAD's figures, which agree with sign-off's
+where sign-off gives one.
 
 Neither fix touches the layout. The final DEF of r15 is byte for byte that
 of r14, and of a third build at six threads.
