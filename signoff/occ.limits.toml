@@ -69,3 +69,23 @@ max = 4000
 [[goal]]
 figure = "die_area_um2"
 max = 41006.25
+
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6850
+
+[[goal]]
+figure = "placed_cells"
+max = 41500
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
