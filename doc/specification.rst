@@ -12,6 +12,7 @@ It has about 48,000 placed cells and ten SRAM macros.
 Ports and registers are tabulated in the interface document (*Rhodolite-OCC interface*).
 The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.py``, and the RTL matches it.
 The RTL is frozen at commit 3418ef0. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
+Release 1.1 changes it once, to gate the SRAM clocks (see `SRAM clocks`_), because release 1.0's power report gives 30.4 mW of its 58.4 mW to the macros' clock pins.
 
 Normal operation
 ================
@@ -94,6 +95,15 @@ This takes 256 core cycles.
 At the same time the core asks the fabric for the committed configuration (see `Configuration`_).
 ``depth_ready`` and ``overlay_ready`` rise only when the sweep has finished and a configuration has been loaded.
 Without the sweep a stale word such as 0x0001 would win every minimum after a reset in mid-frame (review finding R1).
+
+SRAM clocks
+-----------
+
+Each SRAM wrapper takes ``core_clk`` through its own ``occ_clock_gate``, enabled by the macro's ``ce_in``, so the macro's clock pin toggles only in cycles that access it.
+The macro view charges 1.345 pJ on every clock edge whether or not ``ce_in`` is high, which is about 3.0 mW a macro at 1.125 GHz, and a band bank does work on about 35% of its edges at the workload and a line buffer on under 15%.
+The function is unchanged, because a cycle with ``ce_in`` low neither reads nor writes.
+Read data is still used only in the cycle after a read, since the macro's output is undefined after any other cycle.
+The gate's test enable is ``scan_en``, as on every other gate, so shift can write random words into the macros, and the sweep after the next core reset clears them.
 
 Data path
 =========

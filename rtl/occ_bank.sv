@@ -170,12 +170,13 @@ module occ_bank #(
   assign sram_write_data = {128{write_back}} & pending_word;
 
   occ_sram_256x128 u_sram (
-    .clk        (core_clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_write_data),
-    .read_data  (sram_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (sram_enable),
+    .write       (sram_write),
+    .address     (sram_address),
+    .write_data  (sram_write_data),
+    .read_data   (sram_read_data)
   );
 
   // ASSERTIONS

@@ -59,21 +59,23 @@ module occ_dilate (
   logic [1:0][63:0] line_read_data;
 
   occ_sram_256x64 u_line_0 (
-    .clk        (core_clk),
-    .enable     (line_enable[0]),
-    .write      (line_write[0]),
-    .address    (line_address[0]),
-    .write_data (line_write_data),
-    .read_data  (line_read_data[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (line_enable[0]),
+    .write       (line_write[0]),
+    .address     (line_address[0]),
+    .write_data  (line_write_data),
+    .read_data   (line_read_data[0])
   );
 
   occ_sram_256x64 u_line_1 (
-    .clk        (core_clk),
-    .enable     (line_enable[1]),
-    .write      (line_write[1]),
-    .address    (line_address[1]),
-    .write_data (line_write_data),
-    .read_data  (line_read_data[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (line_enable[1]),
+    .write       (line_write[1]),
+    .address     (line_address[1]),
+    .write_data  (line_write_data),
+    .read_data   (line_read_data[1])
   );
 
   // SWEEP AFTER RESET
