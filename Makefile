@@ -56,7 +56,7 @@ place: floorplan
 	@grep -E '^(OUTLINE|FLOORPLAN)' $(FLOW_DIR)/floorplan.log; grep -E '^(worst slack|tns)' $(FLOW_DIR)/place.log
 
 cts: place
-	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
+	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/sram_clock.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
 
 # $(call extract,def,spef): sign-off's extraction of a routed layout.
 extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -no_splash -exit flow/extract.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
@@ -81,7 +81,7 @@ recover: route
 HOLD_DIR := $(FLOW_DIR)/hold
 
 hold: recover
-	$(call hashed,$(HOLD_DIR)/hold.stamp,$(FLOW_DIR)/5_recover.odb $(FLOW_DIR)/5_recover.def $(FLOW_COMMON) flow/hold.tcl flow/extract.tcl flow/timing.tcl,\
+	$(call hashed,$(HOLD_DIR)/hold.stamp,$(FLOW_DIR)/5_recover.odb $(FLOW_DIR)/5_recover.def $(FLOW_COMMON) flow/hold.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl,\
 		rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR) && \
 		$(call extract,$(FLOW_DIR)/5_recover.def,$(HOLD_DIR)/recover.spef) && \
 		$(call timing,$(FLOW_DIR)/5_recover.odb,$(HOLD_DIR)/recover.spef,$(HOLD_DIR)/before) && \

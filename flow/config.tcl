@@ -64,6 +64,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_offset 6.0            ;# inside the inner corner of the L
 set clock_max_skew 30
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set sram_clock_offset 75           ;# SRAM clock pins ahead of the registers' mean, SS
+set sram_clock_allowance 25        ;# delay behind the gate that the tree builder leaves out
+set tree_skew_options {}
 set hold_margin 10
 
 # ROUTING

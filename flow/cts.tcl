@@ -13,18 +13,29 @@ set root [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets core_clk]
     -buffer_name core_clk_root -net_name core_clk_tree]
 set_dont_touch $root
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew
-report_cts
-
 # SRAM CLOCKS
-# The SRAM clock pins stay on the register tree as ordinary sinks, which
-# gives them no tree of their own. Their latency is reported against the
-# registers' range.
-set sram_latency {}
+# A clock buffer from the tree's list drives each macro pin from its gate,
+# since the gate alone gives the 25 fF pin far too slow an edge. The pins are
+# scheduled ahead of the registers by the SRAM clock offset, which the tree
+# builder builds as skew from a latency set on each pin. It counts less of
+# the delay behind the gate and buffer than the timer does, so each pin asks
+# for the offset plus that allowance.
+source flow/sram_clock.tcl
+set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
-    lappend sram_latency [get_pins [$inst getName]/clk]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set name [string map {. _} [$inst getName]]_clock
+    insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets -of_objects [get_pins [$inst getName]/clk]] \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+    lappend sram_clock_pins [$inst getName]/clk
 }
+set_clock_latency [expr {-($sram_clock_offset + $sram_clock_allowance)}] [get_pins $sram_clock_pins]
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew {*}$tree_skew_options
+report_cts
+unset_clock_latency [get_pins $sram_clock_pins]
 
 # TIMING AFTER THE TREE
 # The constraints are read again with the tree built, so that the port
@@ -33,6 +44,8 @@ set ::clock_tree_built 1
 read_sdc constraints/occ_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+report_sram_clocks {slow fast}
+report_sram_inputs
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -41,7 +54,8 @@ check_placement
 
 report_clock_skew
 report_clock_latency -include_internal_latency -clock core_clk > $build/cts_latency.rpt
-foreach pin $sram_latency { report_arrival -scene slow $pin }
+report_sram_clocks {slow fast}
+report_sram_inputs
 report_worst_slack -max
 report_tns
 report_worst_slack -min

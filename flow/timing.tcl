@@ -34,6 +34,10 @@ puts [format "PORTS %s %s: input hold %.2f ps, output hold %.2f ps" $mode $corne
 report_checks -path_delay min -from $data_inputs -group_path_count 5 -format end > $out.input_hold.rpt
 report_checks -path_delay min -to [all_outputs] -group_path_count 5 -format end > $out.output_hold.rpt
 
+source flow/sram_clock.tcl
+report_sram_clocks default
+report_sram_inputs
+
 report_checks -path_delay max -group_path_count 20 -format end > $out.setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out.hold_ends.rpt
 report_checks -path_delay max -group_path_count 3 > $out.setup.rpt
