@@ -56,7 +56,7 @@ place: floorplan
 	@grep -E '^(OUTLINE|FLOORPLAN)' $(FLOW_DIR)/floorplan.log; grep -E '^(worst slack|tns)' $(FLOW_DIR)/place.log
 
 cts: place
-	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/sram_clock.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
+	$(call hashed,$(FLOW_DIR)/cts.stamp,$(FLOW_DIR)/2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/sram_clock.tcl flow/scan_order.tcl,$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; })
 
 # $(call extract,def,spef): sign-off's extraction of a routed layout.
 extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -no_splash -exit flow/extract.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }

@@ -69,6 +69,7 @@ set sram_clock_offset 75           ;# SRAM clock pins ahead of the registers' me
 set sram_clock_allowance 25        ;# delay behind the gate that the tree builder leaves out
 set tree_skew_options {}
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING
 set fill_cells {}

@@ -37,6 +37,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 report_cts
 unset_clock_latency [get_pins $sram_clock_pins]
 
+source flow/scan_order.tcl
+
 # TIMING AFTER THE TREE
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean arrival at the registers.
@@ -47,7 +49,11 @@ estimate_parasitics -placement
 report_sram_clocks {slow fast}
 report_sram_inputs
 repair_timing -setup
+
+# Hold repair alone may use the kit's hold cells.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_connect
 check_placement

@@ -19,11 +19,12 @@ puts [format "HOLD before: worst hold %.2f ps" [sta::time_sta_ui [sta::worst_sla
 report_checks -path_delay min -group_path_count 20 -format end > $build/hold/before_ends.rpt
 
 # REPAIR
-# Hold cells stay RVT, so the Vt mix that recovery left is kept, and no cell
-# already placed moves.
+# Hold cells and buffers stay RVT, so the Vt mix that recovery left is kept,
+# and no cell already placed moves.
 remove_fillers
 global_route -start_incremental
 set_dont_use [concat $dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}]
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string map {* R} $cell }]]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 
 set added {}

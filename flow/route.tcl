@@ -13,7 +13,9 @@ set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_connect
 global_route -start_incremental
