@@ -2,15 +2,17 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(filter rtl/occ_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # RULE CHECKS ON THE RTL
-# tb/occ_rules.sv binds assertions on internal registers into rhodolite_occ,
-# so it compiles against the RTL only and never joins the sign-off bench.
+# tb/occ_rules.sv and tb/occ_sram_read_rules.sv bind assertions on internal
+# registers into the RTL's modules, so they compile against the RTL only and
+# never join the sign-off bench.
 # poppy starts every register unknown and exits 1 on $error or a failed
 # assertion. A run passes only with exit 0, BENCH PASS and no ERROR line.
 RULES_DIR   := build/tb_rules
 RULES_OUT   ?= $(RULES_DIR)/rules
 RULES_RTL   ?= $(RTL_FILES)
 RULES_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RULES_BENCH := tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/occ_sram_rules.sv tb/occ_tb.sv tb/occ_rules.sv
+RULES_BENCH := tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/occ_sram_rules.sv tb/occ_tb.sv tb/occ_rules.sv \
+	tb/occ_sram_read_rules.sv
 RULES_RUNS  := workload core_reset,seed=2
 
 .PHONY: rules rules-mutants

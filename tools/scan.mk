@@ -33,3 +33,36 @@ scan-case: $(SCAN_CELLS) $(SCAN_NETLIST)
 	@grep -q '^FAIL  chain' $(SCAN_DIR)/broken/scan.log || { tail -30 $(SCAN_DIR)/broken/scan.log; exit 1; }
 	@grep -E '^FAIL|SCAN FAIL' $(SCAN_DIR)/broken/scan.log | head -5
 	@echo "scan simulation rejects a cut chain"
+
+# SCAN SHIFT, THEN A FRAME
+# poppy runs occ_tb on the netlist behind a top that first shifts random data
+# through every chain. The shift also writes the macros through the clock
+# gates' test enable. Both resets then follow, as at power-up, and the helmet
+# frame must match the model. poppy exits 0 on BENCH FAIL, so the log decides.
+SCAN_FRAME_DIR := build/scan_frame
+SCAN_FRAME_NETLIST ?= build/flow/final/occ_final.v
+SCAN_FRAME_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_frame_tb \
+	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/occ_tb.sv \
+	tests/scan/scan_frame_tb.sv +test=helmet
+
+.PHONY: scan-frame scan-frame-case
+
+scan-frame: $(SCAN_CELLS) $(SCAN_FRAME_NETLIST)
+	@mkdir -p $(SCAN_FRAME_DIR)
+	$(SCAN_FRAME_SIM) $(SCAN_FRAME_NETLIST) > $(SCAN_FRAME_DIR)/scan_frame.log 2>&1 || { tail -30 $(SCAN_FRAME_DIR)/scan_frame.log; exit 1; }
+	@if ! grep -q '^BENCH PASS$$' $(SCAN_FRAME_DIR)/scan_frame.log || grep -q '^ERROR' $(SCAN_FRAME_DIR)/scan_frame.log; then \
+		grep -m 8 -E '^(ERROR|BENCH)' $(SCAN_FRAME_DIR)/scan_frame.log; echo "SCAN FRAME FAIL"; exit 1; fi
+	@grep -E '^(scan shift: [0-9]+ cycles|frame|BENCH)' $(SCAN_FRAME_DIR)/scan_frame.log
+	@echo "SCAN FRAME PASS $(SCAN_FRAME_NETLIST)"
+
+# The run must reject a copy of the netlist in which bank 2 skips its sweep
+# and keeps what the shift wrote.
+scan-frame-case: $(SCAN_CELLS) $(SCAN_FRAME_NETLIST)
+	sh tests/cases/scan_frame_cut_sweep.sh $(SCAN_FRAME_NETLIST) $(SCAN_FRAME_DIR)/cut/netlist.v 2
+	@$(SCAN_FRAME_SIM) $(SCAN_FRAME_DIR)/cut/netlist.v > $(SCAN_FRAME_DIR)/cut/scan_frame.log 2>&1; \
+	if grep -q '^BENCH PASS$$' $(SCAN_FRAME_DIR)/cut/scan_frame.log; then \
+		echo "the frame passed with bank 2 unswept"; exit 1; fi
+	@grep -q 'writes into .*u_bank_2\.' $(SCAN_FRAME_DIR)/cut/scan_frame.log || { tail -30 $(SCAN_FRAME_DIR)/cut/scan_frame.log; exit 1; }
+	@grep -q '^ERROR at .*: alpha of helmet frame 0' $(SCAN_FRAME_DIR)/cut/scan_frame.log || { tail -30 $(SCAN_FRAME_DIR)/cut/scan_frame.log; exit 1; }
+	@grep -m 3 -E '^ERROR at|^BENCH FAIL' $(SCAN_FRAME_DIR)/cut/scan_frame.log
+	@echo "scan frame run rejects a bank that skips its sweep"
