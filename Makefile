@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks hold-classes pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -132,6 +132,7 @@ signoff: final handoff
 own-checks: final handoff
 	@mkdir -p $(FLOW_DIR)/cases
 	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(FLOW_DIR)/final/occ_final.v
+	$(MAKE) --no-print-directory scan-frame scan-frame-case SCAN_FRAME_NETLIST=$(FLOW_DIR)/final/occ_final.v
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory full-frame full-frame-case
 	$(MAKE) --no-print-directory rules rules-mutants
@@ -185,6 +186,10 @@ picture: place
 final-picture: final
 	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final/occ_final.def PICTURE=$(FLOW_DIR)/final.png $(PICTURE) flow/picture.tcl
 	convert $(FLOW_DIR)/final.png -resize 50% $(FLOW_DIR)/final_small.png
+
+# Hold buffers of the final layout by the pin that each string ends on.
+hold-classes: final
+	HOLD_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/hold_classes.tcl
 
 # The pin table of doc/integration.rst, from the final layout.
 pin-table: final
