@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks hold-classes pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks sram-clock-case hold-classes pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -148,6 +148,7 @@ own-checks: final handoff
 		echo "abstract check passed an abstract that closes the notch"; exit 1; fi
 	@grep -m1 "^ABSTRACT FAIL" $(FLOW_DIR)/cases/abstract.log
 	sh scripts/timing_target.sh $(HOLD_DIR)/after
+	$(MAKE) --no-print-directory sram-clock-case
 	@if sh scripts/timing_target.sh tests/cases/timing_target/low_hold > $(FLOW_DIR)/cases/timing_target.log 2>&1; then \
 		echo "timing target check passed 3.1 ps of hold"; exit 1; fi
 	@grep -m1 "^TIMING TARGET FAIL" $(FLOW_DIR)/cases/timing_target.log
@@ -186,6 +187,14 @@ picture: place
 final-picture: final
 	PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_DIR)/final/occ_final.def PICTURE=$(FLOW_DIR)/final.png $(PICTURE) flow/picture.tcl
 	convert $(FLOW_DIR)/final.png -resize 50% $(FLOW_DIR)/final_small.png
+
+# The clock-tree stage must stop when the tree builder is not asked to build
+# the SRAM pins' offset.
+sram-clock-case: place
+	@mkdir -p $(FLOW_DIR)/cases/cts && cp $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/cases/cts/
+	@if FLOW_DIR=$(FLOW_DIR)/cases/cts LAYOUT_HOOK= $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cases/cts/cts.log 2>&1; then \
+		echo "the clock-tree stage passed without the SRAM clock offset"; exit 1; fi
+	@grep -m1 "SRAM CLOCK FAIL" $(FLOW_DIR)/cases/cts/cts.log
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final

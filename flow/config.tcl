@@ -65,9 +65,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_offset 6.0            ;# inside the inner corner of the L
 set clock_max_skew 30
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
-set sram_clock_offset 75           ;# SRAM clock pins ahead of the registers' mean, SS
-set sram_clock_allowance 25        ;# delay behind the gate that the tree builder leaves out
-set tree_skew_options {}
+set sram_clock_latency 70           ;# asked of the tree builder at each SRAM pin
+set sram_clock_window {49 140}       ;# SRAM pins ahead of the registers' mean at SS, ps
+set sram_clock_least_fast 32         ;# the same at FF, ps
+set tree_options {}
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
@@ -86,3 +87,4 @@ set recovery_margin 15                 ;# setup slack every end keeps
 # Sign-off's fast corner, as the stage reads it, with 2 ps over the 10 ps that
 # the block keeps for the SoC's flat timing.
 set eco_hold_margin 12
+set hold_eco_options {}

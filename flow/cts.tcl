@@ -16,10 +16,8 @@ set_dont_touch $root
 # SRAM CLOCKS
 # A clock buffer from the tree's list drives each macro pin from its gate,
 # since the gate alone gives the 25 fF pin far too slow an edge. The pins are
-# scheduled ahead of the registers by the SRAM clock offset, which the tree
-# builder builds as skew from a latency set on each pin. It counts less of
-# the delay behind the gate and buffer than the timer does, so each pin asks
-# for the offset plus that allowance.
+# scheduled ahead of the registers' mean, which the tree builder builds as
+# skew from a latency set on each pin, and drops from the constraints.
 source flow/sram_clock.tcl
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -31,9 +29,9 @@ foreach inst [$block getInsts] {
         -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
     lappend sram_clock_pins [$inst getName]/clk
 }
-set_clock_latency [expr {-($sram_clock_offset + $sram_clock_allowance)}] [get_pins $sram_clock_pins]
+set_clock_latency [expr {-$sram_clock_latency}] [get_pins $sram_clock_pins]
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew {*}$tree_skew_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] {*}$tree_options
 report_cts
 unset_clock_latency [get_pins $sram_clock_pins]
 
@@ -48,6 +46,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_sram_clocks {slow fast}
 report_sram_inputs
+check_sram_clocks slow slow
+check_sram_clocks fast fast
 repair_timing -setup
 
 # Hold repair alone may use the kit's hold cells.

@@ -25,7 +25,7 @@ remove_fillers
 global_route -start_incremental
 set_dont_use [concat $dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string map {* R} $cell }]]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_eco_options
 
 set added {}
 set touched {}

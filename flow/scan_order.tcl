@@ -184,10 +184,31 @@ foreach net [$scan_block getNets] {
     if {[string match *_scan [$net getName]] && ![llength [scan_loads $net]]} { odb::dbNet_destroy $net }
 }
 
+# The RTL ties each scan output low. The first stitch cut those drivers off
+# the ports, and buffers and tie cells that now drive nothing go too.
+foreach pass {buffers ties} {
+    foreach inst [$scan_block getInsts] {
+        if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [scan_loads [$iterm getNet]]] || [llength [[$iterm getNet] getBTerms]]} { set used 1 }
+        }
+        if {$used} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+
 if {[llength $scan_flops] != [tcl::mathop::+ {*}[lmap entry $scan_report { lindex $entry 2 }]]} {
     error "the chains hold [tcl::mathop::+ {*}[lmap entry $scan_report { lindex $entry 2 }]] of [llength $scan_flops] scan flops"
 }
 foreach entry $scan_report {
     puts [format "SCAN chain %2d %-8s %5d flops, %5d hops within a leaf" {*}$entry]
 }
-puts "SCAN $removed repair cells on the old hops removed"
+puts "SCAN $removed cells on the old hops or left driving nothing removed"

@@ -1,5 +1,6 @@
 # SRAM CLOCK REPORT
 # Each macro clock pin's arrival against the registers' mean and its slew,
+# both taken halfway between the early and the late arrival,
 # and the slack at its gate's enable. With two corners loaded, slew and
 # slack are the worse of the two. A session with one corner names the scene
 # default.
@@ -9,8 +10,8 @@ proc rise_arrival {pin scene} {
     } else {
         with_output_to_variable text { report_arrival -scene $scene $pin }
     }
-    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no rising arrival at $pin: $text" }
-    return $late
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising arrival at $pin: $text" }
+    return [expr {($early + $late) / 2.0}]
 }
 
 proc report_sram_clocks {scenes} {
@@ -44,4 +45,26 @@ proc report_sram_inputs {} {
         }
         puts [format "SRAM INPUTS %-26s setup %6.1f ps, hold %6.1f ps" [$inst getName] $setup $hold]
     }
+}
+
+# The stage fails when a pin falls outside the offset's window, so that a
+# change of the tree or its settings cannot drop the offset unseen.
+proc check_sram_clocks {scene corner} {
+    set mean [mean_clock_arrival core_clk [expr {$scene eq "default" ? "" : $scene}]]
+    set misses {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} continue
+        set ahead [expr {$mean - [rise_arrival [get_pins [$inst getName]/clk] $scene]}]
+        if {$corner eq "slow"} {
+            lassign $::sram_clock_window least most
+        } else {
+            set least $::sram_clock_least_fast
+            set most 1e30
+        }
+        if {$ahead < $least || $ahead > $most} { lappend misses [format "%s %.1f ps" [$inst getName] $ahead] }
+    }
+    if {[llength $misses]} {
+        error "SRAM CLOCK FAIL at the $corner corner, outside the offset's window: [join $misses {, }]"
+    }
+    puts "SRAM CLOCK PASS at the $corner corner"
 }

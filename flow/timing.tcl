@@ -37,6 +37,7 @@ report_checks -path_delay min -to [all_outputs] -group_path_count 5 -format end 
 source flow/sram_clock.tcl
 report_sram_clocks default
 report_sram_inputs
+check_sram_clocks default $corner
 
 report_checks -path_delay max -group_path_count 20 -format end > $out.setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out.hold_ends.rpt
