@@ -33,7 +33,7 @@ model = ["tb/fakeram_256x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+reason = "scan flops replace plain flops after the floorplan, and the chains are stitched after global placement and again after the clock tree"
 
 [[crossing]]
 scheme = "reset"
