@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks sram-clock-case hold-classes pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -199,6 +199,20 @@ sram-clock-case: place
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final
 	HOLD_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/hold_classes.tcl
+
+# DRC DRAWS
+# Sign-off checks a sample of the die's windows in each run. Further draws,
+# side by side, cover the rest; the union must reach every window of the L.
+DRC_SEEDS ?= $(shell seq 1 30)
+DRC_JOBS ?= 4
+DRC_THREADS ?= 3
+
+drc-coverage: final
+	@mkdir -p build/signoff
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh -c \
+		'signoff run $(SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out build/signoff/drc_seed{} > build/signoff/drc_seed{}.log 2>&1 || { tail -3 build/signoff/drc_seed{}.log; exit 1; }'
+	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 \
+		build/signoff/occ/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
 # The pin table of doc/integration.rst, from the final layout.
 pin-table: final
