@@ -6,6 +6,7 @@ The plan was reviewed twice before design work, by reviewers who had no part in 
 The first round reported findings R1 to R11, which were fixed in the plan.
 The second round reported cases C1 to C6, which we settled in the specification before the RTL was written.
 Rows M1 to M3 come from the protocol models and the first sign-off runs, which changed the architecture after the plan was fixed.
+Release 1.1 (SRAM clock gating, early SRAM clocks, scan order after the tree and hold cells) was reviewed as a plan, findings P1 to P4, and then as a change, before its release layout, by a reviewer who had no part in it and who worked concrete cases against the specification, the RTL, the constraints and a trial layout; the second review's findings are rows Q1 onwards.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -118,3 +119,53 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - serious
      - The core copy starts from an ``hclk`` register.
      - runs r02 to r07; sign-off ``slack`` and ``crossings`` in run r10
+   * - P1
+     - An ICGx1 on the 25 fF macro clock pin gives about 228 ps of slew at TT and 371 ps at SS, and the tree builder leaves a one-sink net unbuffered. Hung on a leaf, the gate makes the macro clock about 190 ps late at SS: the read path falls to about -184 ps.
+     - serious
+     - A BUFx4 from the tree's list drives each macro pin from its gate. The pins are built 75 ps ahead of the registers' mean at SS, and the gate's enable is budgeted at the gate's clock pin.
+     - clock-tree stage and post-route timing reports (``SRAM CLOCK`` lines: arrival against the mean, slew, enable setup and hold, both corners); sign-off ``clocks``, ``electrical`` and ``slack``; run r17
+   * - P2
+     - The SRAM rule checker sampled the macro clock pin. With the gate closed during the core reset it kept a stale reset sample and flagged the legal sweep, and the rule run failed. The gated macro also keeps its last word on ``rd_out``, so a register that takes read data late passes the bench.
+     - serious
+     - The checker samples the block's ``core_clk``. The function is shown unchanged by the bench and the full-size frames, not by the equivalence proof. A new assertion holds every capture of read data to the cycle after a read.
+     - ``make rules`` and ``make rules-mutants`` (the mutant ``line_queue_read_late`` passes the bench and is caught by the assertion); sign-off ``bench``; ``make full-frame``; run r17
+   * - P3
+     - The gate's test enable can only force the clock on, so a shift cycle with random ``ce_in``, ``we_in``, address and data still writes the macros, whatever the test enable.
+     - moderate
+     - The test enable stays on ``scan_en``, and the sweep after the core reset clears what shift wrote.
+     - ``make scan-frame`` (random shift on the final netlist, which writes every macro, then both resets and the ``helmet`` frame against the model) and ``make scan-frame-case`` (bank 2 without its sweep must fail); run r17
+   * - P4
+     - The constraints derate the SRAM delays by 10% but not its 50 ps setup and hold checks, so an offset sized from the reported hold alone is 5 ps short.
+     - minor
+     - The offset is sized with 5 ps more hold and 5 ps less setup, and the constraints say so.
+     - offset derivation in *Rhodolite-OCC floorplan*, section SRAM clock offset; SRAM input setup at SS and hold at FF after routing (``SRAM INPUTS`` lines); run r17
+   * - Q1
+     - The tree builder built the SRAM offset partly by making every register later: the registers' mean at FF moved from 178.8 to 205.8 ps (r16), and an SoC register balanced to release 1.0's figure would miss the block's input hold by 10.9 ps.
+     - moderate
+     - The offset is asked at 70 ps, near the low end of its window, which keeps the registers' mean at 291.9 ps at SS and 193.5 ps at FF; the integration notes give the new arrivals and margins and warn against release 1.0's.
+     - mean arrival at SS, TT and FF and port slack by interface in run r18, against r15; sign-off ``clocks`` and own port-skew check
+   * - Q2
+     - The flow read the SRAM pins' late arrival against the registers' mean taken halfway between early and late, so the offset read about 16 ps low; the offset rested on a tree option of the layout tool's own, and without it the stage still ended normally.
+     - minor
+     - Both arrivals are taken halfway. The floorplan notes derive a window of 49 to 140 ps at SS and at least 32 ps at FF, and the clock-tree stage and every post-route timing session fail outside it.
+     - ``SRAM CLOCK PASS`` lines in the clock-tree and timing logs of run r18; ``make sram-clock-case`` (the stage without the option must fail)
+   * - Q3
+     - The read-data rule's two bank bindings had no planted mutant.
+     - minor
+     - Two mutants take the retire and merge captures a cycle or two late.
+     - ``make rules-mutants`` (``bank_retire_read_late``, ``bank_merge_read_late``, caught by ``u_retire_read`` and ``u_merge_read``); the plain bench catches both too
+   * - Q4
+     - The specification said that the SRAM returns an unknown word after a cycle without a read; with the gated clock it holds its last word.
+     - minor
+     - The specification states the read-data rule and names the assertion that checks it.
+     - *Rhodolite-OCC specification*, sections SRAM clocks and Bank engine
+   * - Q5
+     - The integration notes, the floorplan notes and the sign-off entry for the scan ports described release 1.0 (arrivals, margins, power, Vt counts, scan order), and the notes did not say that a core reset must follow scan shift.
+     - minor
+     - Rewritten from run r18, with the reset rule in the integration notes' Test section.
+     - *Rhodolite-OCC integration notes*; ``make scan-frame`` in run r18
+   * - Q6
+     - 16 buffers fed by a tie cell, the RTL's tied scan outputs cut off their ports by the first stitch, drove nothing (r15 and r16).
+     - minor
+     - The re-stitch after the tree removes buffers and tie cells that drive nothing.
+     - ``SCAN ... removed`` line of the clock-tree log in run r18

@@ -36,8 +36,15 @@ froze it. Later netlists only report the side they would ask for.
 The notch takes 40% of the width (81.0 um) and 35% of the height, rounded to
 whole rows (71.0 um). The floorplan check holds the placed design to the
 notch shares within 1% and to a utilization between 45% and 70% over the L
-core. Clock tree, repair and hold buffers grow the 54% to about 57% at
-routing (6,854 um2 of cells in run r04).
+core.
+
+The plan put the block at about 48,000 placed cells, 10,500 to 12,000 of
+them clock tree, repair and hold buffers, with about five hold buffers on
+every SRAM input. Release 1.0 placed 44,553 cells (7,139 um2), 5,718 of them
+hold buffers, and filled 58.1% of the L core. Release 1.1 places 38,865
+cells (6,655 um2) and fills 56.6%, because the early SRAM clocks and the
+scan order after the tree leave 522 hold buffers (run r17).
+The outline stays as frozen.
 
 Macros
 ------
@@ -171,19 +178,80 @@ Clock tree
 ----------
 
 The core tree starts from a buffer 6 um inside the inner corner of the L, at
-about equal distance from both arms. The SRAM clock pins are ordinary sinks
-of the register tree, and their latency falls inside the registers' range.
-The tree is estimated with M5's wire values. After the tree the constraints
-are read again, so that the port budgets count from the mean clock arrival.
-Run r08 has 18.2 ps of skew on the core tree (271 to 289 ps of latency) and
-11.8 ps on the fabric tree.
+about equal distance from both arms. The tree is estimated with M5's wire
+values. After the tree the constraints are read again, so that the port
+budgets count from the mean clock arrival at the registers. The SRAM pins
+and the clock gates are not part of that mean.
+
+Each SRAM clock pin is driven from its wrapper's clock gate through a BUFx4
+placed at the pin. The gate's ICGx1 alone would give the 25 fF pin about
+228 ps of slew at TT, and the tree builder leaves a net with one sink
+unbuffered. The gate itself is a sink of the register tree.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM pins are scheduled ahead of the registers, so that the macro
+inputs, which are a register, one gate and a short wire, meet hold at FF
+without buffers. The read path (access, merge, ``pending_word``) gains the
+same offset. Arrivals are taken halfway between the early and the late
+arrival, as sign-off takes the registers' mean. We size the offset from run
+r16's routed layout with sign-off's extraction, moving each macro's worst
+slack back by its own offset to what it would be with the pins at the
+registers' mean. The offset at FF is 0.645 of that at SS, because the gate,
+its buffer and the tree branch scale together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - worst SRAM input hold at FF, pins at the mean
+     - -16.5 ps (``u_bank_6``: +39.1 ps at 55.6 ps ahead)
+   * - hold to gain at FF: that, the 10 ps hold margin and 5 ps for the checks
+     - 31.5 ps, so at least 49 ps at SS
+   * - worst SRAM input setup at SS, pins at the mean
+     - 158.9 ps (``u_dilate.u_line_0``: +64.7 ps at 94.2 ps ahead)
+   * - worst gate enable setup at SS, pins at the mean
+     - 154.7 ps (``u_dilate.u_line_0``)
+   * - most offset at SS: the lesser, less the 10 ps margin and 5 ps
+     - 140 ps
+   * - window held by the flow
+     - 49 to 140 ps at SS, at least 32 ps at FF
+
+The 5 ps cover the macros' 50 ps setup and hold checks, which the
+constraints leave underated while they derate the macros' delays by 10%.
+The clock-tree stage and every post-route timing session fail when a pin
+falls outside the window.
+
+The clock-tree stage sets a latency on each SRAM pin, and the tree builder
+builds it as skew. It gets there partly by making the registers later:
+asked for 100 ps in run r16 it put the pins 83 to 94 ps ahead at SS and
+moved the registers' mean from 269.2 to 310.9 ps. We ask for 70 ps, near the
+window's low end, to keep the tree short. In run r17 the pins come 57 to
+66 ps ahead at SS and 34 to 42 ps at FF after routing, with 23 to 25 ps of
+slew at SS, and the SRAM inputs keep at least 25.8 ps of hold at FF and
+97.7 ps of setup at SS. The registers' mean is given in the integration
+notes.
+
+The gate's enable is the macro's ``ce_in``, and the ICGx1 wants 57 to 70 ps
+of setup at SS at the gate's clock pin, which is the gate and buffer delay
+(about 77 ps at SS) ahead of the macro pin. The enable therefore has
+888 - 66 - 77 - 71 - 27 = 647 ps for its register, the select logic and the
+wire. Run r17 leaves at least 94.0 ps of it at SS (``u_bank_0``) and
+459.7 ps at FF.
 
 Scan
 ----
 
 Every flop but the 14 synchronizer flops becomes an SDFH after the floorplan.
 After the first global placement the flops of each domain are ordered in a
-serpentine over 20 um bands and cut into chains.
+serpentine over 20 um bands and cut into chains, so that placement sees the
+scan wires. Once the clock tree stands, the chains are stitched again: each
+domain's flops are taken leaf by leaf in the order of a walk down its tree,
+nearest flop first within a leaf, and cut into chains of the same lengths.
+A hop between two flops of one leaf has the same clock edge at both ends and
+needs no hold buffer. Repair cells that stood on the old hops are removed.
 
 .. list-table::
    :header-rows: 1
@@ -198,15 +266,22 @@ serpentine over 20 um bands and cut into chains.
      - ``hclk``
      - 528 or 529
 
-A buffer drives each ``scan_out`` from the last flop of its chain.
+In run r17, 96% of the hops join two flops of one leaf (8,561 core flops on
+376 leaves, 1,586 fabric flops on 125). A buffer drives each ``scan_out``
+from the last flop of its chain.
 
 Margins
 -------
 
 * Core clock: 27 ps of setup uncertainty, 5% OCV on cells and nets, 10% on the
-  SRAMs. Every end meets after placement (32.6 ps) and at sign-off (23.6 ps
-  in run r07), with the SRAM paths as estimates.
-* Hold: 10 ps of margin in repair, at the fast corner as well. Sign-off reads
-  8.1 ps at FF.
+  SRAMs. Recovery keeps 15 ps of setup on every end, and sign-off reads
+  15.8 ps at SS in run r17, with the SRAM paths as estimates.
+* Hold: 10 ps of margin in repair, at the fast corner as well, and 12 ps in
+  the hold ECO on sign-off's extraction. Hold repair, and only hold repair,
+  may use the kit's hold cells (HB1xp67 to HB4xp67). Sign-off reads 12.4 ps
+  at FF in run r17.
+* SRAM inputs: the clock offset leaves 25.8 ps of hold at FF and 97.7 ps of
+  setup at SS (run r17), see `SRAM clock offset`_.
 * Area: 54% at the floorplan leaves 46% of the L free for the tree, repair
-  and hold buffers, of which hold repair alone adds about 5,000 (run r06).
+  and hold buffers. Release 1.0's hold repair added 5,718 buffers; release
+  1.1's adds 522 (run r17).

@@ -102,7 +102,8 @@ SRAM clocks
 Each SRAM wrapper takes ``core_clk`` through its own ``occ_clock_gate``, enabled by the macro's ``ce_in``, so the macro's clock pin toggles only in cycles that access it.
 The macro view charges 1.345 pJ on every clock edge whether or not ``ce_in`` is high, which is about 3.0 mW a macro at 1.125 GHz, and a band bank does work on about 35% of its edges at the workload and a line buffer on under 15%.
 The function is unchanged, because a cycle with ``ce_in`` low neither reads nor writes.
-Read data is still used only in the cycle after a read, since the macro's output is undefined after any other cycle.
+Read data is used only in the cycle after a read of that macro, because the macro defines its output for that cycle alone.
+With the clock gated, a cycle without an access leaves the last word on ``rd_out``, so a late capture would still see plausible data; the testbench's read-data rule (``tb/occ_sram_read_rules.sv``) checks every capture instead.
 The gate's test enable is ``scan_en``, as on every other gate, so shift can write random words into the macros, and the sweep after the next core reset clears them.
 
 Data path
@@ -328,7 +329,7 @@ Only request ``n - 1`` can be pending at a read, so one bypass entry is enough.
 
 The merge sits one cycle behind the 218 ps SRAM access: per lane, the minimum of the old depth and the splat depth where the lane is in the footprint, the old depth elsewhere.
 This cycle sets the clock, so the merge register stands beside the macro's read pins.
-The SRAM model of the kit returns an unknown word in a cycle without a read, so the merge samples the read data only in the cycle after a read.
+The merge samples the SRAM read data only in the cycle after the read, the one cycle for which the macro defines it (see `SRAM clocks`_).
 
 Two splats on one pixel give the minimum, whatever their order.
 A retire read never meets a splat or a pending write, because the retiring row lies outside every live window and all its writes are done.
