@@ -4,13 +4,14 @@ Integration notes
 
 Rhodolite-OCC is delivered as one hard macro, placed twice in the helmet SoC, once per eye.
 Both copies come from the same views.
-Release 1.0 is commit 4e41682 (tag ``v1.0``), and every view and figure below comes from its release build, run r15 (``runs/r15_release.rst``), unless a line names another run.
+Release 1.1 is commit 2b0fc38, and every view and figure below comes from its release build, run r18 (``runs/r18_release.rst``), unless a line names another run.
+Release 1.0 (commit 4e41682, run r15) has the same outline, pins, clocks, modes and function; release 1.1 gates the SRAM clocks, schedules the SRAM clock pins ahead of the registers, and orders the scan chains after the clock tree, and the mean clock arrival, the port margins, the power, the scan chain membership and the Vt counts below changed with it.
 
 Views
 =====
 
 ``make handoff`` rebuilds every view from the repository and the installed tools, and ``make signoff`` runs it.
-In run r15 all of them were written by ``make signoff`` from a clean checkout of the release commit.
+In run r18 all of them were written by ``make signoff`` from a clean checkout of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,7 @@ A top whose placer blocks a macro's whole ``SIZE`` must free the notch for the s
 On M4 the abstract leaves a path from each alpha pin to the notch edge, 72 nm wider than the pin on each side for the wide-metal spacing to the obstruction.
 The own check ``scripts/abstract_notch.py`` holds the abstract to this, and finds no other metal of the block in those paths in the GDS.
 
-The pins, from ``scripts/pin_table.py`` on run r15's final DEF, are grouped here by interface.
+The pins, from ``scripts/pin_table.py`` on the final DEF (unchanged from run r15 to run r18), are grouped here by interface.
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the vertical edges and on M5 along the south edge.
 
 .. list-table::
@@ -119,15 +120,17 @@ The mean clock arrival at the block's registers, which the port budgets count fr
      - TT
      - FF
    * - ``core_clk``
-     - 269.2 ps
-     - 210.0 ps
-     - 178.8 ps
+     - 291.9 ps
+     - 227.2 ps
+     - 193.5 ps
    * - ``hclk``
-     - 174.6 ps
-     - 131.8 ps
-     - 108.7 ps
+     - 164.6 ps
+     - 120.9 ps
+     - 97.8 ps
 
 The SoC's clock tree should balance its own sinks near the block's pins against these.
+Release 1.0's ``core_clk`` arrived 22.7 ps earlier at SS (269.2 ps) and 14.7 ps earlier at FF (178.8 ps), because the tree builder now makes the registers later to schedule the SRAM clock pins ahead of them.
+The SRAM clock pins and the clock gates are not part of the mean, and nothing outside the block sees them.
 
 Port budgets
 ============
@@ -148,47 +151,50 @@ The slack columns are the block's worst paths of each interface, setup at SS and
    * - ``depth_*``
      - ``core_clk``
      - 310 ps
-     - 193.7 ps, 46.3 ps
-     - 18.6 ps, 138.1 ps
+     - 80.4 ps, 257.0 ps
+     - 28.9 ps, 87.1 ps
    * - ``overlay_*``
      - ``core_clk``
      - 445 ps
-     - 113.7 ps, 62.5 ps
-     - 15.5 ps, 114.1 ps
+     - 120.2 ps, 119.8 ps
+     - 18.9 ps, 106.2 ps
    * - ``alpha_*``
      - ``core_clk``
      - 310 ps
-     - 203.8 ps, 108.2 ps
-     - 16.3 ps, 67.6 ps
+     - 102.7 ps, 288.2 ps
+     - 25.6 ps, 59.4 ps
    * - ``ahb_*``, ``irq``, ``hresetn``
      - ``hclk``
      - 2.0 ns
-     - 1,091.3 ps, 707.7 ps
-     - 19.1 ps, 80.1 ps
+     - 1,277.5 ps, 872.0 ps
+     - 16.5 ps, 85.3 ps
    * - scan ports, ``func`` mode
      - ``core_clk`` and ``hclk``
      - 310 ps (core chains), 2.0 ns (fabric chains)
-     - 174.9 ps, 138.2 ps
-     - 14.2 ps, 66.3 ps
+     - 172.1 ps, 139.3 ps
+     - 33.8 ps, 77.1 ps
    * - ``core_rst_n``
      - ``core_clk``
      - 310 ps, and at most 888 ps from the pin to its synchronizer
-     - 237.2 ps
+     - 187.9 ps
      - not timed (asynchronous assertion)
    * - scan ports, ``shift`` mode
      - 100 MHz tester clock
      - 2.0 ns
-     - inside the shift slack of 675.1 ps
-     - inside the hold slack of 12.1 ps
+     - inside the shift slack of 669.7 ps
+     - inside the hold slack of 12.4 ps
+
+The depth input's worst setup path, ``depth_valid`` to ``u_depth_in.ready_register``, carries an HB3xp67 hold cell next to the pin (77 ps at SS), which hold repair put there for the input's other, later-clocked loads.
 
 Hold at the port registers
 --------------------------
 
 The port budgets place the SoC's registers at the block's mean clock arrival.
-At FF the block keeps 14.2 ps of hold on its worst input (``scan_in[10]``), 15.5 ps on its worst functional input (``overlay_*``), 66.3 ps on its worst output (``scan_out[1]``), and 12.1 ps on its worst internal path.
-The input margin holds while the SoC clocks the registers that drive the block's inputs no more than 14 ps before the mean arrival of 178.8 ps (``core_clk``) or 108.7 ps (``hclk``), with no delay of their own to the pins.
-The output margin holds while the SoC clocks the registers that capture the block's outputs no more than 66 ps after it.
-Hold inside a block can read 4 to 6 ps worse in the SoC's flat timing than in the block alone, which the 12.1 ps leave room for.
+At FF the block keeps 16.5 ps of hold on its worst input (``ahb_*``), 18.9 ps on its worst input of the core clock (``overlay_*``), 59.4 ps on its worst output (``alpha_*``), and 12.4 ps on its worst internal path.
+The input margin holds while the SoC clocks the registers that drive the block's inputs no more than 16 ps before the mean arrival of 193.5 ps (``core_clk``) or 97.8 ps (``hclk``), with no delay of their own to the pins.
+A register clocked at release 1.0's mean of 178.8 ps would be 14.7 ps early, so the SoC must balance to the figures above, not to release 1.0's.
+The output margin holds while the SoC clocks the registers that capture the block's outputs no more than 59 ps after it.
+Hold inside a block can read 4 to 6 ps worse in the SoC's flat timing than in the block alone, which the 12.4 ps leave room for.
 
 Power
 =====
@@ -197,10 +203,12 @@ The block's supply pins are its M9 straps, vertical, 1.6 um wide, at a pitch of 
 The SoC connects each rail at points 43.2 um apart on every fourth M9 strap of that rail, that is, on a 43.2 x 43.2 um grid (21 points a rail).
 Sign-off feeds the static IR-drop analysis at exactly these points (``[power] sources`` in ``signoff/occ.toml``), so the figure includes the block's own spreading on M9.
 The 3% IR-drop budget of each rail covers the whole way from the SoC's bumps to the cells, and the drops add.
-The block's own share, from the connection points down to its cells, is 2.15% on VDD and 1.68% on VSS (15.0 mV and 11.8 mV of 0.7 V).
-That leaves 0.85% (6 mV) on VDD and 1.32% (9 mV) on VSS for the SoC's grid down to the connection points.
-The SRAM macros are counted at 1.5 mW for each 256x128 and 0.9 mW for each 256x64.
-The block draws 58.4 mW at the typical corner in sign-off's workload, 47.4 mW of it in the SRAMs and 1.37 mW of leakage.
+The block's own share, from the connection points down to its cells, is 1.36% on VDD and 1.07% on VSS (9.5 mV and 7.5 mV of 0.7 V), against 2.15% and 1.68% in release 1.0.
+That leaves 1.64% (11 mV) on VDD and 1.93% (13 mV) on VSS for the SoC's grid down to the connection points.
+The SRAM macros are counted at their Liberty's clock-pin energy and at 1.5 mW for each 256x128 and 0.9 mW for each 256x64 on top.
+The SoC should budget 34.4 mW for each copy at the typical corner in sign-off's workload: 23.8 mW in the SRAMs, 3.2 mW in the clock tree, 4.2 mW in sequential cells, 3.2 mW in combinational cells, and 1.37 mW of it leakage.
+Release 1.0 drew 58.4 mW, 47.4 mW of it in the SRAMs, because every macro's clock pin toggled on every cycle.
+The gated SRAM clocks toggle only in cycles that access their macro: 32% to 34% of the cycles for a band bank and 9% for a line buffer in the workload.
 
 Test
 ====
@@ -221,8 +229,10 @@ The block has 16 scan chains, each in one clock domain and ending at its own ``s
      - 528 or 529
 
 Each flop passes its inverted output to the next, because the kit's scan flop has no other, so a chain with an odd number of flops inverts.
-In run r15 chains 1, 3, 5, 7, 9, 11, 12, 14 and 15 invert (659 or 529 flops), and the others do not.
-Every clock gate takes ``scan_en`` as its test enable.
+In run r18 chains 1, 3, 5, 7, 9, 11, 12, 14 and 15 invert (659 or 529 flops), and the others do not, as in release 1.0.
+The chains are ordered after the clock tree, so which flop stands where on a chain differs from release 1.0; the test program must come from this release's netlist.
+Every clock gate takes ``scan_en`` as its test enable, the SRAM clock gates included, so shift writes random words into the SRAMs.
+After shift, and before functional use, the SoC must assert ``core_rst_n`` for at least 8 ``core_clk`` and 3 ``hclk`` cycles, so that the sweep after the core reset clears the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +253,7 @@ Every clock gate takes ``scan_en`` as its test enable.
      - 1.125 GHz, 250 MHz
      - 100 MHz each, from the tester
 
-The project's own scan check (``make scan``) shifted a marker through every chain of the final netlist in run r15.
+The project's own scan check (``make scan``) shifted a marker through every chain of the final netlist in run r18, and ``make scan-frame`` shifted random data through every chain, which wrote into all ten SRAMs, then reset the block and checked a frame against the reference model.
 No ATPG was run, so fault coverage is not known.
 
 Vt counts
@@ -258,20 +268,20 @@ The final netlist, counted on the final DEF (``vt_counts.txt``):
      - cells
      - share
    * - SLVT
-     - 4,499
-     - 10.1%
+     - 4,330
+     - 11.1%
    * - LVT
-     - 1,423
-     - 3.2%
+     - 1,427
+     - 3.7%
    * - RVT
-     - 38,631
-     - 86.7%
+     - 33,108
+     - 85.2%
    * - counted
-     - 44,553
+     - 38,865
      - 
 
 The count takes in every logic cell, clock buffers and tie cells included.
-The 10 SRAM macros, 69,227 fill and decap cells and 6,307 tap cells are listed apart.
+The 10 SRAM macros, 67,874 fill and decap cells and 6,307 tap cells are listed apart.
 The specification allows SLVT up to 35% and asks for RVT at 30% or more.
 
 What rests on the SRAMs' typical-only views
@@ -281,7 +291,7 @@ The kit gives the SRAMs (``fakeram_256x128``, ``fakeram_256x64``) one typical Li
 This affects the views as follows:
 
 * Both timing views, and every slack above on a path that starts or ends at an SRAM, use the SRAMs' typical timing at SS and at FF. The slack figures on those paths are estimates.
-* The SRAMs' power, and so the power and IR-drop figures, are the 1.5 mW and 0.9 mW per macro that the specification gives, not a characterized figure.
+* The SRAMs' power, and so the power and IR-drop figures, rest on the view's clock-pin energy of 1.345 pJ an edge and on the 1.5 mW and 0.9 mW per macro that the specification adds, not on a characterized figure. The saving of the gated SRAM clocks is that energy times the edges that no longer reach the macros.
 * The GDS holds each SRAM as an empty cell of its master's name. The SoC's GDS merge must supply those layouts.
 * Sign-off's LVS and DRC take the SRAMs as black boxes at their LEF pins.
 

@@ -171,3 +171,33 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 7,139
      - 44,553
+   * - r16
+     - f6b3db1
+     - release 1.1 candidate, SRAM pins asked 100 ps ahead: clean checkout, make signoff (SIGNOFF FAIL on the record alone)
+     - 15.6
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,756
+     - 39,480
+   * - r17
+     - 4365631
+     - release 1.1 candidate, SRAM pins asked 70 ps ahead: clean checkout, make signoff (SIGNOFF FAIL on the record alone), then --record
+     - 15.8
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 6,655
+     - 38,865
+   * - r18
+     - 2b0fc38
+     - release 1.1: clean checkout, make signoff and --release (SIGNOFF PASS, 30 checks, both)
+     - 15.8
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 6,655
+     - 38,865
