@@ -66,3 +66,38 @@ scan-frame-case: $(SCAN_CELLS) $(SCAN_FRAME_NETLIST)
 	@grep -q '^ERROR at .*: alpha of helmet frame 0' $(SCAN_FRAME_DIR)/cut/scan_frame.log || { tail -30 $(SCAN_FRAME_DIR)/cut/scan_frame.log; exit 1; }
 	@grep -m 3 -E '^ERROR at|^BENCH FAIL' $(SCAN_FRAME_DIR)/cut/scan_frame.log
 	@echo "scan frame run rejects a bank that skips its sweep"
+
+# SCAN SHIFT, THEN THE CORE RESET ALONE
+# poppy runs the netlist behind a top that shifts random data through every
+# chain, then asserts core_rst_n alone with hresetn high, lets software rewrite
+# and commit, and then asserts both resets. The core reset alone must leave
+# the fabric as shifted, and both resets must give the reset state. A module
+# bound into the flop cells reads the fabric and core configuration by name.
+SCAN_CORE_RESET_DIR := build/scan_core_reset
+SCAN_CORE_RESET_NETLIST ?= build/flow/final/occ_final.v
+SCAN_CORE_RESET_SEED ?= 14
+SCAN_CORE_RESET_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_core_reset_tb \
+	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv \
+	tests/scan/scan_core_reset_tb.sv +seed=$(SCAN_CORE_RESET_SEED)
+
+.PHONY: scan-core-reset scan-core-reset-case
+
+scan-core-reset: $(SCAN_CELLS) $(SCAN_CORE_RESET_NETLIST)
+	@mkdir -p $(SCAN_CORE_RESET_DIR)
+	$(SCAN_CORE_RESET_SIM) $(SCAN_CORE_RESET_NETLIST) > $(SCAN_CORE_RESET_DIR)/scan_core_reset.log 2>&1 || { tail -30 $(SCAN_CORE_RESET_DIR)/scan_core_reset.log; echo "SCAN CORE RESET FAIL"; exit 1; }
+	@if ! grep -q '^BENCH PASS$$' $(SCAN_CORE_RESET_DIR)/scan_core_reset.log || grep -q '^ERROR' $(SCAN_CORE_RESET_DIR)/scan_core_reset.log || \
+		! grep -q '^both resets: a commit of GAIN 0x5A reached the core' $(SCAN_CORE_RESET_DIR)/scan_core_reset.log; then \
+		grep -m 8 -E '^(ERROR|BENCH)' $(SCAN_CORE_RESET_DIR)/scan_core_reset.log; echo "SCAN CORE RESET FAIL"; exit 1; fi
+	@grep -E '^(after shift|core reset alone|firmware commit|both resets):' $(SCAN_CORE_RESET_DIR)/scan_core_reset.log
+	@echo "SCAN CORE RESET PASS $(SCAN_CORE_RESET_NETLIST)"
+
+# The run must reject a copy of the netlist in which hresetn does not reset
+# the GAIN register.
+scan-core-reset-case: $(SCAN_CELLS) $(SCAN_CORE_RESET_NETLIST)
+	sh tests/cases/scan_core_reset_cut_gain.sh $(SCAN_CORE_RESET_NETLIST) $(SCAN_CORE_RESET_DIR)/cut/netlist.v
+	@$(SCAN_CORE_RESET_SIM) $(SCAN_CORE_RESET_DIR)/cut/netlist.v > $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log 2>&1; \
+	if grep -q '^BENCH PASS$$' $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log; then \
+		echo "the run passed a GAIN register without its bus reset"; exit 1; fi
+	@grep -q '^ERROR at .*: both resets: register 0x094 reads' $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log || { tail -30 $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log; exit 1; }
+	@grep -m 3 -E '^ERROR at|^BENCH FAIL' $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log
+	@echo "scan core reset run rejects a GAIN register that hresetn does not reset"
