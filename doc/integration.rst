@@ -232,7 +232,9 @@ Each flop passes its inverted output to the next, because the kit's scan flop ha
 In run r18 chains 1, 3, 5, 7, 9, 11, 12, 14 and 15 invert (659 or 529 flops), and the others do not, as in release 1.0.
 The chains are ordered after the clock tree, so which flop stands where on a chain differs from release 1.0; the test program must come from this release's netlist.
 Every clock gate takes ``scan_en`` as its test enable, the SRAM clock gates included, so shift writes random words into the SRAMs.
-After shift, and before functional use, the SoC must assert ``core_rst_n`` for at least 8 ``core_clk`` and 3 ``hclk`` cycles, so that the sweep after the core reset clears the SRAMs.
+After shift, and before functional use, the SoC must assert ``hresetn`` and ``core_rst_n`` together, both low for at least 8 ``core_clk`` and 3 ``hclk`` cycles, as at power-up.
+The sweep after the core reset clears the SRAMs, and the bus reset returns the configuration registers, the committed configuration, the interrupt bits and the configuration handshake to their reset values, because shift fills them with test data as well.
+A core reset alone leaves all of these as shifted, and the core then arms its first frame with a shifted configuration (*Rhodolite-OCC specification*, section *After scan shift*).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +256,8 @@ After shift, and before functional use, the SoC must assert ``core_rst_n`` for a
      - 100 MHz each, from the tester
 
 The project's own scan check (``make scan``) shifted a marker through every chain of the final netlist in run r18, and ``make scan-frame`` shifted random data through every chain, which wrote into all ten SRAMs, then reset the block and checked a frame against the reference model.
+On the same netlist ``make scan-core-reset`` shifted random data, applied ``core_rst_n`` alone and found every configuration register, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as shifted, ``irq`` high and the first frame armed with the shifted committed copy (771 rows).
+Both resets after that gave every register its reset value, the interrupts clear and the reset configuration in the core.
 No ATPG was run, so fault coverage is not known.
 
 Vt counts

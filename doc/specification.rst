@@ -96,6 +96,38 @@ At the same time the core asks the fabric for the committed configuration (see `
 ``depth_ready`` and ``overlay_ready`` rise only when the sweep has finished and a configuration has been loaded.
 Without the sweep a stale word such as 0x0001 would win every minimum after a reset in mid-frame (review finding R1).
 
+After scan shift
+----------------
+
+Shift fills every flop on the chains with test data, and the fabric's flops are on the chains too.
+A core reset clears none of the fabric's state, so a core reset alone after shift leaves the block as follows.
+
+.. list-table:: After shift and ``core_rst_n`` alone
+   :header-rows: 1
+
+   * - state
+     - value
+   * - configuration registers
+     - as shifted, also outside the ranges that the write clamps keep (``FRAME_ROWS`` above 1024, ``BAND_SLOPE`` above 1.0)
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - as shifted, and ``irq`` can be high as soon as functional mode begins
+   * - committed copy, transfer register
+     - as shifted
+   * - fabric half of the configuration crossing
+     - goes on with whatever handshake the shift left, including a commit
+   * - core configuration
+     - the shifted committed copy, the shifted transfer register, or the shifted registers through a commit that the shift left pending
+   * - first frame
+     - armed with that configuration when the sweep ends
+
+Software can repair this only in part.
+A rewrite of every register followed by a commit reaches the core, but it applies only from the second frame, because the first frame was armed before it, and a further core reset would be needed to arm the first frame with it.
+The commit also relies on the fabric half of the crossing, and a shift that leaves it in the request state with the request low and no acknowledge in its synchronizer would hold it there until ``hresetn``.
+
+After shift, both resets must therefore be low together for at least the minimum lengths in the table above (8 ``core_clk`` and 3 ``hclk`` cycles), as at power-up.
+They must overlap, because a bus reset that comes after the core has loaded its configuration leaves that configuration in the core (see `Core reset between writes and commit`_).
+Both resets then give the reset values of every register, ``IRQ_STATUS`` and ``IRQ_ENABLE`` at 0, ``irq`` low, and a first frame armed with the reset configuration.
+
 SRAM clocks
 -----------
 
