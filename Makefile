@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -52,7 +52,7 @@ floorplan: synth
 	$(call hashed,$(FLOW_DIR)/floorplan.stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; })
 
 place: floorplan
-	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
+	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
 	@grep -E '^(OUTLINE|FLOORPLAN)' $(FLOW_DIR)/floorplan.log; grep -E '^(worst slack|tns)' $(FLOW_DIR)/place.log
 
 cts: place
@@ -133,6 +133,8 @@ own-checks: final handoff
 	@mkdir -p $(FLOW_DIR)/cases
 	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(FLOW_DIR)/final/occ_final.v
 	$(MAKE) --no-print-directory scan-frame scan-frame-case SCAN_FRAME_NETLIST=$(FLOW_DIR)/final/occ_final.v
+	$(MAKE) --no-print-directory scan-core-reset scan-core-reset-case SCAN_CORE_RESET_NETLIST=$(FLOW_DIR)/final/occ_final.v
+	$(MAKE) --no-print-directory check-spares check-spares-case
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory full-frame full-frame-case
 	$(MAKE) --no-print-directory rules rules-mutants
@@ -195,6 +197,25 @@ sram-clock-case: place
 	@if FLOW_DIR=$(FLOW_DIR)/cases/cts LAYOUT_HOOK= $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cases/cts/cts.log 2>&1; then \
 		echo "the clock-tree stage passed without the SRAM clock offset"; exit 1; fi
 	@grep -m1 "SRAM CLOCK FAIL" $(FLOW_DIR)/cases/cts/cts.log
+
+# The spares of the final layout against the set placed in its base layout,
+# and a copy with a moved, a resized and a connected spare that must fail.
+SPARES_BASE ?= $(FLOW_DIR)/placed.def
+SPARES_USED ?= flow/spares_used.txt
+SPARES_CHECK = SPARES_BASE=$(SPARES_BASE) SPARES_USED=$(SPARES_USED) SETTINGS=flow/config.tcl
+
+check-spares: final
+	SPARES_DEF=$(FLOW_DIR)/final/occ_final.def $(SPARES_CHECK) openroad -no_init -no_splash -exit scripts/check_spares.tcl > $(FLOW_DIR)/spares.log 2>&1 || { grep -E '^(FAIL|SPARE)' $(FLOW_DIR)/spares.log | head -20; tail -3 $(FLOW_DIR)/spares.log; exit 1; }
+	@grep '^SPARES' $(FLOW_DIR)/spares.log | tail -1
+	@grep '^SPARE CHECK' $(FLOW_DIR)/spares.log
+
+check-spares-case: final
+	$(SPARES_CHECK) sh tests/cases/spare_bad_layout.sh $(FLOW_DIR)/final/occ_final.def $(FLOW_DIR)/cases/spares
+
+# The spares over the outline and macros: general clusters red, the status
+# group blue.
+spare-picture: final
+	python3 scripts/spare_picture.py $(FLOW_DIR)/final/occ_final.def $(FLOW_DIR)/spares_small.png
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final

@@ -54,6 +54,19 @@ set strip_extension 20.0             ;# strip reaches below the notch edge
 set routing_layers M2-M7
 set clock_layers M4-M7
 
+# SPARES
+set spare_vt SL
+set spare_cluster_cells {INVx2 BUFx2 NAND2x1 NOR2x1 NAND3xp33 NOR3xp33 NAND4xp25 NOR4xp25 AOI22xp5 OAI22xp5 XOR2xp5 XNOR2xp5 DFFHQNx1}
+set spare_tied_high {NAND2 NAND3 NAND4 OAI22}
+set spare_clusters 36                ;# placed by density, before those that close gaps
+set spare_cluster_height 2           ;# rows, so that a cluster fits the 4.8 um channels between banks
+set spare_tile 10.8
+set spare_distance 18.5              ;# um, Manhattan, from any row point to a cluster centre
+set spare_status_anchor u_status.*
+set spare_status_rows 4
+set spare_status_row {NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25
+    NAND4xp25 NAND4xp25 NAND4xp25 NOR2x1 NOR2x1 NOR2x1 NAND2x1 NAND2x1 INVx2 INVx2 AOI22xp5 OAI22xp5 DFFHQNx1}
+
 # SCAN
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
 set fabric_chains {13 14 15}
@@ -65,7 +78,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_offset 6.0            ;# inside the inner corner of the L
 set clock_max_skew 30
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set sram_clock_scheme latency        ;# latency: registers made later; branch: SRAM gates moved up the tree
 set sram_clock_latency 70           ;# asked of the tree builder at each SRAM pin
+set sram_branch_offset 95            ;# the branch scheme's target at SS, ps, mid-window
+set sram_branch_reach 150            ;# um from a gate to the buffer that it moves to
+set sram_branch_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_window {49 140}       ;# SRAM pins ahead of the registers' mean at SS, ps
 set sram_clock_least_fast 32         ;# the same at FF, ps
 set tree_options {}
@@ -82,6 +99,9 @@ set route_adjustment 0.25
 # LEAKAGE RECOVERY
 set recovery_steps {150 100 70 50 35}  ;# setup slack in ps above which a cell goes to RVT
 set recovery_margin 15                 ;# setup slack every end keeps
+# The status counters keep their fast cells, so that a metal-only fix on
+# their increments has the slack for its spare gates.
+set recovery_keep {spare_* u_status.*}
 
 # HOLD ECO
 # Sign-off's fast corner, as the stage reads it, with 2 ps over the 10 ps that

@@ -25,6 +25,7 @@ puts "PLACEMENT $fenced registers of the dilation and compare units kept to the 
 # FIRST PLACEMENT
 global_placement -density $place_density -timing_driven -skip_io
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # PLACEMENT WITH CHAINS
 # Every switching port gets a buffer of its own next to its pin.

@@ -7,6 +7,9 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Setup in functional mode, as sign-off times it. Shift has 10 ns.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 proc vt_counts {} {
     set counts {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -19,8 +22,16 @@ proc vt_counts {} {
 
 # CANDIDATES
 # LVT and SLVT cells on data paths, with their worst setup slack now. The
-# clock tree, fill and cells that repair marked dont_touch keep their
-# threshold.
+# clock tree, fill, cells that repair marked dont_touch and the cells named
+# in recovery_keep keep their threshold. A spare flop has no timed path, so
+# it must be skipped by name.
+proc kept {name} {
+    foreach pattern $::recovery_keep {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 proc candidates {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -28,6 +39,7 @@ proc candidates {} {
     foreach cell [get_cells *] {
         set inst [$block findInst [get_full_name $cell]]
         if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {[kept [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
         if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem vt]} continue

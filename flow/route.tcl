@@ -6,13 +6,14 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/occ_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # GLOBAL ROUTE
+# Setup in functional mode, hold with scan enable free, as after the tree.
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]

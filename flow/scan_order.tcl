@@ -185,10 +185,11 @@ foreach net [$scan_block getNets] {
 }
 
 # The RTL ties each scan output low. The first stitch cut those drivers off
-# the ports, and buffers and tie cells that now drive nothing go too.
+# the ports, and buffers and tie cells that now drive nothing go too. Spare
+# buffers drive nothing by design and stay.
 foreach pass {buffers ties} {
     foreach inst [$scan_block getInsts] {
-        if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|TIELO|TIEHI)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set used 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

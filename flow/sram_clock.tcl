@@ -15,6 +15,9 @@ proc rise_arrival {pin scene} {
 }
 
 proc report_sram_clocks {scenes} {
+    foreach scene $scenes {
+        puts [format "CLOCK MEAN core_clk %s %.1f ps" $scene [mean_clock_arrival core_clk [expr {$scene eq "default" ? "" : $scene}]]]
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $::sram_masters} continue
         set name [$inst getName]
