@@ -234,6 +234,23 @@ slew at SS, and the SRAM inputs keep at least 25.8 ps of hold at FF and
 97.7 ps of setup at SS. The registers' mean is given in the integration
 notes.
 
+Release 1.2 rebuilds the tree with the spare flops as sinks, and we tried
+the offset the other way once, with an early branch for the SRAMs instead
+of later registers (``sram_clock_scheme`` of ``branch``). The tree is built
+with no latency, and each SRAM gate is then moved up the tree to the buffer
+whose arrival, with an estimate of the wire, puts its pin 95 ps ahead of
+the registers' mean at SS. A gate that no buffer within 150 um serves takes
+a buffer of its own from the root's net. A second pass corrects each gate by
+what the first missed. The tree builder cannot do this itself, because it
+balances a gate's branch against the rest of the tree.
+
+The registers' mean came 7.3 ps earlier at the tree stage (311.0 ps
+against 318.3 ps at SS on the placement estimate), but banks 2 and 3 and
+line buffer 0, which lie over 100 um from the root, came only 49 to 54 ps
+ahead at SS and 22.6 to 28.3 ps at FF, under the 32 ps that FF needs. The
+latency scheme gives the lower risk at a cost of 7 ps of insertion, so the
+flow keeps it.
+
 The gate's enable is the macro's ``ce_in``, and the ICGx1 wants 57 to 70 ps
 of setup at SS at the gate's clock pin, which is the gate and buffer delay
 (about 77 ps at SS) ahead of the macro pin. The enable therefore has
@@ -269,6 +286,185 @@ needs no hold buffer. Repair cells that stood on the old hops are removed.
 In run r17, 96% of the hops join two flops of one leaf (8,561 core flops on
 376 leaves, 1,586 fabric flops on 125). A buffer drives each ``scan_out``
 from the last flop of its chain.
+
+Spare cells
+-----------
+
+From release 1.2 the layout carries spare cells, so that a functional fix
+after tape-out can be made in metal only. The set is sized by kind and by
+place from the changes that it must serve: the usual small fixes anywhere
+(an inverted or gated enable, a mux on a select, a held or delayed bit),
+and release 1.3's change in the status unit, four 32-bit all-ones detectors
+and four gates on the increments into the counters' adders.
+
+General clusters
+~~~~~~~~~~~~~~~~
+
+A general cluster holds 15 cells in two stacked rows, 2.7 um wide, so that
+it also fits the 4.8 um channels between banks. Its outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - for
+     - inputs tied
+   * - INVx2, BUFx2
+     - an inverted bit, a delayed bit or a stronger drive
+     - low
+   * - NAND2x1, NAND3xp33, NAND4xp25
+     - a gated enable, a mux built of NANDs, a wide detector
+     - high
+   * - NOR2x1, NOR3xp33, NOR4xp25
+     - the same with the other polarity
+     - low
+   * - AOI22xp5
+     - a mux on a select, in one gate
+     - low
+   * - OAI22xp5
+     - the same with the other polarity
+     - high
+   * - XOR2xp5, XNOR2xp5
+     - a compare or a parity bit
+     - low
+   * - DFFHQNx1
+     - a held or delayed bit (D tied low)
+     - low
+   * - TIEHIx1, TIELOx1
+     - the cluster's inputs, and a constant for the fix
+     -
+
+Two-input gates and the inverter are x1 or x2, because they are the usual
+ECO gates on a timed path. The wider gates take the kit's smallest size to
+keep the area down.
+
+Every spare is SLVT. A spare cannot be resized in a metal-only change, so it
+must be fast enough for a near-critical path as placed. The cost is small:
+a cluster leaks 60 nW at TT and 368 nW at SS in SLVT (6 nW and 58 nW in
+LVT).
+
+Count and distance
+~~~~~~~~~~~~~~~~~~
+
+The count is set by the area goal. Release 1.1 used 6,655 um2 of the
+6,850 um2 goal, and we keep about 50 um2 for the tree and hold repair, which
+leaves about 145 um2, or some 90 general clusters of 1.44 um2 beside the
+status group. Spread over the 18,400 um2 of standard-cell rows, that holds
+every row point within 18.5 um (Manhattan) of a cluster's centre, so every
+spare of the cluster lies within 20 um.
+
+We then derive which paths a spare at that distance can serve. The two
+wire legs (to the spare and back) load an x1 driver at 4.3 kohm and
+0.173 fF/um, and the first leg also slows the spare's input edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, spare at 20 um, from the kit's tables
+     - delay
+   * - first leg, driver into wire and spare pin
+     - 16 ps
+   * - SLVT NAND2x1 with that input slew and the second leg
+     - 44 ps
+   * - the original load behind the slower edge
+     - 8 ps
+   * - the fix in all
+     - 68 ps
+
+A fix at the full distance therefore serves a path with 78 ps of setup
+slack at SS and keeps the 10 ps goal. Nearer spares serve tighter paths,
+and a second fix of the same kind goes to the next cluster, about twice as
+far.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed after the first global placement and stitch, by
+query:
+
+* The rows' standard cells are counted in 10.8 um tiles, the tiles are
+  walked in a serpentine, and the cells are cut into 36 equal shares, with
+  one cluster at the centroid of each. These clusters follow the logic's
+  density.
+* Points of every fourth row on a 2 um grid that lie more than 18.5 um from
+  every cluster's centre get one more cluster at the worst point, until
+  none is left.
+* Each cluster takes the nearest free stretch of two rows. Rows stop at the
+  macros' halos and at the notch, so no spare lies over an SRAM or in the
+  notch. Row stretches too narrow for a cluster between their end caps (the
+  2.1 um gaps beside some banks) are left out of the distance rule.
+* The flop of a cluster takes the clock of the nearest scan flop, so the
+  clusters in the fabric's area have ``hclk`` flops, and a held bit needs
+  no crossing.
+* Spares are placed FIRM, so no later placement or repair moves them.
+
+Status group
+~~~~~~~~~~~~
+
+The status counters hold software-visible state, where late product
+changes are most likely. The counter flops have only QN, so an all-ones
+detector of 32 bits is 8 NOR4 on QN, then 2 NAND4 and a NOR2. Release 1.3's
+change takes 32 NOR4, 8 NAND4, 4 NOR2 for the detectors and 4 gates on the
+increments, 48 gates in all, which the general clusters near the status
+unit cannot hold.
+
+A status group of four stacked rows is placed at the centroid of the
+status counters' flops, or the nearest free stretch. The midpoint between
+the counters and the register block, the other obvious place, lies inside
+``u_bank_1``, and the register block is on ``hclk`` while the counters are
+on ``core_clk``. Each row is a cluster of its own, with its own ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - each row
+     - group
+   * - NOR4xp25
+     - 10
+     - 40
+   * - NAND4xp25
+     - 3
+     - 12
+   * - NOR2x1
+     - 3
+     - 12
+   * - NAND2x1, INVx2
+     - 2 each
+     - 8 each
+   * - AOI22xp5, OAI22xp5, DFFHQNx1 (``core_clk``)
+     - 1 each
+     - 4 each
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 4 each
+
+The group holds the reference change with 8 NOR4, 4 NAND4 and 8 NOR2 to
+spare. The counters' paths are short on slack for it (39.8 to 212.8 ps at
+SS in release 1.1), so leakage recovery leaves the status unit's cells at
+their Vt, and release 1.3 must time the change on the released layout.
+
+Rules
+~~~~~
+
+* Spare gates and ties, and the tie nets, are dont_touch, so no repair,
+  hold or fill step moves, resizes or removes them, and their nets get no
+  buffers.
+* Spare flops are DFFHQNx1 with D tied low, which the scan stitch leaves off
+  the chains, so they are the block's only non-scan flops. Their clock comes
+  from a leaf, because a flop with a tied clock is an unclocked register to
+  the timer and to sign-off. They are not dont_touch, because the tree
+  builder stops on a dont_touch sink.
+* Leakage recovery skips every cell named ``spare_*``, and the scan
+  re-stitch keeps spare buffers although they drive nothing.
+* Sign-off's structure check does not count an open spare output as a
+  constant output, so the spares need no allowance there.
+* A project check (``make check-spares``) holds the final layout's spares to
+  those of its base layout: kinds by cluster, master, place and
+  orientation, FIRM status, inputs on the cluster's own tie nets, flop clocks
+  on the tree, outputs open, and the distance rule. A spare named in
+  ``flow/spares_used.txt`` may be connected, and must drive a load. The list
+  is empty for release 1.2, whose base layout is its own placement.
 
 Margins
 -------
