@@ -7,6 +7,7 @@ The first round reported findings R1 to R11, which were fixed in the plan.
 The second round reported cases C1 to C6, which we settled in the specification before the RTL was written.
 Rows M1 to M3 come from the protocol models and the first sign-off runs, which changed the architecture after the plan was fixed.
 Release 1.1 (SRAM clock gating, early SRAM clocks, scan order after the tree and hold cells) was reviewed as a plan, findings P1 to P4, and then as a change, before its release layout, by a reviewer who had no part in it and who worked concrete cases against the specification, the RTL, the constraints and a trial layout; the second review's findings are rows Q1 onwards.
+Release 1.2 (spare cells, the tree rebuilt with them, and an attempt at an early SRAM branch) was reviewed as a plan, findings S1 to S8, and then, before its layout, by a reviewer who had no part in it and who worked concrete cases on release 1.1's layout; those findings are rows T1 to T10.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -169,3 +170,93 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - minor
      - The re-stitch after the tree removes buffers and tie cells that drive nothing.
      - ``SCAN ... removed`` line of the clock-tree log in run r18
+   * - S1
+     - Spare flops with tied clock pins are unclocked registers: the placement stage's timer check and sign-off's constrained check fail on them.
+     - serious
+     - Spare flops are DFFHQNx1, off the chains, with D tied low and the clock of the nearest scan flop's domain from the tree, and free of dont_touch.
+     - placement stage's ``check_setup`` (clean); sign-off ``constrained`` and ``clocks``; 16 chains of 658/659 and 528/529 flops unchanged; run r19
+   * - S2
+     - The counter flops have only QN, so the reference change needs 32 NOR4, and density placement gives the status unit about two clusters.
+     - serious
+     - A status group of four rows (40 NOR4, 12 NAND4, 12 NOR2, 8 NAND2, 8 INV, 4 AOI22, 4 OAI22, 4 flops) at the counters' centroid.
+     - ``make check-spares`` (kinds by cluster and place); the timing of the reference change on these spares is release 1.3's
+   * - S3
+     - Reaching 0xFFFFFFFF through the ports takes 2^32 events, and sign-off's bench may not reach inside the design.
+     - serious
+     - The saturation test is an own check on the RTL and, loaded through the chains, on the netlist.
+     - release 1.3
+   * - S4
+     - Changing the status RTL makes ``make`` synthesize and place a new base, from which a metal-only ECO cannot start.
+     - moderate
+     - Release 1.2's final layout is committed as the tape-out database, with its digest.
+     - ``release/occ_1.2_final.def.gz`` and its digest; release 1.3 starts from it
+   * - S5
+     - Leakage recovery swaps every L or SL cell that is not dont_touch and drives no clock; a spare flop has no timed path and would go to RVT.
+     - moderate
+     - Recovery skips ``spare_*`` by name (and the status unit, see T2).
+     - ``make check-spares`` (no spare resized) and its planted case; run r19
+   * - S6
+     - With only M8 and M9 frozen, the router's ECO round moves M5 to M7 unseen.
+     - moderate
+     - M5 to M9 and the vias above M4 are frozen in the ECO, with the changed nets routed among nets held as special wiring.
+     - release 1.3
+   * - S7
+     - One tie cell for each spare input gives 2,040 ties over 60 clusters and breaks the 41,500 placed-cell goal.
+     - minor
+     - One tie-high and one tie-low cell a cluster.
+     - sign-off ``goals`` (39,938 placed cells); ``make check-spares``; run r19
+   * - S8
+     - A spare gate with tied inputs has a constant output, which the structure check would fail unless listed.
+     - minor
+     - Wrong for this sign-off: an open spare output is not counted as a constant output, and an allowance for ``spare_*`` fails as matching nothing. No entry is made.
+     - sign-off ``structure`` with and without the entry on run r19's layout
+   * - T1
+     - An early SRAM branch built by the tree builder is balanced back to the registers (pins -11 to +4 ps ahead on a trial).
+     - serious
+     - The branch is built after a plain tree, by moving each gate up the tree or onto a buffer from the root. It lowered the registers' mean by 7 ps but left banks 2 and 3 and line buffer 0 at 22.6 to 28.3 ps at FF, so the latency scheme is kept.
+     - clock-tree stage with ``sram_clock_scheme branch``, run r19b; *Rhodolite-OCC floorplan*, section SRAM clock offset
+   * - T2
+     - The counters' D pins have only 39.8 to 212.8 ps of setup at SS, recovery had moved their paths to RVT, and the midpoint between counters and register block lies inside ``u_bank_1``.
+     - serious
+     - The group sits at the counters' centroid with its own flops, and recovery leaves the status unit's cells at their Vt. The change's timing is checked in release 1.3.
+     - ``SPARES status group`` line of the placement log; ``RECOVERY`` lines; run r19
+   * - T3
+     - 60 density clusters leave 28% of row points beyond 20 um, and a tighter radius breaks the area goal.
+     - serious
+     - The count is set from the area goal and placed for coverage after 36 by density: 91 clusters, 140 um2, every point within 18.5 um of a centre.
+     - ``make check-spares`` (distance rule); sign-off ``goals`` (6,709 um2 against 6,850); run r19
+   * - T4
+     - The 20 um derivation took a 10 ps input slew; with the wire's own slew a fix at 20 um costs about 68 ps, not 31 ps.
+     - moderate
+     - The floorplan notes derive the fix's cost with slew and say which paths a spare at full distance serves (78 ps of slack).
+     - *Rhodolite-OCC floorplan*, section Spare cells
+   * - T5
+     - The spare check had no reference for moved or resized, and no format for the used list.
+     - moderate
+     - The check compares with a base DEF (the placement for 1.2, release 1.2's database for 1.3), and ``flow/spares_used.txt`` names used spares, which must drive a load.
+     - ``make check-spares`` and ``make check-spares-case``; run r19
+   * - T6
+     - Every spare flop on ``core_clk`` would make an unsynchronized crossing if used in the fabric.
+     - moderate
+     - Each cluster's flop takes the clock of its nearest scan flop.
+     - ``spares.txt`` of the placement stage (``hclk`` and ``core_clk`` flops); sign-off ``crossings``; run r19
+   * - T7
+     - The choice between the two offset schemes was not defined, and the case test has no meaning under the branch scheme.
+     - moderate
+     - Both were taken to the tree stage on the same placement and judged on the window at both corners first, then the mean. The latency scheme is kept, so the case test stands.
+     - run r19 and r19b; ``make sram-clock-case``
+   * - T8
+     - An allowance for the spares' outputs is unneeded and may fail; equivalence with extra flops is untested.
+     - minor
+     - No allowance is made (see S8). The equivalence proof of the placed netlist with the spares passes.
+     - ``make equivalence`` on run r19's placement; sign-off ``equiv``
+   * - T9
+     - The tie wiring was stated inconsistently, and the tie cell has no capacitance limit.
+     - minor
+     - The floorplan notes give the tie for each kind, and the limit claim is dropped.
+     - *Rhodolite-OCC floorplan*, section Spare cells
+   * - T10
+     - The flow's stamps, recovery, the re-stitch and the own checks must learn of the spares.
+     - minor
+     - Done in the placement stamp, recovery, the re-stitch and ``own-checks``.
+     - ``make own-checks`` in run r20
