@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -216,6 +216,17 @@ check-spares-case: final
 # group blue.
 spare-picture: final
 	python3 scripts/spare_picture.py $(FLOW_DIR)/final/occ_final.def $(FLOW_DIR)/spares_small.png
+
+# The final layout kept as the base of metal-only fixes, compressed without
+# a time stamp so that the same layout gives the same file, with digests.
+RELEASE_BASE := release/occ_1.2_final.def.gz
+
+release-base: final
+	@mkdir -p release
+	gzip -9 -n -c $(FLOW_DIR)/final/occ_final.def > $(RELEASE_BASE)
+	cd release && sha256sum occ_1.2_final.def.gz > occ_1.2_final.sha256 && \
+		gzip -dc occ_1.2_final.def.gz | sha256sum | sed 's/-$$/occ_1.2_final.def/' >> occ_1.2_final.sha256
+	@cat release/occ_1.2_final.sha256
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final
