@@ -201,3 +201,43 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,655
      - 38,865
+   * - r19a
+     - before 55b52c2
+     - first build with spares: SIGNOFF FAIL on cell area (6,910.4 um2)
+     - 21.4
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,910
+     - 40,834
+   * - r19b
+     - 55b52c2, branch scheme
+     - early SRAM branch tried: clock-tree stage stops, SRAM pins 22.6 ps ahead at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r19
+     - 55b52c2
+     - spares, functional-mode setup repair: SIGNOFF PASS, 29 checks, --record
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,709
+     - 39,933
+   * - r20
+     - 837a4db
+     - release 1.2: clean checkout, make signoff and --release (SIGNOFF PASS, 30 checks, both)
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,709
+     - 39,933
