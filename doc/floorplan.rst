@@ -471,13 +471,14 @@ Margins
 
 * Core clock: 27 ps of setup uncertainty, 5% OCV on cells and nets, 10% on the
   SRAMs. Recovery keeps 15 ps of setup on every end, and sign-off reads
-  15.8 ps at SS in run r17, with the SRAM paths as estimates.
+  15.1 ps at SS in run r20, with the SRAM paths as estimates.
 * Hold: 10 ps of margin in repair, at the fast corner as well, and 12 ps in
   the hold ECO on sign-off's extraction. Hold repair, and only hold repair,
-  may use the kit's hold cells (HB1xp67 to HB4xp67). Sign-off reads 12.4 ps
-  at FF in run r17.
-* SRAM inputs: the clock offset leaves 25.8 ps of hold at FF and 97.7 ps of
-  setup at SS (run r17), see `SRAM clock offset`_.
+  may use the kit's hold cells (HB1xp67 to HB4xp67). Sign-off reads 12.1 ps
+  at FF in run r20.
+* SRAM inputs: the clock offset leaves 22.9 ps of hold at FF and 72.8 ps of
+  setup at SS (run r20), see `SRAM clock offset`_.
 * Area: 54% at the floorplan leaves 46% of the L free for the tree, repair
-  and hold buffers. Release 1.0's hold repair added 5,718 buffers; release
-  1.1's adds 522 (run r17).
+  and hold buffers. Release 1.0's hold repair added 5,718 buffers, release
+  1.1's 522, and release 1.2's 531, none of them on an SRAM input (run r20).
+  The spares take 140.3 um2 of the 6,850 um2 goal.

@@ -4,14 +4,15 @@ Integration notes
 
 Rhodolite-OCC is delivered as one hard macro, placed twice in the helmet SoC, once per eye.
 Both copies come from the same views.
-Release 1.1 is commit 2b0fc38, and every view and figure below comes from its release build, run r18 (``runs/r18_release.rst``), unless a line names another run.
+Release 1.2 is commit 837a4db, and every view and figure below comes from its release build, run r20 (``runs/r20_release.rst``), unless a line names another run.
+Release 1.2 keeps release 1.1's outline, pins, clocks, modes and function and adds 1,465 spare cells for metal-only fixes, which drive nothing. The clock tree was rebuilt with the spare flops as sinks, so the mean clock arrival, the port margins, the power, the scan chain membership and the Vt counts below changed with it. Release 1.1 is commit 2b0fc38, run r18.
 Release 1.0 (commit 4e41682, run r15) has the same outline, pins, clocks, modes and function; release 1.1 gates the SRAM clocks, schedules the SRAM clock pins ahead of the registers, and orders the scan chains after the clock tree, and the mean clock arrival, the port margins, the power, the scan chain membership and the Vt counts below changed with it.
 
 Views
 =====
 
 ``make handoff`` rebuilds every view from the repository and the installed tools, and ``make signoff`` runs it.
-In run r18 all of them were written by ``make signoff`` from a clean checkout of the release commit.
+In run r20 all of them were written by ``make signoff`` from a clean checkout of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +66,7 @@ A top whose placer blocks a macro's whole ``SIZE`` must free the notch for the s
 On M4 the abstract leaves a path from each alpha pin to the notch edge, 72 nm wider than the pin on each side for the wide-metal spacing to the obstruction.
 The own check ``scripts/abstract_notch.py`` holds the abstract to this, and finds no other metal of the block in those paths in the GDS.
 
-The pins, from ``scripts/pin_table.py`` on the final DEF (unchanged from run r15 to run r18), are grouped here by interface.
+The pins, from ``scripts/pin_table.py`` on the final DEF (unchanged from run r15 to run r20), are grouped here by interface.
 Signal pins are 24 nm wide and 84 nm deep, on M4 along the vertical edges and on M5 along the south edge.
 
 .. list-table::
@@ -120,16 +121,16 @@ The mean clock arrival at the block's registers, which the port budgets count fr
      - TT
      - FF
    * - ``core_clk``
-     - 291.9 ps
-     - 227.2 ps
-     - 193.5 ps
+     - 294.8 ps
+     - 227.6 ps
+     - 192.3 ps
    * - ``hclk``
-     - 164.6 ps
-     - 120.9 ps
-     - 97.8 ps
+     - 168.4 ps
+     - 124.3 ps
+     - 101.2 ps
 
 The SoC's clock tree should balance its own sinks near the block's pins against these.
-Release 1.0's ``core_clk`` arrived 22.7 ps earlier at SS (269.2 ps) and 14.7 ps earlier at FF (178.8 ps), because the tree builder now makes the registers later to schedule the SRAM clock pins ahead of them.
+Release 1.1's ``core_clk`` arrived at 291.9, 227.2 and 193.5 ps, and release 1.0's 25.6 ps earlier at SS (269.2 ps) and 13.5 ps earlier at FF (178.8 ps), because the tree builder makes the registers later to schedule the SRAM clock pins ahead of them.
 The SRAM clock pins and the clock gates are not part of the mean, and nothing outside the block sees them.
 
 Port budgets
@@ -151,50 +152,48 @@ The slack columns are the block's worst paths of each interface, setup at SS and
    * - ``depth_*``
      - ``core_clk``
      - 310 ps
-     - 80.4 ps, 257.0 ps
-     - 28.9 ps, 87.1 ps
+     - 150.7 ps, 55.0 ps
+     - 20.5 ps, 89.4 ps
    * - ``overlay_*``
      - ``core_clk``
      - 445 ps
-     - 120.2 ps, 119.8 ps
-     - 18.9 ps, 106.2 ps
+     - 88.5 ps, 133.5 ps
+     - 21.1 ps, 110.4 ps
    * - ``alpha_*``
      - ``core_clk``
      - 310 ps
-     - 102.7 ps, 288.2 ps
-     - 25.6 ps, 59.4 ps
+     - 76.5 ps, 234.2 ps
+     - 21.4 ps, 63.9 ps
    * - ``ahb_*``, ``irq``, ``hresetn``
      - ``hclk``
      - 2.0 ns
-     - 1,277.5 ps, 872.0 ps
-     - 16.5 ps, 85.3 ps
+     - 1,295.0 ps, 880.1 ps
+     - 17.3 ps, 89.0 ps
    * - scan ports, ``func`` mode
      - ``core_clk`` and ``hclk``
      - 310 ps (core chains), 2.0 ns (fabric chains)
-     - 172.1 ps, 139.3 ps
-     - 33.8 ps, 77.1 ps
+     - 136.4 ps, 109.7 ps
+     - 12.5 ps, 62.6 ps
    * - ``core_rst_n``
      - ``core_clk``
      - 310 ps, and at most 888 ps from the pin to its synchronizer
-     - 187.9 ps
+     - 118.5 ps
      - not timed (asynchronous assertion)
    * - scan ports, ``shift`` mode
      - 100 MHz tester clock
      - 2.0 ns
-     - inside the shift slack of 669.7 ps
-     - inside the hold slack of 12.4 ps
-
-The depth input's worst setup path, ``depth_valid`` to ``u_depth_in.ready_register``, carries an HB3xp67 hold cell next to the pin (77 ps at SS), which hold repair put there for the input's other, later-clocked loads.
+     - inside the shift slack of 681.9 ps
+     - inside the hold slack of 12.1 ps
 
 Hold at the port registers
 --------------------------
 
 The port budgets place the SoC's registers at the block's mean clock arrival.
-At FF the block keeps 16.5 ps of hold on its worst input (``ahb_*``), 18.9 ps on its worst input of the core clock (``overlay_*``), 59.4 ps on its worst output (``alpha_*``), and 12.4 ps on its worst internal path.
-The input margin holds while the SoC clocks the registers that drive the block's inputs no more than 16 ps before the mean arrival of 193.5 ps (``core_clk``) or 97.8 ps (``hclk``), with no delay of their own to the pins.
-A register clocked at release 1.0's mean of 178.8 ps would be 14.7 ps early, so the SoC must balance to the figures above, not to release 1.0's.
-The output margin holds while the SoC clocks the registers that capture the block's outputs no more than 59 ps after it.
-Hold inside a block can read 4 to 6 ps worse in the SoC's flat timing than in the block alone, which the 12.4 ps leave room for.
+At FF the block keeps 17.3 ps of hold on its worst bus input (``ahb_*``), 20.5 ps on its worst input of the core clock (``depth_*``), 12.5 ps on the scan inputs in ``func`` mode, 63.9 ps on its worst functional output (``alpha_*``), and 12.1 ps on its worst internal path.
+The input margin holds while the SoC clocks the registers that drive the block's inputs no more than 17 ps before the mean arrival of 192.3 ps (``core_clk``) or 101.2 ps (``hclk``), with no delay of their own to the pins.
+A register clocked at release 1.0's mean of 178.8 ps would be 13.5 ps early, so the SoC must balance to the figures above, not to release 1.0's.
+The output margin holds while the SoC clocks the registers that capture the block's outputs no more than 62 ps after it.
+Hold inside a block can read 4 to 6 ps worse in the SoC's flat timing than in the block alone, which the 12.1 ps leave room for.
 
 Power
 =====
@@ -203,10 +202,10 @@ The block's supply pins are its M9 straps, vertical, 1.6 um wide, at a pitch of 
 The SoC connects each rail at points 43.2 um apart on every fourth M9 strap of that rail, that is, on a 43.2 x 43.2 um grid (21 points a rail).
 Sign-off feeds the static IR-drop analysis at exactly these points (``[power] sources`` in ``signoff/occ.toml``), so the figure includes the block's own spreading on M9.
 The 3% IR-drop budget of each rail covers the whole way from the SoC's bumps to the cells, and the drops add.
-The block's own share, from the connection points down to its cells, is 1.36% on VDD and 1.07% on VSS (9.5 mV and 7.5 mV of 0.7 V), against 2.15% and 1.68% in release 1.0.
-That leaves 1.64% (11 mV) on VDD and 1.93% (13 mV) on VSS for the SoC's grid down to the connection points.
+The block's own share, from the connection points down to its cells, is 1.76% on VDD and 1.48% on VSS (12.3 mV and 10.4 mV of 0.7 V), against 1.36% and 1.07% in release 1.1.
+That leaves 1.24% (8.7 mV) on VDD and 1.52% (10.6 mV) on VSS for the SoC's grid down to the connection points.
 The SRAM macros are counted at their Liberty's clock-pin energy and at 1.5 mW for each 256x128 and 0.9 mW for each 256x64 on top.
-The SoC should budget 34.4 mW for each copy at the typical corner in sign-off's workload: 23.8 mW in the SRAMs, 3.2 mW in the clock tree, 4.2 mW in sequential cells, 3.2 mW in combinational cells, and 1.37 mW of it leakage.
+The SoC should budget 35.3 mW for each copy at the typical corner in sign-off's workload: 23.8 mW in the SRAMs, 4.0 mW in the clock tree, 4.4 mW in sequential cells, 3.2 mW in combinational cells, and 1.38 mW of it leakage (34.4 mW in release 1.1).
 Release 1.0 drew 58.4 mW, 47.4 mW of it in the SRAMs, because every macro's clock pin toggled on every cycle.
 The gated SRAM clocks toggle only in cycles that access their macro: 32% to 34% of the cycles for a band bank and 9% for a line buffer in the workload.
 
@@ -229,8 +228,8 @@ The block has 16 scan chains, each in one clock domain and ending at its own ``s
      - 528 or 529
 
 Each flop passes its inverted output to the next, because the kit's scan flop has no other, so a chain with an odd number of flops inverts.
-In run r18 chains 1, 3, 5, 7, 9, 11, 12, 14 and 15 invert (659 or 529 flops), and the others do not, as in release 1.0.
-The chains are ordered after the clock tree, so which flop stands where on a chain differs from release 1.0; the test program must come from this release's netlist.
+In run r20 chains 1, 3, 5, 7, 9, 11, 12, 14 and 15 invert (659 or 529 flops), and the others do not, as in release 1.1. The 95 spare flops are on no chain.
+The chains are ordered after the clock tree, so which flop stands where on a chain differs from release 1.1; the test program must come from this release's netlist.
 Every clock gate takes ``scan_en`` as its test enable, the SRAM clock gates included, so shift writes random words into the SRAMs.
 After shift, and before functional use, the SoC must assert ``hresetn`` and ``core_rst_n`` together, both low for at least 8 ``core_clk`` and 3 ``hclk`` cycles, as at power-up.
 The sweep after the core reset clears the SRAMs, and the bus reset returns the configuration registers, the committed configuration, the interrupt bits and the configuration handshake to their reset values, because shift fills them with test data as well.
@@ -255,8 +254,8 @@ A core reset alone leaves all of these as shifted, and the core then arms its fi
      - 1.125 GHz, 250 MHz
      - 100 MHz each, from the tester
 
-The project's own scan check (``make scan``) shifted a marker through every chain of the final netlist in run r18, and ``make scan-frame`` shifted random data through every chain, which wrote into all ten SRAMs, then reset the block and checked a frame against the reference model.
-On the same netlist ``make scan-core-reset`` shifted random data, applied ``core_rst_n`` alone and found every configuration register, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as shifted, ``irq`` high and the first frame armed with the shifted committed copy (771 rows).
+The project's own scan check (``make scan``) shifted a marker through every chain of the final netlist in run r20, and ``make scan-frame`` shifted random data through every chain, which wrote into all ten SRAMs, then reset the block and checked a frame against the reference model.
+On the same netlist ``make scan-core-reset`` shifted random data, applied ``core_rst_n`` alone and found 18 configuration registers, ``IRQ_STATUS`` and ``IRQ_ENABLE`` as shifted, ``irq`` high and the first frame armed with a shifted configuration (1000 rows, through a commit that the shift left held).
 Both resets after that gave every register its reset value, the interrupts clear and the reset configuration in the core.
 No ATPG was run, so fault coverage is not known.
 
@@ -272,20 +271,20 @@ The final netlist, counted on the final DEF (``vt_counts.txt``):
      - cells
      - share
    * - SLVT
-     - 4,330
-     - 11.1%
+     - 5,804
+     - 14.5%
    * - LVT
-     - 1,427
-     - 3.7%
+     - 1,896
+     - 4.7%
    * - RVT
-     - 33,108
-     - 85.2%
+     - 32,233
+     - 80.7%
    * - counted
-     - 38,865
+     - 39,933
      - 
 
-The count takes in every logic cell, clock buffers and tie cells included.
-The 10 SRAM macros, 67,874 fill and decap cells and 6,307 tap cells are listed apart.
+The count takes in every logic cell, clock buffers, tie cells and the 1,465 SLVT spares included; without the spares SLVT is 11.3%.
+The 10 SRAM macros, 68,290 fill and decap cells and 6,307 tap cells are listed apart.
 The specification allows SLVT up to 35% and asks for RVT at 30% or more.
 
 What rests on the SRAMs' typical-only views
