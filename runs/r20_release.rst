@@ -116,15 +116,19 @@ DRC windows
 -----------
 
 Sign-off draws 89 of the 441 windows in each run, the same 89 in every run
-without ``--seed``. On this layout, sign-off's own draw and ``--seed`` 1 and
-2 passed, and ``scripts/drc_windows.py`` counts their union::
+without ``--seed``. On this layout, sign-off's own draw and ``--seed`` 1 to
+5 passed, and ``scripts/drc_windows.py`` counts their union::
 
     build/signoff/cand/drc: 89 windows, 0 without shapes, 89 new, union 89 of the 385 in the L
     build/signoff/drc_seed1/drc: 89 windows, 0 without shapes, 45 new, union 134 of the 385 in the L
     build/signoff/drc_seed2/drc: 89 windows, 0 without shapes, 22 new, union 156 of the 385 in the L
-    DRC WINDOWS FAIL: 229 of the 385 windows in the L never checked
+    build/signoff/drc_seed3/drc: 89 windows, 0 without shapes, 18 new, union 174 of the 385 in the L
+    build/signoff/drc_seed4/drc: 89 windows, 0 without shapes, 13 new, union 187 of the 385 in the L
+    build/signoff/drc_seed5/drc: 89 windows, 0 without shapes, 15 new, union 202 of the 385 in the L
+    DRC WINDOWS FAIL: 183 of the 385 windows in the L never checked
 
-so 229 windows of the L have not been checked on release 1.2's layout.
+so 183 windows of the L have not been checked on release 1.2's layout. The
+draws ran on run r19's build, whose final DEF is r20's.
 
 Not run or open
 ---------------
