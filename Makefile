@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all eco-rtl synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -227,6 +227,18 @@ release-base: final
 	cd release && sha256sum occ_1.2_final.def.gz > occ_1.2_final.sha256 && \
 		gzip -dc occ_1.2_final.def.gz | sha256sum | sed 's/-$$/occ_1.2_final.def/' >> occ_1.2_final.sha256
 	@cat release/occ_1.2_final.sha256
+
+# RELEASE 1.3
+# The metal-only fix changes no file of the base: its RTL change is a patch
+# that is applied to a copy of rtl/, with a design file that names the copy.
+ECO_DIR := build/eco
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+
+eco-rtl:
+	$(call hashed,$(ECO_DIR)/rtl.stamp,$(RTL_FILES) design.json eco/occ_status.patch,\
+		rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/rtl && \
+		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_status.patch && \
+		sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json)
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final
