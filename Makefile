@@ -40,7 +40,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all eco-rtl synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all eco-rtl eco-base eco-synth eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -239,6 +239,50 @@ eco-rtl:
 		rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/rtl && \
 		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_status.patch && \
 		sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json)
+
+# The release 1.2 layout, shown by its digest to be the committed one.
+ECO_BASE_DEF := $(ECO_DIR)/base.def
+
+eco-base:
+	@mkdir -p $(ECO_DIR)
+	$(call hashed,$(ECO_DIR)/base.stamp,$(RELEASE_BASE) release/occ_1.2_final.sha256,\
+		gzip -dc $(RELEASE_BASE) > $(ECO_BASE_DEF) && \
+		grep 'occ_1.2_final.def$$' release/occ_1.2_final.sha256 | sed 's#occ_1.2_final.def#$(ECO_BASE_DEF)#' | sha256sum -c -)
+	@sha256sum $(ECO_BASE_DEF)
+
+# The patched RTL, synthesized as the base was: the netlist that the change
+# is proved against.
+eco-synth: eco-rtl
+	@mkdir -p $(ECO_DIR)/synth
+	$(call hashed,$(ECO_DIR)/synth/synth.stamp,tools/synth.tcl $(SDC) $(ECO_RTL_FILES),\
+		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth $(SYNTH) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; })
+
+# The change itself: the registers whose next state differs, the patch on
+# spares, the changed nets routed alone and spliced into the released DEF,
+# then extraction, timing in every mode and corner, netlist and GDS.
+ECO_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(ECO_DIR)/synth/occ.v ECO_DIR=$(ECO_DIR)
+ECO_INPUTS := $(ECO_BASE_DEF) rtl/occ_status.sv eco/occ_status.patch $(FLOW_COMMON) flow/eco_compare.tcl flow/eco.tcl \
+	flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl flow/gds_merge.py
+
+eco: eco-base eco-synth
+	$(call hashed,$(ECO_DIR)/eco.stamp,$(ECO_INPUTS),\
+		rm -rf $(ECO_DIR)/timing && mkdir -p $(ECO_DIR)/timing && \
+		ECO_BASE_RTL=rtl/occ_status.sv ECO_PATCHED_RTL=$(ECO_DIR)/rtl/occ_status.sv ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
+			yosys -q -c flow/eco_compare.tcl > $(ECO_DIR)/compare.log 2>&1 || { tail -5 $(ECO_DIR)/compare.log; exit 1; }; \
+		$(ECO_ENV) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
+			$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+		$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
+		python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
+			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log && \
+		$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_DIR)/final.log 2>&1 && \
+		$(call extract,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef) && \
+		$(call timing,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef,$(ECO_DIR)/timing/eco) && \
+		klayout -zz -rd def=$(ECO_DIR)/occ_eco.def -rd gds=$(ECO_DIR)/occ_eco.gds -rd platform=$(PLATFORM_DIR) -r flow/gds_merge.py > $(ECO_DIR)/gds.log 2>&1 || { tail -5 $(ECO_DIR)/gds.log; exit 1; })
+	@cat $(ECO_DIR)/compare.log | grep '^COMPARE'
+	@grep -h '^ECO' $(ECO_DIR)/eco.log | grep -v ': increment'
+	@grep -h '^ECO ROUTE [0-9]' $(ECO_DIR)/route.log
+	@cat $(ECO_DIR)/splice.log
+	@grep -h '^TIMING\|^PORTS\|^SRAM CLOCK PASS\|^SRAM CLOCK FAIL' $(ECO_DIR)/timing/eco_*.log
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final

@@ -67,6 +67,12 @@ set spare_status_rows 4
 set spare_status_row {NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25
     NAND4xp25 NAND4xp25 NAND4xp25 NOR2x1 NOR2x1 NOR2x1 NAND2x1 NAND2x1 INVx2 INVx2 AOI22xp5 OAI22xp5 DFFHQNx1}
 
+# ECO
+set eco_counters {4 5 7 8}           ;# error counters that hold at all ones in release 1.3
+set eco_signal_layers M2-M4          ;# a metal-only fix keeps M5 and above as released
+set eco_cluster_order {7 5 8 4}      ;# least slack at bits 3 to 0 first, for the general cluster beside them
+set eco_true_bits {225}              ;# counter bits read after the adder's inverter, their QN having least slack
+
 # SCAN
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
 set fabric_chains {13 14 15}

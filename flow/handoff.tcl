@@ -19,8 +19,13 @@ if {$corner eq "ff"} {
 foreach lib $libs { read_liberty $lib }
 foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
 
-read_db $build/6_final.odb
-read_spef $build/final/occ_final.spef
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$build/6_final.odb"}]
+if {[string match *.def $database]} {
+    read_def $database
+} else {
+    read_db $database
+}
+read_spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$build/final/occ_final.spef"}]
 set ::clock_tree_built 1
 
 # The shift mode gives its constraints alone.

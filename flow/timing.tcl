@@ -11,7 +11,11 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 foreach master $sram_masters { read_lef $platform/lef/$master.lef }
 foreach lib [expr {$corner eq "fast" ? $fast_libs : $corner_libs}] { read_liberty $lib }
 foreach master $sram_masters { read_liberty $platform/lib/NLDM/$master.lib }
-read_db $::env(TIMING_DB)
+if {[string match *.def $::env(TIMING_DB)]} {
+    read_def $::env(TIMING_DB)
+} else {
+    read_db $::env(TIMING_DB)
+}
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/occ_$mode.sdc

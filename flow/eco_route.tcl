@@ -1,0 +1,170 @@
+# Routing of release 1.3's changed nets in a session of their own. Every
+# other net is held as special wiring, so the router can neither move nor
+# reroute it, and the changed nets stay on the layers below M5.
+source flow/config.tcl
+set_thread_count $::env(THREADS)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach master $sram_masters { read_lef $platform/lef/$master.lef }
+read_def $::env(ECO_PATCHED_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set out $::env(ECO_DIR)
+
+set changed {}
+set file [open $out/changed_nets.txt]
+while {[gets $file line] >= 0} {
+    if {[string trim $line] ne ""} { dict set changed [string trim $line] 1 }
+}
+close $file
+
+set grown {}
+set file [open $out/grown_nets.txt]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name pin
+    if {$name ne ""} { dict lappend grown $name $pin }
+}
+close $file
+
+set top_free [[$tech findLayer [lindex [split $eco_signal_layers -] 1]] getRoutingLevel]
+proc held_layer {layer} {
+    expr {[$layer getRoutingLevel] > $::top_free || ([$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > $::top_free)}
+}
+
+# Shapes of a net's wiring as {layer x1 y1 x2 y2}, vias split into their boxes.
+proc wire_shapes {wire} {
+    set shapes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set via_box [$via getBBox]
+                set x [expr {$x - ([$via_box xMin] + [$via_box xMax]) / 2}]
+                set y [expr {$y - ([$via_box yMin] + [$via_box yMax]) / 2}]
+                set boxes {}
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+                lappend shapes [list via $boxes]
+            } else {
+                lappend shapes [list segment [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# HELD NETS
+# Each routed net outside the change becomes special, with its shapes as
+# special wiring.
+set held 0
+foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+        foreach box [lindex $shape 1] {
+            lassign $box layer x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "ECO ROUTE $held nets held as special wiring"
+
+# CHANGED NETS
+# A changed net keeps its released wiring on M5 and above, with the vias above
+# M4, and a net that only gained pins keeps all of it. Each connected piece
+# becomes a pin of the net, so the router joins the new pins to it on the
+# free layers.
+proc overlaps {a b} {
+    lassign $a la ax1 ay1 ax2 ay2
+    lassign $b lb bx1 by1 bx2 by2
+    expr {$la eq $lb && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+set kept_pieces 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set kept {}
+    foreach shape [wire_shapes $wire] {
+        set boxes [lindex $shape 1]
+        set high 0
+        foreach box $boxes {
+            if {[held_layer [lindex $box 0]]} { set high 1 }
+        }
+        if {$high || [dict exists $grown $name]} { lappend kept $boxes }
+    }
+    odb::dbWire_destroy $wire
+    if {![llength $kept]} continue
+
+    # the released pins of a grown net are reached through its kept wiring
+    if {[dict exists $grown $name]} {
+        foreach iterm [$net getITerms] {
+            if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in [dict get $grown $name]} { $iterm disconnect }
+        }
+    }
+
+    # pieces: shapes joined by overlapping boxes on one layer
+    set piece [lrepeat [llength $kept] -1]
+    set count 0
+    for {set i 0} {$i < [llength $kept]} {incr i} {
+        if {[lindex $piece $i] >= 0} continue
+        lset piece $i $count
+        set queue [list $i]
+        while {[llength $queue]} {
+            set j [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            for {set k 0} {$k < [llength $kept]} {incr k} {
+                if {[lindex $piece $k] >= 0} continue
+                set joined 0
+                foreach a [lindex $kept $j] {
+                    foreach b [lindex $kept $k] {
+                        if {[overlaps $a $b]} { set joined 1 }
+                    }
+                }
+                if {$joined} {
+                    lset piece $k $count
+                    lappend queue $k
+                }
+            }
+        }
+        incr count
+    }
+    for {set p 0} {$p < $count} {incr p} {
+        set bterm [odb::dbBTerm_create $net eco_kept_${name}_$p]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        foreach boxes $kept index [lsearch -all $piece *] {
+            if {[lindex $piece $index] != $p} continue
+            foreach box $boxes {
+                lassign $box layer x1 y1 x2 y2
+                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+            }
+        }
+        $bpin setPlacementStatus FIRM
+        incr kept_pieces
+    }
+    puts "ECO ROUTE $name keeps $count pieces"
+}
+puts "ECO ROUTE [dict size $changed] nets to route, $kept_pieces kept pieces"
+
+# ROUTING
+set_routing_layers -signal $eco_signal_layers
+global_route -allow_congestion -verbose
+detailed_route -verbose 1
+write_def $out/2_routed_nets.def

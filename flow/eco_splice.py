@@ -1,0 +1,111 @@
+import re
+import sys
+
+HELD_VIA = re.compile(r"^(VIA[4-9]\d|via[4-9]_)")
+LAYER = re.compile(r"^M(\d)$")
+
+
+def read_nets(path):
+    """NETS entries by name, as lists of lines, with the section's bounds."""
+    lines = open(path).read().split("\n")
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    entries = {}
+    order = []
+    name = None
+    for line in lines[start + 1:end]:
+        match = re.match(r"^    - (\S+)", line)
+        if match:
+            name = match.group(1)
+            entries[name] = []
+            order.append(name)
+        entries[name].append(line)
+    return lines, start, end, entries, order
+
+
+def split_entry(entry):
+    """An entry's connection text and its routing statements."""
+    text = "\n".join(entry).rstrip()
+    if not text.endswith(";"):
+        raise SystemExit(f"unterminated net entry: {entry[0]}")
+    text = text[:-1]
+    parts = re.split(r"\+ ROUTED |\n\s+NEW ", text)
+    head = parts[0].rstrip()
+    statements = [part.strip() for part in parts[1:]]
+    if "+ ROUTED" in head or " NEW " in head:
+        raise SystemExit(f"unparsed routing in {entry[0]}")
+    return head, statements
+
+
+def held(statement):
+    """True for wiring on M5 and above, or a via above M4."""
+    words = statement.split()
+    level = int(LAYER.match(words[0]).group(1))
+    via = words[-1] if not words[-1].endswith(")") else None
+    if "RECT" in words:
+        via = None
+    if level >= 5:
+        return True
+    if via and HELD_VIA.match(via):
+        if statement.count("(") > 1:
+            raise SystemExit(f"segment and held via in one statement: {statement}")
+        return True
+    return False
+
+
+def entry_text(head, statements):
+    if not statements:
+        return [head + " ;"]
+    lines = [head, "      + ROUTED " + statements[0]]
+    lines += ["      NEW " + statement for statement in statements[1:]]
+    lines[-1] += " ;"
+    return lines
+
+
+def main(base_path, patched_path, routed_path, changed_path, grown_path, out_path):
+    changed = [line.strip() for line in open(changed_path) if line.strip()]
+    grown = {line.split("\t")[0] for line in open(grown_path) if line.strip()}
+    base_lines, base_start, base_end, base, base_order = read_nets(base_path)
+    _, _, _, patched, patched_order = read_nets(patched_path)
+    _, _, _, routed, _ = read_nets(routed_path)
+
+    spliced = {}
+    kept_total = 0
+    drawn_total = 0
+    for name in changed:
+        if name not in patched or name not in routed:
+            raise SystemExit(f"changed net {name} missing from the patched or routed DEF")
+        head, _ = split_entry(patched[name])
+        _, new = split_entry(routed[name])
+        kept = []
+        if name in base:
+            _, old = split_entry(base[name])
+            kept = [statement for statement in old if name in grown or held(statement)]
+            kept_total += len(kept)
+
+        # The router draws metal under the kept pieces, which stood in as the
+        # net's ports. The released statements replace that copy.
+        drawn = [statement for statement in new if held(statement)]
+        if drawn and not kept:
+            raise SystemExit(f"the routing session put {name} on a held layer")
+        new = [statement for statement in new if not held(statement)]
+        drawn_total += len(drawn)
+        spliced[name] = entry_text(head, kept + new)
+
+    out = base_lines[:base_start]
+    added = [name for name in patched_order if name not in base]
+    if sorted(added) != sorted(name for name in changed if name not in base):
+        raise SystemExit("nets added by the patch and nets routed differ")
+    out.append(f"NETS {len(base_order) + len(added)} ;")
+    for name in base_order:
+        out += spliced.get(name, base[name])
+    for name in added:
+        out += spliced[name]
+    out += base_lines[base_end:]
+    open(out_path, "w").write("\n".join(out))
+    print(f"SPLICE {len(spliced)} nets replaced or added, {len(added)} new, "
+          f"{kept_total} held statements kept for {drawn_total} drawn under ports, {len(base_order) - len(set(changed) & set(base_order))} nets as released")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:])
