@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/rules.mk
 include tools/frame.mk
+include tools/saturation.mk
 include model/murphi/model.mk
 include ci.mk
 
