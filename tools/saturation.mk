@@ -12,5 +12,6 @@ saturation: eco-rtl
 	$(SATURATION_SIM) $(ECO_RTL_FILES) tb/fakeram_256x128.sv tb/fakeram_256x64.sv eco/saturation_tb.sv \
 		> $(SATURATION_DIR)/saturation.log 2>&1 || { tail -30 $(SATURATION_DIR)/saturation.log; echo "SATURATION FAIL"; exit 1; }
 	@if ! grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/saturation.log || grep -q '^ERROR' $(SATURATION_DIR)/saturation.log; then \
-		grep -m 12 -E '^(ERROR|SATURATION)' $(SATURATION_DIR)/saturation.log; exit 1; fi
+		grep -m 12 '^ERROR' $(SATURATION_DIR)/saturation.log; \
+		grep '^SATURATION' $(SATURATION_DIR)/saturation.log || echo "SATURATION FAIL: the run gave no verdict"; exit 1; fi
 	@grep '^SATURATION' $(SATURATION_DIR)/saturation.log
