@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-flow ci-xprop ci-rules
+CI_STEPS := ci-model ci-signoff ci-flow ci-xprop ci-rules ci-saturation
 
 .PHONY: ci $(CI_STEPS)
 
@@ -25,3 +25,6 @@ ci-xprop: xprop
 
 # Rules on internal registers, on the RTL, and the patches that each must catch.
 ci-rules: rules rules-mutants
+
+# Release 1.3's saturating counters, on the patched copy of the RTL.
+ci-saturation: saturation
