@@ -41,7 +41,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all eco-rtl synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all eco-rtl eco-model synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -240,6 +240,14 @@ eco-rtl:
 		rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/rtl && \
 		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_status.patch && \
 		sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json)
+
+# The reference model's counter rule of release 1.3, as a patch on a copy of
+# model/, with its unit test.
+eco-model:
+	$(call hashed,$(ECO_DIR)/model.stamp,$(wildcard model/*.py) eco/occ_model.patch,\
+		rm -rf $(ECO_DIR)/model && mkdir -p $(ECO_DIR)/model && cp model/*.py $(ECO_DIR)/model/ && \
+		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_model.patch && \
+		python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/test_counters.py)
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final
