@@ -13,6 +13,7 @@ Ports and registers are tabulated in the interface document (*Rhodolite-OCC inte
 The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.py``, and the RTL matches it.
 The RTL is frozen at commit 3418ef0. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
 Release 1.1 changes it once, to gate the SRAM clocks (see `SRAM clocks`_), because release 1.0's power report gives 30.4 mW of its 58.4 mW to the macros' clock pins.
+Release 1.3 changes ``occ_status`` alone, as a metal-only change on release 1.2's layout, so that the four error counters stop at all ones (see `Status counters`_).
 
 Normal operation
 ================
@@ -179,7 +180,7 @@ The depth input unit holds a skid buffer behind the registered ``depth_ready`` a
 Its own column counter ``u`` (0 to 1023) and row counter ``v`` (0 to ``FRAME_ROWS`` - 1) place each pixel.
 The counters are authoritative, so a frame always has exactly ``FRAME_ROWS`` x 1024 pixels.
 ``depth_sof`` must be high on the pixel at ``u = 0, v = 0`` and low elsewhere, and ``depth_eol`` must be high exactly at ``u = 1023``.
-Every pixel on which either flag disagrees with the counters increments ``DEPTH_FRAMING`` and sets the framing interrupt, and the pixel is processed where the counters put it.
+Every pixel on which either flag disagrees with the counters increments ``DEPTH_FRAMING``, whose change sets the framing interrupt (see `Status counters`_), and the pixel is processed where the counters put it.
 
 A pixel with depth zero is invalid.
 It still advances the counters and the incremental row terms, and it is counted in ``INVALID_PIXELS``, but it splats nothing.
@@ -452,7 +453,7 @@ Alpha is the overlay's opacity: an overlay in front of the scene (a larger scene
 * An invalid dilated depth with a valid overlay gives alpha 255, since no scene depth hides the overlay.
 * When both are invalid the overlay rule wins and alpha is 0.
 
-``overlay_sof`` must be high on the overlay pixel that pairs with eye pixel (0, 0) and low elsewhere; a mismatch increments ``OVERLAY_FRAMING`` and sets the framing interrupt, and the pixels are paired as they come.
+``overlay_sof`` must be high on the overlay pixel that pairs with eye pixel (0, 0) and low elsewhere; a mismatch increments ``OVERLAY_FRAMING``, whose change sets the framing interrupt, and the pixels are paired as they come.
 ``alpha_sof`` marks eye pixel (0, 0) and ``alpha_eol`` column 1023.
 Back-pressure on alpha or a missing overlay stalls the dilation, then the retire, and finally the depth input at its next row.
 
@@ -492,6 +493,25 @@ Writes during a commit
 ``CONTROL.COMMIT`` reads as 1 while a commit is in flight.
 A write to a configuration register during that time changes only the register; the commit in flight carries the values it copied.
 A second commit written while one is in flight is held and starts when the first ends, copying the registers as they are then.
+
+Status counters
+===============
+
+``occ_status`` keeps the ten event counters of the register map in the core domain, 32 bits each.
+The events come from across the core, so each is registered once as it enters the unit, and the counter adds the registered increment in the next cycle.
+The core reset clears the counters, and the snapshot carries them to the fabric (see `Crossings`_).
+
+In release 1.3 the four error counters (``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING``) stop at 0xFFFFFFFF, and the other six wrap modulo 2^32.
+Release 1.2 wraps all ten.
+The helmet's firmware reads the counters seldom, and a wrapped error count would read as a small one.
+Wherever this document says that an error counter grows, it grows up to 0xFFFFFFFF and then holds until the next core reset.
+
+The hold sits at the adder's input: while a saturating counter is all ones, its registered increment is replaced by zero.
+Holding the event ahead of the increment register would not be enough, because the register may already hold an event taken in the cycle before, and two events in a row from 0xFFFFFFFE would then wrap the count.
+
+The framing interrupt comes from a change of a framing counter in the snapshot.
+A framing counter that reaches 0xFFFFFFFF sets it once, and while the counter is held there it no longer changes, so further framing errors of that stream set no framing interrupt until a core reset clears the counter.
+The other stream's framing counter still sets it.
 
 Crossings
 =========
