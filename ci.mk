@@ -26,5 +26,6 @@ ci-xprop: xprop
 # Rules on internal registers, on the RTL, and the patches that each must catch.
 ci-rules: rules rules-mutants
 
-# Release 1.3's saturating counters, on the patched copy of the RTL.
-ci-saturation: saturation
+# Release 1.3's saturating counters, in the patched copies of the model and
+# the RTL.
+ci-saturation: eco-model saturation
