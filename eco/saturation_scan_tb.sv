@@ -221,6 +221,10 @@ module saturation_scan_tb;
   endfunction
 
   // ROUNDS
+  // The counters are read back through the chains rather than the bus. That
+  // reads the counter registers themselves and needs no reset after the
+  // load, whereas the bus path would first need a bus reset to clear the
+  // fabric as shifted. The RTL bench covers the snapshot and the registers.
   task automatic round(int cycles);
     logic [COUNTERS-1:0][31:0] expected;
     string what;
