@@ -248,6 +248,14 @@ module saturation_tb;
     expect_count(index, FULL, "three events in a row from 0xFFFFFFFC");
     pulse(index, 8);
     expect_count(index, FULL, "eight events in a row while held");
+
+    // All ones but one bit must still count, so that the hold looks at
+    // every bit of the count.
+    for (int position = 0; position < 32; position++) begin
+      load(index, ~(32'(1) << position));
+      pulse(index, 1);
+      expect_count(index, ~(32'(1) << position) + 32'(1), $sformatf("one event with bit %0d clear", position));
+    end
     $display("%s, saturating, ends at 0x%08h", NAMES[index], dut.u_status.counters[index]);
   endtask
 
