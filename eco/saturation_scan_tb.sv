@@ -225,12 +225,12 @@ module saturation_scan_tb;
   // reads the counter registers themselves and needs no reset after the
   // load, whereas the bus path would first need a bus reset to clear the
   // fabric as shifted. The RTL bench covers the snapshot and the registers.
-  task automatic round(int cycles);
+  task automatic round(int cycles, logic [COUNTERS-1:0][31:0] start, string label, bit quiet = 1'b0);
     logic [COUNTERS-1:0][31:0] expected;
     string what;
-    what = $sformatf("after %0d functional cycle%s", cycles, cycles == 1 ? "" : "s");
+    what = $sformatf("%safter %0d functional cycle%s", label, cycles, cycles == 1 ? "" : "s");
 
-    counters_loaded = START;
+    counters_loaded = start;
     increments_loaded = '0;
     for (int index = 0; index < COUNTERS; index++)
       if (COUNTING[index])
@@ -247,7 +247,7 @@ module saturation_scan_tb;
     unload();
 
     // The registered increment is added in every functional cycle.
-    expected = START;
+    expected = start;
     for (int index = 0; index < COUNTERS; index++)
       for (int cycle = 0; cycle < cycles; cycle++)
         expected[index] = accumulate(index, expected[index], increments_loaded[index]);
@@ -255,7 +255,7 @@ module saturation_scan_tb;
     for (int index = 0; index < COUNTERS; index++) begin
       if (counters_read[index] !== expected[index])
         fail($sformatf("%s: %s reads 0x%08h from 0x%08h, expected 0x%08h", what, NAMES[index],
-                       counters_read[index], START[index], expected[index]));
+                       counters_read[index], start[index], expected[index]));
       if (increments_read[index] !== increments_loaded[index])
         fail($sformatf("%s: the increment of %s reads %0d, expected %0d", what, NAMES[index],
                        increments_read[index], increments_loaded[index]));
@@ -269,7 +269,8 @@ module saturation_scan_tb;
             fail($sformatf("chain %0d register %0d reads %b after a load of 0", chain, position,
                            others_read[chain][position]));
 
-    $display("%s: RANGE_DROPS 0x%08h, BAND_DROPS 0x%08h, DEPTH_FRAMING 0x%08h, OVERLAY_FRAMING 0x%08h, PIXELS_IN 0x%08h, STALL_CYCLES 0x%08h",
+    if (!quiet)
+      $display("%s: RANGE_DROPS 0x%08h, BAND_DROPS 0x%08h, DEPTH_FRAMING 0x%08h, OVERLAY_FRAMING 0x%08h, PIXELS_IN 0x%08h, STALL_CYCLES 0x%08h",
              what, counters_read[RANGE_DROPS], counters_read[BAND_DROPS], counters_read[DEPTH_FRAMING],
              counters_read[OVERLAY_FRAMING], counters_read[PIXELS_IN], counters_read[STALL_CYCLES]);
   endtask
@@ -288,7 +289,23 @@ module saturation_scan_tb;
     repeat (4) @(negedge clk);
 
     for (int index = 0; index < ROUNDS; index++)
-      round(CYCLES[index]);
+      round(CYCLES[index], START, "");
+
+    // All ones but one bit must still count in each saturating counter, so
+    // that the hold looks at every bit of the count.
+    begin
+      int errors_before;
+      logic [COUNTERS-1:0][31:0] start;
+      errors_before = errors;
+      for (int position = 0; position < 32; position++) begin
+        start = START;
+        for (int index = 0; index < COUNTERS; index++)
+          if (SATURATING[index])
+            start[index] = ~(32'(1) << position);
+        round(1, start, $sformatf("bit %0d clear, ", position), 1'b1);
+      end
+      $display("one event from all ones but one bit, in 32 rounds: %0d errors", errors - errors_before);
+    end
     free_increments();
     finish_run();
   end
