@@ -40,7 +40,7 @@ saturation-netlist: $(SCAN_CELLS)
 	@if ! grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/netlist/saturation_scan.log || grep -q '^ERROR' $(SATURATION_DIR)/netlist/saturation_scan.log; then \
 		grep -m 12 '^ERROR' $(SATURATION_DIR)/netlist/saturation_scan.log; \
 		grep '^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log || echo "SATURATION FAIL: the run gave no verdict"; exit 1; fi
-	@grep -E '^after [0-9]+ functional cycle|^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log
+	@grep -E '^after [0-9]+ functional cycle|^one event from all ones|^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log
 	@echo "SATURATION PASS $(SATURATION_NETLIST)"
 
 # Release 1.2's netlist still wraps, so the same run must fail on it, and
