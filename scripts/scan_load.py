@@ -1,10 +1,4 @@
-#!/usr/bin/env python3
-"""Trace the scan chains of a stitched netlist for the saturation scan bench.
-
-Writes the place and polarity of every scan register, marked where it holds a
-bit of u_status.counters or u_status.increment, and the forces that drive the
-increment registers' D inputs during the functional cycles.
-"""
+"""Scan chains of a stitched netlist, with the forces that the saturation scan bench includes."""
 import argparse
 import re
 import sys
