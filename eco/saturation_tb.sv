@@ -148,12 +148,13 @@ module saturation_tb;
   // Expected counts, kept cycle by cycle from the bench's own events.
   logic [COUNTERS-1:0][31:0] expected = '0;
   logic [COUNTERS-1:0][4:0]  pending = '0;
+  logic [COUNTERS-1:0]       wrap_once = '0;    // scan-only state deposited
   bit                        following = 1'b0;
 
   function automatic logic [31:0] accumulate(int index, logic [31:0] count, logic [4:0] amount);
     logic [32:0] sum;
     sum = 33'(count) + 33'(amount);
-    if (SATURATING[index] && sum[32])
+    if (SATURATING[index] && !wrap_once[index] && sum[32])
       return FULL;
     return sum[31:0];
   endfunction
@@ -162,6 +163,7 @@ module saturation_tb;
     if (following) begin
       for (int index = 0; index < COUNTERS; index++)
         expected[index] <= accumulate(index, expected[index], pending[index]);
+      wrap_once <= '0;
       for (int index = 0; index < COUNTERS; index++)
         pending[index] <= events[index] ? (index == CLIPPED ? clipped_amount : 5'd1) : 5'd0;
     end
@@ -179,11 +181,27 @@ module saturation_tb;
         end
   end
 
-  // Loads one counter between clock edges, with no event in flight.
+  // Loads one counter between clock edges. An event still in the increment
+  // register would make a state that only scan can reach at all ones, so the
+  // load is refused then.
   task automatic load(int index, logic [31:0] value);
     @(negedge core_clk);
+    if (dut.u_status.increment[index] !== 5'd0 || pending[index] !== 5'd0)
+      fail($sformatf("%s loaded with an event in flight", NAMES[index]));
     dut.u_status.counters[index] = value;
     expected[index] = value;
+  endtask
+
+  // Events in the cycles marked in `pattern`, the first at bit 0, then enough
+  // idle cycles for the last to reach the counter.
+  task automatic events_in(int index, logic [7:0] pattern, int cycles);
+    @(negedge core_clk);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      events[index] = pattern[cycle];
+      @(negedge core_clk);
+    end
+    events[index] = 1'b0;
+    repeat (EVENT_LATENCY) @(negedge core_clk);
   endtask
 
   task automatic expect_count(int index, logic [31:0] value, string what);
@@ -239,9 +257,18 @@ module saturation_tb;
     pulse(index, 1);
     expect_count(index, FULL, "one event at the maximum");
 
+    // The second event meets the first still in the increment register.
     load(index, 32'hFFFF_FFFE);
     pulse(index, 2);
     expect_count(index, FULL, "two events in a row from 0xFFFFFFFE");
+
+    // The third event comes in the cycle in which the count reaches all ones.
+    load(index, 32'hFFFF_FFFD);
+    pulse(index, 3);
+    expect_count(index, FULL, "three events in a row from 0xFFFFFFFD");
+    load(index, 32'hFFFF_FFFE);
+    events_in(index, 8'b0000_0101, 3);
+    expect_count(index, FULL, "event, idle cycle, event from 0xFFFFFFFE");
 
     load(index, 32'hFFFF_FFFC);
     pulse(index, 3);
@@ -257,6 +284,22 @@ module saturation_tb;
       expect_count(index, ~(32'(1) << position) + 32'(1), $sformatf("one event with bit %0d clear", position));
     end
     $display("%s, saturating, ends at 0x%08h", NAMES[index], dut.u_status.counters[index]);
+  endtask
+
+  // All ones with an event already in the increment register can only be
+  // shifted in. The count then wraps once and holds from there, which is why
+  // both resets follow a scan shift.
+  task automatic scan_only_state(int index);
+    @(negedge core_clk);
+    dut.u_status.counters[index] = FULL;
+    dut.u_status.increment[index] = 5'd1;
+    expected[index] = FULL;
+    pending[index] = 5'd1;
+    wrap_once[index] = 1'b1;
+    repeat (EVENT_LATENCY) @(negedge core_clk);
+    expect_count(index, 32'h0, "all ones with an event in the increment register");
+    pulse(index, 1);
+    expect_count(index, 32'h1, "one event after the wrap");
   endtask
 
   task automatic wrapping_counter(int index);
@@ -336,6 +379,12 @@ module saturation_tb;
     expect_count(CLIPPED, 32'h0000_002E, "two increments of 31 from 0xFFFFFFF0");
     $display("%s, wrapping, ends at 0x%08h", NAMES[CLIPPED], dut.u_status.counters[CLIPPED]);
     clipped_amount = 5'd1;
+
+    // State only scan reaches
+    for (int index = 0; index < COUNTERS; index++)
+      if (SATURATING[index])
+        scan_only_state(index);
+    $display("the saturating counters wrap once from all ones with an event registered");
 
     // Through the registers
     snapshot_wait();
