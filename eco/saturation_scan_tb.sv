@@ -24,24 +24,27 @@ module saturation_scan_tb;
   localparam logic [COUNTERS-1:0] SATURATING = (10'(1) << RANGE_DROPS) | (10'(1) << BAND_DROPS)
                                              | (10'(1) << DEPTH_FRAMING) | (10'(1) << OVERLAY_FRAMING);
 
-  // Counters that count in the functional cycles, and where each starts.
+  // Counters that count in the functional cycles, where each starts, and
+  // the increment loaded with it. No saturating counter starts at all ones
+  // with an increment loaded, a state that only scan can reach.
   localparam logic [COUNTERS-1:0] COUNTING = SATURATING | (10'(1) << PIXELS_IN) | (10'(1) << STALL_CYCLES);
   localparam logic [COUNTERS-1:0][31:0] START = {
     32'hFFFF_FFFD,    // STALL_CYCLES
     32'hFFFF_FFFC,    // OVERLAY_FRAMING
     32'hFFFF_FFFF,    // DEPTH_FRAMING
     32'h0BAD_0006,    // CLIPPED
-    32'hFFFF_FFFE,    // BAND_DROPS
-    32'hFFFF_FFFD,    // RANGE_DROPS
+    32'hFFFF_FFFE,    // BAND_DROPS, two events in a row from 0xFFFFFFFE
+    32'hFFFF_FFFD,    // RANGE_DROPS, an event as the count reaches all ones
     32'h0BAD_0003,    // INVALID_PIXELS
     32'hFFFF_FFFE,    // PIXELS_IN
     32'h0BAD_0001,    // FRAMES_OUT
     32'h0BAD_0000     // FRAMES_IN
   };
+  localparam logic [COUNTERS-1:0] START_INCREMENT = COUNTING & ~((10'(1) << BAND_DROPS) | (10'(1) << DEPTH_FRAMING));
 
-  // Functional cycles of each round. Round 0 reads back what it loaded.
-  localparam int ROUNDS = 4;
-  localparam int CYCLES [ROUNDS] = '{0, 1, 2, 5};
+  // Functional cycles of each round.
+  localparam int ROUNDS = 5;
+  localparam int CYCLES [ROUNDS] = '{0, 1, 2, 3, 5};
 
   // CLOCK
   // Both clocks share the tester's 100 MHz waveform in shift and in the
@@ -90,11 +93,12 @@ module saturation_scan_tb;
     .irq           ()
   );
 
-  // INCREMENT FORCES
-  // The tracing script writes drive_increments and free_increments, which
-  // force the increment registers' D nets from increment_drive, whose bit
-  // 5i + j is bit j of counter i's increment.
+  // EVENT FORCES
+  // The tracing script writes the tasks. Bit 5i + j of increment_drive is
+  // bit j of wrapping counter i's increment register input, and bit i of
+  // event_drive is the output of saturating counter i's event register.
   logic [COUNTERS*INCREMENT_WIDTH-1:0] increment_drive = '0;
+  logic [COUNTERS-1:0]                 event_drive = '0;
 
   `include "saturation_scan_forces.svh"
 
@@ -178,24 +182,15 @@ module saturation_scan_tb;
     endcase
   endfunction
 
-  task automatic load();
-    for (int cycle = 0; cycle < longest; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        int position;
-        position = longest - 1 - cycle;
-        scan_in[chain] = (position < length[chain]) ? wanted(chain, position) ^ parity[chain][position] : 1'b0;
-      end
-      @(posedge clk);
-      @(negedge clk);
-    end
-    scan_in = '0;
-  endtask
-
-  task automatic unload();
+  // Shifts the loaded values in and the chains' contents out at once, so a
+  // second shift reads back what the first loaded and leaves it in place.
+  task automatic shift();
     for (int cycle = 0; cycle < longest; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         int position;
         logic value;
+        position = longest - 1 - cycle;
+        scan_in[chain] = (position < length[chain]) ? wanted(chain, position) ^ parity[chain][position] : 1'b0;
         position = length[chain] - 1 - cycle;
         if (position < 0)
           continue;
@@ -209,6 +204,24 @@ module saturation_scan_tb;
       @(posedge clk);
       @(negedge clk);
     end
+    scan_in = '0;
+  endtask
+
+  // Every register must read back as loaded.
+  task automatic check_loaded(string what);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (counters_read[index] !== counters_loaded[index])
+        fail($sformatf("%s: %s reads 0x%08h as loaded, expected 0x%08h", what, NAMES[index],
+                       counters_read[index], counters_loaded[index]));
+      if (increments_read[index] !== increments_loaded[index])
+        fail($sformatf("%s: the increment of %s reads %0d as loaded, expected %0d", what, NAMES[index],
+                       increments_read[index], increments_loaded[index]));
+    end
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < length[chain]; position++)
+        if (kind[chain][position] == 0 && others_read[chain][position] !== 1'b0)
+          fail($sformatf("%s: chain %0d register %0d reads %b after a load of 0", what, chain, position,
+                         others_read[chain][position]));
   endtask
 
   // RULE
@@ -226,48 +239,65 @@ module saturation_scan_tb;
   // load, whereas the bus path would first need a bus reset to clear the
   // fabric as shifted. The RTL bench covers the snapshot and the registers.
   task automatic round(int cycles, logic [COUNTERS-1:0][31:0] start, string label, bit quiet = 1'b0);
-    logic [COUNTERS-1:0][31:0] expected;
+    logic [COUNTERS-1:0][31:0]                expected;
+    logic [COUNTERS-1:0][INCREMENT_WIDTH-1:0] expected_increment;
     string what;
     what = $sformatf("%safter %0d functional cycle%s", label, cycles, cycles == 1 ? "" : "s");
 
     counters_loaded = start;
     increments_loaded = '0;
     for (int index = 0; index < COUNTERS; index++)
-      if (COUNTING[index])
-        increments_loaded[index] = 5'd1;
-    increment_drive = increments_loaded;
-    load();
+      increments_loaded[index] = 5'(START_INCREMENT[index]);
+    increment_drive = '0;
+    event_drive = '0;
+    for (int index = 0; index < COUNTERS; index++)
+      if (SATURATING[index])
+        event_drive[index] = COUNTING[index];
+      else
+        increment_drive[index * INCREMENT_WIDTH +: INCREMENT_WIDTH] = increments_loaded[index];
+    shift();
+    shift();
+    check_loaded({what, ", before them"});
 
     scan_en = 1'b0;
+    if (cycles > 0)
+      drive_events();
     repeat (cycles) begin
       @(posedge clk);
       @(negedge clk);
     end
+    free_events();
     scan_en = 1'b1;
-    unload();
+    shift();
 
-    // The registered increment is added in every functional cycle.
+    // A wrapping counter adds its forced increment in every cycle. A
+    // saturating counter adds the loaded increment and then one event a cycle
+    // from its event register, the last still in the increment register, and
+    // that register is cleared once the count is all ones.
     expected = start;
-    for (int index = 0; index < COUNTERS; index++)
-      for (int cycle = 0; cycle < cycles; cycle++)
+    expected_increment = increments_loaded;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (SATURATING[index]) begin
+        if (cycles == 0)
+          continue;
         expected[index] = accumulate(index, expected[index], increments_loaded[index]);
+        for (int cycle = 1; cycle < cycles; cycle++)
+          expected[index] = accumulate(index, expected[index], 5'(event_drive[index]));
+        expected_increment[index] = (expected[index] == 32'hFFFF_FFFF) ? 5'd0 : 5'(event_drive[index]);
+      end else begin
+        for (int cycle = 0; cycle < cycles; cycle++)
+          expected[index] = accumulate(index, expected[index], increments_loaded[index]);
+      end
+    end
 
     for (int index = 0; index < COUNTERS; index++) begin
       if (counters_read[index] !== expected[index])
         fail($sformatf("%s: %s reads 0x%08h from 0x%08h, expected 0x%08h", what, NAMES[index],
                        counters_read[index], start[index], expected[index]));
-      if (increments_read[index] !== increments_loaded[index])
+      if (increments_read[index] !== expected_increment[index])
         fail($sformatf("%s: the increment of %s reads %0d, expected %0d", what, NAMES[index],
-                       increments_read[index], increments_loaded[index]));
+                       increments_read[index], expected_increment[index]));
     end
-
-    // With no functional cycle, every register must read back as loaded.
-    if (cycles == 0)
-      for (int chain = 0; chain < CHAINS; chain++)
-        for (int position = 0; position < length[chain]; position++)
-          if (kind[chain][position] == 0 && others_read[chain][position] !== 1'b0)
-            fail($sformatf("chain %0d register %0d reads %b after a load of 0", chain, position,
-                           others_read[chain][position]));
 
     if (!quiet)
       $display("%s: RANGE_DROPS 0x%08h, BAND_DROPS 0x%08h, DEPTH_FRAMING 0x%08h, OVERLAY_FRAMING 0x%08h, PIXELS_IN 0x%08h, STALL_CYCLES 0x%08h",
@@ -292,7 +322,7 @@ module saturation_scan_tb;
       round(CYCLES[index], START, "");
 
     // All ones but one bit must still count in each saturating counter, so
-    // that the hold looks at every bit of the count.
+    // that the look-ahead test is seen to use every bit of the count.
     begin
       int errors_before;
       logic [COUNTERS-1:0][31:0] start;
@@ -302,9 +332,9 @@ module saturation_scan_tb;
         for (int index = 0; index < COUNTERS; index++)
           if (SATURATING[index])
             start[index] = ~(32'(1) << position);
-        round(1, start, $sformatf("bit %0d clear, ", position), 1'b1);
+        round(2, start, $sformatf("bit %0d clear, ", position), 1'b1);
       end
-      $display("one event from all ones but one bit, in 32 rounds: %0d errors", errors - errors_before);
+      $display("events from all ones but one bit, in 32 rounds: %0d errors", errors - errors_before);
     end
     free_increments();
     finish_run();

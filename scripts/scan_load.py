@@ -24,6 +24,17 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
 COUNTER = re.compile(r"^\\?u_status\.counters\[(\d+)\]")
 INCREMENT = re.compile(r"^\\?u_status\.increment\[(\d+)\]")
 
+# EVENT SOURCES
+# Registers in the other units whose outputs are the saturating counters'
+# events, by counter index.
+EVENT_SOURCES = {
+    4: "u_splat.count_range_drop",
+    5: "u_splat.count_band_drop",
+    7: "u_depth_in.count_depth_framing",
+    8: "u_compare.count_overlay_framing",
+}
+INCREMENT_WIDTH = 5
+
 
 class Cell:
     def __init__(self, kind, name, pins):
@@ -156,15 +167,40 @@ def main():
     (out / "scan_map.txt").write_text("\n".join(lines) + "\n")
 
     # FORCES
-    # The increment registers' D nets, driven from the bench's increment_drive.
+    # The wrapping counters' increment registers are driven at their D nets.
+    # The saturating counters are driven at the outputs of their event
+    # registers instead, so that the drop ahead of the increment register
+    # stays in the path. Those outputs also feed the chains, so the bench
+    # forces them in the functional cycles only.
     drive = ["task drive_increments();"]
     free = ["task free_increments();"]
     for index in range(INCREMENT_BITS):
+        if index // INCREMENT_WIDTH in EVENT_SOURCES:
+            continue
         net = increments[index].pins["D"]
         if re.fullmatch(r"\d*'[bh][0-9a-fA-F]+", net):
             continue
         drive.append(f"  force {reference(net)} = increment_drive[{index}];")
         free.append(f"  release {reference(net)};")
+    drive.append("endtask")
+    free.append("endtask")
+
+    # The event registers hold the event itself and have only an inverted output.
+    sources = defaultdict(list)
+    for cell in cells:
+        name = netlist_name(cell.name)
+        for index, source in EVENT_SOURCES.items():
+            if name == source:
+                sources[index].append(cell)
+    drive += ["", "task drive_events();"]
+    free += ["", "task free_events();"]
+    for index, source in EVENT_SOURCES.items():
+        if len(sources[index]) != 1 or not SCAN_FLOP.match(sources[index][0].kind) or "QN" not in sources[index][0].pins:
+            sys.exit(f"SATURATION FAIL: {len(sources[index])} scan registers named {source}")
+        net = sources[index][0].pins["QN"]
+        drive.append(f"  force {reference(net)} = ~event_drive[{index}];")
+        free.append(f"  release {reference(net)};")
+        print(f"counter {index} events from {source}, output net {net}")
     drive.append("endtask")
     free.append("endtask")
     (out / "saturation_scan_forces.svh").write_text("\n".join(drive + [""] + free) + "\n")
