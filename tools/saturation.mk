@@ -19,9 +19,10 @@ saturation: eco-rtl
 # SATURATING COUNTERS ON A NETLIST
 # scan_load.py traces the chains of the netlist. poppy then loads four
 # saturating and two wrapping counters near their maximum through the
-# chains, runs functional cycles with the increment registers' D nets forced,
-# and reads the counters back through the chains, with the kit's cell models
-# as in the scan runs.
+# chains, reads them back, runs functional cycles and reads the counters
+# again, with the kit's cell models as in the scan runs. The saturating
+# counters' events are forced at their event registers' outputs, ahead of
+# the ECO's gating, and the wrapping counters' at their increment registers.
 SATURATION_NETLIST ?= build/eco/final/occ_eco.v
 SATURATION_CASE_NETLIST ?= build/flow/final/occ_final.v
 SATURATION_SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top saturation_scan_tb \
@@ -40,7 +41,7 @@ saturation-netlist: $(SCAN_CELLS)
 	@if ! grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/netlist/saturation_scan.log || grep -q '^ERROR' $(SATURATION_DIR)/netlist/saturation_scan.log; then \
 		grep -m 12 '^ERROR' $(SATURATION_DIR)/netlist/saturation_scan.log; \
 		grep '^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log || echo "SATURATION FAIL: the run gave no verdict"; exit 1; fi
-	@grep -E '^after [0-9]+ functional cycle|^one event from all ones|^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log
+	@grep -E '^after [0-9]+ functional cycle|^events from all ones|^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log
 	@echo "SATURATION PASS $(SATURATION_NETLIST)"
 
 # Release 1.2's netlist still wraps, so the same run must fail on it, and
@@ -49,9 +50,30 @@ saturation-netlist-case: $(SCAN_CELLS)
 	@$(call saturation_scan,$(SATURATION_CASE_NETLIST),$(SATURATION_DIR)/case); \
 	if grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/case/saturation_scan.log; then \
 		echo "the netlist run passed release 1.2's wrapping counters"; exit 1; fi
-	@grep -q '^ERROR: after 1 functional cycle: DEPTH_FRAMING reads 0x00000000' $(SATURATION_DIR)/case/saturation_scan.log || { tail -30 $(SATURATION_DIR)/case/saturation_scan.log; exit 1; }
+	@grep -q '^ERROR: after 2 functional cycles: DEPTH_FRAMING reads 0x00000000' $(SATURATION_DIR)/case/saturation_scan.log || { tail -30 $(SATURATION_DIR)/case/saturation_scan.log; exit 1; }
 	@if grep '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log | grep -qvE 'RANGE_DROPS|BAND_DROPS|DEPTH_FRAMING|OVERLAY_FRAMING'; then \
 		grep -m 5 '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log; echo "the run failed on more than the saturating counters"; exit 1; fi
 	@grep -m 6 '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log
 	@grep '^SATURATION FAIL' $(SATURATION_DIR)/case/saturation_scan.log
 	@echo "the netlist run rejects release 1.2's wrapping counters"
+
+# An ECO that left the increment registers on their ungated events would
+# still pass single events at the maximum, so the netlist run must fail on a
+# copy of the ECO netlist rewired that way.
+SATURATION_ECO_CASE_NETLIST ?= $(SATURATION_NETLIST)
+
+.PHONY: saturation-netlist-eco-case
+
+saturation-netlist-eco-case: $(SCAN_CELLS)
+	@test -f $(SATURATION_ECO_CASE_NETLIST) || { echo "SATURATION FAIL: no netlist at $(SATURATION_ECO_CASE_NETLIST)"; exit 1; }
+	@mkdir -p $(SATURATION_DIR)/eco_case
+	@python3 scripts/ungate_increments.py $(SATURATION_ECO_CASE_NETLIST) $(SATURATION_DIR)/eco_case/ungated.v
+	@$(call saturation_scan,$(SATURATION_DIR)/eco_case/ungated.v,$(SATURATION_DIR)/eco_case); \
+	if grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/eco_case/saturation_scan.log; then \
+		echo "the netlist run passed increment registers left on their ungated events"; exit 1; fi
+	@grep -q '^ERROR: after 3 functional cycles: BAND_DROPS reads 0x00000000 from 0xfffffffe' $(SATURATION_DIR)/eco_case/saturation_scan.log || { tail -30 $(SATURATION_DIR)/eco_case/saturation_scan.log; exit 1; }
+	@if grep '^ERROR' $(SATURATION_DIR)/eco_case/saturation_scan.log | grep -qvE 'RANGE_DROPS|BAND_DROPS|DEPTH_FRAMING|OVERLAY_FRAMING'; then \
+		grep -m 5 '^ERROR' $(SATURATION_DIR)/eco_case/saturation_scan.log; echo "the run failed on more than the saturating counters"; exit 1; fi
+	@grep -m 6 '^ERROR' $(SATURATION_DIR)/eco_case/saturation_scan.log
+	@grep '^SATURATION FAIL' $(SATURATION_DIR)/eco_case/saturation_scan.log
+	@echo "the netlist run rejects an ECO netlist without its gating"
