@@ -295,7 +295,11 @@ after tape-out can be made in metal only. The set is sized by kind and by
 place from the changes that it must serve: the usual small fixes anywhere
 (an inverted or gated enable, a mux on a select, a held or delayed bit),
 and release 1.3's change in the status unit, four 32-bit all-ones detectors
-and four gates on the increments into the counters' adders.
+and four gates on the increments into the counters' adders. Release 1.3
+moved its gates ahead of the increment registers and tests bits 31 to 1 of
+each count with the registered increment, so that the test stays off the
+adders' carry chains (*Rhodolite-OCC specification*, section *Status
+counters*). It draws on the same kinds of spare.
 
 General clusters
 ~~~~~~~~~~~~~~~~

@@ -506,8 +506,20 @@ Release 1.2 wraps all ten.
 The helmet's firmware reads the counters seldom, and a wrapped error count would read as a small one.
 Wherever this document says that an error counter grows, it grows up to 0xFFFFFFFF and then holds until the next core reset.
 
-The hold sits at the adder's input: while a saturating counter is all ones, its registered increment is replaced by zero.
-Holding the event ahead of the increment register would not be enough, because the register may already hold an event taken in the cycle before, and two events in a row from 0xFFFFFFFE would then wrap the count.
+The hold is a look-ahead test ahead of the increment register.
+An error event is dropped, and a 0 is registered in its place, when the count after this cycle's increment is all ones, that is when bits 31 to 1 of the count are all ones and either bit 0 of the count or the registered increment is 1.
+The error events are single bits, so this is the one case in which a further event would carry out of bit 31.
+The adders are unchanged.
+We test the count and the increment register rather than the adder's input because the test then stays off the 32-bit carry chains.
+An all-ones test in front of each adder misses setup at SS by 150 to 220 ps on release 1.2's layout, and a metal-only change cannot resize anything to recover it.
+
+The registered increment is part of the test, so an event that is still in the increment register is counted before the next one is judged.
+Two events in a row from 0xFFFFFFFE give 0xFFFFFFFF: the first is registered, and the second is dropped because the count after the first is all ones.
+The second event is the one that arrives in the cycle in which the count reaches 0xFFFFFFFF, and every later event is dropped because bit 0 of the count is then 1.
+
+In functional use the count never holds all ones while its increment register holds an event, because that event would have been dropped.
+Only scan shift can leave that state, and from it the count wraps once to 0 and then counts again, holding at the next 0xFFFFFFFF.
+The core reset clears both registers, and it is one of the two resets that must follow scan shift (see `After scan shift`_).
 
 The framing interrupt comes from a change of a framing counter in the snapshot.
 A framing counter that reaches 0xFFFFFFFF sets it once, and while the counter is held there it no longer changes, so further framing errors of that stream set no framing interrupt until a core reset clears the counter.
