@@ -184,7 +184,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - Reaching 0xFFFFFFFF through the ports takes 2^32 events, and sign-off's bench may not reach inside the design.
      - serious
      - The saturation test is an own check on the RTL and, loaded through the chains, on the netlist.
-     - ``make saturation`` on the patched RTL, in CI; ``make saturation-netlist`` on the ECO netlist, and its planted case on release 1.2's netlist
+     - ``make saturation`` on the patched RTL, in CI; ``make saturation-netlist`` on the ECO netlist, its planted case on release 1.2's netlist, and ``make saturation-netlist-eco-case`` on the ECO netlist without its gating
    * - S4
      - Changing the status RTL makes ``make`` synthesize and place a new base, from which a metal-only ECO cannot start.
      - moderate
