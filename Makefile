@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/rules.mk
 include tools/frame.mk
+include tools/saturation.mk
 include model/murphi/model.mk
 include ci.mk
 
@@ -40,7 +41,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all eco-rtl eco-base eco-synth eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all eco-rtl eco-model eco-base eco-synth eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -283,6 +284,14 @@ eco: eco-base eco-synth
 	@grep -h '^ECO ROUTE [0-9]' $(ECO_DIR)/route.log
 	@cat $(ECO_DIR)/splice.log
 	@grep -h '^TIMING\|^PORTS\|^SRAM CLOCK PASS\|^SRAM CLOCK FAIL' $(ECO_DIR)/timing/eco_*.log
+
+# The reference model's counter rule of release 1.3, as a patch on a copy of
+# model/, with its unit test.
+eco-model:
+	$(call hashed,$(ECO_DIR)/model.stamp,$(wildcard model/*.py) eco/occ_model.patch,\
+		rm -rf $(ECO_DIR)/model && mkdir -p $(ECO_DIR)/model && cp model/*.py $(ECO_DIR)/model/ && \
+		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_model.patch && \
+		python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/test_counters.py)
 
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final
