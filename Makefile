@@ -11,6 +11,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 EQUIV_DIR := $(FLOW_DIR)/equivalence
 SIGNOFF_CONFIG := signoff/occ.toml
+ECO_SIGNOFF_CONFIG := signoff/occ_eco.toml
 SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
@@ -41,7 +42,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all eco-rtl eco-model eco-base eco-synth eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all eco-rtl eco-model eco-base eco-synth eco eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -124,10 +125,13 @@ handoff: final
 	@ls $(HANDOFF_DIR)
 
 # The sign-off command, then the project's own checks of what it does not
-# measure. Both run even when the first fails, and either failure fails.
-signoff: final handoff
+# measure, for release 1.2's layout and then for release 1.3's metal-only
+# change. All run even when one fails, and any failure fails.
+signoff: final handoff eco eco-handoff
 	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
+	$(MAKE) --no-print-directory eco-checks || rc=1; \
 	exit $$rc
 
 own-checks: final handoff
@@ -210,8 +214,10 @@ check-spares: final
 	@grep '^SPARES' $(FLOW_DIR)/spares.log | tail -1
 	@grep '^SPARE CHECK' $(FLOW_DIR)/spares.log
 
+SPARES_CASE_DEF ?= $(FLOW_DIR)/final/occ_final.def
+
 check-spares-case: final
-	$(SPARES_CHECK) sh tests/cases/spare_bad_layout.sh $(FLOW_DIR)/final/occ_final.def $(FLOW_DIR)/cases/spares
+	$(SPARES_CHECK) sh tests/cases/spare_bad_layout.sh $(SPARES_CASE_DEF) $(dir $(SPARES_CASE_DEF))cases/spares
 
 # The spares over the outline and macros: general clusters red, the status
 # group blue.
@@ -274,7 +280,7 @@ eco: eco-base eco-synth
 			$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
 		$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
 		python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
-			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log && \
+			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log && \
 		$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_DIR)/final.log 2>&1 && \
 		$(call extract,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef) && \
 		$(call timing,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef,$(ECO_DIR)/timing/eco) && \
@@ -284,6 +290,52 @@ eco: eco-base eco-synth
 	@grep -h '^ECO ROUTE [0-9]' $(ECO_DIR)/route.log
 	@cat $(ECO_DIR)/splice.log
 	@grep -h '^TIMING\|^PORTS\|^SRAM CLOCK PASS\|^SRAM CLOCK FAIL' $(ECO_DIR)/timing/eco_*.log
+
+# Views of release 1.3 for chip integration, as release 1.2's are written.
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+
+eco-handoff: eco
+	@mkdir -p $(ECO_HANDOFF_DIR)
+	$(call hashed,$(ECO_HANDOFF_DIR)/handoff.stamp,$(ECO_DIR)/occ_eco.def $(ECO_DIR)/occ_eco.spef $(ECO_DIR)/occ_eco.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
+		for corner in ss ff shift; do \
+			HANDOFF_DB=$(ECO_DIR)/occ_eco.def HANDOFF_SPEF=$(ECO_DIR)/occ_eco.spef HANDOFF_BOX=$(ECO_HANDOFF_DIR)/occ_box.lef \
+			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_ENV) $(LAYOUT) flow/handoff.tcl > $(ECO_HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(ECO_HANDOFF_DIR)/$$corner.log; exit 1; }; \
+		done && \
+		klayout -zz -rd mode=shape -rd lef=$(ECO_HANDOFF_DIR)/occ_box.lef -rd def=$(ECO_DIR)/occ_eco.def \
+			-rd tech=$(TECH_LEF) -rd out=$(ECO_HANDOFF_DIR)/rhodolite_occ.lef -r scripts/abstract_notch.py && \
+		cp $(ECO_DIR)/occ_eco.gds $(ECO_HANDOFF_DIR)/rhodolite_occ.gds && \
+		cp $(ECO_DIR)/occ_eco.spef $(ECO_HANDOFF_DIR)/rhodolite_occ.spef && \
+		VT_INPUT=$(ECO_DIR)/occ_eco.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(ECO_HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(ECO_HANDOFF_DIR)/vt_counts.txt; exit 1; } && \
+		for corner in slow fast; do \
+			PORT_CORNER=$$corner PORT_INPUT=$(ECO_DIR)/occ_eco.def PORT_SPEF=$(ECO_DIR)/occ_eco.spef \
+				openroad -no_init -no_splash -exit scripts/port_slack.tcl > $(ECO_HANDOFF_DIR)/port_slack_$$corner.log 2>&1 || { tail -20 $(ECO_HANDOFF_DIR)/port_slack_$$corner.log; exit 1; }; \
+		done && \
+		grep -h '^PORT SLACK' $(ECO_HANDOFF_DIR)/port_slack_slow.log $(ECO_HANDOFF_DIR)/port_slack_fast.log > $(ECO_HANDOFF_DIR)/port_slack.txt)
+	@ls $(ECO_HANDOFF_DIR)
+
+# The project's own checks of release 1.3: the change against the released
+# layout, the spares against the used list, scan shift and the saturation on
+# the netlist, port skew and the abstract, each with its planted case.
+eco-checks: eco eco-handoff
+	@mkdir -p $(ECO_DIR)/cases
+	python3 scripts/check_eco.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
+	sh tests/cases/eco_moved_scan_pin.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
+	$(MAKE) --no-print-directory check-spares-eco
+	$(MAKE) --no-print-directory check-spares-case SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SPARES_CASE_DEF=$(ECO_DIR)/occ_eco.def
+	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(ECO_DIR)/occ_eco.v SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) --no-print-directory saturation-netlist saturation-netlist-eco-case SATURATION_NETLIST=$(ECO_DIR)/occ_eco.v
+	$(MAKE) --no-print-directory saturation-netlist-case
+	SKEW_INPUT=$(ECO_DIR)/occ_eco.def SKEW_SPEF=$(ECO_DIR)/occ_eco.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
+	klayout -zz -rd mode=check -rd lef=$(ECO_HANDOFF_DIR)/rhodolite_occ.lef -rd def=$(ECO_DIR)/occ_eco.def \
+		-rd tech=$(TECH_LEF) -rd gds=$(ECO_HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py
+	sh scripts/timing_target.sh $(ECO_DIR)/timing/eco
+	VT_INPUT=$(ECO_DIR)/occ_eco.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
+
+check-spares-eco: eco
+	SPARES_DEF=$(ECO_DIR)/occ_eco.def SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SETTINGS=flow/config.tcl \
+		openroad -no_init -no_splash -exit scripts/check_spares.tcl > $(ECO_DIR)/spares.log 2>&1 || { grep -E '^(FAIL|SPARE)' $(ECO_DIR)/spares.log | head -20; tail -3 $(ECO_DIR)/spares.log; exit 1; }
+	@grep '^SPARES' $(ECO_DIR)/spares.log | tail -1
+	@grep '^SPARE CHECK' $(ECO_DIR)/spares.log
 
 # The reference model's counter rule of release 1.3, as a patch on a copy of
 # model/, with its unit test.

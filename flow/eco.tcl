@@ -318,6 +318,10 @@ puts "ECO dead base gates: $dead"
 # Every net whose pins changed is routed again in a session of its own,
 # which reads its released wiring from this DEF.
 set changed_nets [lsort -unique $changed_nets]
+set changed_nets [lmap net $changed_nets {
+    if {[dict exists $base_pins [$net getName]] && [lsort [dict get $base_pins [$net getName]]] eq [lsort [pins_of $net]]} continue
+    set net
+}]
 
 # Nets that only gained pins keep their released wiring whole, and the
 # router adds the branches to the new pins.

@@ -86,9 +86,8 @@ puts "ECO ROUTE $held nets held as special wiring"
 
 # CHANGED NETS
 # A changed net keeps its released wiring on M5 and above, with the vias above
-# M4, and a net that only gained pins keeps all of it. Each connected piece
-# becomes a pin of the net, so the router joins the new pins to it on the
-# free layers.
+# M4. Each connected piece of it becomes a pin of the net, so the router joins
+# the pins to it on the free layers.
 proc overlaps {a b} {
     lassign $a la ax1 ay1 ax2 ay2
     lassign $b lb bx1 by1 bx2 by2
@@ -96,27 +95,104 @@ proc overlaps {a b} {
 }
 
 set kept_pieces 0
+set anchors [open $out/anchors.txt w]
+set whole [open $out/whole_nets.txt w]
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set shapes [wire_shapes $wire]
     set kept {}
-    foreach shape [wire_shapes $wire] {
+    set any_high 0
+    foreach shape $shapes {
         set boxes [lindex $shape 1]
         set high 0
         foreach box $boxes {
             if {[held_layer [lindex $box 0]]} { set high 1 }
         }
+        if {$high} { set any_high 1 }
         if {$high || [dict exists $grown $name]} { lappend kept $boxes }
+    }
+
+    # A grown net below M5 keeps its wiring and pins as they are: the router
+    # loads sound wiring and adds the branches to the new pins.
+    if {[dict exists $grown $name] && !$any_high} {
+        puts $whole $name
+        continue
+    }
+
+    # On a net that lost pins, M4 wiring that lands on a kept via stays too,
+    # so that the via's landing keeps its area.
+    if {![dict exists $grown $name]} {
+        foreach shape $shapes {
+            set boxes [lindex $shape 1]
+            if {$boxes in $kept || [lindex $shape 0] ne "segment"} continue
+            lassign [lindex $boxes 0] layer
+            if {[$layer getRoutingLevel] != $top_free} continue
+            foreach other $kept {
+                foreach a $other {
+                    if {[overlaps [lindex $boxes 0] $a]} { lappend kept $boxes; break }
+                }
+                if {[lindex $kept end] eq $boxes} break
+            }
+        }
     }
     odb::dbWire_destroy $wire
     if {![llength $kept]} continue
+    foreach shape $kept {
+        foreach box $shape {
+            lassign $box layer x1 y1 x2 y2
+            if {[$layer getType] eq "ROUTING" && ![held_layer $layer]} { puts $anchors "$name [$layer getName] $x1 $y1 $x2 $y2" }
+        }
+    }
 
-    # the released pins of a grown net are reached through its kept wiring
+    # A grown net keeps its released wiring whole as special wiring of its
+    # own, and its released pins, which that wiring reaches, are taken off the
+    # net. One kept segment near the new pins stands in as its port, so the
+    # router adds one branch for them.
     if {[dict exists $grown $name]} {
         foreach iterm [$net getITerms] {
             if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in [dict get $grown $name]} { $iterm disconnect }
         }
+        set x 0.0
+        set y 0.0
+        set pins [$net getITerms]
+        if {![llength $pins]} { error "ECO ROUTE: grown net $name has no new pin" }
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+        }
+        set anchor {}
+        set nearest 1e30
+        foreach shape $kept {
+            foreach box $shape {
+                lassign $box layer x1 y1 x2 y2
+                if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > $top_free} continue
+                set d [expr {abs(($x1 + $x2) / 2.0 - $x) + abs(($y1 + $y2) / 2.0 - $y)}]
+                if {$d < $nearest} {
+                    set nearest $d
+                    set anchor $box
+                }
+            }
+        }
+        if {$anchor eq ""} { error "ECO ROUTE: grown net $name has no kept segment on the free layers" }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $kept {
+            foreach box $shape {
+                if {$box eq $anchor} continue
+                lassign $box layer x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            }
+        }
+        set bterm [odb::dbBTerm_create $net eco_kept_${name}_0]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        lassign $anchor layer x1 y1 x2 y2
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        incr kept_pieces
+        continue
     }
 
     # pieces: shapes joined by overlapping boxes on one layer
@@ -146,21 +222,25 @@ foreach name [dict keys $changed] {
         incr count
     }
     for {set p 0} {$p < $count} {incr p} {
+        set boxes {}
+        foreach shape $kept index [lsearch -all $piece *] {
+            if {[lindex $piece $index] == $p } { lappend boxes {*}$shape }
+        }
+        if {![llength $boxes]} { error "ECO ROUTE: a piece of $name is empty" }
         set bterm [odb::dbBTerm_create $net eco_kept_${name}_$p]
         $bterm setIoType INOUT
         set bpin [odb::dbBPin_create $bterm]
-        foreach boxes $kept index [lsearch -all $piece *] {
-            if {[lindex $piece $index] != $p} continue
-            foreach box $boxes {
-                lassign $box layer x1 y1 x2 y2
-                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
-            }
+        foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
+            odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
         }
         $bpin setPlacementStatus FIRM
         incr kept_pieces
     }
     puts "ECO ROUTE $name keeps $count pieces"
 }
+close $anchors
+close $whole
 puts "ECO ROUTE [dict size $changed] nets to route, $kept_pieces kept pieces"
 
 # ROUTING

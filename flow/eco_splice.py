@@ -53,6 +53,55 @@ def held(statement):
     return False
 
 
+WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24}
+
+
+def inside(statement, box):
+    """True for a wire or patch that lies within the box on its layer."""
+    layer, x1, y1, x2, y2 = box
+    words = statement.replace("(", " ").replace(")", " ").split()
+    if words[0] != layer:
+        return False
+    numbers = []
+    for word in words[1:]:
+        if word == "*":
+            numbers.append(None)
+        elif re.match(r"^-?\d+$", word):
+            numbers.append(int(word))
+        elif word != "RECT":
+            return False
+    if "RECT" in words:
+        px, py, dx1, dy1, dx2, dy2 = numbers
+        rect = (px + dx1, py + dy1, px + dx2, py + dy2)
+    elif len(numbers) == 4:
+        ax, ay, bx, by = numbers
+        bx = ax if bx is None else bx
+        by = ay if by is None else by
+        half = WIDTH[layer] // 2
+        rect = (min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half)
+    else:
+        return False
+    return x1 <= rect[0] and y1 <= rect[1] and rect[2] <= x2 and rect[3] <= y2
+
+
+def lands(statement, kept):
+    """True for an M4 wire that a kept via above M4 lands on."""
+    words = statement.replace("(", " ").replace(")", " ").split()
+    if words[0] != "M4" or len(words) != 5 or "RECT" in words:
+        return False
+    ax, ay, bx, by = words[1:]
+    bx = ax if bx == "*" else bx
+    by = ay if by == "*" else by
+    ax, ay, bx, by = map(int, (ax, ay, bx, by))
+    for other in kept:
+        parts = other.replace("(", " ").replace(")", " ").split()
+        if parts[0] == "M4" and len(parts) == 4 and HELD_VIA.match(parts[3]):
+            x, y = int(parts[1]), int(parts[2])
+            if min(ax, bx) <= x <= max(ax, bx) and min(ay, by) <= y <= max(ay, by):
+                return True
+    return False
+
+
 def entry_text(head, statements):
     if not statements:
         return [head + " ;"]
@@ -62,7 +111,12 @@ def entry_text(head, statements):
     return lines
 
 
-def main(base_path, patched_path, routed_path, changed_path, grown_path, out_path):
+def main(base_path, patched_path, routed_path, changed_path, grown_path, anchors_path, whole_path, out_path):
+    whole = {line.strip() for line in open(whole_path) if line.strip()}
+    anchors = {}
+    for line in open(anchors_path):
+        name, layer, *corners = line.split()
+        anchors.setdefault(name, []).append((layer, *map(int, corners)))
     changed = [line.strip() for line in open(changed_path) if line.strip()]
     grown = {line.split("\t")[0] for line in open(grown_path) if line.strip()}
     base_lines, base_start, base_end, base, base_order = read_nets(base_path)
@@ -80,15 +134,23 @@ def main(base_path, patched_path, routed_path, changed_path, grown_path, out_pat
         kept = []
         if name in base:
             _, old = split_entry(base[name])
-            kept = [statement for statement in old if name in grown or held(statement)]
+            kept = [statement for statement in old if (name in grown and name not in whole) or held(statement)]
+            if name not in grown:
+                kept += [statement for statement in old if lands(statement, kept)]
+            if name in whole:
+                kept = []
             kept_total += len(kept)
 
-        # The router draws metal under the kept pieces, which stood in as the
-        # net's ports. The released statements replace that copy.
+        # The router draws metal under the kept pieces and the anchor
+        # segments, which stood in as the net's ports. The released
+        # statements replace that copy.
         drawn = [statement for statement in new if held(statement)]
         if drawn and not kept:
             raise SystemExit(f"the routing session put {name} on a held layer")
         new = [statement for statement in new if not held(statement)]
+        if name in anchors:
+            drawn += [statement for statement in new if any(inside(statement, box) for box in anchors[name])]
+            new = [statement for statement in new if not any(inside(statement, box) for box in anchors[name])]
         drawn_total += len(drawn)
         spliced[name] = entry_text(head, kept + new)
 

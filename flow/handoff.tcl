@@ -47,7 +47,7 @@ if {$corner eq "ss"} {
     write_verilog $handoff/rhodolite_occ.v
     # The abstract closes the bounding box, notch included, so a later step
     # clips it to the L and opens the notch pins' paths.
-    write_abstract_lef -bloat_occupied_layers $build/final/occ_box.lef
+    write_abstract_lef -bloat_occupied_layers [expr {[info exists ::env(HANDOFF_BOX)] ? $::env(HANDOFF_BOX) : "$build/final/occ_box.lef"}]
 }
 
 # The constraints handed over keep the block's driver.
