@@ -9,7 +9,7 @@ SATURATION_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top saturation_tb -
 
 saturation: eco-rtl
 	@mkdir -p $(SATURATION_DIR)
-	$(SATURATION_SIM) $(ECO_RTL_FILES) tb/fakeram_256x128.sv tb/fakeram_256x64.sv eco/saturation_tb.sv \
+	@$(SATURATION_SIM) $(ECO_RTL_FILES) tb/fakeram_256x128.sv tb/fakeram_256x64.sv eco/saturation_tb.sv \
 		> $(SATURATION_DIR)/saturation.log 2>&1 || { tail -30 $(SATURATION_DIR)/saturation.log; echo "SATURATION FAIL"; exit 1; }
 	@if ! grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/saturation.log || grep -q '^ERROR' $(SATURATION_DIR)/saturation.log; then \
 		grep -m 12 '^ERROR' $(SATURATION_DIR)/saturation.log; \
