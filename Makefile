@@ -280,7 +280,7 @@ eco: eco-base eco-synth
 			$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
 		$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
 		python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
-			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log && \
+			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/cut_shapes.txt $(ECO_DIR)/released_pins.txt $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log && \
 		$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_DIR)/final.log 2>&1 && \
 		$(call extract,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef) && \
 		$(call timing,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef,$(ECO_DIR)/timing/eco) && \

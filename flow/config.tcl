@@ -71,6 +71,7 @@ set spare_status_row {NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4
 set eco_counters {4 5 7 8}           ;# error counters that hold at all ones in release 1.3
 set eco_signal_layers M2-M4          ;# a metal-only fix keeps M5 and above as released
 set eco_cluster_order {7 5 8 4}      ;# least slack at bits 3 to 0 first, for the general cluster beside them
+set eco_cluster_reach 25.0           ;# um from a general cluster to its status row, beyond which a buffer drives the row
 set eco_true_bits {225}              ;# counter bits read after the adder's inverter, their QN having least slack
 
 # SCAN

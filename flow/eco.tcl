@@ -246,6 +246,20 @@ foreach counter $counters row $best {
         lappend used $low_group
     }
     lappend used $inverter $nor2
+
+    # a cluster far from the row drives the row through its buffer
+    if {[distance [mean [lmap cell [dict get $clusters $cluster] { centre [$block findInst $cell] }]] [dict get $row_centre $row]] > $eco_cluster_reach} {
+        set driver [lindex [lmap iterm [$ones getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+        set local [new_net eco_counter${counter}_ones0_local]
+        set gate [[$driver getInst] getName]
+        set pin [[$driver getMTerm] getName]
+        connect $gate $pin $local
+        set buffer [take_from [dict get $clusters $cluster] buf 1 $near_low_bit]
+        connect $buffer A $local
+        connect $buffer Y $ones
+        lappend used $buffer
+        lappend changed_nets $local
+    }
     lappend changed_nets [$block findNet ${cluster}_high] [$block findNet ${cluster}_low]
 
     # bits 3 to 0 start the adders' carry chains, so they stay in the cluster
@@ -335,6 +349,19 @@ foreach net $changed_nets {
             set pin
         }]]} {
         foreach pin [dict get $base_pins [$net getName]] { puts $file "[$net getName]\t$pin" }
+    }
+}
+close $file
+
+# Pins that left a net, with their place, for the wiring that reached them.
+set file [open $out/lost_pins.txt w]
+foreach net $changed_nets {
+    if {![dict exists $base_pins [$net getName]]} continue
+    foreach pin [dict get $base_pins [$net getName]] {
+        if {$pin in [pins_of $net]} continue
+        lassign [split $pin /] inst_name pin_name
+        set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+        puts $file "[$net getName]\t$pin\t[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
 }
 close $file

@@ -26,6 +26,14 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+set lost {}
+set file [open $out/lost_pins.txt]
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name pin box
+    if {$name ne ""} { dict lappend lost $name [list [$tech findLayer M1] {*}$box] }
+}
+close $file
+
 set top_free [[$tech findLayer [lindex [split $eco_signal_layers -] 1]] getRoutingLevel]
 proc held_layer {layer} {
     expr {[$layer getRoutingLevel] > $::top_free || ([$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > $::top_free)}
@@ -94,9 +102,47 @@ proc overlaps {a b} {
     expr {$la eq $lb && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
 }
 
+# Pins are reached on M1 or, on some cells, on M2 straight over them.
+proc on_pin {a pin} {
+    lassign $a layer
+    if {[$layer getName] ni {M1 M2}} { return 0 }
+    overlaps [lreplace $a 0 0 [lindex $pin 0]] $pin
+}
+
+# True when the shapes left by the cut join every terminal shape.
+proc joined {kept cut terminals} {
+    if {[llength $terminals] <= 1} { return 1 }
+    set seen [list [lindex $terminals 0]]
+    set queue $seen
+    while {[llength $queue]} {
+        set i [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        for {set j 0} {$j < [llength $kept]} {incr j} {
+            if {[lindex $cut $j] || $j in $seen} continue
+            set touch 0
+            foreach a [lindex $kept $i] {
+                foreach b [lindex $kept $j] {
+                    if {[overlaps $a $b]} { set touch 1; break }
+                }
+                if {$touch} break
+            }
+            if {$touch} {
+                lappend seen $j
+                lappend queue $j
+            }
+        }
+    }
+    foreach terminal $terminals {
+        if {$terminal ni $seen} { return 0 }
+    }
+    return 1
+}
+
 set kept_pieces 0
 set anchors [open $out/anchors.txt w]
 set whole [open $out/whole_nets.txt w]
+set cuts [open $out/cut_shapes.txt w]
+set released_file [open $out/released_pins.txt w]
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     set wire [$net getWire]
@@ -121,28 +167,108 @@ foreach name [dict keys $changed] {
         continue
     }
 
-    # On a net that lost pins, M4 wiring that lands on a kept via stays too,
-    # so that the via's landing keeps its area.
-    if {![dict exists $grown $name]} {
-        foreach shape $shapes {
-            set boxes [lindex $shape 1]
-            if {$boxes in $kept || [lindex $shape 0] ne "segment"} continue
-            lassign [lindex $boxes 0] layer
-            if {[$layer getRoutingLevel] != $top_free} continue
-            foreach other $kept {
-                foreach a $other {
-                    if {[overlaps [lindex $boxes 0] $a]} { lappend kept $boxes; break }
+    # A net that lost pins and has wiring above M4 keeps all of its wiring
+    # except the shapes on the lost pins, and is then treated as grown.
+    if {![dict exists $grown $name] && $any_high && [dict exists $lost $name]} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [$tech findLayer M1] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set kept [lmap shape $shapes { lindex $shape 1 }]
+        set cut [lmap boxes $kept {
+            set on_lost 0
+            foreach box $boxes {
+                foreach pin [dict get $lost $name] {
+                    if {[on_pin $box $pin]} { set on_lost 1 }
                 }
-                if {[lindex $kept end] eq $boxes} break
+            }
+            set on_lost
+        }]
+
+        # Then every wire below M5 that joins nothing but the lost pins goes,
+        # so that the remaining pins and the kept wiring above M4 stay joined.
+        # The M4 wires that a kept via lands on stay, for the landing's area.
+        set terminals {}
+        set protected {}
+        for {set i 0} {$i < [llength $kept]} {incr i} {
+            set boxes [lindex $kept $i]
+            set high 0
+            foreach box $boxes {
+                if {[held_layer [lindex $box 0]]} { set high 1 }
+            }
+            set on_pin 0
+            foreach a $boxes {
+                foreach pin $pins {
+                    if {[on_pin $a $pin]} { set on_pin 1 }
+                }
+            }
+            if {($high || $on_pin) && ![lindex $cut $i]} {
+                lappend terminals $i
+                lappend protected $i
             }
         }
+        foreach i [lsearch -all $kept *] {
+            if {$i in $protected || [llength [lindex $kept $i]] != 1} continue
+            if {[[lindex $kept $i 0 0] getRoutingLevel] != $top_free} continue
+            foreach j $protected {
+                foreach b [lindex $kept $j] {
+                    if {[overlaps [lindex $kept $i 0] $b]} { lappend protected $i; break }
+                }
+                if {[lindex $protected end] == $i} break
+            }
+        }
+        # the cut grows from the lost pins, one touching shape at a time
+        set blocked {}
+        set changed_cut 1
+        while {$changed_cut} {
+            set changed_cut 0
+            for {set i 0} {$i < [llength $kept]} {incr i} {
+                if {[lindex $cut $i] || $i in $protected || $i in $blocked} continue
+                set beside 0
+                for {set j 0} {$j < [llength $kept] && !$beside} {incr j} {
+                    if {![lindex $cut $j]} continue
+                    foreach a [lindex $kept $i] {
+                        foreach b [lindex $kept $j] {
+                            if {[overlaps $a $b]} { set beside 1 }
+                        }
+                    }
+                }
+                if {!$beside} continue
+                lset cut $i 1
+                if {[joined $kept $cut $terminals]} {
+                    set changed_cut 1
+                } else {
+                    lset cut $i 0
+                    lappend blocked $i
+                }
+            }
+        }
+        set remaining {}
+        foreach boxes $kept removed $cut {
+            if {!$removed} {
+                lappend remaining $boxes
+                continue
+            }
+            foreach box $boxes {
+                lassign $box layer x1 y1 x2 y2
+                puts $cuts "$name [$layer getName] $x1 $y1 $x2 $y2"
+            }
+        }
+        set kept $remaining
+        set released {}
+        foreach iterm [$net getITerms] { lappend released "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        dict set grown $name [lmap pin $released {
+            if {[string match spare_* $pin]} continue
+            set pin
+        }]
     }
     odb::dbWire_destroy $wire
     if {![llength $kept]} continue
     foreach shape $kept {
         foreach box $shape {
             lassign $box layer x1 y1 x2 y2
-            if {[$layer getType] eq "ROUTING" && ![held_layer $layer]} { puts $anchors "$name [$layer getName] $x1 $y1 $x2 $y2" }
+            if {[$layer getType] eq "ROUTING"} { puts $anchors "$name [$layer getName] $x1 $y1 $x2 $y2" }
         }
     }
 
@@ -152,7 +278,10 @@ foreach name [dict keys $changed] {
     # router adds one branch for them.
     if {[dict exists $grown $name]} {
         foreach iterm [$net getITerms] {
-            if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in [dict get $grown $name]} { $iterm disconnect }
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$pin ni [dict get $grown $name]} continue
+            puts $released_file "$name\t$pin"
+            $iterm disconnect
         }
         set x 0.0
         set y 0.0
@@ -241,10 +370,13 @@ foreach name [dict keys $changed] {
 }
 close $anchors
 close $whole
+close $cuts
+close $released_file
 puts "ECO ROUTE [dict size $changed] nets to route, $kept_pieces kept pieces"
 
 # ROUTING
 set_routing_layers -signal $eco_signal_layers
 global_route -allow_congestion -verbose
-detailed_route -verbose 1
+detailed_route -verbose 1 -output_drc $out/route_drc.rpt
+
 write_def $out/2_routed_nets.def

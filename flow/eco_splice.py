@@ -84,22 +84,47 @@ def inside(statement, box):
     return x1 <= rect[0] and y1 <= rect[1] and rect[2] <= x2 and rect[3] <= y2
 
 
-def lands(statement, kept):
-    """True for an M4 wire that a kept via above M4 lands on."""
+def on_cut(statement, box):
+    """True for a via placed in, a wire lying in, or a patch touching a shape
+    cut off a lost pin."""
     words = statement.replace("(", " ").replace(")", " ").split()
-    if words[0] != "M4" or len(words) != 5 or "RECT" in words:
+    layer, x1, y1, x2, y2 = box
+    if words[0] != layer:
         return False
-    ax, ay, bx, by = words[1:]
-    bx = ax if bx == "*" else bx
-    by = ay if by == "*" else by
-    ax, ay, bx, by = map(int, (ax, ay, bx, by))
-    for other in kept:
-        parts = other.replace("(", " ").replace(")", " ").split()
-        if parts[0] == "M4" and len(parts) == 4 and HELD_VIA.match(parts[3]):
-            x, y = int(parts[1]), int(parts[2])
-            if min(ax, bx) <= x <= max(ax, bx) and min(ay, by) <= y <= max(ay, by):
-                return True
-    return False
+    if "RECT" in words:
+        px, py, dx1, dy1, dx2, dy2 = map(int, words[1:3] + words[4:8])
+        return px + dx1 <= x2 and x1 <= px + dx2 and py + dy1 <= y2 and y1 <= py + dy2
+    if len(words) == 4:
+        x, y = int(words[1]), int(words[2])
+        return x1 <= x <= x2 and y1 <= y <= y2
+    return inside(statement, box)
+
+
+def route_faults(report_path, changed, grown_pins, anchors):
+    """Violations that the router left on a changed net. The session itself
+    makes two kinds that the splice does not keep: a kept shape split into
+    boxes can be short of minimum area alone, and a released pin, taken off
+    its net there, touches that net's kept wiring."""
+    text = open(report_path).read()
+    faults = []
+    for kind, sources, box in re.findall(r"violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)", text):
+        nets = [source[4:] for source in sources.split() if source.startswith("net:")]
+        pins = [source[6:] for source in sources.split() if source.startswith("iterm:")]
+        mine = [net for net in nets if net in changed]
+        if not mine:
+            continue
+        if len(nets) == 1 and pins and all(pin in grown_pins.get(nets[0], set()) for pin in pins):
+            continue
+        if len(nets) == 1 and not pins and len(sources.split()) == 1:
+            match = re.match(r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", box)
+            x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups()[:4])
+            layer = match.group(5)
+            points = [(x1 + 1, y1 + 1), (x1 + 1, y2 - 1), (x2 - 1, y1 + 1), (x2 - 1, y2 - 1), ((x1 + x2) // 2, (y1 + y2) // 2)]
+            boxes = [kept for kept in anchors.get(nets[0], []) if kept[0] == layer]
+            if all(any(b[1] <= x <= b[3] and b[2] <= y <= b[4] for b in boxes) for x, y in points):
+                continue
+        faults.append(f"{kind}: {sources} at {box}")
+    return faults
 
 
 def entry_text(head, statements):
@@ -111,7 +136,11 @@ def entry_text(head, statements):
     return lines
 
 
-def main(base_path, patched_path, routed_path, changed_path, grown_path, anchors_path, whole_path, out_path):
+def main(base_path, patched_path, routed_path, changed_path, grown_path, anchors_path, whole_path, cuts_path, released_path, report_path, out_path):
+    cuts = {}
+    for line in open(cuts_path):
+        name, layer, *corners = line.split()
+        cuts.setdefault(name, []).append((layer, *map(int, corners)))
     whole = {line.strip() for line in open(whole_path) if line.strip()}
     anchors = {}
     for line in open(anchors_path):
@@ -119,9 +148,20 @@ def main(base_path, patched_path, routed_path, changed_path, grown_path, anchors
         anchors.setdefault(name, []).append((layer, *map(int, corners)))
     changed = [line.strip() for line in open(changed_path) if line.strip()]
     grown = {line.split("\t")[0] for line in open(grown_path) if line.strip()}
+    grown_pins = {}
+    for line in open(released_path):
+        if line.strip():
+            name, pin = line.rstrip("\n").split("\t")
+            grown_pins.setdefault(name, set()).add(pin)
     base_lines, base_start, base_end, base, base_order = read_nets(base_path)
     _, _, _, patched, patched_order = read_nets(patched_path)
     _, _, _, routed, _ = read_nets(routed_path)
+
+    faults = route_faults(report_path, set(changed), grown_pins, anchors)
+    for fault in faults[:20]:
+        print(f"ROUTE FAULT {fault}")
+    if faults:
+        raise SystemExit(f"the router left {len(faults)} violations on changed nets")
 
     spliced = {}
     kept_total = 0
@@ -134,11 +174,14 @@ def main(base_path, patched_path, routed_path, changed_path, grown_path, anchors
         kept = []
         if name in base:
             _, old = split_entry(base[name])
-            kept = [statement for statement in old if (name in grown and name not in whole) or held(statement)]
-            if name not in grown:
-                kept += [statement for statement in old if lands(statement, kept)]
             if name in whole:
                 kept = []
+            elif name in grown:
+                kept = old
+            elif name in cuts:
+                kept = [statement for statement in old if held(statement) or not any(on_cut(statement, box) for box in cuts[name])]
+            else:
+                kept = [statement for statement in old if held(statement)]
             kept_total += len(kept)
 
         # The router draws metal under the kept pieces and the anchor
