@@ -319,7 +319,7 @@ eco-handoff: eco
 eco-checks: eco eco-handoff
 	@mkdir -p $(ECO_DIR)/cases
 	python3 scripts/check_eco.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
-	sh tests/cases/eco_moved_scan_pin.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
+	sh tests/cases/eco_bad_change.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
 	$(MAKE) --no-print-directory check-spares-eco
 	$(MAKE) --no-print-directory check-spares-case SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SPARES_CASE_DEF=$(ECO_DIR)/occ_eco.def
 	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(ECO_DIR)/occ_eco.v SCAN_DIR=$(ECO_DIR)/scan

@@ -5,6 +5,7 @@ sys.path.insert(0, "flow")
 from eco_splice import read_nets  # noqa: E402
 
 PIN = re.compile(r"\( (\S+) (\S+) \)")
+OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "H", "L"}
 
 
 def connections(entry):
@@ -44,6 +45,17 @@ def main(base_path, eco_path, counters):
         allowed = inst.startswith("spare_") or (name == "D" and re.sub(r"\$.*", "", inst) in allowed_flops)
         if not allowed:
             failures.append(f"{inst}/{name} moved from {before} to {after}")
+
+    # A spare drives only a net of the patch, and each such net has one driver.
+    for inst, name in moved:
+        if inst.startswith("spare_") and name in OUTPUTS and eco_pins.get((inst, name)) is not None \
+                and not eco_pins[(inst, name)].startswith("eco_"):
+            failures.append(f"{inst}/{name} drives {eco_pins[(inst, name)]}, which is not a net of the patch")
+    for name in eco_order:
+        if name.startswith("eco_"):
+            drivers = [pin for pin in connections(eco[name]) if pin[1] in OUTPUTS]
+            if len(drivers) != 1:
+                failures.append(f"net {name} has {len(drivers)} drivers")
 
     # A net whose entry changed must have gained or lost a pin.
     touched = {net for pin in moved for net in (base_pins.get(pin), eco_pins.get(pin)) if net}
