@@ -8,6 +8,8 @@ The second round reported cases C1 to C6, which we settled in the specification 
 Rows M1 to M3 come from the protocol models and the first sign-off runs, which changed the architecture after the plan was fixed.
 Release 1.1 (SRAM clock gating, early SRAM clocks, scan order after the tree and hold cells) was reviewed as a plan, findings P1 to P4, and then as a change, before its release layout, by a reviewer who had no part in it and who worked concrete cases against the specification, the RTL, the constraints and a trial layout; the second review's findings are rows Q1 onwards.
 Release 1.2 (spare cells, the tree rebuilt with them, and an attempt at an early SRAM branch) was reviewed as a plan, findings S1 to S8, and then, before its layout, by a reviewer who had no part in it and who worked concrete cases on release 1.1's layout; those findings are rows T1 to T10.
+Release 1.3 (the four error counters stop at all ones, as a metal-only change on release 1.2's layout) was reviewed as a change before the ECO, by a reviewer who had no part in it and who worked concrete cases on release 1.2's layout; those findings are rows E1 to E9.
+The look-ahead form that E1 led to, and the ECO built on it, were reviewed again in the same way, findings F1 onwards.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -260,3 +262,49 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - minor
      - Done in the placement stamp, recovery, the re-stitch and ``own-checks``.
      - ``make own-checks`` in run r20
+   * - E1
+     - With the all-ones test at the adder's input, three gates and up to 44 um of wire stand ahead of each 32-bit carry chain: setup at SS would be -79 to -212 ps on the four counters, and no spare can be resized.
+     - serious
+     - The event is dropped ahead of the increment register when the count after this cycle's increment is all ones, so the adders are unchanged. Bits 3 to 0 meet in the general cluster beside them; bit 0, and bit 1 of ``DEPTH_FRAMING``, are read after the adder's own inverter.
+     - Run r21: setup at SS +15.2 ps (release 1.2's worst path), hold at FF +12.1 ps; sign-off ``slack`` on the ECO layout
+   * - E2
+     - A framing counter held at 0xFFFFFFFF no longer changes, so the framing interrupt is not raised again after firmware clears it.
+     - serious
+     - Kept, because the change request names both framing counters. The specification and the interface notes state the outcome; the other framing counter still raises the interrupt.
+     - ``make saturation`` (interrupt once at the maximum, never while held)
+   * - E3
+     - The adder-side patch gated only bit 0 of a five-bit addend whose bits 4 to 1 are flops with D tied low, so it differed from the RTL from a state that scan can load.
+     - serious
+     - The look-ahead gates only the event into bit 0 of the increment register, in the RTL and in the netlist alike.
+     - Sign-off ``equiv`` of the ECO netlist against the synthesis of the patched RTL (run r21)
+   * - E4
+     - Six changed nets have wiring on M5 to M7, so routing them anew on M1 to M4 changes the frozen masks.
+     - serious
+     - Changed nets keep their wiring above M4, and nets that only gained pins keep all of it; the router adds branches on M2 to M4.
+     - Sign-off ``frozen`` with M5 to M9 and V4 to V8 held (run r21)
+   * - E5
+     - A scan input moved onto a net of the patch passes equivalence (scan_en = 0), the frozen check and a random flush.
+     - moderate
+     - ``scripts/check_eco.py`` allows pin moves only on spares and on the increment registers' D, and a rewired net only where a pin moved.
+     - ``make eco-checks`` and ``ci-eco``, with the planted moved scan input
+   * - E6
+     - A used-spares list in the base flow would fail the release 1.2 spare check on every used spare.
+     - moderate
+     - The ECO writes its own list; the ECO spare check reads it against the released layout.
+     - ``make check-spares-eco`` and its planted case
+   * - E7
+     - A load in the wrong phase or with an increment bit set makes the netlist saturation check vacuous or wrongly failing.
+     - moderate
+     - Each round reads the loaded values back before its functional cycles, loads the increment bits as zero and covers two events in a row. The RTL and the ECO netlist each have a planted failure.
+     - ``make saturation-netlist``, ``saturation-netlist-case`` (release 1.2), ``saturation-netlist-eco-case``; sign-off fault ``counter_wraps_again``
+   * - E8
+     - Mutants drawn in the hold condition survive the locked bench, which cannot reach the maximum.
+     - moderate
+     - Recorded; the own saturation checks catch them.
+     - Run record r21 (mutant table); sign-off ``mutants`` on the patched RTL
+   * - E9
+     - The reference model still wraps the four counters.
+     - minor
+     - The model's counter rule for release 1.3 is a patch with its tests.
+     - ``make eco-model`` in CI
+

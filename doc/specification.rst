@@ -518,7 +518,9 @@ Two events in a row from 0xFFFFFFFE give 0xFFFFFFFF: the first is registered, an
 The second event is the one that arrives in the cycle in which the count reaches 0xFFFFFFFF, and every later event is dropped because bit 0 of the count is then 1.
 
 In functional use the count never holds all ones while its increment register holds an event, because that event would have been dropped.
-Only scan shift can leave that state, and from it the count wraps once to 0 and then counts again, holding at the next 0xFFFFFFFF.
+Bits 4 to 1 of an error counter's increment register are always 0 in functional use, because the event is a single bit.
+Only scan shift can leave either state, and the look-ahead tests bit 0 alone.
+From all ones with an event registered the count wraps once to 0, and with bits 4 to 1 loaded the increment is added as loaded (0xFFFFFFFE plus 2 gives 0), after which the count counts again and holds at the next 0xFFFFFFFF.
 The core reset clears both registers, and it is one of the two resets that must follow scan shift (see `After scan shift`_).
 
 The framing interrupt comes from a change of a framing counter in the snapshot.
