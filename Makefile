@@ -269,7 +269,7 @@ eco-synth: eco-rtl
 # then extraction, timing in every mode and corner, netlist and GDS.
 ECO_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(ECO_DIR)/synth/occ.v ECO_DIR=$(ECO_DIR)
 ECO_INPUTS := $(ECO_BASE_DEF) rtl/occ_status.sv eco/occ_status.patch $(FLOW_COMMON) flow/eco_compare.tcl flow/eco.tcl \
-	flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl flow/gds_merge.py
+	flow/eco_route.tcl flow/eco_splice.py flow/eco_check.tcl flow/eco_keepouts.py flow/eco_final.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl flow/gds_merge.py
 
 eco: eco-base eco-synth
 	$(call hashed,$(ECO_DIR)/eco.stamp,$(ECO_INPUTS),\
@@ -278,9 +278,16 @@ eco: eco-base eco-synth
 			yosys -q -c flow/eco_compare.tcl > $(ECO_DIR)/compare.log 2>&1 || { tail -5 $(ECO_DIR)/compare.log; exit 1; }; \
 		$(ECO_ENV) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
 			$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
-		$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
-		python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
-			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/cut_shapes.txt $(ECO_DIR)/released_pins.txt $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log && \
+		rm -f $(ECO_DIR)/keepouts.txt; \
+		for round in 1 2 3 4; do \
+			test $$round -le 3 || { echo "ECO: rule violations on changed nets after 3 rounds"; exit 1; }; \
+			$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
+			python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
+				$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/cut_shapes.txt \
+				$(ECO_DIR)/released_pins.txt $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log || { tail -20 $(ECO_DIR)/splice.log; exit 1; }; \
+			$(ECO_ENV) $(LAYOUT) flow/eco_check.tcl > $(ECO_DIR)/check.log 2>&1 || { tail -20 $(ECO_DIR)/check.log; exit 1; }; \
+			python3 flow/eco_keepouts.py $(ECO_DIR)/check_drc.rpt $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/keepouts.txt > $(ECO_DIR)/check_round$$round.log && break; \
+		done; \
 		$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_DIR)/final.log 2>&1 && \
 		$(call extract,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef) && \
 		$(call timing,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef,$(ECO_DIR)/timing/eco) && \
@@ -289,6 +296,7 @@ eco: eco-base eco-synth
 	@grep -h '^ECO' $(ECO_DIR)/eco.log | grep -v ': increment'
 	@grep -h '^ECO ROUTE [0-9]' $(ECO_DIR)/route.log
 	@cat $(ECO_DIR)/splice.log
+	@tail -qn1 $(ECO_DIR)/check_round*.log
 	@grep -h '^TIMING\|^PORTS\|^SRAM CLOCK PASS\|^SRAM CLOCK FAIL' $(ECO_DIR)/timing/eco_*.log
 
 # Views of release 1.3 for chip integration, as release 1.2's are written.

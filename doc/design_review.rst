@@ -307,4 +307,39 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - minor
      - The model's counter rule for release 1.3 is a patch with its tests.
      - ``make eco-model`` in CI
+   * - F1
+     - Event nets that lost the increment register's D keep a dead branch of their released wiring above M4, whose via landings on M4 fall short of minimum area once the M4 patches are dropped.
+     - serious
+     - Such a net keeps all its wiring except the branch to the lost pin, cut back to the junction one shape at a time, so the landings keep their M4 wires and patches.
+     - Sign-off ``routing`` on the ECO layout (run r21)
+   * - F2
+     - A new event wire broke end-of-line spacing to a clock net's line end, while the router's own count was hidden among the held nets' split shapes.
+     - serious
+     - The ECO stage reads the router's report and stops on any violation on a changed net, apart from the two kinds that its session makes itself.
+     - ``make eco`` (stage fails on a router violation); sign-off ``routing`` and ``drc``
+   * - F3
+     - A NOR4xp25 beside bit 0 of ``OVERLAY_FRAMING`` drove 39 um to its status row, and the NAND4 input there reached 324.7 ps against the 320 ps slew limit.
+     - serious
+     - A general cluster more than 25 um from its row drives it through the cluster's buffer.
+     - Sign-off ``electrical`` on the ECO layout (run r21)
+   * - F4
+     - Make echoed the saturation run's recipe, whose failure branch names ``SATURATION FAIL``, so the planted fault's verdict string appeared on a clean run too.
+     - moderate
+     - The simulator line is silent, so only the bench's verdict can print the string.
+     - Sign-off ``faults`` on the release 1.3 configuration
+   * - F5
+     - The ECO check passed a spare inverter added as a second driver of an event net.
+     - minor
+     - A spare output may drive only a net of the patch, and each such net has one driver.
+     - ``tests/cases/eco_bad_change.sh`` in ``make eco-checks`` and ``ci-eco``
+   * - F6
+     - The specification named only all ones with an event registered as a scan-only state; bits 4 to 1 of the increment, loaded by scan, are added unsaturated.
+     - minor
+     - The specification states both scan-only states and that the core reset after shift clears them.
+     - *Rhodolite-OCC specification*, section Status counters
+   * - F7
+     - The planted fault ``alpha_marks_no_reset`` was reported as not caught on both sign-off configurations.
+     - moderate
+     - See the run record of run r21 for its verdict on this build.
+     - Sign-off ``faults``
 

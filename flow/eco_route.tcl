@@ -374,6 +374,18 @@ close $cuts
 close $released_file
 puts "ECO ROUTE [dict size $changed] nets to route, $kept_pieces kept pieces"
 
+# KEEP-OUTS
+# Places where an earlier round's wiring broke a rule next to held wiring,
+# which the router does not see there, are blocked for this round.
+if {[file exists $out/keepouts.txt]} {
+    set file [open $out/keepouts.txt]
+    while {[gets $file line] >= 0} {
+        lassign $line layer x1 y1 x2 y2
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+    close $file
+}
+
 # ROUTING
 set_routing_layers -signal $eco_signal_layers
 global_route -allow_congestion -verbose

@@ -116,7 +116,9 @@ def route_faults(report_path, changed, grown_pins, anchors):
         if len(nets) == 1 and pins and all(pin in grown_pins.get(nets[0], set()) for pin in pins):
             continue
         if len(nets) == 1 and not pins and len(sources.split()) == 1:
-            match = re.match(r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)", box)
+            match = re.match(r"\(\s*([\d.]+), ([\d.]+)\s*\) - \(\s*([\d.]+), ([\d.]+)\s*\) on Layer (\S+)", box)
+            if not match:
+                raise SystemExit(f"unparsed violation place: {box}")
             x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups()[:4])
             layer = match.group(5)
             points = [(x1 + 1, y1 + 1), (x1 + 1, y2 - 1), (x2 - 1, y1 + 1), (x2 - 1, y2 - 1), ((x1 + x2) // 2, (y1 + y2) // 2)]
