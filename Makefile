@@ -42,7 +42,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all eco-rtl eco-model eco-base eco-synth eco eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -338,12 +338,24 @@ eco-checks: eco eco-handoff
 		-rd tech=$(TECH_LEF) -rd gds=$(ECO_HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py
 	sh scripts/timing_target.sh $(ECO_DIR)/timing/eco
 	VT_INPUT=$(ECO_DIR)/occ_eco.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
+	$(MAKE) --no-print-directory eco-paths eco-picture
 
 check-spares-eco: eco
 	SPARES_DEF=$(ECO_DIR)/occ_eco.def SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SETTINGS=flow/config.tcl \
 		openroad -no_init -no_splash -exit scripts/check_spares.tcl > $(ECO_DIR)/spares.log 2>&1 || { grep -E '^(FAIL|SPARE)' $(ECO_DIR)/spares.log | head -20; tail -3 $(ECO_DIR)/spares.log; exit 1; }
 	@grep '^SPARES' $(ECO_DIR)/spares.log | tail -1
 	@grep '^SPARE CHECK' $(ECO_DIR)/spares.log
+
+# The change over the released layout: new wiring by layer and the spares used.
+eco-picture: eco
+	python3 scripts/eco_picture.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def $(ECO_DIR)/spares_used.txt $(ECO_DIR)/eco_small.png
+
+# Slack of the paths that the change added, at SS and at FF, in functional mode.
+eco-paths: eco
+	@for corner in slow fast; do \
+		PATHS_CORNER=$$corner $(ECO_ENV) $(LAYOUT) scripts/eco_paths.tcl > $(ECO_DIR)/paths_$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/paths_$$corner.log; exit 1; }; \
+		grep '^ECO PATH' $(ECO_DIR)/paths_$$corner.log; \
+	done
 
 # The reference model's counter rule of release 1.3, as a patch on a copy of
 # model/, with its unit test.
