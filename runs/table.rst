@@ -241,3 +241,33 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,709
      - 39,933
+   * - r21a
+     - e370bde
+     - release 1.3 ECO: look-ahead on spares, all groups in the status group (own timing)
+     - -28.5
+     - -64.9
+     - 12.1
+     - 0
+     - not run
+     - 6,709
+     - 39,933
+   * - r21b
+     - 871fba9
+     - release 1.3 ECO: bits 3 to 0 beside the counters, bit 0 and one bit 1 after the adder's inverters (sign-off: routing and DRC FAIL on M4 line ends, 28 other checks PASS)
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 2 (M4.S.2)
+     - 6,709
+     - 39,933
+   * - r21
+     - df2b31d
+     - release 1.3 ECO: branches cut back to their junctions, a second routing round around the router's check (SIGNOFF PASS, 30 checks, --record)
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,709
+     - 39,933
