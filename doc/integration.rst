@@ -8,6 +8,20 @@ Release 1.2 is commit 837a4db, and every view and figure below comes from its re
 Release 1.2 keeps release 1.1's outline, pins, clocks, modes and function and adds 1,465 spare cells for metal-only fixes, which drive nothing. The clock tree was rebuilt with the spare flops as sinks, so the mean clock arrival, the port margins, the power, the scan chain membership and the Vt counts below changed with it. Release 1.1 is commit 2b0fc38, run r18.
 Release 1.0 (commit 4e41682, run r15) has the same outline, pins, clocks, modes and function; release 1.1 gates the SRAM clocks, schedules the SRAM clock pins ahead of the registers, and orders the scan chains after the clock tree, and the mean clock arrival, the port margins, the power, the scan chain membership and the Vt counts below changed with it.
 
+Release 1.3
+===========
+
+Release 1.3 is a metal-only change of release 1.2, built by ``make eco`` on release 1.2's committed final layout, and ``make eco-handoff`` writes its views to ``build/eco/handoff/`` under the same names as the views below.
+Its cells, places, pins, outline, clocks, scan chains and wiring on M5 and above are release 1.2's, so the abstract, the pin table, the power grid and the clock arrivals below hold for both releases.
+The masks that change are M1 to M4 with the vias V1 to V3.
+Its timing figures equal release 1.2's to 0.1 ps, its power is 35.29 mW against 35.29 mW, and the figures below are release 1.2's (``runs/r21_eco.rst``).
+
+What the SoC's firmware sees change:
+
+* ``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING`` stop at 0xFFFFFFFF and hold there until a core reset. The other six counters wrap as before.
+* A framing counter held at 0xFFFFFFFF no longer changes, so further framing errors of that stream do not set ``IRQ_STATUS`` bit 3 again until a core reset. Firmware that needs to see framing errors after the maximum must read the counters or reset the core.
+* ``ID`` reads 0x4F43_0001 in both releases, so software can tell them apart only by an error counter that stops at its maximum.
+
 Views
 =====
 
