@@ -14,7 +14,8 @@ Release 1.3
 Release 1.3 is a metal-only change of release 1.2, built by ``make eco`` on release 1.2's committed final layout, and ``make eco-handoff`` writes its views to ``build/eco/handoff/`` under the same names as the views below.
 Its cells, places, pins, outline, clocks, scan chains and wiring on M5 and above are release 1.2's, so the abstract, the pin table, the power grid and the clock arrivals below hold for both releases.
 The masks that change are M1 to M4 with the vias V1 to V3.
-Its timing figures equal release 1.2's to 0.1 ps, its power is 35.29 mW against 35.29 mW, and the figures below are release 1.2's (``runs/r21_eco.rst``).
+Its register timing equals release 1.2's to 0.1 ps and its power is 35.29 mW. Its port slacks, in ``build/eco/handoff/port_slack.txt``, moved by up to 7.6 ps, the worst being +51.1 ps of setup at SS on the depth output and +13.2 ps of hold at FF on the scan input, all within the budgets below.
+The figures below are release 1.2's; release 1.3's come from its release build, run r22 of commit df2b31d (``runs/r22_release.rst``).
 
 What the SoC's firmware sees change:
 

@@ -271,3 +271,14 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,709
      - 39,933
+   * - r22
+     - df2b31d
+     - release 1.3: clean checkout, make signoff (both releases) and --release of occ_eco (SIGNOFF PASS, 30 and 31 checks)
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,709
+     - 39,933
+
