@@ -10,3 +10,6 @@ EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 export LAYOUT_HOOK := tools/layout_hook.tcl
+
+# Versions that a rebuilt release is held to, one line a tool.
+TOOL_VERSIONS = { gatesyn --version | awk '{print "synthesis", $$2, $$3}'; laypnr --version | awk '{print "layout", $$2, $$3}'; }
