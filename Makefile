@@ -42,7 +42,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff release-base signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -127,7 +127,7 @@ handoff: final
 # The sign-off command, then the project's own checks of what it does not
 # measure, for release 1.2's layout and then for release 1.3's metal-only
 # change. All run even when one fails, and any failure fails.
-signoff: final handoff eco eco-handoff
+signoff: final handoff release-1.3
 	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
@@ -224,16 +224,74 @@ check-spares-case: final
 spare-picture: final
 	python3 scripts/spare_picture.py $(FLOW_DIR)/final/occ_final.def $(FLOW_DIR)/spares_small.png
 
-# The final layout kept as the base of metal-only fixes, compressed without
-# a time stamp so that the same layout gives the same file, with digests.
-RELEASE_BASE := release/occ_1.2_final.def.gz
+# RELEASES REBUILT FROM THEIR COMMITS
+# No routed database is kept in the repository. Release 1.2's final layout,
+# the start of every metal-only fix, is built again from its own commit,
+# exported from the history, at the thread count that it was released at
+# whatever THREADS says, and must give its released digest. Release 1.3's
+# change then runs on it with the files of ECO_COMMIT, exported the same way,
+# and must give run r22's digest. The tool versions and the sign-off helper
+# that the constraints source are checked first.
+RELEASES_DIR := build/releases
+BASE_RECORD := release/occ_1.2_build.txt
+BASE_COMMIT := $(shell sed -n 's/^commit //p' $(BASE_RECORD))
+RELEASE_THREADS := $(shell sed -n 's/^threads //p' $(BASE_RECORD))
+BASE_DIR := $(RELEASES_DIR)/1.2
+BASE_DEF := $(BASE_DIR)/src/build/flow/final/occ_final.def
+RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE"
 
-release-base: final
-	@mkdir -p release
-	gzip -9 -n -c $(FLOW_DIR)/final/occ_final.def > $(RELEASE_BASE)
-	cd release && sha256sum occ_1.2_final.def.gz > occ_1.2_final.sha256 && \
-		gzip -dc occ_1.2_final.def.gz | sha256sum | sed 's/-$$/occ_1.2_final.def/' >> occ_1.2_final.sha256
-	@cat release/occ_1.2_final.sha256
+# $(call digest,name,file,record): the file's digest against the record's first word.
+digest = wanted=$$(cut -d' ' -f1 $(3)); found=$$(sha256sum < $(2) | cut -d' ' -f1); \
+	if [ "$$found" != "$$wanted" ]; then \
+		echo "$(1) FAIL: $(2) has digest $$found, the release has $$wanted; the release can no longer be reproduced, so the next fix starts from a new base release"; exit 1; fi; \
+	echo "$(1) PASS: $(2) has the released digest $$(echo $$wanted | cut -c1-8)...$$(echo $$wanted | cut -c57-64)"
+
+release-check:
+	@mkdir -p $(RELEASES_DIR)
+	@$(TOOL_VERSIONS) > $(RELEASES_DIR)/versions.txt
+	@sh scripts/release_check.sh $(BASE_RECORD) $(RELEASE_THREADS) $(RELEASES_DIR)/versions.txt .
+
+base-1.2: release-check
+	$(call hashed,$(BASE_DIR)/base.stamp,$(BASE_RECORD) release/occ_1.2_final.sha256 $(RELEASES_DIR)/versions.txt,\
+		rm -rf $(BASE_DIR)/src && mkdir -p $(BASE_DIR)/src && \
+		git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src && \
+		echo "release 1.2: commit $(BASE_COMMIT) at $(RELEASE_THREADS) threads in $(BASE_DIR)/src" && \
+		{ ( cd $(BASE_DIR)/src && $(RELEASE_ENV) make final THREADS=$(RELEASE_THREADS) ) > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }; })
+	@grep 'occ_1.2_final.def$$' release/occ_1.2_final.sha256 > $(BASE_DIR)/released.sha256
+	@$(call digest,RELEASE 1.2,$(BASE_DEF),$(BASE_DIR)/released.sha256)
+	@if [ -f $(FLOW_DIR)/final/occ_final.def ]; then \
+		if cmp -s $(FLOW_DIR)/final/occ_final.def $(BASE_DEF); then echo "the eight-bank flow at this commit gives the same DEF"; \
+		else echo "the eight-bank flow at this commit gives another DEF than release 1.2"; fi; fi
+
+# The commit whose scripts, constraints and patches make release 1.3.
+ECO_COMMIT :=
+R13_DIR := $(RELEASES_DIR)/1.3
+R13_ECO := $(R13_DIR)/build/eco
+R13_MAKE = cd $(R13_DIR)/src && $(RELEASE_ENV) make --no-print-directory THREADS=$(RELEASE_THREADS) \
+	ECO_BASE_SOURCE=$(abspath $(BASE_DEF)) SATURATION_CASE_NETLIST=$(abspath $(BASE_DIR)/src/build/flow/final/occ_final.v)
+
+release-1.3: base-1.2
+	@test -n "$(ECO_COMMIT)" || { echo "RELEASE 1.3 FAIL: ECO_COMMIT names no commit"; exit 1; }
+	@git cat-file -e $(ECO_COMMIT)^{commit} 2>/dev/null || { echo "RELEASE 1.3 FAIL: missing history: commit $(ECO_COMMIT) is not in this repository; fetch the whole history"; exit 1; }
+	$(call hashed,$(R13_DIR)/export.stamp,release/occ_1.3_eco.sha256,\
+		rm -rf $(R13_DIR)/src && mkdir -p $(R13_DIR)/src $(R13_DIR)/build && \
+		git archive $(ECO_COMMIT) | tar -x -C $(R13_DIR)/src && ln -s ../build $(R13_DIR)/src/build && \
+		echo "release 1.3: commit $(ECO_COMMIT) in $(R13_DIR)/src")
+	@$(R13_MAKE) eco-local eco-handoff-local
+	@$(call digest,RELEASE 1.3,$(R13_ECO)/occ_eco.def,release/occ_1.3_eco.sha256)
+	@sed 's#"build/eco/#"$(R13_ECO)/#' $(R13_ECO)/design.json > $(R13_DIR)/design.json
+
+release-1.3-checks: release-1.3
+	@$(R13_MAKE) eco-checks-local
+
+# The release check must stop a rebuild on a wrong thread count, a changed
+# tool or helper, and a clone without the release commit.
+release-cases: release-check
+	sh tests/cases/release_check_cases.sh $(BASE_RECORD) $(RELEASES_DIR)/versions.txt $(RELEASES_DIR)/cases
+
+eco: release-1.3
+eco-handoff: release-1.3
+eco-checks: release-1.3-checks release-cases
 
 # RELEASE 1.3
 # The metal-only fix changes no file of the base: its RTL change is a patch
@@ -247,13 +305,15 @@ eco-rtl:
 		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_status.patch && \
 		sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json)
 
-# The release 1.2 layout, shown by its digest to be the committed one.
+# The release 1.2 layout, shown by its digest to be the released one.
 ECO_BASE_DEF := $(ECO_DIR)/base.def
+ECO_BASE_SOURCE ?=
 
 eco-base:
+	@test -n "$(ECO_BASE_SOURCE)" || { echo "ECO_BASE_SOURCE must name release 1.2's final DEF, as make base-1.2 rebuilds it"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	$(call hashed,$(ECO_DIR)/base.stamp,$(RELEASE_BASE) release/occ_1.2_final.sha256,\
-		gzip -dc $(RELEASE_BASE) > $(ECO_BASE_DEF) && \
+	$(call hashed,$(ECO_DIR)/base.stamp,$(ECO_BASE_SOURCE) release/occ_1.2_final.sha256,\
+		cp $(ECO_BASE_SOURCE) $(ECO_BASE_DEF) && \
 		grep 'occ_1.2_final.def$$' release/occ_1.2_final.sha256 | sed 's#occ_1.2_final.def#$(ECO_BASE_DEF)#' | sha256sum -c -)
 	@sha256sum $(ECO_BASE_DEF)
 
@@ -271,7 +331,7 @@ ECO_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(ECO_DIR)/synth/occ.v ECO_DIR=$(ECO_DIR)
 ECO_INPUTS := $(ECO_BASE_DEF) rtl/occ_status.sv eco/occ_status.patch $(FLOW_COMMON) flow/eco_compare.tcl flow/eco.tcl \
 	flow/eco_route.tcl flow/eco_splice.py flow/eco_check.tcl flow/eco_keepouts.py flow/eco_final.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl flow/gds_merge.py
 
-eco: eco-base eco-synth
+eco-local: eco-base eco-synth
 	$(call hashed,$(ECO_DIR)/eco.stamp,$(ECO_INPUTS),\
 		rm -rf $(ECO_DIR)/timing && mkdir -p $(ECO_DIR)/timing && \
 		ECO_BASE_RTL=rtl/occ_status.sv ECO_PATCHED_RTL=$(ECO_DIR)/rtl/occ_status.sv ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
@@ -302,7 +362,7 @@ eco: eco-base eco-synth
 # Views of release 1.3 for chip integration, as release 1.2's are written.
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
-eco-handoff: eco
+eco-handoff-local: eco-local
 	@mkdir -p $(ECO_HANDOFF_DIR)
 	$(call hashed,$(ECO_HANDOFF_DIR)/handoff.stamp,$(ECO_DIR)/occ_eco.def $(ECO_DIR)/occ_eco.spef $(ECO_DIR)/occ_eco.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
 		for corner in ss ff shift; do \
@@ -324,7 +384,7 @@ eco-handoff: eco
 # The project's own checks of release 1.3: the change against the released
 # layout, the spares against the used list, scan shift and the saturation on
 # the netlist, port skew and the abstract, each with its planted case.
-eco-checks: eco eco-handoff
+eco-checks-local: eco-local eco-handoff-local
 	@mkdir -p $(ECO_DIR)/cases
 	python3 scripts/check_eco.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
 	sh tests/cases/eco_bad_change.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
@@ -340,18 +400,18 @@ eco-checks: eco eco-handoff
 	VT_INPUT=$(ECO_DIR)/occ_eco.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
 	$(MAKE) --no-print-directory eco-paths eco-picture
 
-check-spares-eco: eco
+check-spares-eco: eco-local
 	SPARES_DEF=$(ECO_DIR)/occ_eco.def SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SETTINGS=flow/config.tcl \
 		openroad -no_init -no_splash -exit scripts/check_spares.tcl > $(ECO_DIR)/spares.log 2>&1 || { grep -E '^(FAIL|SPARE)' $(ECO_DIR)/spares.log | head -20; tail -3 $(ECO_DIR)/spares.log; exit 1; }
 	@grep '^SPARES' $(ECO_DIR)/spares.log | tail -1
 	@grep '^SPARE CHECK' $(ECO_DIR)/spares.log
 
 # The change over the released layout: new wiring by layer and the spares used.
-eco-picture: eco
+eco-picture: eco-local
 	python3 scripts/eco_picture.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def $(ECO_DIR)/spares_used.txt $(ECO_DIR)/eco_small.png
 
 # Slack of the paths that the change added, at SS and at FF, in functional mode.
-eco-paths: eco
+eco-paths: eco-local
 	@for corner in slow fast; do \
 		PATHS_CORNER=$$corner $(ECO_ENV) $(LAYOUT) scripts/eco_paths.tcl > $(ECO_DIR)/paths_$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/paths_$$corner.log; exit 1; }; \
 		grep '^ECO PATH' $(ECO_DIR)/paths_$$corner.log; \
@@ -382,6 +442,22 @@ drc-coverage: final
 		'signoff run $(SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out build/signoff/drc_seed{} > build/signoff/drc_seed{}.log 2>&1 || { tail -3 build/signoff/drc_seed{}.log; exit 1; }'
 	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 \
 		build/signoff/occ/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
+
+# Release 1.3's windows: every window that its new wiring or its used
+# spares touch must be in a draw on its own layout.
+ECO_DRC_SEEDS ?= $(shell seq 1 12)
+
+eco-drc-coverage: release-1.3
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/eco_windows.py $(R13_ECO)/base.def $(R13_ECO)/occ_eco.def $(R13_ECO)/spares_used.txt $(R13_DIR)/drc_windows.txt
+	@mkdir -p build/signoff
+	@printf '%s\n' $(ECO_DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh -c \
+		'signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out build/signoff/eco_drc_seed{} > build/signoff/eco_drc_seed{}.log 2>&1 || { tail -3 build/signoff/eco_drc_seed{}.log; exit 1; }'
+	@if $(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
+		build/signoff/eco_drc_seed$(firstword $(ECO_DRC_SEEDS))/drc > build/signoff/eco_drc_case.log; then \
+		echo "the window check passed one draw"; exit 1; fi
+	@grep '^DRC WINDOWS FAIL' build/signoff/eco_drc_case.log
+	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
+		$(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
 
 # The pin table of doc/integration.rst, from the final layout.
 pin-table: final

@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-flow ci-xprop ci-rules ci-saturation ci-eco
+CI_STEPS := ci-model ci-signoff ci-flow ci-xprop ci-rules ci-saturation
 
 .PHONY: ci $(CI_STEPS)
 
@@ -29,10 +29,3 @@ ci-rules: rules rules-mutants
 # Release 1.3's saturating counters, in the patched copies of the model and
 # the RTL.
 ci-saturation: eco-model saturation
-
-# Release 1.3 rebuilt from the committed release 1.2 layout, and the change
-# held to the pins that it may move, with the check's planted case.
-ci-eco: eco
-	python3 scripts/check_eco.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
-	sh tests/cases/eco_bad_change.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
-

@@ -45,13 +45,25 @@ def main():
     parser.add_argument("--side", type=float, required=True, help="die side in um")
     parser.add_argument("--grid", type=int, required=True, help="windows along a side")
     parser.add_argument("--notch", type=float, nargs=2, required=True, help="inner corner of the notch in um")
+    parser.add_argument("--cover", help="file of the windows that must be checked")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     pitch = args.side / args.grid
     notch_x, notch_y = args.notch
     inside = {row * args.grid + column for row in range(args.grid) for column in range(args.grid)
               if column * pitch < notch_x or row * pitch < notch_y}
-    total = len(inside)
+    wanted = inside
+    scope = "in the L"
+    if args.cover:
+        wanted = {int(line.split()[0]) for line in open(args.cover) if line.strip()}
+        scope = f"listed in {args.cover}"
+        if not wanted:
+            print(f"DRC WINDOWS FAIL: {args.cover} lists no window")
+            return 1
+        if wanted - inside:
+            print(f"DRC WINDOWS FAIL: {args.cover} lists windows {sorted(wanted - inside)} outside the L")
+            return 1
+    total = len(wanted)
 
     union = set()
     status = 0
@@ -70,17 +82,17 @@ def main():
         if len(named) + empty != len(clips):
             print(f"DRC WINDOWS FAIL: {folder}: {len(clips)} clips name only {len(named)} windows")
             status = 1
-        new = len(named - union)
-        union |= named
-        print(f"{folder}: {len(clips)} windows, {empty} without shapes, {new} new, union {len(union)} of the {total} in the L")
+        new = len((named & wanted) - union)
+        union |= named & wanted
+        print(f"{folder}: {len(clips)} windows, {empty} without shapes, {new} new, union {len(union)} of the {total} {scope}")
 
-    missing = sorted(inside - union)
+    missing = sorted(wanted - union)
     if missing:
         listed = ", ".join(f"({window // args.grid},{window % args.grid})" for window in missing[:20])
-        print(f"DRC WINDOWS FAIL: {len(missing)} of the {total} windows in the L never checked, (row,column) {listed}")
+        print(f"DRC WINDOWS FAIL: {len(missing)} of the {total} windows {scope} never checked, (row,column) {listed}")
         status = 1
     if status == 0:
-        print(f"DRC WINDOWS PASS: all {total} windows in the L checked in {len(args.folders)} draws")
+        print(f"DRC WINDOWS PASS: all {total} windows {scope} checked in {len(args.folders)} draws")
     return status
 
 

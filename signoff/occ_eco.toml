@@ -1,16 +1,16 @@
 include = "signoff/occ.limits.toml"
-design = "build/eco/design.json"
+design = "build/releases/1.3/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/occ.v"
-def = "build/eco/occ_eco.def"
-gds = "build/eco/occ_eco.gds"
+synth = "build/releases/1.3/build/eco/synth/occ.v"
+def = "build/releases/1.3/build/eco/occ_eco.def"
+gds = "build/releases/1.3/build/eco/occ_eco.gds"
 
 # Release 1.3 is a metal-only change on release 1.2's final layout, which
-# make unpacks from the committed copy and checks against its digest.
+# make rebuilds from its commit and checks against its digest.
 [frozen]
-start = "build/eco/base.def"
+start = "build/releases/1.3/build/eco/base.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "the error counters' saturation is made on spare cells with new wiring on M1 to M4 and vias V1 to V3 only, so that every base mask and M5 and above are reused"
