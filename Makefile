@@ -264,7 +264,7 @@ base-1.2: release-check
 		else echo "the eight-bank flow at this commit gives another DEF than release 1.2"; fi; fi
 
 # The commit whose scripts, constraints and patches make release 1.3.
-ECO_COMMIT :=
+ECO_COMMIT := 569bb198006b0478280a2779f96af1e8ff93d2bf
 R13_DIR := $(RELEASES_DIR)/1.3
 R13_ECO := $(R13_DIR)/build/eco
 R13_MAKE = cd $(R13_DIR)/src && $(RELEASE_ENV) make --no-print-directory THREADS=$(RELEASE_THREADS) \
