@@ -42,7 +42,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -458,6 +458,30 @@ eco-drc-coverage: release-1.3
 	@grep '^DRC WINDOWS FAIL' build/signoff/eco_drc_case.log
 	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
 		$(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
+
+# Release 1.2's port paths against release 1.3's, stage by stage, in both
+# modes at both corners, and the parasitics of every net that the change did
+# not touch, with a planted changed resistor that the comparison must fail.
+PORT_TRACE_DIR := $(R13_DIR)/port_trace
+PORT_TRACE_RUNS := func_slow func_fast shift_slow shift_fast
+BASE_SPEF := $(BASE_DIR)/src/build/flow/final/occ_final.spef
+
+eco-port-trace: release-1.3
+	@mkdir -p $(PORT_TRACE_DIR)
+	@for run in $(PORT_TRACE_RUNS); do \
+		echo base $(R13_ECO)/base.def $(BASE_SPEF) $$run; \
+		echo eco $(R13_ECO)/occ_eco.def $(R13_ECO)/occ_eco.spef $$run; \
+	done | xargs -P 4 -L 1 sh -c 'run=$$3; THREADS=1 PORT_TRACE_DEF=$$1 PORT_TRACE_SPEF=$$2 PORT_TRACE_MODE=$${run%_*} PORT_TRACE_CORNER=$${run#*_} \
+		openroad -no_init -no_splash -exit scripts/port_trace.tcl > $(PORT_TRACE_DIR)/$$0_$$run.log 2>&1 || { tail -5 $(PORT_TRACE_DIR)/$$0_$$run.log; exit 1; }'
+	python3 scripts/spef_compare.py $(BASE_SPEF) $(R13_ECO)/occ_eco.spef $(R13_ECO)/changed_nets.txt \
+		--base-def $(R13_ECO)/base.def --eco-def $(R13_ECO)/occ_eco.def --details $(PORT_TRACE_DIR)/spef_details.tsv \
+		> $(PORT_TRACE_DIR)/spef_compare.txt || { tail -20 $(PORT_TRACE_DIR)/spef_compare.txt; exit 1; }
+	python3 scripts/port_trace.py --changed-nets $(R13_ECO)/changed_nets.txt --spef-details $(PORT_TRACE_DIR)/spef_details.tsv \
+		$(foreach run,$(PORT_TRACE_RUNS),$(PORT_TRACE_DIR)/base_$(run).log $(PORT_TRACE_DIR)/eco_$(run).log) \
+		> $(PORT_TRACE_DIR)/port_trace.txt || { tail -20 $(PORT_TRACE_DIR)/port_trace.txt; exit 1; }
+	@awk '/^SUMMARY/,/^$$/' $(PORT_TRACE_DIR)/port_trace.txt
+	@grep -E '^(identical|coupling_only|beside_patch|residue|other) |^unexplained|^SPEF COMPARE' $(PORT_TRACE_DIR)/spef_compare.txt
+	sh tests/cases/spef_bad_copy.sh $(BASE_SPEF) $(R13_ECO)/occ_eco.spef $(R13_ECO)/changed_nets.txt $(PORT_TRACE_DIR)/case $(R13_ECO)/base.def $(R13_ECO)/occ_eco.def
 
 # The pin table of doc/integration.rst, from the final layout.
 pin-table: final
