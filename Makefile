@@ -132,6 +132,7 @@ signoff: final handoff release-1.3
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory eco-checks || rc=1; \
+	$(MAKE) --no-print-directory eco-port-trace || rc=1; \
 	exit $$rc
 
 own-checks: final handoff
@@ -444,8 +445,10 @@ drc-coverage: final
 		build/signoff/occ/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
 # Release 1.3's windows: every window that its new wiring or its used
-# spares touch must be in a draw on its own layout.
-ECO_DRC_SEEDS ?= $(shell seq 1 12)
+# spares touch must be in a draw on its own layout. Sign-off weights its draw
+# by the signal wires in a window, so two windows mostly over bank 2 first
+# came up at seeds 202 and 204.
+ECO_DRC_SEEDS ?= 2 4 5 7 12 14 202 204
 
 eco-drc-coverage: release-1.3
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/eco_windows.py $(R13_ECO)/base.def $(R13_ECO)/occ_eco.def $(R13_ECO)/spares_used.txt $(R13_DIR)/drc_windows.txt
@@ -457,7 +460,7 @@ eco-drc-coverage: release-1.3
 		echo "the window check passed one draw"; exit 1; fi
 	@grep '^DRC WINDOWS FAIL' build/signoff/eco_drc_case.log
 	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
-		$(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
+		--picture $(R13_DIR)/drc_windows.png --def $(R13_ECO)/occ_eco.def $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
 
 # Release 1.2's port paths against release 1.3's, stage by stage, in both
 # modes at both corners, and the parasitics of every net that the change did

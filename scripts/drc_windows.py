@@ -14,7 +14,9 @@ reaches into the L is in the union.
 import argparse
 import glob
 import os
+import re
 import statistics
+import subprocess
 import sys
 
 import klayout.db as kdb
@@ -40,12 +42,53 @@ def window_of(path, pitch, grid):
     return row * grid + column
 
 
+def draw(args, pitch, inside, wanted, union, drawn):
+    scale = 3.0
+    side = args.side * scale
+    commands = [f"viewbox 0 0 {side:.0f} {side:.0f}", "fill white", f"rectangle 0 0 {side:.0f} {side:.0f}"]
+
+    # MACROS
+    if args.def_path:
+        text = open(args.def_path).read()
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        sizes = {}
+        platform = os.environ.get("PLATFORM_DIR", "")
+        for master in set(re.findall(r"- \S+ (fakeram\S+) ", text)):
+            for line in open(os.path.join(platform, "lef", master + ".lef")):
+                if line.split()[:1] == ["SIZE"]:
+                    sizes[master] = (float(line.split()[1]), float(line.split()[3]))
+        for master, x, y in re.findall(r"- \S+ (fakeram\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text):
+            width, height = sizes[master]
+            left, bottom = float(x) / units, float(y) / units
+            commands.append(f"fill #d8d8d8 stroke none rectangle {left * scale:.1f},{side - (bottom + height) * scale:.1f} "
+                            f"{(left + width) * scale:.1f},{side - bottom * scale:.1f}")
+
+    # WINDOWS
+    for window in range(args.grid * args.grid):
+        row, column = divmod(window, args.grid)
+        left, top = column * pitch * scale, side - (row + 1) * pitch * scale
+        box = f"rectangle {left:.1f},{top:.1f} {left + pitch * scale:.1f},{top + pitch * scale:.1f}"
+        if window not in inside:
+            commands.append(f"fill #555555 stroke none {box}")
+        elif window in wanted:
+            colour = "#2060d0a0" if window in union else "#e02020a0"
+            commands.append(f"fill {colour} stroke none {box}")
+        elif window in drawn:
+            commands.append(f"fill #60c06050 stroke none {box}")
+        commands.append(f"fill none stroke #999999 stroke-width 0.5 {box}")
+    with open(args.picture + ".mvg", "w") as handle:
+        handle.write("\n".join(commands) + "\n")
+    subprocess.run(["convert", "mvg:" + args.picture + ".mvg", args.picture], check=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--side", type=float, required=True, help="die side in um")
     parser.add_argument("--grid", type=int, required=True, help="windows along a side")
     parser.add_argument("--notch", type=float, nargs=2, required=True, help="inner corner of the notch in um")
     parser.add_argument("--cover", help="file of the windows that must be checked")
+    parser.add_argument("--picture", help="PNG of the windows over the die, with the macros of --def")
+    parser.add_argument("--def", dest="def_path", help="layout whose macros the picture shows")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     pitch = args.side / args.grid
@@ -66,6 +109,7 @@ def main():
     total = len(wanted)
 
     union = set()
+    drawn_all = set()
     status = 0
     for folder in args.folders:
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -82,9 +126,13 @@ def main():
         if len(named) + empty != len(clips):
             print(f"DRC WINDOWS FAIL: {folder}: {len(clips)} clips name only {len(named)} windows")
             status = 1
+        drawn_all |= named
         new = len((named & wanted) - union)
         union |= named & wanted
         print(f"{folder}: {len(clips)} windows, {empty} without shapes, {new} new, union {len(union)} of the {total} {scope}")
+
+    if args.picture:
+        draw(args, pitch, inside, wanted, union, drawn_all)
 
     missing = sorted(wanted - union)
     if missing:
