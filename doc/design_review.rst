@@ -9,6 +9,7 @@ Rows M1 to M3 come from the protocol models and the first sign-off runs, which c
 Release 1.1 (SRAM clock gating, early SRAM clocks, scan order after the tree and hold cells) was reviewed as a plan, findings P1 to P4, and then as a change, before its release layout, by a reviewer who had no part in it and who worked concrete cases against the specification, the RTL, the constraints and a trial layout; the second review's findings are rows Q1 onwards.
 Release 1.2 (spare cells, the tree rebuilt with them, and an attempt at an early SRAM branch) was reviewed as a plan, findings S1 to S8, and then, before its layout, by a reviewer who had no part in it and who worked concrete cases on release 1.1's layout; those findings are rows T1 to T10.
 Release 1.3 (the four error counters stop at all ones, as a metal-only change on release 1.2's layout) was reviewed as a change before the ECO, by a reviewer who had no part in it and who worked concrete cases on release 1.2's layout; those findings are rows E1 to E9.
+The plan to rebuild release 1.3 from commits, and the four-bank derivative, were reviewed as a plan, findings D1 to D10; rows D3 and D6 belong to the rebuild and stand at the end of the table.
 The look-ahead form that E1 led to, and the ECO built on it, were reviewed again in the same way, findings F1 onwards.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
@@ -190,8 +191,8 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
    * - S4
      - Changing the status RTL makes ``make`` synthesize and place a new base, from which a metal-only ECO cannot start.
      - moderate
-     - Release 1.2's final layout is committed as the tape-out database, with its digest.
-     - ``release/occ_1.2_final.def.gz`` and its digest; release 1.3 starts from it
+     - Release 1.2's final layout was committed as the tape-out database, with its digest. Committed routed databases are out of scope, so it is now rebuilt from its own commit instead (row D3).
+     - ``make base-1.2``, which rebuilds it from commit 837a4db and checks its digest; release 1.3 starts from it
    * - S5
      - Leakage recovery swaps every L or SL cell that is not dont_touch and drives no clock; a spare flop has no timed path and would go to RVT.
      - moderate
@@ -286,7 +287,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - A scan input moved onto a net of the patch passes equivalence (scan_en = 0), the frozen check and a random flush.
      - moderate
      - ``scripts/check_eco.py`` allows pin moves only on spares and on the increment registers' D, and a rewired net only where a pin moved.
-     - ``make eco-checks`` and ``ci-eco``, with the planted moved scan input
+     - ``make eco-checks`` in ``make signoff``, with the planted moved scan input
    * - E6
      - A used-spares list in the base flow would fail the release 1.2 spare check on every used spare.
      - moderate
@@ -331,7 +332,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - The ECO check passed a spare inverter added as a second driver of an event net.
      - minor
      - A spare output may drive only a net of the patch, and each such net has one driver.
-     - ``tests/cases/eco_bad_change.sh`` in ``make eco-checks`` and ``ci-eco``
+     - ``tests/cases/eco_bad_change.sh`` in ``make eco-checks``
    * - F6
      - The specification named only all ones with an event registered as a scan-only state; bits 4 to 1 of the increment, loaded by scan, are added unsaturated.
      - minor
@@ -342,4 +343,13 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - moderate
      - See the run record of run r21 for its verdict on this build.
      - Sign-off ``faults``
-
+   * - D3
+     - The base rebuilt from release 1.2's commit matches its digest only under run r20's conditions: 16 threads, an updated synthesis or layout tool, a changed sign-off helper or a shallow clone would each break it, and the ECO stage read the working tree's ``flow/`` and ``constraints/``, which the derivative changes.
+     - serious
+     - ``make base-1.2`` checks the history, the thread count, the tool versions and the helper digest (``release/occ_1.2_build.txt``) before it exports commit 837a4db and runs its flow at eight threads. ``make release-1.3`` runs the ECO in an export of commit 569bb19 and compares its DEF with run r22's digest.
+     - Both digests rebuilt in runs r23 and r24; ``make release-cases`` stops a wrong thread count, a changed layout tool version, a changed helper and a shallow clone, each with its cause
+   * - D6
+     - The port budgets count from the register that the sign-off helper picks nearest the mean clock arrival in each run, and new wiring beside a clock leaf can change that choice and move every port of the clock together.
+     - moderate
+     - The port trace prints the reference register and the mean arrival of each clock in each mode and corner, for both layouts, and splits each port path's move into its causes.
+     - ``make eco-port-trace`` (run r23): the reference register changed in all eight cases and moved the core ports by 1.35 ps of setup and 1.55 ps of hold at SS; coupling to new wires gave the larger depth and AHB moves

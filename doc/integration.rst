@@ -11,10 +11,11 @@ Release 1.0 (commit 4e41682, run r15) has the same outline, pins, clocks, modes 
 Release 1.3
 ===========
 
-Release 1.3 is a metal-only change of release 1.2, built by ``make eco`` on release 1.2's committed final layout, and ``make eco-handoff`` writes its views to ``build/eco/handoff/`` under the same names as the views below.
+Release 1.3 is a metal-only change of release 1.2. No routed database is kept in the repository: ``make base-1.2`` rebuilds release 1.2's final layout from its commit (837a4db), and ``make release-1.3`` runs the change on it with the files of commit 569bb19 and writes the views to ``build/releases/1.3/build/eco/handoff/`` under the same names as the views below. Each DEF is checked against its released digest (``release/README.rst``).
 Its cells, places, pins, outline, clocks, scan chains and wiring on M5 and above are release 1.2's, so the abstract, the pin table, the power grid and the clock arrivals below hold for both releases.
 The masks that change are M1 to M4 with the vias V1 to V3.
-Its register timing equals release 1.2's to 0.1 ps and its power is 35.29 mW. Its port slacks, in ``build/eco/handoff/port_slack.txt``, moved by up to 7.6 ps, the worst being +51.1 ps of setup at SS on the depth output and +13.2 ps of hold at FF on the scan input, all within the budgets below.
+Its register timing equals release 1.2's to 0.1 ps and its power is 35.29 mW. Its port slacks, in ``build/releases/1.3/build/eco/handoff/port_slack.txt``, moved by up to 7.6 ps, the worst being +51.1 ps of setup at SS on the depth output and +13.2 ps of hold at FF on the scan input, all within the budgets below.
+Every port of a clock moved with the reference register of the port budgets, which changed in each mode and corner because the new wiring loads some clock leaves (1.35 ps of setup and 1.55 ps of hold at SS on the core ports). The larger moves on the depth and AHB ports come from the coupling of new wires to nets that the change did not touch (run r23).
 The figures below are release 1.2's; release 1.3's come from its release build, run r22 of commit df2b31d (``runs/r22_release.rst``).
 
 What the SoC's firmware sees change:

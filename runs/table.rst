@@ -282,3 +282,13 @@ estimates, because the SRAMs have a typical view only.
      - 6,709
      - 39,933
 
+   * - r23
+     - f0c73ec
+     - release 1.3 rebuilt from commits 837a4db and 569bb19 (both digests match), port slack trace, parasitics of untouched nets, DRC draws over the change's 29 windows (SIGNOFF PASS, 31 checks, on the working build)
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,709
+     - 39,933
