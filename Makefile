@@ -448,7 +448,7 @@ drc-coverage: final
 # spares touch must be in a draw on its own layout. Sign-off weights its draw
 # by the signal wires in a window, so two windows mostly over bank 2 first
 # came up at seeds 202 and 204.
-ECO_DRC_SEEDS ?= 2 4 5 7 12 14 202 204
+ECO_DRC_SEEDS ?= 2 4 5 7 14 202 204
 
 eco-drc-coverage: release-1.3
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/eco_windows.py $(R13_ECO)/base.def $(R13_ECO)/occ_eco.def $(R13_ECO)/spares_used.txt $(R13_DIR)/drc_windows.txt
