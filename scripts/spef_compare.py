@@ -159,7 +159,7 @@ def routing(path):
 def changed_wiring(base_routing, eco_routing, changed):
     """Boxes of the statements that the ECO added or removed on its changed nets, binned."""
     grid = {}
-    for name in changed:
+    for name in sorted(changed):
         before = list(base_routing.get(name, []))
         after = list(eco_routing.get(name, []))
         for statement in after[:]:
@@ -184,7 +184,7 @@ def distance(grid, statements, reach):
                 for row in range(bottom // BIN - span, top // BIN + span + 1):
                     for (x1, y1, x2, y2), name in grid.get((column, row), ()):
                         gap = math.hypot(max(0, x1 - right, left - x2), max(0, y1 - top, bottom - y2)) / 1000
-                        if gap < best:
+                        if gap < best or (gap == best and name < nearest):
                             best, nearest = gap, name
     return best, nearest
 
