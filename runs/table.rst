@@ -292,3 +292,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,709
      - 39,933
+   * - r24
+     - 22cb327
+     - release 1.3 rebuilt from commits: clean checkout, make signoff (both releases, both digests) and --release of occ_eco (SIGNOFF PASS, 30 and 31 checks), DRC draws over the change's windows
+     - 15.1
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 6,709
+     - 39,933
