@@ -74,7 +74,10 @@
       "+test=registers",
       "+test=framing"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "OCC_TB_BANKS=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/occ_model.py",

@@ -1,0 +1,32 @@
+# BLOCKS
+# One RTL and one flow build both hard macros. BLOCK chooses the eight-bank
+# block (occ, the default) or the four-bank derivative (occ4), which takes
+# its bank count from a design define.
+BLOCK ?= occ
+
+ifeq ($(BLOCK),occ)
+BANKS := 8
+BLOCK_CELL := rhodolite_occ
+BLOCK_BUILD := build
+BLOCK_DESIGN := design.json
+RTL_DEFINES :=
+BANK_MACRO := fakeram_256x128
+else ifeq ($(BLOCK),occ4)
+BANKS := 4
+BLOCK_CELL := rhodolite_occ4
+BLOCK_BUILD := build/occ4
+BLOCK_DESIGN := designs/occ4.json
+RTL_DEFINES := OCC_BANKS=4
+BANK_MACRO := fakeram7_256x256
+else
+$(error BLOCK is occ or occ4, not $(BLOCK))
+endif
+
+LINE_MACRO := fakeram_256x64
+BLOCK_MACROS := $(BANK_MACRO) $(LINE_MACRO)
+BANK_MODEL := tb/$(BANK_MACRO).sv
+LINE_MODEL := tb/$(LINE_MACRO).sv
+TB_DEFINES := OCC_TB_BANKS=$(BANKS)
+BLOCK_SIGNOFF := signoff/$(BLOCK).toml
+
+export BLOCK BANKS BLOCK_CELL BLOCK_BUILD RTL_DEFINES BANK_MACRO LINE_MACRO
