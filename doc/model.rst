@@ -31,6 +31,10 @@ The pieces can be called alone to compare a single unit:
    * - ``dilate(eye_depth)``, ``compare(dilated, overlay, gain)``
      - dilated depth; alpha
 
+The model has no bank count.
+The band stores the same words at eight banks of 8-pixel words and at four banks of 16-pixel words, and the minimum of a merge does not depend on the order of the splats, so alpha and every counter are the same for both blocks, and the model serves the four-bank derivative unchanged.
+Only the time that a splat takes depends on the bank count (see `Splat rounds`_).
+
 Frames are independent in the model.
 The band holds exactly the rows of the live window, and a row is final once the window has passed it, so a whole-frame z-buffer that accepts only in-window rows gives the same rows as the rolling band.
 A full 1024-row frame takes about ten seconds.
@@ -106,6 +110,60 @@ The following rules are fixed by the model where the specification leaves them o
 * In the compare, an invalid overlay wins over an invalid dilated depth, so both invalid give alpha 0.
 * The model refuses configuration values outside the register ranges (``FRAME_ROWS`` 16 to 1024, ``BAND_SLOPE`` up to 0x10000) instead of clamping them, because the register block clamps them before a commit.
 
+Splat rounds
+============
+
+At eight banks every source pixel takes a round of four cycles.
+At four banks a footprint row lies in one bank, and a row whose columns span two 16-pixel words needs two read-modify-writes there, so the round of that pixel takes six cycles (*Rhodolite-OCC specification*, the four-bank bank schedule).
+The model gives that round for each pixel, and the testbench's rate rules and throughput runs compare against it.
+
+* A pixel takes a six-cycle round when at least one of its footprint rows is merged into the band and the row's clipped columns lie in two words.
+* Rows outside the frame or outside the window reach no bank and do not count.
+  A footprint cut at the left or right edge is judged on the lanes left in the frame (review finding D10), so first columns of -3 to -1 and 1021 to 1023 keep four cycles.
+* An invalid, range-dropped or off-frame pixel takes four cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - result
+   * - ``crosses_word(config, s, eye, banks=4)``, ``round_cycles(...)``
+     - whether the pixel's round takes six cycles; 4 or 6
+   * - ``frame_crossings(config, depth, banks=4)``
+     - a ``FRAME_ROWS`` x 1024 array of the pixels that take six cycles
+   * - ``cycles_per_kpixel(crossings, first_row=15)``
+     - 4,000 plus 2,000 times the share of six-cycle pixels in rows ``first_row`` to the last, rounded as the bench rounds its figure
+
+The figure is the cycles that the splat needs for the window's pixels, so it is what the bench's ``cycles_per_kpixel`` must read whenever the splat, not the source, sets the pace.
+At eight banks the functions give four cycles for every pixel.
+
+.. list-table:: Figures at four banks
+   :header-rows: 1
+
+   * - case
+     - six-cycle share
+     - ``cycles_per_kpixel``
+   * - ``workload``, both frames
+     - 0.185 (188 to 190 of each row's 1,024)
+     - 4,369
+   * - ``rows``, frame 5
+     - 264 of the first 2,048 pixels, none after row 2
+     - 4,000
+   * - full-size frames 0 and 1
+     - 0.134 and 0.133
+     - 4,271 and 4,268
+   * - ``rounds_cross``, ``rounds_aligned``, ``rounds_orders``
+     - 1, 0, 0.5
+     - 6,000, 4,000, 5,000
+
+The plan expects the sustained workload at 4,375 cycles per 1,000 pixels, from three crossing first columns in 16.
+The model gives 4,369.
+The workload's footprints are 4x4 and start at ``u - 1 + 4096/d`` for depth ``d`` near 2,000 to 4,500, so the first columns of a row run through 0 to 1023 with a few repeats and skips, and 192 of them have a first column of 13 to 15 modulo 16.
+The three that start at 1021 to 1023 are cut by the right edge to word 63 alone and take four cycles, which leaves 189, and the repeats and skips move a row by one either way (a first column of -1 in frame 0's row 15 is cut the same way).
+That is 4 + 2 x 189/1024 = 4.369 cycles a pixel.
+
+A full-size frame at four banks takes 4 x 1,048,576 cycles and two more for each six-cycle round, 4,475,944 for frame 0, against the 4,692,192 cycles of a 240 Hz frame at 888 ps (251.6 Hz before the boundary stall).
+
 Test cases
 ==========
 
@@ -127,6 +185,8 @@ Every file holds one hexadecimal value per line, for ``$readmemh``.
      - the expected totals over the case (8 digits): ``FRAMES_IN``, ``FRAMES_OUT``, ``PIXELS_IN``, ``INVALID_PIXELS``, ``RANGE_DROPS``, ``BAND_DROPS``, ``CLIPPED``, ``DEPTH_FRAMING``, ``OVERLAY_FRAMING``
    * - ``frame_counters.hex``
      - the same nine counts for each frame, which add up to ``counters.hex``, so that a run that streams only part of a case can be checked
+   * - ``crossings.hex``
+     - one line a source row, frame after frame: a 1024-bit mask (256 digits) whose bit ``u`` marks a pixel that takes a six-cycle round at four banks
 
 The framing counters are zero because every case is well formed.
 The overlay is drawn near the dilated depth, with some zeros, so that alpha covers both clamps and the slope between them.
@@ -161,9 +221,34 @@ The overlay is drawn near the dilated depth, with some zeros, so that alpha cove
 
 ``python3 model/gen_cases.py --check`` compares the files with the model, and ``model/test_model.py`` does the same for every case, together with the properties of the arithmetic above.
 
+``model/gen_round_cases.py`` writes the cases of the round-length testbench in the same form.
+A pixel at column ``u`` and depth ``d`` lands at ``x = u + 127 - 2^22/d`` under their matrix (``m02`` = 127, ``m03`` = -2^22, the rest of the identity), so the generator places each footprint's first column by its depth alone, anywhere from the left edge to ``u + 61``, and every row of a frame repeats the same first columns.
+``THRESH_NEAR`` of 0xFFFF keeps every footprint 4x4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - first columns
+   * - ``rounds_cross``
+     - 2 x 24 rows, the same configuration
+     - 13 to 15 modulo 16 (1005 to 1007 at the right edge), so every footprint crosses; the second frame takes other depths for the same columns
+   * - ``rounds_aligned``
+     - 1 x 20 rows
+     - 0 to 12 modulo 16, so none crosses
+   * - ``rounds_orders``
+     - 1 x 20 rows
+     - a 16-pixel pattern in which rounds of four and six cycles follow each other in all four orders, each with the first word of a footprint equal to the last word of the one before it (the bypass), and each also without
+   * - ``rounds_edges``
+     - 4 x 16 rows
+     - first columns -3 to -1 and 1021 to 1023 (cut), 13 to 15 and 1005 to 1007 (crossing next to the edges), 1024 (off the frame) and ordinary ones, with the footprints inside the window, across its bottom edge, across its top edge and wholly below it
+
+``--plant FOLDER`` writes copies of these cases whose ``crossings.hex`` a faulty splat would give: one round a row from row 2 on told wrongly, or for ``rounds_edges`` the crossings judged on unclipped columns with the rows outside the window walked.
+
 What the model leaves out
 =========================
 
-The model has no time.
-It says nothing about cycles, phases, the walk order, stalls, back-pressure, the frame-boundary stall, resets, the sweep, configuration capture and crossings, framing errors or ``STALL_CYCLES``.
+The model has no time beyond the length of each pixel's splat round.
+It says nothing about phases, the walk order, the FIFO before the splat, stalls, back-pressure, the frame-boundary stall, resets, the sweep, configuration capture and crossings, framing errors or ``STALL_CYCLES``.
 The testbench checks those against the specification.

@@ -17,6 +17,7 @@ from occ_model import (
     compare,
     dilate,
     footprint_rows,
+    frame_crossings,
     reproject_pixel,
     splat_frame,
 )
@@ -478,11 +479,21 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
+def crossing_lines(crossings):
+    """One line a source row: a 1024-bit mask whose bit u marks pixel u."""
+    lines = []
+    for row in np.asarray(crossings, dtype=bool):
+        mask = sum(1 << int(u) for u in np.nonzero(row)[0])
+        lines.append(f"{mask:0256x}\n")
+    return "".join(lines)
+
+
 def render_case(frames):
     """File name to text for one case, with the model's expected results."""
     totals = dict.fromkeys(COUNTER_ORDER, 0)
     frame_lines = [f"{len(frames):06x}\n"]
     depth_text, overlay_text, alpha_text, count_text = [], [], [], []
+    crossing_text = []
     for config, depth, overlay in frames:
         shape = (config.frame_rows, FRAME_WIDTH)
         depth = np.asarray(depth, dtype=np.int64).reshape(shape)
@@ -503,8 +514,10 @@ def render_case(frames):
         depth_text.append(hex_lines(depth.ravel().tolist(), 4))
         overlay_text.append(hex_lines(overlay.ravel().tolist(), 4))
         alpha_text.append(hex_lines(alpha.ravel().tolist(), 2))
+        crossing_text.append(crossing_lines(frame_crossings(config, depth, banks=4)))
 
     return {
+        "crossings.hex": "".join(crossing_text),
         "frames.hex": "".join(frame_lines),
         "depth.hex": "".join(depth_text),
         "overlay.hex": "".join(overlay_text),

@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from gen_cases import COUNTER_ORDER, FIELD_DIGITS, helmet_matrix, hex_lines
+from gen_cases import COUNTER_ORDER, FIELD_DIGITS, crossing_lines, helmet_matrix, hex_lines
 from occ_model import (
     COUNTER_NAMES,
     DEPTH_MAX,
@@ -107,6 +107,29 @@ def splat_frame(config, depth):
     return eye_depth, counters
 
 
+def frame_crossings(config, depth):
+    """The model's frame_crossings at four banks for a whole frame at once."""
+    rows = config.frame_rows
+    depth = np.asarray(depth, dtype=np.int64).reshape(rows, FRAME_WIDTH)
+    z, x, y, invalid, range_drop, far = reproject(config, depth)
+    size = np.where(z < config.thresh_near, 4, np.where(z < config.thresh_far, 3, 2))
+    walks = ~(invalid | range_drop | far)
+    left = (np.where(walks, x, 0) + 8 - 8 * size) >> 4
+    top = (np.where(walks, y, 0) + 8 - 8 * size) >> 4
+    source_row = np.arange(rows, dtype=np.int64)[:, None]
+    base = config.band_base + ((source_row * config.band_slope) >> 16)
+
+    # clipped columns of the footprint's rows, which all share them
+    first = np.maximum(left, 0)
+    last = np.minimum(left + size - 1, FRAME_WIDTH - 1)
+    spans = (first <= last) & (first // 16 != last // 16)
+    merged = np.zeros(depth.shape, dtype=bool)
+    for step in range(4):
+        row = top + step
+        merged |= (step < size) & (row >= 0) & (row < rows) & (row >= base) & (row <= base + WINDOW_ROWS - 1)
+    return walks & merged & spans
+
+
 # SCENE
 def bench_scene(rows, first_row, frame, generator):
     """Depth of a bench and a workpiece seen from about 0.3 m.
@@ -146,7 +169,7 @@ def frame_configs():
 def render(frames):
     totals = dict.fromkeys(COUNTER_ORDER, 0)
     frame_lines = [f"{len(frames):06x}\n"]
-    depth_text, overlay_text, alpha_text = [], [], []
+    depth_text, overlay_text, alpha_text, crossing_text = [], [], [], []
     for config, depth, overlay, alpha, counters in frames:
         for name, count in counters.items():
             totals[name] += count
@@ -157,7 +180,9 @@ def render(frames):
         depth_text.append(hex_lines(depth.ravel().tolist(), 4))
         overlay_text.append(hex_lines(overlay.ravel().tolist(), 4))
         alpha_text.append(hex_lines(alpha.ravel().tolist(), 2))
+        crossing_text.append(crossing_lines(frame_crossings(config, depth)))
     return totals, {
+        "crossings.hex": "".join(crossing_text),
         "frames.hex": "".join(frame_lines),
         "depth.hex": "".join(depth_text),
         "overlay.hex": "".join(overlay_text),

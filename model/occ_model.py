@@ -262,6 +262,66 @@ def merge_depth(stored, depth):
     return min(stored, depth)
 
 
+# SPLAT ROUNDS
+# Alpha does not depend on the bank count. The round of a source pixel does:
+# at four banks a 16-pixel word holds a footprint row, and a round in which
+# a walked row spans two words takes six cycles instead of four.
+ROUND_CYCLES = 4
+CROSSING_CYCLES = 6
+WORD_PIXELS = {8: 8, 4: 16}
+
+
+def crosses_word(config, source_row, eye, banks=4):
+    """True when a footprint row that reaches a bank spans two words.
+
+    Only merged rows reach a bank, and their columns are already clipped to
+    the frame, so a footprint cut at an edge or cut off by the window is
+    judged on what is left of it. At eight banks the two words of a row lie
+    in two banks and the round stays at four cycles.
+    """
+    if banks == 8 or not eye.splats or eye.far:
+        return False
+    width = WORD_PIXELS[banks]
+    _, walk = footprint_rows(config, source_row, eye)
+    for item in walk:
+        if item.outcome == "merge" and item.columns:
+            if item.columns[0] // width != item.columns[-1] // width:
+                return True
+    return False
+
+
+def round_cycles(config, source_row, eye, banks=4):
+    return CROSSING_CYCLES if crosses_word(config, source_row, eye, banks) else ROUND_CYCLES
+
+
+def frame_crossings(config, depth, banks=4):
+    """Boolean array (FRAME_ROWS, 1024): the pixels that take a six-cycle round."""
+    rows = config.frame_rows
+    depth = np.asarray(depth, dtype=np.int64).reshape(rows, FRAME_WIDTH)
+    crossings = np.zeros((rows, FRAME_WIDTH), dtype=bool)
+    if banks == 8:
+        return crossings
+    for v in range(rows):
+        source_row = depth[v].tolist()
+        for u in range(FRAME_WIDTH):
+            eye = reproject_pixel(config.matrix, u, v, source_row[u])
+            crossings[v, u] = crosses_word(config, v, eye, banks)
+    return crossings
+
+
+def cycles_per_kpixel(crossings, first_row=15):
+    """Splat cycles per 1,000 pixels over rows first_row to the last.
+
+    The bench's figure is the time from the last pixel of row first_row - 1
+    to the last pixel of the frame, rounded to the nearest whole number the
+    same way.
+    """
+    window = np.asarray(crossings)[first_row:]
+    pixels = window.size
+    cycles = ROUND_CYCLES * pixels + (CROSSING_CYCLES - ROUND_CYCLES) * int(window.sum())
+    return (cycles * 1000 + pixels // 2) // pixels
+
+
 # DILATION
 def dilate(eye_depth):
     """3x3 minimum of valid depths; pixels outside the frame are invalid."""

@@ -19,6 +19,17 @@ module occ_frame_tb;
   localparam int COMMIT_ROW   = 3;      // frame 1's configuration goes in at this row of frame 0
   localparam int ROW_START    = 3;      // row-start pixels that can wait on the admission rule
 
+  // BANK COUNT
+  // The rate rules follow the block's bank count, which the design
+  // description gives the bench as a define. Without it the bench cannot
+  // tell which rules apply, so the run fails at once.
+`ifdef OCC_TB_BANKS
+  localparam int BANKS = `OCC_TB_BANKS;
+`else
+  localparam int BANKS = 0;
+`endif
+  localparam int CROSSING_EXTRA = 2;    // cycles a six-cycle round adds at four banks
+
   // CLOCKS
   real    core_period = 0.888;
   logic   core_clk = 1'b0;
@@ -147,6 +158,7 @@ module occ_frame_tb;
   logic [8:0]  alpha_file [PIXELS + 1];
   logic [32:0] counter_file [COUNTERS + 1];
   logic [31:0] frame_fields [FRAMES][FIELDS];
+  logic [WIDTH:0] crossing_file [FRAMES * ROWS + 1];  // bit u: pixel u takes a six-cycle round
 
   function automatic bit file_exists(string path);
     int handle;
@@ -199,8 +211,25 @@ module occ_frame_tb;
       fail($sformatf("alpha.hex does not hold %0d pixels", PIXELS));
     if (counter_file[COUNTERS - 1][32] || !counter_file[COUNTERS][32])
       fail($sformatf("counters.hex does not hold %0d counters", COUNTERS));
+    if (BANKS == 4)
+      load_crossings();
     $display("case %s: %0d frames, %0d pixels", case_root, FRAMES, PIXELS);
   endtask
+
+  // Only the four-bank rate rule reads the rounds.
+  task automatic load_crossings();
+    if (!file_exists({case_root, "/crossings.hex"}))
+      fail($sformatf("case file %s/crossings.hex is missing, and the four-bank rate rule reads it", case_root));
+    foreach (crossing_file[i])
+      crossing_file[i] = {1'b1, {WIDTH{1'b0}}};
+    $readmemh({case_root, "/crossings.hex"}, crossing_file);
+    if (crossing_file[FRAMES * ROWS - 1][WIDTH] || !crossing_file[FRAMES * ROWS][WIDTH])
+      fail($sformatf("crossings.hex does not hold %0d rows", FRAMES * ROWS));
+  endtask
+
+  function automatic bit crossing(int index);
+    return crossing_file[index / WIDTH][index % WIDTH];
+  endfunction
 
   // AHB-LITE MASTER
   // Address and write data change at the falling edge of hclk, and read data
@@ -326,6 +355,9 @@ module occ_frame_tb;
   longint ready_low_cycles = 0;
   longint ready_low_row_start = 0;
   longint ready_low_frame_end = 0;
+  longint ready_low_crossing = 0;     // four banks: low cycles that six-cycle rounds explain
+  longint frame_crossings = 0;        // six-cycle rounds taken in so far in the frame
+  longint frame_ready_lost = 0;       // of them, in this frame
 
   // CORE-DOMAIN MONITORS
   always @(posedge core_clk) begin
@@ -347,6 +379,13 @@ module occ_frame_tb;
         ready_low_row_start++;
       else if (pixel == FRAME_PIXELS - 1)
         ready_low_frame_end++;
+      else if (BANKS == 4 && frame_ready_lost < CROSSING_EXTRA * frame_crossings) begin
+        ready_low_crossing++;
+        frame_ready_lost++;
+      end else if (BANKS == 4)
+        fail($sformatf("depth_ready is %b %0d cycles after the last transfer, at frame %0d row %0d column %0d, past the %0d cycles that the frame's %0d six-cycle rounds so far allow",
+                       depth_ready, core_cycle - last_depth_cycle, frame, pixel / WIDTH,
+                       pixel % WIDTH, CROSSING_EXTRA * frame_crossings, frame_crossings));
       else
         fail($sformatf("depth_ready is %b %0d cycles after the last transfer, at frame %0d row %0d column %0d",
                        depth_ready, core_cycle - last_depth_cycle, frame, pixel / WIDTH,
@@ -366,7 +405,11 @@ module occ_frame_tb;
       if (pixel == 0) begin
         first_cycle[frame] = core_cycle;
         in_frame = 1;
+        frame_crossings = 0;
+        frame_ready_lost = 0;
       end
+      if (BANKS == 4 && crossing(depth_index))
+        frame_crossings++;
       if (pixel == 8)
         settled_cycle[frame] = core_cycle;
       if (pixel == WINDOW_ROWS * WIDTH - 1)
@@ -504,9 +547,52 @@ module occ_frame_tb;
              gap, blanking);
     $display("depth_ready: %0d cycles low inside frames in the round after a transfer, %0d outside it (%0d at a row start, %0d at a last pixel)",
              ready_low_in_round, ready_low_cycles, ready_low_row_start, ready_low_frame_end);
+    if (BANKS == 4)
+      $display("depth_ready: %0d of the cycles outside the round come from six-cycle rounds", ready_low_crossing);
     $display("FIGURE cycles_per_kpixel %0d", worst_rate);
     $display("FIGURE boundary_stall_cycles %0d", stall);
     $display("FIGURE frame_ready_low_cycles %0d", ready_low_cycles);
+    if (BANKS == 4)
+      frame_time(stall);
+  endtask
+
+  // FRAME TIME AT FOUR BANKS
+  // A frame's pixels take four cycles each and two more for each six-cycle
+  // round, and the frame with its boundary stall must fit a 240 Hz frame.
+  task automatic frame_time(longint stall);
+    longint budget;
+    longint worst;
+    longint window;
+    budget = longint'(1.0e9 / 240.0 / core_period);
+    worst = 0;
+    window = longint'(ROWS - WINDOW_ROWS) * WIDTH;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      longint cycles;
+      longint rounds;
+      longint measured;
+      longint expected;
+      rounds = 0;
+      for (int pixel = WINDOW_ROWS * WIDTH; pixel < FRAME_PIXELS; pixel++)
+        rounds += crossing(frame * FRAME_PIXELS + pixel);
+      expected = ((ROUND * window + CROSSING_EXTRA * rounds) * 1000 + window / 2) / window;
+      measured = ((last_cycle[frame] - window_cycle[frame]) * 1000 + window / 2) / window;
+      cycles = last_cycle[frame] - first_cycle[frame];
+      $display("frame %0d: %0d cycles from the first pixel to the last; from row 15 on %0d six-cycle rounds give %0d per 1,000 pixels, measured %0d",
+               frame, cycles, rounds, expected, measured);
+      if (measured > expected + 2 || measured < expected - 2)
+        fail($sformatf("frame %0d: %0d cycles per 1,000 pixels from row 15, the rounds give %0d", frame,
+                       measured, expected));
+      if (cycles > worst)
+        worst = cycles;
+    end
+    if (stall < 0)
+      stall = 0;
+    $display("frame time: %0d cycles and a boundary stall of %0d against %0d cycles of a 240 Hz frame, %0.1f Hz",
+             worst, stall, budget, 1.0e9 / (core_period * real'(worst + stall)));
+    $display("FIGURE frame_cycles %0d", worst);
+    if (worst + stall > budget)
+      fail($sformatf("a frame takes %0d cycles and its boundary stall %0d, over the %0d cycles of a 240 Hz frame",
+                     worst, stall, budget));
   endtask
 
   // COUNTERS AND INTERRUPTS
@@ -549,6 +635,10 @@ module occ_frame_tb;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "build/tb_frame/case";
     $display("full-size frames, core clock %0.3f ns, %0d cycles of blanking", core_period, blanking);
+    if (BANKS != 8 && BANKS != 4) begin
+      fail($sformatf("the bench define OCC_TB_BANKS is %0d, not 4 or 8", BANKS));
+      finish_run();
+    end
     load_case();
 
     // Bus out of reset, frame 0's configuration committed, then the core

@@ -19,6 +19,17 @@ module occ_tb;
   localparam longint SWEEP   = 256;
   localparam int HCLK_PERIOD = 4;
 
+  // BANK COUNT
+  // The rate rules follow the block's bank count, which the design
+  // description gives the bench as a define. Without it the bench cannot
+  // tell which rules apply, so every run fails at once.
+`ifdef OCC_TB_BANKS
+  localparam int BANKS = `OCC_TB_BANKS;
+`else
+  localparam int BANKS = 0;
+`endif
+  localparam int CROSSING_EXTRA = 2;  // cycles a six-cycle round adds at four banks
+
   // Counter order in counters.hex and in the register map
   localparam int FRAMES_IN       = 0;
   localparam int FRAMES_OUT      = 1;
@@ -161,6 +172,8 @@ module occ_tb;
   int          frame_rows [MAX_FRAMES];
   int          frame_offset [MAX_FRAMES];
   logic [31:0] frame_fields [MAX_FRAMES][FIELDS];
+  logic [WIDTH:0] crossing_file [MAX_PIXELS / WIDTH + 1];  // bit u: pixel u takes a six-cycle round
+  bit          crossings_loaded = 0;
 
   function automatic bit file_exists(string path);
     int handle;
@@ -258,8 +271,29 @@ module occ_tb;
     end
     if (errors > 0)
       finish_run();
+    if (BANKS == 4)
+      load_crossings(folder, pixels / WIDTH);
     $display("case %s: %0d frames, %0d pixels", name, case_frames, pixels);
   endtask
+
+  // Only the four-bank rate rules read the rounds.
+  task automatic load_crossings(string folder, int rows);
+    crossings_loaded = 0;
+    if (!file_exists({folder, "crossings.hex"}))
+      return;
+    foreach (crossing_file[i])
+      crossing_file[i] = {1'b1, {WIDTH{1'b0}}};
+    $readmemh({folder, "crossings.hex"}, crossing_file);
+    if (crossing_file[rows - 1][WIDTH] || !crossing_file[rows][WIDTH]) begin
+      fail($sformatf("case %s: crossings.hex does not hold %0d rows", case_name, rows));
+      finish_run();
+    end
+    crossings_loaded = 1;
+  endtask
+
+  function automatic bit crossing(int frame, int pixel);
+    return crossing_file[frame_offset[frame] / WIDTH + pixel / WIDTH][pixel % WIDTH];
+  endfunction
 
   function automatic int frame_pixels(int frame);
     return frame_rows[frame] * WIDTH;
@@ -475,10 +509,29 @@ module occ_tb;
   // paced-source figures
   int     late_position = -1;
   int     late_pixels = 0;
+  int     late_crossings = 0;        // six-cycle rounds taken in so far at that position
+  int     first_late_pixel = -1;
+  int     plant_late = -1;           // pixel of that position that the source holds back
   longint frame_first_cycle [int];
   longint frame_last_cycle [int];
   longint frame_window_cycle [int];
   longint frame_settled_cycle [int]; // ninth pixel, behind the input's buffer
+
+  // At four banks a six-cycle round delays every later pixel of a source
+  // that keeps one pixel a round by two more cycles, since the splat never
+  // catches up with it.
+  function automatic int late_allowance();
+    return BANKS == 4 ? 4 + CROSSING_EXTRA * late_crossings : 4;
+  endfunction
+
+  // The planted late pixel (+plant_late=N) is offered one cycle after the
+  // rule allows, so the rule must count it.
+  function automatic bit held_back();
+    if (plant_late < 0 || depth_position != late_position || depth_pixel != plant_late ||
+        made_cycle.size() == 0)
+      return 0;
+    return core_cycle < made_cycle[0] + longint'(late_allowance());
+  endfunction
 
   function automatic longint corrupt_key(int position, int pixel);
     return longint'(position) * 64'd4194304 + longint'(pixel);
@@ -533,6 +586,8 @@ module occ_tb;
     count_overlay_framing = 0;
     late_position = -1;
     late_pixels = 0;
+    late_crossings = 0;
+    first_late_pixel = -1;
     frame_first_cycle.delete();
     frame_last_cycle.delete();
     frame_window_cycle.delete();
@@ -611,9 +666,15 @@ module occ_tb;
       if (made_cycle.size() > 0) begin
         longint made;
         made = made_cycle.pop_front();
-        if (depth_position == late_position && core_cycle - made > 4)
+        if (depth_position == late_position && core_cycle - made > late_allowance()) begin
+          if (late_pixels == 0)
+            first_late_pixel = depth_pixel;
           late_pixels++;
+        end
       end
+      if (BANKS == 4 && depth_position == late_position && crossings_loaded &&
+          depth_position < stream_frames.size() && crossing(stream_frames[depth_position], depth_pixel))
+        late_crossings++;
       if (depth_position < stream_frames.size()) begin
         frame = stream_frames[depth_position];
         count_pixels_in++;
@@ -801,7 +862,7 @@ module occ_tb;
         if (depth_pixel == frame_pixels(frame) - 1 && arm_limit <= depth_position + 1)
           offer = 0;
         if (depth_paced)
-          offer &= made_cycle.size() > 0;
+          offer &= made_cycle.size() > 0 && !held_back();
         else if (depth_gap > 0 && $urandom_range(99) < depth_gap)
           offer = 0;
       end
@@ -1262,6 +1323,10 @@ module occ_tb;
       fail($sformatf("rows: the case has %0d frames, the run expects 6", case_frames));
       finish_run();
     end
+    if (BANKS == 4 && !crossings_loaded) begin
+      fail("rows: the case has no crossings.hex, which the four-bank rate rule reads");
+      finish_run();
+    end
     for (int frame = 0; frame < case_frames; frame++)
       frames.push_back(frame);
     depth_wait_ready = 1;
@@ -1307,6 +1372,10 @@ module occ_tb;
       fail($sformatf("rows: the frame with %0d leading rows waited %0d cycles", leading, lead_wait));
 
     $display("rows: %0d pixels of the last frame waited past their round", late_pixels);
+    if (BANKS == 4)
+      $display("rows: %0d pixels of the last frame took six-cycle rounds", late_crossings);
+    if (late_pixels > 0)
+      $display("rows: the first late pixel is %0d", first_late_pixel);
     if (late_pixels > 0)
       fail($sformatf("rows: %0d pixels of the frame with 14 leading rows waited past their round after the blanking",
                      late_pixels));
@@ -2480,6 +2549,11 @@ module occ_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("test %s, core clock %0.3f ns", test_name, core_period);
+    if (BANKS != 8 && BANKS != 4) begin
+      fail($sformatf("the bench define OCC_TB_BANKS is %0d, not 4 or 8", BANKS));
+      finish_run();
+    end
+    void'($value$plusargs("plant_late=%d", plant_late));
     stream_defaults();
     case (test_name)
       "workload":   test_workload();
