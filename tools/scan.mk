@@ -2,15 +2,26 @@
 # poppy runs the stitched netlist in four states with the kit's cell models,
 # timing checks off. The kit models only the RVT flavour, so the LVT and SLVT
 # cells get renamed copies of those models under the build folder.
+# BLOCK=occ4 runs them on the four-bank netlist, with its band model, and
+# writes under build/occ4/tb.
+ifeq ($(BLOCK),occ)
 SCAN_DIR := build/scan
+SCAN_FRAME_DIR := build/scan_frame
+SCAN_CORE_RESET_DIR := build/scan_core_reset
 SCAN_NETLIST ?= build/flow/placed.v
+else
+SCAN_DIR := $(SIM_DIR)/scan
+SCAN_FRAME_DIR := $(SIM_DIR)/scan_frame
+SCAN_CORE_RESET_DIR := $(SIM_DIR)/scan_core_reset
+SCAN_NETLIST ?= $(BLOCK_BUILD)/flow/final/occ_final.v
+endif
 SCAN_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 SCAN_FLAVOURS := R L SL
 SCAN_CELLS := $(foreach vt,$(SCAN_FLAVOURS),$(foreach model,$(SCAN_MODELS),$(SCAN_DIR)/cells/$(vt)_$(notdir $(model))))
 SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_shift_tb \
-	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv
+	$(addprefix -v ,$(SCAN_CELLS)) $(SRAM_MODELS)
 
 .PHONY: scan scan-case
 
@@ -39,11 +50,11 @@ scan-case: $(SCAN_CELLS) $(SCAN_NETLIST)
 # through every chain. The shift also writes the macros through the clock
 # gates' test enable. Both resets then follow, as at power-up, and the helmet
 # frame must match the model. poppy exits 0 on BENCH FAIL, so the log decides.
-SCAN_FRAME_DIR := build/scan_frame
-SCAN_FRAME_NETLIST ?= build/flow/final/occ_final.v
-SCAN_FRAME_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_frame_tb \
-	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv tb/occ_tb.sv \
-	tests/scan/scan_frame_tb.sv +test=helmet
+SCAN_FRAME_NETLIST ?= $(BLOCK_BUILD)/flow/final/occ_final.v
+SCAN_FRAME_WIDE := $(if $(filter occ,$(BLOCK)),,tests/scan/scan_frame_writes_256.sv)
+SCAN_FRAME_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_frame_tb $(SIM_DEFINES) \
+	$(addprefix -v ,$(SCAN_CELLS)) $(SRAM_MODELS) tb/occ_tb.sv \
+	tests/scan/scan_frame_tb.sv $(SCAN_FRAME_WIDE) +test=helmet
 
 .PHONY: scan-frame scan-frame-case
 
@@ -73,11 +84,10 @@ scan-frame-case: $(SCAN_CELLS) $(SCAN_FRAME_NETLIST)
 # and commit, and then asserts both resets. The core reset alone must leave
 # the fabric as shifted, and both resets must give the reset state. A module
 # bound into the flop cells reads the fabric and core configuration by name.
-SCAN_CORE_RESET_DIR := build/scan_core_reset
-SCAN_CORE_RESET_NETLIST ?= build/flow/final/occ_final.v
+SCAN_CORE_RESET_NETLIST ?= $(BLOCK_BUILD)/flow/final/occ_final.v
 SCAN_CORE_RESET_SEED ?= 14
 SCAN_CORE_RESET_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top scan_core_reset_tb \
-	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv \
+	$(addprefix -v ,$(SCAN_CELLS)) $(SRAM_MODELS) \
 	tests/scan/scan_core_reset_tb.sv +seed=$(SCAN_CORE_RESET_SEED)
 
 .PHONY: scan-core-reset scan-core-reset-case
