@@ -4,8 +4,11 @@ MURPHI_SOURCE  ?= model/murphi
 MURPHI_BUILD   ?= build/murphi
 MURPHI_THREADS ?= 2
 MURPHI_LIMIT   ?= 300
-MURPHI_MODELS  := bank_pipeline config_commit
+MURPHI_MODELS  := bank_pipeline config_commit bank4_pipeline bank4_fifo
 RUMUR          ?= rumur
+
+# Unpacked states take more memory and save about 40% of the bank model's run time.
+RUMUR_FLAGS    := --deadlock-detection off --pack-state off
 
 # SEEDED FAULTS
 # model:switch:value:words of the expected failure, with dots for spaces
@@ -23,7 +26,19 @@ MURPHI_SEEDS := \
   config_commit:RELOAD_FROM_LOADED:false:core.holds.a.configuration \
   config_commit:RESET_MINIMUM:false:acknowledge.while.the.fabric.is.idle \
   config_commit:SECOND_COMMIT_HELD:false:sampled.while.it.changed \
-  config_commit:OUTPUT_CARRIED:false:output.side.of.a.frame
+  config_commit:OUTPUT_CARRIED:false:output.side.of.a.frame \
+  bank4_pipeline:BYPASS:false:retired.word.differs \
+  bank4_pipeline:FIRST_ORDER:true:merged.word.meets.a.pending.word \
+  bank4_pipeline:RETIRE_SLOT_SIX:2:port.used.twice \
+  bank4_pipeline:ADVANCE_SIX:false:request.reaches.its.bank.outside.slot.0 \
+  bank4_pipeline:CROSS_CLIPPED:false:six-cycle.round.for.a.footprint.row.in.one.word \
+  bank4_pipeline:PENDING_VALID:false:retired.word.differs \
+  bank4_pipeline:FIFO_IN_DRAIN:false:two.frames.back \
+  bank4_pipeline:RETIRE_CLEAR:false:retired.word.differs \
+  bank4_fifo:FIFO_CREDIT:false:reaches.a.full.FIFO \
+  bank4_fifo:FIFO_PASS:false:refused.without.a.six-cycle.round \
+  bank4_fifo:FIFO_DEPTH:5:refused.without.a.six-cycle.round \
+  bank4_fifo:ROUND_ALIGNED:false:refused.without.a.six-cycle.round
 
 .PHONY: model model-seeds rumur-present
 
@@ -34,7 +49,7 @@ rumur-present:
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_SOURCE)/%.m | rumur-present
 	@mkdir -p $(MURPHI_BUILD)
-	$(RUMUR) --threads $(MURPHI_THREADS) --deadlock-detection off --output $@ $<
+	$(RUMUR) --threads $(MURPHI_THREADS) $(RUMUR_FLAGS) --output $@ $<
 
 $(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -60,7 +75,7 @@ model-seeds: | rumur-present
 	  name=$(MURPHI_BUILD)/seeds/$$model.$$switch; \
 	  sed -E "s/^(  $$switch:) [^;]*;/\1 $$value;/" $(MURPHI_SOURCE)/$$model.m > $$name.m; \
 	  if cmp -s $$name.m $(MURPHI_SOURCE)/$$model.m; then echo "$$model $$switch: switch not found" >&2; failed=1; continue; fi; \
-	  $(RUMUR) --quiet --threads $(MURPHI_THREADS) --deadlock-detection off --output $$name.c $$name.m && \
+	  $(RUMUR) --quiet --threads $(MURPHI_THREADS) $(RUMUR_FLAGS) --output $$name.c $$name.m && \
 	  cc -O2 -mcx16 -o $$name.verifier $$name.c -lpthread || { failed=1; continue; }; \
 	  timeout $(MURPHI_LIMIT) $$name.verifier > $$name.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q -E "$$expect" $$name.log; then \
