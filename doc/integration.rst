@@ -24,6 +24,29 @@ What the SoC's firmware sees change:
 * A framing counter held at 0xFFFFFFFF no longer changes, so further framing errors of that stream do not set ``IRQ_STATUS`` bit 3 again until a core reset. Firmware that needs to see framing errors after the maximum must read the counters or reset the core.
 * ``ID`` reads 0x4F43_0001 in both releases, so software can tell them apart only by an error counter that stops at its maximum.
 
+Four-bank derivative
+====================
+
+``rhodolite_occ4`` is a second hard macro from the same RTL, with the band in four 256x256 SRAMs instead of eight 256x128 (*Rhodolite-OCC specification*, section *Four-bank derivative*).
+It drops into the same slot as ``rhodolite_occ``: the outline and notch, the pin positions and layers, the M9 supply straps and the connection points below, the ports, the clocks and resets, the modes and the port budgets are the same.
+Only the cell name in its views changes.
+The figures in the rest of these notes are the eight-bank block's, and the derivative's come from its own release build.
+
+What the SoC sees change:
+
+* ``depth_ready`` falls inside rows.
+  The eight-bank block takes a pixel in every four-cycle round of a row, for any scene.
+  The derivative spends six cycles on a pixel whose footprint crosses a 16-pixel word boundary, so it takes one pixel per ``4 + 2s`` cycles on average, where ``s`` is the share of such pixels.
+  With every footprint crossing it takes two pixels in every twelve cycles.
+  The handshake is unchanged: the ISP holds ``depth_valid`` and its data until ``depth_ready`` takes them.
+* The frame rate depends on the scene.
+  At 1.125 GHz a frame of 1024 x 1024 pixels takes ``1,048,576 (4 + 2s) + 14,400`` cycles, so the derivative keeps 240 Hz while ``s`` stays at or below 0.228.
+  It runs at 244.5 Hz on the bench's workload (``s`` = 3/16) and falls to 178.4 Hz when every footprint crosses.
+  An ISP that cannot be held that long inside a frame needs the eight-bank block.
+
+Nothing else changes at the boundary: the register map and its reset values, the alpha and overlay streams, the reset lengths, the scan chains' number and domains, and the supply connection points.
+The IR-drop analysis counts each 256x256 macro at 3.0 mW, twice the 256x128's 1.5 mW, so the macros add the same 13.8 mW as in the eight-bank block.
+
 Views
 =====
 

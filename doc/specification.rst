@@ -9,6 +9,7 @@ The helmet SoC places two copies of this hard macro, one per eye.
 
 We implement the block as one flat level (``occ``, top module ``rhodolite_occ``) on ASAP7 at 1.125 GHz in the SS corner (0.63 V, 100 C).
 It has about 48,000 placed cells and ten SRAM macros.
+A second hard macro, ``rhodolite_occ4``, is built from the same RTL with four band banks instead of eight, for a SoC that accepts a lower worst-case rate (see `Four-bank derivative`_).
 Ports and registers are tabulated in the interface document (*Rhodolite-OCC interface*).
 The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.py``, and the RTL matches it.
 The RTL is frozen at commit 3418ef0. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
@@ -321,7 +322,7 @@ Boundary stall
 The worst stall at a frame boundary comes with ``BAND_BASE = 0``.
 Frame ``N + 1``'s first row then needs every global row below ``Q + b(0) - 1``, that is all but one row of frame ``N``.
 After frame ``N``'s last source row up to 15 rows remain, and the retire sends each row in 1,024 cycles, limited by the one pixel per cycle of the output.
-The stall is therefore at most about 14 x 1,024 = 14,336 cycles plus the pipeline latency, against 497,888 cycles of blanking in a 240 Hz frame (4,692,192 cycles of 888 ps, of which 4,194,304 carry pixels).
+The stall is therefore at most about 14 x 1,024 = 14,336 cycles plus the pipeline latency, against 493,196 cycles of blanking in a 240 Hz frame (4,687,500 cycles of the 1.125 GHz clock, of which 4,194,304 carry pixels).
 The stall fits in the blanking by a factor of more than 30, so the ISP never sees it when it keeps the blanking.
 The unit bench of the band controller measured 14,375 cycles for this case with no blanking, which is 14 x 1,024 cycles plus 39 cycles of pipeline.
 
@@ -332,8 +333,8 @@ Row group ``g = q mod 4``, word ``w = x div 8``, parity ``p = w mod 2`` and lane
 Bank ``2g + p`` holds the word at address ``64*(q div 4) + (w div 2)``.
 Lane ``i`` occupies bits ``16i + 15`` to ``16i`` of the 128-bit word.
 
-The sizing parameter ``BANKS`` is 8 (fakeram_256x128).
-The value 4 (fakeram7_256x256, 16-pixel words, bank ``g``) is the plan's fallback and is not implemented, because the first synthesis lands near the planned size at 8.
+The sizing parameter ``BANKS`` is 8 (fakeram_256x128) in this block.
+The four-bank derivative sets it to 4, with 16-pixel words and its own schedule (see `Four-bank derivative`_).
 
 Bank engine
 -----------
@@ -569,6 +570,231 @@ Hierarchy
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 The static IR-drop limit of 3% is the block's share; the integration notes give the connection points on the M9 straps at which sign-off feeds each rail.
+
+Four-bank derivative
+====================
+
+The derivative holds the band in four ``fakeram7_256x256`` macros in place of eight ``fakeram_256x128``.
+That is the same 262,144 bits with half the macros and half the macro clock pins, at the cost of a worst-case rate of one source pixel per six cycles.
+It is a second hard macro for a SoC that accepts that rate, and it drops into the same slot as this block.
+Its views name the cell ``rhodolite_occ4``, and its sign-off configuration is ``occ4``.
+The RTL top stays ``rhodolite_occ``.
+Everything that this section does not mention (ports, registers, the reprojection arithmetic, the splat's footprint and window rules, the band and retire order, dilation, compare, clocks, resets and modes) is as described above.
+
+The 256x256 macro has the 256x128's pins with words twice as wide, the same 218 ps access and no write mask.
+
+Bank count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - define
+     - set by
+     - effect
+   * - ``OCC_BANKS=4``
+     - the derivative's design description
+     - ``BANKS`` = 4, with the mapping, schedule, FIFO and retire of this section; absent, the RTL builds the eight-bank block
+   * - ``OCC_TB_BANKS``
+     - each design description's testbench defines (8 or 4)
+     - the bank count that the testbench's rate rules use; at 8 every check and figure is the eight-bank block's
+
+The testbench instantiates ``rhodolite_occ`` and may not override a parameter, so the bank count comes from a define.
+Without the define the RTL must stay equivalent to release 1.2's, which an equivalence proof checks.
+
+Bank mapping
+------------
+
+Bank ``g`` holds the physical rows ``q`` with ``q mod 4 = g``.
+Word ``w = x div 16``, lane ``x mod 16``, and the address is ``64*(q div 4) + w``.
+Lane ``i`` occupies bits ``16i + 15`` to ``16i`` of the 256-bit word.
+
+A footprint row is at most four pixels wide, so it touches at most two adjacent words, both in bank ``g``.
+Whether it crosses a word boundary is decided on its clipped columns (review case D10): with ``c0 = max(left, 0)`` and ``c1 = min(left + S - 1, 1023)`` the row crosses when ``c0 div 16`` differs from ``c1 div 16``.
+Inside the frame that is ``left mod 16`` of ``17 - S`` or more (13 to 15 for ``S = 4``).
+A footprint cut at either frame edge always lies in one word, and the second word of a crossing row is the next word of the same row, never word 64.
+
+Rounds
+------
+
+The depth input and the reprojection keep the four-cycle round of the free-running phase counter.
+The splat, crossbar, banks and retire run on a round counter in the splat, and an eye-pixel FIFO sits between the two.
+
+At each round start the splat takes the FIFO's head.
+The round is six cycles long when that pixel sends at least one footprint row to a bank and its clipped columns lie in two words, and four cycles otherwise.
+An empty FIFO gives an empty round of four cycles, so the round counter never stops and the retire keeps its slots.
+All rows of a footprint have the same columns, so in a six-cycle round every request has two words (A and then B) and in a four-cycle round one.
+The round counter starts at the end of the core reset in phase 0 of the phase counter, so rounds begin only in phases 0 and 2.
+
+The walk is ordered by physical row as at eight banks: the request for row group ``g`` leaves the splat in cycle ``T + g`` of the round that starts in cycle ``T``, and carries the row as one request for bank ``g``.
+The crossbar also carries the round start and the round length to every bank, with or without a request, because a bank's write-back, retire read and retire clear slots depend on the length.
+Bank ``g``'s round therefore starts in cycle ``T + g + 4``, and its slots tile its own time line whatever the lengths.
+
+.. list-table:: Bank slots, counted from the start of the bank's round
+   :header-rows: 1
+
+   * - slot
+     - four-cycle round
+     - six-cycle round
+   * - 0
+     - SRAM read of word A of request ``n``, bypass compare
+     - SRAM read of word A of request ``n``, bypass compare
+   * - 1
+     - write-back of the last word of request ``n - 1``, merge of A
+     - write-back of the last word of request ``n - 1``, merge of A
+   * - 2
+     - retire read
+     - write-back of A
+   * - 3
+     - retire clear
+     - SRAM read of word B
+   * - 4
+     -
+     - merge of B, retire read
+   * - 5
+     -
+     - retire clear
+
+.. list-table:: A splat request that leaves the splat in cycle ``t = T + g``
+   :header-rows: 1
+
+   * - cycle
+     - four-cycle round
+     - six-cycle round
+   * - ``t + 1`` to ``t + 3``
+     - crossbar stages
+     - crossbar stages
+   * - ``t + 4``
+     - SRAM read of A, address compared with the pending word's
+     - SRAM read of A, address compared with the pending word's
+   * - ``t + 5``
+     - merge of A into the pending register, write-back of the previous word
+     - merge of A into the pending register, write-back of the previous word
+   * - ``t + 6``
+     - retire read
+     - write-back of A
+   * - ``t + 7``
+     - retire clear
+     - SRAM read of B
+   * - ``t + 8``
+     -
+     - merge of B into the pending register, retire read
+   * - ``t + 9``
+     - write-back of A (slot 1 of the next round)
+     - retire clear
+   * - ``t + 11``
+     -
+     - write-back of B (slot 1 of the next round)
+
+Read to write-back is five cycles for A of a four-cycle round, two for A of a six-cycle round and four for B, so it stays within the five cycles of the eight-bank engine.
+Every request of a pixel is written back by cycle ``T' + 8``, where ``T'`` is the start of the next round.
+``final_rows`` is therefore updated as at eight banks, 3 + ``WRITE_CYCLES`` cycles after the first pixel of source row ``s`` reaches the splat, where reaching the splat means being taken from the FIFO at a round start.
+It must not be timed from the depth input, because the wait in the FIFO varies.
+
+Pending word and bypass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine keeps one 256-bit pending word with its address and a valid bit.
+The merge of A or B loads it and sets the bit, and the write-back of that word clears the bit.
+When word A is read, only the last word of the bank's previous request can be pending: word A of the previous request in a four-cycle round, or word B in a six-cycle round.
+When word B is read nothing is pending, because A was written back in slot 2, so B's merge always takes the SRAM data and B needs no compare.
+
+The bypass compare is made in slot 0: the valid bit and equal addresses select the pending word in place of the SRAM data for A's merge.
+As at eight banks the compare is registered in the read cycle into one select copy per lane, so that only a select reaches the merge behind the 218 ps access.
+The valid bit is needed at four banks because whether a word is pending at slot 0 depends on the previous round, not on a fixed delay.
+Without it a bank that idles keeps the address and data of its last write-back, and a later request to that address, after the row has been retired and cleared, would merge the old lanes back in (found by the model).
+
+The merge is 16 lanes of the eight-bank merge, each the same minimum.
+
+Retire
+~~~~~~
+
+The retiring row lies in one bank, so the retire reads one 16-pixel word a round, in slot 2 of a four-cycle round or slot 4 of a six-cycle round of that bank, and the bank clears it in the next slot.
+A row is 64 reads and counts as retired after the clear of its word 63.
+The retire's read-data select is four ways of 256 bits.
+The retire issues each read four cycles ahead of the bank's retire slot, so for groups 2 and 3 in a six-cycle round its request falls into the next round, and it keeps the length of the round that it serves.
+At 16 pixels a round the retire still outruns the output at one pixel per cycle, so a row still leaves in about 1,024 cycles and the boundary stall of `Boundary stall`_ holds.
+In a six-cycle round slot 2 holds the write-back of A, which is why the retire moves to slot 4.
+
+Eye-pixel FIFO
+~~~~~~~~~~~~~~
+
+The FIFO has six entries.
+It is written when a pixel leaves the reprojection (phase 0), read by the splat at a round start, and a pixel can be read in the cycle in which it is written.
+The depth input issues a pixel into the reprojection (its decision in phase 3) only when the FIFO entries and the pixels in the reprojection, counted at the start of that cycle, are fewer than six.
+The reprojection holds at most five pixels, so no pixel ever reaches a full FIFO, and with four-cycle rounds the input is never held back by the FIFO.
+Without the same-cycle read, seven entries would be needed, and a round counter that could start in phase 3 would make the phase-3 decision count the pixel that the splat takes in that cycle and hold the input at the full rate.
+When the FIFO refuses, the skid buffer fills and ``depth_ready`` falls as it does for any other hold.
+
+The first pixel of a frame waits until the reprojection, the FIFO and the splat hold no pixel of the previous frame, so the splat never applies a frame's configuration to another frame's pixels.
+
+Throughput
+----------
+
+Every source pixel takes one round of the splat, and every other unit keeps up with it: the reprojection takes a pixel per four cycles, a bank serves one request per round, and the retire reads 16 pixels a round.
+Inside a frame the cost is therefore ``4 + 2s`` cycles a pixel, where ``s`` is the share of pixels whose footprint sends a row to a bank and crosses a word boundary.
+
+* Worst case, every footprint crossing: 6 cycles a pixel, 6,000 cycles per 1,000 pixels, which is the limit of the bench figure ``cycles_per_kpixel`` for the derivative.
+* The bench's sustained workload (every footprint 4x4, columns falling evenly): a 4-pixel row crosses for 3 of the 16 values of ``left mod 16``, so ``s = 3/16`` and the cost is 4 + 2 x 3/16 = 4.375 cycles a pixel, 4,375 cycles per 1,000 pixels against the limit of 6,000.
+  Footprints cut at a frame edge do not cross, so the measured figure can lie slightly below.
+* No crossing: 4 cycles a pixel, 4,000 cycles per 1,000 pixels, as at eight banks.
+
+A frame of 1,048,576 pixels then takes ``1,048,576 (4 + 2s) + 14,400`` cycles, the last term being the boundary stall (`Boundary stall`_), which the derivative keeps.
+At 1.125 GHz a 240 Hz frame lasts 4,687,500 cycles, so 240 Hz holds while ``4 + 2s`` stays at or below (4,687,500 - 14,400) / 1,048,576 = 4.4566 cycles a pixel, that is for ``s`` up to 0.228.
+
+.. list-table:: Frame rate against the share of crossing footprints, at 1.125 GHz
+   :header-rows: 1
+
+   * - ``s``
+     - cycles a pixel
+     - cycles a frame
+     - frame rate
+   * - 0
+     - 4
+     - 4,208,704
+     - 267.3 Hz
+   * - 3/16 (bench workload)
+     - 4.375
+     - 4,601,920
+     - 244.5 Hz
+   * - 0.228
+     - 4.456
+     - 4,686,855
+     - 240.0 Hz
+   * - 0.5
+     - 5
+     - 5,257,280
+     - 214.0 Hz
+   * - 1 (worst case)
+     - 6
+     - 6,305,856
+     - 178.4 Hz
+
+In general the frame rate is 1.125 GHz / (4,208,704 + 2,097,152 ``s``) cycles.
+Counted in cycles of the 888 ps constraint period instead, a 240 Hz frame has 4,692,192 cycles, the bound becomes 4.461 cycles a pixel (``s`` up to 0.2305) and the worst case 178.6 Hz.
+The eight-bank block holds one pixel per four cycles for any footprint.
+
+Power and IR drop
+-----------------
+
+The requirements give no IR-drop figure for the 256x256 macro.
+We take 3.0 mW for each, twice the 1.5 mW of the 256x128, because each access moves twice the bits a word at the same rows and access time.
+With 0.9 mW for each 256x64, the macros add 4 x 3.0 + 2 x 0.9 = 13.8 mW, the same as the eight-bank block's 8 x 1.5 + 2 x 0.9.
+The SRAM clocks are gated by ``ce_in`` as in `SRAM clocks`_.
+
+Found by the models
+-------------------
+
+The bank pipeline of the derivative and its FIFO were model-checked before the four-bank bank RTL was written (*Rhodolite-OCC model checking*).
+The models confirmed the six-cycle round above, in which only one word is ever pending, and found that the first plan's order (B read before A is written back in slot 5) needs a second 256-bit pending word.
+They settled these points, which this section states:
+
+* the pending word needs a valid bit in the bypass compare, and word B needs no compare;
+* the round length reaches every bank each round, and the round counter advances by six after a six-cycle round, or the next request reaches a bank in its slot 4;
+* the retire reads in slot 4 of a six-cycle round, because slot 2 holds the write-back of A;
+* crossing is decided on the clipped columns, or a footprint cut at the left edge takes a six-cycle round with one word;
+* the first pixel of a frame waits for an empty FIFO;
+* the depth input counts the pixels in the reprojection against the FIFO, the FIFO passes a pixel through in the cycle it is written, it has six entries, and the round counter keeps step with the phase counter, or the input is held at the full rate or a pixel reaches a full FIFO.
 
 Floorplan
 =========
