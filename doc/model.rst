@@ -241,10 +241,34 @@ A pixel at column ``u`` and depth ``d`` lands at ``x = u + 127 - 2^22/d`` under 
      - 1 x 20 rows
      - a 16-pixel pattern in which rounds of four and six cycles follow each other in all four orders, each with the first word of a footprint equal to the last word of the one before it (the bypass), and each also without
    * - ``rounds_edges``
-     - 4 x 16 rows
-     - first columns -3 to -1 and 1021 to 1023 (cut), 13 to 15 and 1005 to 1007 (crossing next to the edges), 1024 (off the frame) and ordinary ones, with the footprints inside the window, across its bottom edge, across its top edge and wholly below it
+     - 5 x 16 rows
+     - first columns -3 to -1 and 1021 to 1023 (cut), 13 to 15 and 1005 to 1007 (crossing next to the edges), 1024 (off the frame) and ordinary ones, with the footprints inside the window, across its bottom edge, across its top edge and wholly below it; in the fifth frame, among invalid pixels, size 2 at first columns -1 and 15, size 3 at -2, -1, 14 and 15, and size 2 at 1007, 1022 and 1023
+   * - ``rounds_bypass``
+     - 1 x 20 rows
+     - invalid pixels but for three pairs of neighbours in one word, on lanes 4 to 7 and then, nearer, on lanes 2 to 5
+   * - ``rounds_single``
+     - 2 x 16 rows
+     - one crossing footprint in each frame (first columns 493 and 335) and nothing else
+   * - ``rounds_groups``
+     - 1 x 20 rows
+     - far footprints of size 2 that cross where they can, each followed by a near 4x4 footprint in one word (``THRESH_NEAR`` 20,000, ``THRESH_FAR`` 30,000), from column 96 on
+   * - ``rounds_stale``
+     - 36 and 16 rows
+     - lanes 1 to 4 and then 9 to 12 of word 20 in the same physical rows, 16 rows apart and across the frame boundary, with nothing between
+   * - ``rounds_boundary``
+     - 20 and 16 rows
+     - a last row of crossing footprints, then a frame with another matrix row term, ``BAND_BASE`` -6, ``THRESH_NEAR`` 1,000 (size 3) and ``GAIN`` 30 that starts with four such rows
+   * - ``rounds_reuse``
+     - 2 x 16 rows
+     - words 0, 31 and 32, and 63 of eye rows 6 to 9 in the first frame, and nothing on those rows in the second
+   * - ``rounds_recover``
+     - 1 x 20 rows
+     - first columns as in ``rounds_aligned`` but for one crossing pixel in 65, at each source column modulo 16 once a row
 
-``--plant FOLDER`` writes copies of these cases whose ``crossings.hex`` a faulty splat would give: one round a row from row 2 on told wrongly, or for ``rounds_edges`` the crossings judged on unclipped columns with the rows outside the window walked.
+The cases from ``rounds_bypass`` to ``rounds_reuse`` repeat counterexamples of the four-bank bank pipeline model (*Rhodolite-OCC model checking*, *Bench cases from the counterexamples*).
+For those whose fault changes the band's contents the generator computes the eye depth that the fault would leave, from the model's, and refuses the case if alpha would not change: lanes 6 and 7 of each ``rounds_bypass`` pair lost, either word of a ``rounds_single`` footprint lost, the old lanes merged back in ``rounds_stale``, the first frame's rows left in the second in ``rounds_reuse``, and the last six pixels of the first frame of ``rounds_boundary`` splatted with the second frame's configuration.
+
+``--plant FOLDER`` writes copies of the first four cases whose ``crossings.hex`` a faulty splat would give: one round a row from row 2 on told wrongly, or for ``rounds_edges`` the crossings judged on unclipped columns with the rows outside the window walked.
 
 What the model leaves out
 =========================

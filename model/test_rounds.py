@@ -135,3 +135,49 @@ def test_unclipped_judgement_differs_at_the_edges():
         unclipped = gen_round_cases.unclipped_crossings(config, depth)
         assert (unclipped & ~clipped)[2:].sum() > 0
         assert not (clipped & ~unclipped).any()
+
+
+# BANK PIPELINE FAULT CASES
+@pytest.mark.parametrize("name", list(gen_round_cases.CASES))
+def test_round_case_files_match_model(name):
+    folder = gen_cases.CASES_DIR / name
+    for file_name, text in gen_cases.render_case(gen_round_cases.CASES[name]()).items():
+        assert (folder / file_name).read_text() == text, file_name
+
+
+def test_groups_case_follows_a_two_group_crossing_with_all_groups():
+    (config, depth, _), = gen_round_cases.case_rounds_groups()
+    seen = 0
+    for u in range(96, 1000, 2):
+        far = gen_round_cases.eye_pixel(config, u, 7, depth)
+        near = gen_round_cases.eye_pixel(config, u + 1, 7, depth)
+        if not model.crosses_word(config, 7, far[0]):
+            continue
+        assert sorted(item.row % 4 for item in far[1]) == [2, 3]
+        assert sorted(item.row % 4 for item in near[1]) == [0, 1, 2, 3]
+        assert not model.crosses_word(config, 7, near[0])
+        seen += 1
+    assert seen > 400
+
+
+def test_recover_case_has_one_crossing_at_each_column_of_a_word():
+    (config, depth, _), = gen_round_cases.case_rounds_recover()
+    crossings = model.frame_crossings(config, depth)
+    for row in crossings:
+        columns = np.nonzero(row)[0]
+        assert sorted(columns % 16) == list(range(16))
+        # more than the bench's 16 settling pixels between crossings
+        assert (np.diff(columns) > 16).all()
+
+
+def test_sparse_cases_splat_only_their_pixels():
+    for name in ("rounds_bypass", "rounds_single", "rounds_stale", "rounds_reuse"):
+        for config, depth, _ in gen_round_cases.CASES[name]():
+            assert np.count_nonzero(depth) <= 6
+
+
+def test_fault_that_alpha_cannot_show_is_refused():
+    (config, depth, overlay), = gen_round_cases.case_rounds_bypass()
+    eye, _ = model.splat_frame(config, depth)
+    with pytest.raises(ValueError):
+        gen_round_cases.require_visible((config, depth, overlay), eye, "no change")

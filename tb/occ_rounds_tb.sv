@@ -15,6 +15,7 @@ module occ_rounds_tb;
   localparam int CROSSING_EXTRA = 2;     // cycles a six-cycle round adds at four banks
   localparam int WINDOW_ROWS    = 15;
   localparam int ROW_TOLERANCE  = 3;     // cycles a row's time may miss its rounds by
+  localparam int SETTLE_PIXELS  = 16;    // pixels whose rounds decide a transfer's spacing
   localparam longint SWEEP      = 256;
 
 `ifdef OCC_TB_BANKS
@@ -222,6 +223,10 @@ module occ_rounds_tb;
     return longint'(ROUND * WIDTH) + CROSSING_EXTRA * six;
   endfunction
 
+  function automatic bit six_cycle(int frame, int pixel);
+    return BANKS == 4 && crossing_file[frame_row_offset[frame] + pixel / WIDTH][pixel % WIDTH] === 1'b1;
+  endfunction
+
   function automatic bit same_rounds(int frame, int row);
     return crossing_file[frame_row_offset[frame] + row] === crossing_file[frame_row_offset[frame] + row - 1];
   endfunction
@@ -323,6 +328,10 @@ module occ_rounds_tb;
   longint count_stall = 0;
   longint row_end [longint];           // position * MAX_ROWS + row: cycle of the row's last transfer
   int     interval_history [$];        // spacing of the latest depth transfers
+  bit     spacing_checks = 0;
+  longint last_interval = 0;
+  int     steady_transfers = 0;
+  int     crossing_transfers = 0;
 
   // reset watch
   int     reset_edges = 0;
@@ -385,6 +394,8 @@ module occ_rounds_tb;
       if (core_cycle - last_depth_cycle < ROUND)
         fail($sformatf("depth transfers %0d cycles apart, more than one per round",
                        core_cycle - last_depth_cycle));
+      if (spacing_checks && depth_position < stream_frames.size())
+        check_spacing(stream_frames[depth_position], depth_pixel, core_cycle - last_depth_cycle);
       interval_history.push_back(int'(core_cycle - last_depth_cycle));
       if (interval_history.size() > 12)
         void'(interval_history.pop_front());
@@ -426,6 +437,37 @@ module occ_rounds_tb;
       check_alpha();
     end
   end
+
+  // TRANSFER SPACING
+  // Once 16 pixels in a row have taken four-cycle rounds, the input takes a
+  // pixel exactly one round after the last. Once 16 in a row of one source
+  // row have taken six-cycle rounds, the FIFO is full and the input takes
+  // two pixels in three rounds, 4 and 8 cycles apart in turn. A row's first
+  // three pixels may wait for the admission rule, and a frame's last pixel
+  // waits for the bench's commit.
+  function automatic void check_spacing(int frame, int pixel, longint interval);
+    int  six;
+    bit  crossing_run;
+    crossing_run = 0;
+    if (pixel % WIDTH >= 3 && pixel >= SETTLE_PIXELS && pixel != frame_rows[frame] * WIDTH - 1) begin
+      six = 0;
+      for (int back = 1; back <= SETTLE_PIXELS; back++)
+        six += six_cycle(frame, pixel - back);
+      if (six == 0) begin
+        steady_transfers++;
+        if (interval != ROUND)
+          fail($sformatf("transfer spacing: %s frame %0d row %0d column %0d went in %0d cycles after the pixel before, after %0d four-cycle rounds",
+                         case_name, frame, pixel / WIDTH, pixel % WIDTH, interval, SETTLE_PIXELS));
+      end else if (six == SETTLE_PIXELS && pixel % WIDTH >= SETTLE_PIXELS) begin
+        crossing_run = 1;
+        crossing_transfers++;
+        if ((interval != ROUND && interval != 2 * ROUND) || interval == last_interval)
+          fail($sformatf("transfer spacing: %s frame %0d row %0d column %0d went in %0d cycles after the pixel before (%0d before that), after %0d six-cycle rounds",
+                         case_name, frame, pixel / WIDTH, pixel % WIDTH, interval, last_interval, SETTLE_PIXELS));
+      end
+    end
+    last_interval = crossing_run ? interval : 0;
+  endfunction
 
   function automatic void check_alpha();
     int frame;
@@ -663,11 +705,14 @@ module occ_rounds_tb;
   // each row's time against its rounds, and the figure.
   task automatic test_frames(string name);
     load_case(name);
+    spacing_checks = 1;
     power_up();
     run_frames();
     repeat (1000) @(negedge core_clk);
     foreach (stream_frames[position])
       check_rounds(position);
+    $display("transfer spacing: %0d transfers one round apart, %0d in the pattern of six-cycle rounds",
+             steady_transfers, crossing_transfers);
     print_figure();
     check_counters(name);
   endtask
@@ -731,6 +776,13 @@ module occ_rounds_tb;
       "aligned":    test_frames("rounds_aligned");
       "orders":     test_frames("rounds_orders");
       "edges":      test_frames("rounds_edges");
+      "bypass":     test_frames("rounds_bypass");
+      "single":     test_frames("rounds_single");
+      "groups":     test_frames("rounds_groups");
+      "stale":      test_frames("rounds_stale");
+      "boundary":   test_frames("rounds_boundary");
+      "reuse":      test_frames("rounds_reuse");
+      "recover":    test_frames("rounds_recover");
       "core_reset": test_core_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

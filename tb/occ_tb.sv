@@ -510,6 +510,7 @@ module occ_tb;
   int     late_position = -1;
   int     late_pixels = 0;
   int     late_crossings = 0;        // six-cycle rounds taken in so far at that position
+  int     pause_crossings = 0;       // six-cycle rounds from the long pause to the next frame's end
   int     first_late_pixel = -1;
   int     plant_late = -1;           // pixel of that position that the source holds back
   longint frame_first_cycle [int];
@@ -587,6 +588,7 @@ module occ_tb;
     late_position = -1;
     late_pixels = 0;
     late_crossings = 0;
+    pause_crossings = 0;
     first_late_pixel = -1;
     frame_first_cycle.delete();
     frame_last_cycle.delete();
@@ -675,6 +677,9 @@ module occ_tb;
       if (BANKS == 4 && depth_position == late_position && crossings_loaded &&
           depth_position < stream_frames.size() && crossing(stream_frames[depth_position], depth_pixel))
         late_crossings++;
+      if (BANKS == 4 && long_pause_end > 0 && depth_position <= pause_position + 1 && crossings_loaded &&
+          depth_position < stream_frames.size() && crossing(stream_frames[depth_position], depth_pixel))
+        pause_crossings++;
       if (depth_position < stream_frames.size()) begin
         frame = stream_frames[depth_position];
         count_pixels_in++;
@@ -1343,10 +1348,15 @@ module occ_tb;
     run_frames(frames, 3 * WIDTH);
     drain(500);
 
-    // frame 1 in whole while frame 0 is held in the band
+    // Frame 1 in whole while frame 0 is held in the band. At four banks each
+    // six-cycle round since the pause began sets the paced source two cycles
+    // further back, and an input that waited for frame 0's rows would still
+    // lose some 9,000 cycles beyond that.
     $display("rows: frame 1's last pixel went in %0d cycles before alpha resumed",
              long_pause_end - frame_last_cycle[1]);
-    if (frame_last_cycle[1] >= long_pause_end)
+    if (BANKS == 4)
+      $display("rows: %0d pixels from the pause to frame 1's last took six-cycle rounds", pause_crossings);
+    if (frame_last_cycle[1] >= long_pause_end + longint'(CROSSING_EXTRA * pause_crossings))
       fail("rows: frame 1's input waited for alpha, though its window needs no row of frame 0");
 
     // Worst boundary stall. Frame 3's first row needs every row of frame 2
