@@ -19,3 +19,23 @@ rows-late-case:
 	@grep -E '^rows: .*(waited past|six-cycle|first late)' $(RATES_DIR)/rows_late.log
 	@grep -m 1 'waited past their round after the blanking' $(RATES_DIR)/rows_late.log
 	@echo "the rows run rejected the planted late pixel at $(BANKS) banks"
+
+# At four banks the rows run must also fail when it is told that frame 1
+# has no six-cycle round, because frame 1's last pixel then goes in after
+# alpha resumes with no rounds to allow for it.
+ROWS_PAUSE := $(RATES_DIR)/rows_pause
+
+.PHONY: rows-pause-case
+
+rows-pause-case:
+	@test "$(BANKS)" = 4 || { echo "rows-pause-case needs BLOCK=occ4"; exit 1; }
+	@rm -rf $(ROWS_PAUSE) && mkdir -p $(ROWS_PAUSE)/rows
+	@cp tests/cases/rows/*.hex $(ROWS_PAUSE)/rows/
+	@awk 'NR > 18 && NR <= 37 { $$0 = sprintf("%0256d", 0) } { print }' tests/cases/rows/crossings.hex \
+		> $(ROWS_PAUSE)/rows/crossings.hex
+	@$(RATES_SIM) +test=rows +cases=$(ROWS_PAUSE) > $(ROWS_PAUSE)/rows.log 2>&1; \
+	if grep -q '^BENCH PASS$$' $(ROWS_PAUSE)/rows.log; then \
+		echo "the rows run passed frame 1 told without six-cycle rounds"; exit 1; fi
+	@grep -m 1 "^ERROR.*frame 1's input waited for alpha" $(ROWS_PAUSE)/rows.log || { tail -20 $(ROWS_PAUSE)/rows.log; exit 1; }
+	@grep -E '^rows: (frame 1|[0-9]+ pixels from the pause)' $(ROWS_PAUSE)/rows.log
+	@echo "the rows run rejected frame 1 told without six-cycle rounds"
