@@ -5,16 +5,18 @@
     "rtl/occ_sync.sv",
     "rtl/occ_reset_sync.sv",
     "rtl/occ_clock_gate.sv",
-    "rtl/occ_sram_256x128.sv",
+    "rtl/occ_sram_256x256.sv",
     "rtl/occ_sram_256x64.sv",
     "rtl/occ_recip_seed.sv",
     "rtl/occ_depth_in.sv",
     "rtl/occ_reproject_multiply.sv",
     "rtl/occ_reproject.sv",
-    "rtl/occ_splat.sv",
-    "rtl/occ_crossbar.sv",
-    "rtl/occ_bank.sv",
-    "rtl/occ_retire.sv",
+    "rtl/occ4_round.sv",
+    "rtl/occ4_eye_fifo.sv",
+    "rtl/occ4_splat.sv",
+    "rtl/occ4_crossbar.sv",
+    "rtl/occ4_bank.sv",
+    "rtl/occ4_retire.sv",
     "rtl/occ_dilate.sv",
     "rtl/occ_compare.sv",
     "rtl/occ_config.sv",

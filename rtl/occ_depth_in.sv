@@ -24,6 +24,7 @@ module occ_depth_in (
   output logic [13:0]         pixel_tag,      // {row start, b(s)}
   output logic [11:0][23:0]   frame_matrix,
   input  logic                reproject_busy,
+  input  logic                eye_space,      // free eye FIFO entry, high at eight banks
 
   // FRAME FIELDS OF THE SPLAT
   output logic [15:0]         frame_thresh_near,
@@ -407,11 +408,13 @@ module occ_depth_in (
   end
 
   // ISSUE
-  // The decision is taken in phase 3, so the pixel leaves in phase 0.
+  // The decision is taken in phase 3, so the pixel leaves in phase 0. At
+  // four banks a pixel also needs a free entry in the eye FIFO behind the
+  // reprojection, which cannot stall.
   logic issue_clk;
 
   assign issue = phase == 2'd3 && frame_state == FRAME_ACTIVE && head_valid
-              && (!head_row_start || admission_ok);
+              && (!head_row_start || admission_ok) && eye_space;
 
   always_ff @(posedge core_clk) begin
     if (core_reset)

@@ -1,6 +1,10 @@
 // Per-eye depth occlusion compositor top level.
 module rhodolite_occ #(
+`ifdef OCC_BANKS
+  parameter int BANKS = `OCC_BANKS
+`else
   parameter int BANKS = 8
+`endif
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
@@ -51,10 +55,17 @@ module rhodolite_occ #(
   import occ_pkg::*;
 
   // SIZING CHECK
+`ifdef OCC_BANKS
+  // The design define OCC_BANKS builds the four-bank band of 256x256 banks.
+  if (BANKS != 4) begin : g_unsupported_banks
+    $error("OCC_BANKS = %0d is not built, only 4", BANKS);
+  end
+`else
   // Only the eight-bank band is built.
   if (BANKS != 8) begin : g_unsupported_banks
     $error("BANKS = %0d is not built, only 8", BANKS);
   end
+`endif
 
   // RESETS
   // Both edges of each reset are synchronized, so the core and the stream
@@ -109,7 +120,7 @@ module rhodolite_occ #(
   logic    commit_busy;
   logic    commit_done;
   logic    sweep_done;
-  logic [7:0] bank_sweep_done;
+  logic [BANKS-1:0] bank_sweep_done;
   logic    line_sweep_done;
 
   assign sweep_done = &bank_sweep_done && line_sweep_done;
@@ -134,6 +145,7 @@ module rhodolite_occ #(
   logic [13:0]       pixel_tag;
   logic [11:0][23:0] frame_matrix;
   logic              reproject_busy;
+  logic              eye_space;
   logic [15:0]       frame_thresh_near;
   logic [15:0]       frame_thresh_far;
   logic [10:0]       frame_rows;
@@ -172,6 +184,7 @@ module rhodolite_occ #(
     .pixel_tag           (pixel_tag),
     .frame_matrix        (frame_matrix),
     .reproject_busy      (reproject_busy),
+    .eye_space           (eye_space),
     .frame_thresh_near   (frame_thresh_near),
     .frame_thresh_far    (frame_thresh_far),
     .frame_rows          (frame_rows),
@@ -223,6 +236,10 @@ module rhodolite_occ #(
     .eye_z          (eye_z),
     .reproject_busy (reproject_busy)
   );
+
+`ifndef OCC_BANKS
+  // Eight banks take one pixel every round, so no FIFO holds eye pixels.
+  assign eye_space = 1'b1;
 
   // SPLAT
   logic        request_valid;
@@ -493,6 +510,284 @@ module rhodolite_occ #(
     .retire_pixel_last_row (retire_pixel_last_row),
     .retire_pixel_gain     (retire_pixel_gain)
   );
+`else
+  // ROUND
+  // The splat, banks and retire run on rounds of four or six cycles, while
+  // the depth input and the reprojection keep the four-cycle phase.
+  logic [2:0] round_slot;
+  logic       round_long;
+  logic [2:0] next_slot;
+  logic       next_long;
+
+  occ4_round u_round (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .next_long  (next_long),
+    .round_slot (round_slot),
+    .round_long (round_long),
+    .next_slot  (next_slot)
+  );
+
+  // The FIFO is sized for rounds that start in phase 0 or 2, as they do
+  // when both counters leave the core reset together.
+  round_aligned : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    round_slot == 3'd0 |-> !phase[0])
+    else $error("round starts in phase %0d", phase);
+
+  // EYE FIFO
+  logic               head_take;
+  logic [13:0]        head_tag;
+  logic               head_invalid;
+  logic               head_range_drop;
+  logic               head_far;
+  logic [16:0]        head_x;
+  logic [16:0]        head_y;
+  logic [15:0]        head_z;
+  logic               fifo_busy;
+
+  occ4_eye_fifo u_eye_fifo (
+    .core_clk        (core_clk),
+    .core_reset      (core_reset),
+    .scan_en         (scan_en),
+    .round_slot      (round_slot),
+    .pixel_valid     (pixel_valid),
+    .eye_space       (eye_space),
+    .eye_valid       (eye_valid),
+    .eye_tag         (eye_tag),
+    .eye_invalid     (eye_invalid),
+    .eye_range_drop  (eye_range_drop),
+    .eye_far         (eye_far),
+    .eye_x           (eye_x),
+    .eye_y           (eye_y),
+    .eye_z           (eye_z),
+    .head_take       (head_take),
+    .head_tag        (head_tag),
+    .head_invalid    (head_invalid),
+    .head_range_drop (head_range_drop),
+    .head_far        (head_far),
+    .head_x          (head_x),
+    .head_y          (head_y),
+    .head_z          (head_z),
+    .fifo_busy       (fifo_busy)
+  );
+
+  // SPLAT
+  logic        request_valid;
+  logic [3:0]  request_row;
+  logic [5:0]  request_word;
+  logic [3:0]  request_lane;
+  logic [3:0]  request_pattern;
+  logic [15:0] request_depth;
+  logic        count_range_drop;
+  logic        count_band_drop;
+  logic [4:0]  count_clipped;
+
+  occ4_splat u_splat (
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .scan_en           (scan_en),
+    .round_slot        (round_slot),
+    .next_slot         (next_slot),
+    .next_long         (next_long),
+    .eye_valid         (head_take),
+    .eye_tag           (head_tag),
+    .eye_invalid       (head_invalid),
+    .eye_range_drop    (head_range_drop),
+    .eye_far           (head_far),
+    .eye_x             (head_x),
+    .eye_y             (head_y),
+    .eye_z             (head_z),
+    .fifo_busy         (fifo_busy),
+    .frame_thresh_near (frame_thresh_near),
+    .frame_thresh_far  (frame_thresh_far),
+    .frame_rows        (frame_rows),
+    .frame_offset      (frame_offset),
+    .lead_valid        (lead_valid),
+    .lead_rows         (lead_rows),
+    .splat_busy        (splat_busy),
+    .final_rows        (final_rows),
+    .retired_rows      (retired_rows),
+    .request_valid     (request_valid),
+    .request_row       (request_row),
+    .request_word      (request_word),
+    .request_lane      (request_lane),
+    .request_pattern   (request_pattern),
+    .request_depth     (request_depth),
+    .count_range_drop  (count_range_drop),
+    .count_band_drop   (count_band_drop),
+    .count_clipped     (count_clipped)
+  );
+
+  // CROSSBAR AND BANKS
+  logic               retire_valid;
+  logic [3:0]         retire_row;
+  logic [5:0]         retire_index;
+  logic [3:0]         bank_round_start;
+  logic [3:0]         bank_round_long;
+  logic [3:0]         bank_request_valid;
+  logic [3:0][7:0]    bank_request_address;
+  logic [3:0][7:0]    bank_request_address_next;
+  logic [3:0][3:0]    bank_request_lane;
+  logic [3:0][3:0]    bank_request_pattern;
+  logic [3:0][15:0]   bank_request_depth;
+  logic [3:0]         bank_retire_valid;
+  logic [3:0][7:0]    bank_retire_address;
+  logic [3:0]         bank_retire_data_valid;
+  logic [3:0][255:0]  bank_retire_data;
+  logic               retire_data_valid;
+  logic [255:0]       retire_data;
+
+  occ4_crossbar u_crossbar (
+    .core_clk                  (core_clk),
+    .core_reset                (core_reset),
+    .scan_en                   (scan_en),
+    .round_slot                (round_slot),
+    .round_long                (round_long),
+    .request_valid             (request_valid),
+    .request_row               (request_row),
+    .request_word              (request_word),
+    .request_lane              (request_lane),
+    .request_pattern           (request_pattern),
+    .request_depth             (request_depth),
+    .retire_valid              (retire_valid),
+    .retire_row                (retire_row),
+    .retire_index              (retire_index),
+    .bank_round_start          (bank_round_start),
+    .bank_round_long           (bank_round_long),
+    .bank_request_valid        (bank_request_valid),
+    .bank_request_address      (bank_request_address),
+    .bank_request_address_next (bank_request_address_next),
+    .bank_request_lane         (bank_request_lane),
+    .bank_request_pattern      (bank_request_pattern),
+    .bank_request_depth        (bank_request_depth),
+    .bank_retire_valid         (bank_retire_valid),
+    .bank_retire_address       (bank_retire_address),
+    .bank_retire_data_valid    (bank_retire_data_valid),
+    .bank_retire_data          (bank_retire_data),
+    .retire_data_valid         (retire_data_valid),
+    .retire_data               (retire_data)
+  );
+
+  // Bank g holds row group g.
+  occ4_bank #(
+    .GROUP (0)
+  ) u_bank_0 (
+    .core_clk                  (core_clk),
+    .core_reset                (core_reset),
+    .scan_en                   (scan_en),
+    .bank_round_start          (bank_round_start[0]),
+    .bank_round_long           (bank_round_long[0]),
+    .bank_request_valid        (bank_request_valid[0]),
+    .bank_request_address      (bank_request_address[0]),
+    .bank_request_address_next (bank_request_address_next[0]),
+    .bank_request_lane         (bank_request_lane[0]),
+    .bank_request_pattern      (bank_request_pattern[0]),
+    .bank_request_depth        (bank_request_depth[0]),
+    .bank_retire_valid         (bank_retire_valid[0]),
+    .bank_retire_address       (bank_retire_address[0]),
+    .bank_retire_data_valid    (bank_retire_data_valid[0]),
+    .bank_retire_data          (bank_retire_data[0]),
+    .sweep_done                (bank_sweep_done[0])
+  );
+
+  occ4_bank #(
+    .GROUP (1)
+  ) u_bank_1 (
+    .core_clk                  (core_clk),
+    .core_reset                (core_reset),
+    .scan_en                   (scan_en),
+    .bank_round_start          (bank_round_start[1]),
+    .bank_round_long           (bank_round_long[1]),
+    .bank_request_valid        (bank_request_valid[1]),
+    .bank_request_address      (bank_request_address[1]),
+    .bank_request_address_next (bank_request_address_next[1]),
+    .bank_request_lane         (bank_request_lane[1]),
+    .bank_request_pattern      (bank_request_pattern[1]),
+    .bank_request_depth        (bank_request_depth[1]),
+    .bank_retire_valid         (bank_retire_valid[1]),
+    .bank_retire_address       (bank_retire_address[1]),
+    .bank_retire_data_valid    (bank_retire_data_valid[1]),
+    .bank_retire_data          (bank_retire_data[1]),
+    .sweep_done                (bank_sweep_done[1])
+  );
+
+  occ4_bank #(
+    .GROUP (2)
+  ) u_bank_2 (
+    .core_clk                  (core_clk),
+    .core_reset                (core_reset),
+    .scan_en                   (scan_en),
+    .bank_round_start          (bank_round_start[2]),
+    .bank_round_long           (bank_round_long[2]),
+    .bank_request_valid        (bank_request_valid[2]),
+    .bank_request_address      (bank_request_address[2]),
+    .bank_request_address_next (bank_request_address_next[2]),
+    .bank_request_lane         (bank_request_lane[2]),
+    .bank_request_pattern      (bank_request_pattern[2]),
+    .bank_request_depth        (bank_request_depth[2]),
+    .bank_retire_valid         (bank_retire_valid[2]),
+    .bank_retire_address       (bank_retire_address[2]),
+    .bank_retire_data_valid    (bank_retire_data_valid[2]),
+    .bank_retire_data          (bank_retire_data[2]),
+    .sweep_done                (bank_sweep_done[2])
+  );
+
+  occ4_bank #(
+    .GROUP (3)
+  ) u_bank_3 (
+    .core_clk                  (core_clk),
+    .core_reset                (core_reset),
+    .scan_en                   (scan_en),
+    .bank_round_start          (bank_round_start[3]),
+    .bank_round_long           (bank_round_long[3]),
+    .bank_request_valid        (bank_request_valid[3]),
+    .bank_request_address      (bank_request_address[3]),
+    .bank_request_address_next (bank_request_address_next[3]),
+    .bank_request_lane         (bank_request_lane[3]),
+    .bank_request_pattern      (bank_request_pattern[3]),
+    .bank_request_depth        (bank_request_depth[3]),
+    .bank_retire_valid         (bank_retire_valid[3]),
+    .bank_retire_address       (bank_retire_address[3]),
+    .bank_retire_data_valid    (bank_retire_data_valid[3]),
+    .bank_retire_data          (bank_retire_data[3]),
+    .sweep_done                (bank_sweep_done[3])
+  );
+
+  // RETIRE
+  logic        retire_pixel_valid;
+  logic        retire_pixel_ready;
+  logic [15:0] retire_pixel_depth;
+  logic        retire_pixel_sof;
+  logic        retire_pixel_eol;
+  logic        retire_pixel_last_row;
+  logic [7:0]  retire_pixel_gain;
+
+  occ4_retire u_retire (
+    .core_clk              (core_clk),
+    .core_reset            (core_reset),
+    .scan_en               (scan_en),
+    .round_slot            (round_slot),
+    .next_slot             (next_slot),
+    .final_rows            (final_rows),
+    .retired_rows          (retired_rows),
+    .retire_frame_valid    (retire_frame_valid),
+    .retire_frame_rows     (retire_frame_rows),
+    .retire_frame_gain     (retire_frame_gain),
+    .retire_frame_take     (retire_frame_take),
+    .retire_valid          (retire_valid),
+    .retire_row            (retire_row),
+    .retire_index          (retire_index),
+    .retire_data_valid     (retire_data_valid),
+    .retire_data           (retire_data),
+    .retire_pixel_valid    (retire_pixel_valid),
+    .retire_pixel_ready    (retire_pixel_ready),
+    .retire_pixel_depth    (retire_pixel_depth),
+    .retire_pixel_sof      (retire_pixel_sof),
+    .retire_pixel_eol      (retire_pixel_eol),
+    .retire_pixel_last_row (retire_pixel_last_row),
+    .retire_pixel_gain     (retire_pixel_gain)
+  );
+`endif
 
   // DILATION
   logic        dilate_valid;
