@@ -532,7 +532,7 @@ module rhodolite_occ #(
   // when both counters leave the core reset together.
   round_aligned : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     round_slot == 3'd0 |-> !phase[0])
-    else $error("round starts in phase %0d", phase);
+    else $error("round starts in phase %0d", $sampled(phase));
 
   // EYE FIFO
   logic               head_take;
