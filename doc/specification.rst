@@ -687,9 +687,9 @@ Bank ``g``'s round therefore starts in cycle ``T + g + 4``, and its slots tile i
      - write-back of B (slot 1 of the next round)
 
 Read to write-back is five cycles for A of a four-cycle round, two for A of a six-cycle round and four for B, so it stays within the five cycles of the eight-bank engine.
-Every request of a pixel is written back by cycle ``T' + 8``, where ``T'`` is the start of the next round.
-``final_rows`` is therefore updated as at eight banks, 3 + ``WRITE_CYCLES`` cycles after the first pixel of source row ``s`` reaches the splat, where reaching the splat means being taken from the FIFO at a round start.
-It must not be timed from the depth input, because the wait in the FIFO varies.
+A pixel's requests leave the splat in the round after the one in which it is taken from the FIFO, as at eight banks, so up to two six-cycle rounds lie between the take and the last write-back.
+``final_rows`` is therefore updated 14 cycles after the first pixel of source row ``s`` is taken from the FIFO, and the splat counts as busy for 20 cycles after its last take.
+Both are timed from the take, never from the depth input, because the wait in the FIFO varies.
 
 Pending word and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -712,7 +712,8 @@ Retire
 The retiring row lies in one bank, so the retire reads one 16-pixel word a round, in slot 2 of a four-cycle round or slot 4 of a six-cycle round of that bank, and the bank clears it in the next slot.
 A row is 64 reads and counts as retired after the clear of its word 63.
 The retire's read-data select is four ways of 256 bits.
-The retire issues each read four cycles ahead of the bank's retire slot, so for groups 2 and 3 in a six-cycle round its request falls into the next round, and it keeps the length of the round that it serves.
+The retire issues each read with the round start, in the slot of its bank's request, and the bank holds it to its retire slot, so the retire never needs the round length.
+The read data therefore returns 9 cycles after the read in a four-cycle round and 11 in a six-cycle round (7 at eight banks), and the retired count follows 9 cycles after the read of word 63.
 At 16 pixels a round the retire still outruns the output at one pixel per cycle, so a row still leaves in about 1,024 cycles and the boundary stall of `Boundary stall`_ holds.
 In a six-cycle round slot 2 holds the write-back of A, which is why the retire moves to slot 4.
 
@@ -781,6 +782,7 @@ The requirements give no IR-drop figure for the 256x256 macro.
 We take 3.0 mW for each, twice the 1.5 mW of the 256x128, because each access moves twice the bits a word at the same rows and access time.
 With 0.9 mW for each 256x64, the macros add 4 x 3.0 + 2 x 0.9 = 13.8 mW, the same as the eight-bank block's 8 x 1.5 + 2 x 0.9.
 The SRAM clocks are gated by ``ce_in`` as in `SRAM clocks`_.
+A 256x256 bank works on about 52% of the core edges at the workload (51 to 53% in the rules run), against about 35% for a 256x128 bank, because each bank serves twice the rows of the band and a crossing footprint reads two words.
 
 Found by the models
 -------------------
