@@ -83,5 +83,5 @@ reason = "every reset is synchronous and no clock is muxed, so the block needs n
 
 [[fault]]
 patch = "tests/faults/alpha_marks_no_reset.patch"
-command = "make xprop"
+command = "make xprop BLOCK=occ4"
 says = "XPROP FAIL"
