@@ -19,7 +19,7 @@ for vt in LVT RVT SLVT; do
     libs="$libs'$platform/lib/NLDM/asap7sc7p5t_$group', "
   done
 done
-libs="$libs'$platform/lib/NLDM/fakeram_256x128.lib', '$platform/lib/NLDM/fakeram_256x64.lib'"
+libs="$libs'$platform/lib/NLDM/$BANK_MACRO.lib', '$platform/lib/NLDM/$LINE_MACRO.lib'"
 
 cat > "$work/job.yaml" <<JOB
 input_paths:

@@ -9,12 +9,12 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # SRAM views come last because the first library sets the units.
-lappend libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+set sram_masters [list $env(BANK_MACRO) $env(LINE_MACRO)]
+foreach master $sram_masters { lappend libs $platform/lib/NLDM/$master.lib }
 foreach lib $libs { read_liberty $lib }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach master $sram_masters { read_lef $platform/lef/$master.lef }
 
 # CELL CHOICE
 # DFFHQx4 has no scan twin, so every register maps to DFFHQN and is swapped
@@ -24,7 +24,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* ASYNC*
 set_thread_count $env(THREADS)
 
 # DESIGN
-read_rtl -top rhodolite_occ {*}$env(RTL_FILES)
+set defines {}
+foreach define $env(RTL_DEFINES) { lappend defines -define $define }
+read_rtl -top rhodolite_occ {*}$defines {*}$env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros

@@ -3,9 +3,9 @@
 
 SYNTH = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
-REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) --remove-port scan_out \
+REFERENCE = gatesyn ref --top $(TOP) --threads $(THREADS) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
 	--lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	--lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	--lib $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib --lib $(PLATFORM_DIR)/lib/NLDM/$(LINE_MACRO).lib
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
