@@ -3,14 +3,15 @@
 # hash of its inputs in a stamp file under build/.
 
 TOP := rhodolite_occ
+include blocks.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 RTL_FILES ?= $(filter rtl/occ_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+SYNTH_DIR := $(BLOCK_BUILD)/synth
+FLOW_DIR := $(BLOCK_BUILD)/flow
 EQUIV_DIR := $(FLOW_DIR)/equivalence
-SIGNOFF_CONFIG := signoff/occ.toml
+SIGNOFF_CONFIG := $(BLOCK_SIGNOFF)
 ECO_SIGNOFF_CONFIG := signoff/occ_eco.toml
 SIGNOFF_FLAGS ?=
 
@@ -42,12 +43,12 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
 synth:
-	$(call hashed,$(SYNTH_DIR)/synth.stamp,tools/synth.tcl $(SDC) $(RTL_FILES),$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	$(call hashed,$(SYNTH_DIR)/synth.stamp,tools/synth.tcl blocks.mk $(SDC) $(RTL_FILES),$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
 	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/synth.log | tr '\n' ' '; echo
 
 floorplan: synth
@@ -103,19 +104,21 @@ final: hold
 	@mkdir -p $(FLOW_DIR)/synth && cp $(NETLIST) $(FLOW_DIR)/synth/occ_synth.v
 
 # Views for chip integration: each timing view in a session of its own.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BLOCK_BUILD)/handoff
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 handoff: final
 	@mkdir -p $(HANDOFF_DIR)
-	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.spef $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
+	$(call hashed,$(HANDOFF_DIR)/handoff.stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final/occ_final.spef $(FLOW_DIR)/final/occ_final.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/rename_cell.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
 		for corner in ss ff shift; do \
 			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 		done && \
 		klayout -zz -rd mode=shape -rd lef=$(FLOW_DIR)/final/occ_box.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
-			-rd tech=$(TECH_LEF) -rd out=$(HANDOFF_DIR)/rhodolite_occ.lef -r scripts/abstract_notch.py && \
-		cp $(FLOW_DIR)/final/occ_final.gds $(HANDOFF_DIR)/rhodolite_occ.gds && \
-		cp $(FLOW_DIR)/final/occ_final.spef $(HANDOFF_DIR)/rhodolite_occ.spef && \
+			-rd tech=$(TECH_LEF) -rd out=$(HANDOFF_DIR)/$(BLOCK_CELL).lef -rd cell=$(BLOCK_CELL) -r scripts/abstract_notch.py && \
+		cp $(FLOW_DIR)/final/occ_final.gds $(HANDOFF_DIR)/$(BLOCK_CELL).gds && \
+		cp $(FLOW_DIR)/final/occ_final.spef $(HANDOFF_DIR)/$(BLOCK_CELL).spef && \
+		$(if $(filter-out $(TOP),$(BLOCK_CELL)),python3 scripts/rename_cell.py $(TOP) $(BLOCK_CELL) \
+			$(HANDOFF_DIR)/$(BLOCK_CELL).gds $(HANDOFF_DIR)/$(BLOCK_CELL).spef $(HANDOFF_DIR)/$(BLOCK_CELL).v &&) \
 		VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(HANDOFF_DIR)/vt_counts.txt; exit 1; } && \
 		for corner in slow fast; do \
 			PORT_CORNER=$$corner PORT_INPUT=$(FLOW_DIR)/final/occ_final.def PORT_SPEF=$(FLOW_DIR)/final/occ_final.spef \
@@ -145,14 +148,14 @@ own-checks: final handoff
 	$(MAKE) --no-print-directory full-frame full-frame-case
 	$(MAKE) --no-print-directory rules rules-mutants
 	DEF=$(FLOW_DIR)/final/occ_final.def SETTINGS=flow/config.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
-	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/rhodolite_occ.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \
+	SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/$(BLOCK_CELL).spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
+	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/$(BLOCK_CELL).spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \
 		echo "port skew check passed a 5 ps bound"; exit 1; fi
 	@grep "^PORT SKEW FAIL" $(FLOW_DIR)/cases/port_skew.log
-	klayout -zz -rd mode=check -rd lef=$(HANDOFF_DIR)/rhodolite_occ.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
-		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py
+	klayout -zz -rd mode=check -rd lef=$(HANDOFF_DIR)/$(BLOCK_CELL).lef -rd def=$(FLOW_DIR)/final/occ_final.def \
+		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/$(BLOCK_CELL).gds -r scripts/abstract_notch.py
 	@if klayout -zz -rd mode=check -rd lef=$(FLOW_DIR)/final/occ_box.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
-		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py > $(FLOW_DIR)/cases/abstract.log 2>&1; then \
+		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/$(BLOCK_CELL).gds -r scripts/abstract_notch.py > $(FLOW_DIR)/cases/abstract.log 2>&1; then \
 		echo "abstract check passed an abstract that closes the notch"; exit 1; fi
 	@grep -m1 "^ABSTRACT FAIL" $(FLOW_DIR)/cases/abstract.log
 	sh scripts/timing_target.sh $(HOLD_DIR)/after
@@ -280,7 +283,7 @@ release-1.3: base-1.2
 		echo "release 1.3: commit $(ECO_COMMIT) in $(R13_DIR)/src")
 	@$(R13_MAKE) eco-local eco-handoff-local
 	@$(call digest,RELEASE 1.3,$(R13_ECO)/occ_eco.def,release/occ_1.3_eco.sha256)
-	@sed 's#"build/eco/#"$(R13_ECO)/#' $(R13_ECO)/design.json > $(R13_DIR)/design.json
+	@python3 scripts/release_design.py $(R13_ECO)/design.json $(R13_ECO)/ OCC_TB_BANKS=8 > $(R13_DIR)/design.json
 
 release-1.3-checks: release-1.3
 	@$(R13_MAKE) eco-checks-local
@@ -485,6 +488,23 @@ eco-port-trace: release-1.3
 	@awk '/^SUMMARY/,/^$$/' $(PORT_TRACE_DIR)/port_trace.txt
 	@grep -E '^(identical|coupling_only|beside_patch|residue|other) |^unexplained|^SPEF COMPARE' $(PORT_TRACE_DIR)/spef_compare.txt
 	sh tests/cases/spef_bad_copy.sh $(BASE_SPEF) $(R13_ECO)/occ_eco.spef $(R13_ECO)/changed_nets.txt $(PORT_TRACE_DIR)/case $(R13_ECO)/base.def $(R13_ECO)/occ_eco.def
+
+# THE DERIVATIVE IN ITS SLOT
+# The four-bank block must show the eight-bank block's abstract, pins and
+# supply straps, but for its cell name and the obstructions over the macros,
+# and the comparison must reject a copy with a moved pin. compare-pins holds
+# the floorplan's pins and straps to the eight-bank layout before routing.
+BLOCK_REFERENCE_LEF ?= build/handoff/rhodolite_occ.lef
+BLOCK_REFERENCE_DEF ?= build/flow/final/occ_final.def
+COMPARE_BLOCKS = python3 scripts/compare_blocks.py --platform $(PLATFORM_DIR)
+
+compare-pins: floorplan
+	$(COMPARE_BLOCKS) --layout-only $(BLOCK_REFERENCE_DEF) $(FLOW_DIR)/1_floorplan.def
+
+compare-blocks: handoff
+	$(COMPARE_BLOCKS) $(BLOCK_REFERENCE_LEF) $(BLOCK_REFERENCE_DEF) $(HANDOFF_DIR)/$(BLOCK_CELL).lef $(FLOW_DIR)/final/occ_final.def
+	sh tests/cases/block_moved_pin.sh $(PLATFORM_DIR) $(BLOCK_REFERENCE_LEF) $(BLOCK_REFERENCE_DEF) \
+		$(HANDOFF_DIR)/$(BLOCK_CELL).lef $(FLOW_DIR)/final/occ_final.def $(FLOW_DIR)/cases/blocks
 
 # The pin table of doc/integration.rst, from the final layout.
 pin-table: final

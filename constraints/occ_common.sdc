@@ -28,7 +28,7 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM Liberty is a typical view only, so its cells take a wider derate.
 # The derate leaves the macros' 50 ps setup and hold checks as they are. The
 # SRAM clock offset is sized with 5 ps more hold and 5 ps less setup instead.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

@@ -486,3 +486,276 @@ Margins
   and hold buffers. Release 1.0's hold repair added 5,718 buffers, release
   1.1's 522, and release 1.2's 531, none of them on an SRAM input (run r20).
   The spares take 140.3 um2 of the 6,850 um2 goal.
+
+Four-bank derivative
+--------------------
+
+The four-bank block (``rhodolite_occ4``, ``make ... BLOCK=occ4``) is built
+from the same RTL and flow into the same slot: outline, notch, pins, supply
+straps and their connection points are the eight-bank block's, and only the
+cell name and the macros differ. Its band uses four ``fakeram7_256x256``
+macros (33.25 x 84.0 um, 2,793 um2 each) in place of eight 256x128. With the
+two line buffers the macros take 12,576 um2, against 12,640 um2, so the
+outline and the 54% utilization stand. ``flow/config.tcl`` holds the few
+settings that differ, and ``flow/floorplan.tcl`` places the macros of either
+block by name and size as it finds them in the netlist.
+
+Pin edge and channel
+~~~~~~~~~~~~~~~~~~~~
+
+The 256x256 has its 523 signal pins on M4 along one 84 um edge, at a
+0.144 um pitch (every third M4 track), twice as dense as the 256x128.
+``rd_out[i]`` lies at y = 0.048 + 0.144 i and ``wd_in[i]`` 39.696 um above
+it, so every bit's read, merge and write-back spans about 40 um of the pin
+edge. The merge register sits at the read pin, so each bit has one run of
+about 40 um from its pending-word register to ``wd_in[i]``, and a line across
+the edge just above the last read pin (y 37 to 39.7) cuts all 256 of them.
+The request bus of the engine (address, next address, lanes, pattern and
+depth, about 40 nets) runs the edge's full height as well.
+
+The runs go north and south on the vertical layers beside the macro. M1 is
+taken by the cells, M7 by the tree and the long runs to the crossbar, so we
+size the channel on M3 and M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks per um
+     - taken by the supply
+     - left per um
+   * - M3
+     - 0.036
+     - 27.8
+     - about 10 of 150 tracks under each M5 strap pair, by the M2 to M5 via stacks
+     - 25.9
+   * - M5
+     - 0.048
+     - 20.8
+     - 7 of 112.5 tracks per 5.4 um (the pair of 0.12 um straps with spacing)
+     - 19.5
+   * - both
+     -
+     -
+     -
+     - 45.4
+
+A channel holds two pin edges, so about 2 x (256 + 40) = 592 long runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - free vertical tracks
+     - long runs
+     - share of the tracks
+   * - eight-bank, 20.0 um
+     - 908
+     - 2 x (128 + 40) = 336
+     - 37%
+   * - four-bank at 20.0 um
+     - 908
+     - 592
+     - 65%
+   * - four-bank, 23.5 um
+     - 1,067
+     - 592
+     - 55%
+
+We leave at least 45% of the vertical tracks to the cells' own pins and
+local nets, which gives the 23.5 um channel. A facing pair is then
+2 x 33.25 + 23.5 = 90.0 um wide and 84 um tall. Its rows (19.2 um after the
+two 2.16 um keep-outs, 1,611 um2) hold two 16-lane engines, which we expect
+near 800 um2 of cells from the eight-bank engines of 8 lanes. A wider
+channel would not fit the south arm east of the south pins, since the south
+pins end at x 86.1 um and the pair must stand clear of them.
+
+Macros
+~~~~~~
+
+As in the eight-bank block, the even bank of a pair is mirrored (MY) and the
+odd one upright (R0), so both pin edges face the channel, and every macro
+sits flush with the core edge it stands on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower-left corner (um)
+     - place
+   * - ``u_bank_0``, ``u_bank_1``
+     - MY, R0
+     - (1.08, 24.82), (57.83, 24.82)
+     - west arm, above the depth pins (row groups 0 and 1)
+   * - ``u_bank_2``, ``u_bank_3``
+     - MY, R0
+     - (111.42, 1.10), (168.17, 1.10)
+     - south edge, east end (row groups 2 and 3)
+   * - ``u_dilate.u_line_0``, ``u_line_1``
+     - MY, MY
+     - (63.70, 159.46), (63.70, 110.98)
+     - west arm's north part, pins east toward the strip
+
+The line buffers stand where they stand in the eight-bank block, in one
+column 40 um west of the notch edge, so the strip along the notch edge keeps
+its 40 um. The west pair stands under them, one 2.16 um keep-out below the
+lower line buffer. Neither of the facing edges carries pins, so the pair
+then stands nearly where the eight-bank lower pair stands and leaves 23.7 um
+between it and the core's south edge for the depth pins, the depth input and the
+reprojection. A 6.48 um gap, as between the eight-bank pairs, would push the
+pair down to y 20.5 um and leave only 17 um of rows there. With the two
+macros abutted (pair at y 26.98 um), the bank's obstruction came within the
+wide-metal spacing of the line buffer's lowest pin (``rd_out[0]``, 48 nm
+above its lower edge), and the router left that one M4 spacing violation in
+every run, so the keep-out stays between them.
+The south pair ends flush with the east core edge and spans x 111.4 to
+201.4 um, 25 um east of the last south pin.
+
+Units and stages
+~~~~~~~~~~~~~~~~
+
+The plan keeps the units where the eight-bank plan has them. Placement
+keeps three groups there with regions, and the last section below says where
+it put the others:
+
+* The dilation and compare units are held to the strip along the notch edge
+  (x 80.4 to 120.4 um, from 20 um below the notch edge to the top), between
+  the line buffer pins and the alpha pins, as in the eight-bank block. The
+  retire unit sits below it at the inner corner, where the read data returns.
+* The splat, the crossbar root and the eye-pixel FIFO sit at the inner
+  corner of the L (121.5, 131.5 um). Placement holds the FIFO's and the
+  splat's registers to a 50 x 25 um region centred under the strip's east
+  end (x 95.4 to 145.4 um, y 86.5 to 111.5 um).
+* The depth input and the reprojection sit by the depth pins, under the
+  west pair and in the 16 um column between the two pairs. Placement holds
+  the depth input's 20 port registers within 20 um of the west edge, along
+  the depth pins.
+* The AHB registers, the crossings, the status unit and the overlay input
+  sit by the south pins, west of x 86 um.
+
+The crossbar keeps four request stages on every path (root, two along the
+arm, one at the bank), so every bank sees its own slot. The runs from the
+root are shorter than in the eight-bank block, so the stages are spaced less
+than there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the inner corner to
+     - Manhattan run
+     - per stage (three hops)
+   * - west channel centre (46.1, 66.8)
+     - 140 um
+     - 47 um
+   * - south channel centre (156.4, 43.1)
+     - 123 um
+     - 41 um
+   * - eight-bank, farthest channel (pair 0)
+     - 156 um
+     - 52 um
+
+The retire reads return 256 bits from each bank to one register at the root,
+over the same runs, with a whole cycle for the run.
+
+Spares and clocks
+~~~~~~~~~~~~~~~~~
+
+The spare set is placed again by the same rules on this floorplan. The rows
+cover about the same area as in the eight-bank block, so the distance rule
+(18.5 um) and the cluster kinds stay, and the count follows from the rows:
+36 clusters by density and 48 that close gaps, 84 in all with 1,360 cells
+(130.2 um2), every row point within 18.5 um of a centre. The status group
+stands at the centroid of the 370 status counter flops, at (46.4, 15.7) um
+by the south pins.
+
+The SRAM clocks keep release 1.1's early offset with the same window,
+because the 256x256's access, setup and hold tables are those of the
+256x128. After the tree the pins stand 58 to 70 ps ahead of the registers'
+mean at SS and 38 to 46 ps at FF, inside the window of 49 to 140 ps and at
+least 32 ps, and the clock-tree stage and every post-route timing session
+check it.
+
+Placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first synthesis of the four-bank RTL (35,279 cells) this floorplan
+placed at 54.7% with setup met (+25.7 ps at SS on the placement estimate,
++16.7 ps on global routing after the tree). The worst ends are the
+reprojection's multipliers and the depth input's band step, as in the
+eight-bank block; no path of the new bank engine, crossbar, splat or retire
+is near the limit. Global routing leaves no edge over its capacity, and 85
+edges over the 25% derated capacity (two in the eight-bank block), in two
+places:
+
+* the strip's south-east corner at the inner corner of the L, where the
+  dilation and compare logic meets the retire, crossbar root and splat, and
+* the pin edge of ``u_bank_1``, whose engine spreads partly into the column
+  east of the west pair because the depth input and the south-edge units
+  fill part of the west channel.
+
+The placer put the reprojection, the eye-pixel FIFO and the splat into the
+free rows of the west arm's north part, not by the depth pins and the inner
+corner. Their paths keep their slack, so we leave them.
+
+Holding each engine's registers to its channel with a region, as the strip
+holds the dilation and compare registers, was tried once and undone. The
+regions scattered the units that are not held (the register block and the
+depth input went to the north-west, the retire to the south-west), so that
+global routing ran 10,733 edges over the derated capacity and setup fell to
+-392 ps on global routing. The layout therefore goes on with the plan's
+floorplan as it stands.
+
+The first routed layout missed hold at FF by 0.7 ps (sign-off) on
+``depth_data[6]``, and two pins of the ``depth_data[9]`` input broke the
+320 ps slew limit (327 ps). Both came from one cause: the placer had pulled
+the depth input's 20 port registers 95 um north of their pins, up the west
+edge toward the reprojection, and the hold repair padded the long inputs
+with the weakest hold cells. The flow now holds those registers
+(``u_depth_in.input_*`` and ``ready_register``) to a region 20 um deep
+along the west edge, spanning the depth pins' stretch, as the architecture
+asks for a register at every streaming port's pins.
+
+The keep-out under the line buffer (above) moved the west pair 2.16 um
+down, and the layout then routed without a violation. Its worst end after
+routing was the eye-pixel FIFO's read pointer into the splat's footprint
+size (+8.5 ps at SS in sign-off), 23 cells deep, with the FIFO in the west
+arm's north part and the splat 35 ps earlier on the tree. Holding both to
+the inner corner, as the plan places them, gave the layout below. The
+placer then moved the register block and the configuration shadows into
+the west arm's north part, away from the south pins, where the 2 ns AHB
+budget leaves them 838 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off extraction)
+     - plan's floorplan
+     - with the depth port region and the keep-out
+     - with the inner-corner region
+   * - setup at SS, worst end
+     - +15.2 ps (reprojection)
+     - +8.5 ps (FIFO into the splat)
+     - +9.7 ps (reprojection)
+   * - hold at FF
+     - -0.7 ps (``depth_data[6]``)
+     - +12.1 ps
+     - +12.0 ps
+   * - slew
+     - 327 ps at ``u_depth_in.input_depth[9]`` (limit 320 ps)
+     - within limits
+     - within limits
+   * - global-route edges over the derated capacity (over the capacity)
+     - 85 (0)
+     - 95 (0)
+     - 130 (0)
+   * - router violations
+     - 1 (M4 spacing at the abutted macros)
+     - 0
+     - 0
+
+The last column is the released state of the derivative's flow. Its setup
+misses the +10 ps goal by 0.3 ps in the reprojection's multiplier, whose
+RTL is the eight-bank block's.
+

@@ -3,6 +3,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_DIR)
 set netlist $::env(NETLIST)
 set top rhodolite_occ
+set cell_name rhodolite_occ
 set site asap7sc7p5t
 set corner_libs {}
 set fast_libs {}
@@ -115,3 +116,32 @@ set recovery_keep {spare_* u_status.*}
 # the block keeps for the SoC's flat timing.
 set eco_hold_margin 12
 set hold_eco_options {}
+
+# FOUR-BANK DERIVATIVE
+# BLOCK=occ4 builds the same RTL with four 256x256 banks into the eight-bank
+# block's slot. Only the settings below differ, by stage.
+if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ4"} {
+    set cell_name rhodolite_occ4
+    set sram_masters {fakeram7_256x256 fakeram_256x64}
+
+    # One facing pair in each arm. The channel carries the 256 write-back
+    # runs of each pin edge on M3 and M5 (doc: Floorplan, Four-bank derivative).
+    set bank_count 4
+    set bank_channel 23.5
+    # The slot's pins stay where the eight-bank block has them, under its two
+    # stacked west pairs and west of its two south pairs of 16.72 um banks.
+    set slot_bank_height 84.0
+    set slot_pair_width [expr {2 * 16.72 + 20.0}]
+
+    # The placer pulled the depth port registers 95 um north of their pins,
+    # toward the reprojection in the west arm's north part.
+    set port_register_pattern {^u_depth_in\.(input_|ready_register)}
+    set port_register_reach 20.0         ;# um from the west edge
+
+    # The eye-pixel FIFO and the splat went to the free rows of the west
+    # arm's north part, on leaves 35 ps apart, and their read path was the
+    # worst end after routing.
+    set corner_pattern {^u_(eye_fifo|splat)\.}
+    set corner_size {50.0 25.0}         ;# um, centred on the inner corner's x, under the strip
+}
+

@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 # The shift mode gives its constraints alone.
 if {$corner eq "shift"} {
     read_sdc constraints/occ_shift.sdc
-    write_sdc -no_timestamp $handoff/rhodolite_occ_shift.sdc
+    write_sdc -no_timestamp $handoff/${cell_name}_shift.sdc
     exit
 }
 # The integrator's own driver stands at each input, so the timing view is
@@ -40,11 +40,11 @@ if {$corner eq "shift"} {
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc constraints/occ_func.sdc
-write_timing_model -library_name rhodolite_occ_$corner $handoff/rhodolite_occ_$corner.lib
+write_timing_model -library_name ${cell_name}_$corner -cell_name $cell_name $handoff/${cell_name}_$corner.lib
 
 # CORNER-FREE VIEWS
 if {$corner eq "ss"} {
-    write_verilog $handoff/rhodolite_occ.v
+    write_verilog $handoff/$cell_name.v
     # The abstract closes the bounding box, notch included, so a later step
     # clips it to the L and opens the notch pins' paths.
     write_abstract_lef -bloat_occupied_layers [expr {[info exists ::env(HANDOFF_BOX)] ? $::env(HANDOFF_BOX) : "$build/final/occ_box.lef"}]
@@ -55,5 +55,5 @@ if {$corner eq "ss"} {
     rename set_driving_cell {}
     rename block_set_driving_cell set_driving_cell
     read_sdc constraints/occ_func.sdc
-    write_sdc -no_timestamp $handoff/rhodolite_occ_func.sdc
+    write_sdc -no_timestamp $handoff/${cell_name}_func.sdc
 }

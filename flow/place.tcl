@@ -22,6 +22,58 @@ foreach inst [$block getInsts] {
 }
 puts "PLACEMENT $fenced registers of the dilation and compare units kept to the strip"
 
+# DEPTH PORT REGISTERS
+# The depth input's port registers stay beside the depth pins, where the
+# placer would otherwise pull them toward the reprojection.
+set port_groups {}
+if {[info exists port_register_pattern]} {
+    set low 1e30
+    set high -1e30
+    foreach bterm [$block getBTerms] {
+        if {![string match depth_* [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+    }
+    set reach [expr {round($port_register_reach * [$block getDefUnits])}]
+    set margin [expr {round($core_margin * [$block getDefUnits])}]
+    set port_region [odb::dbRegion_create $block depth_ports]
+    $port_region setRegionType INCLUSIVE
+    odb::dbBox_create $port_region $margin [expr {max($margin, $low - $reach / 4)}] [expr {$margin + $reach}] [expr {$high + $reach / 4}]
+    set port_group [odb::dbGroup_create $port_region depth_ports]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[regexp $port_register_pattern [$inst getName]]} {
+            $port_group addInst $inst
+            incr held
+        }
+    }
+    lappend port_groups $port_group $port_region
+    puts "PLACEMENT $held depth port registers kept within $port_register_reach um of the depth pins"
+}
+
+# INNER CORNER
+# The eye-pixel FIFO and the splat stay together at the inner corner of the
+# L, by the crossbar root, on one part of the clock tree.
+if {[info exists corner_pattern]} {
+    lassign $corner_size width height
+    set units [$block getDefUnits]
+    set corner_region [odb::dbRegion_create $block corner]
+    $corner_region setRegionType INCLUSIVE
+    odb::dbBox_create $corner_region {*}[lmap value [list [expr {$notch_x - $core_margin - $width / 2}] [expr {$notch_y - $strip_extension - $height}] \
+        [expr {$notch_x - $core_margin + $width / 2}] [expr {$notch_y - $strip_extension}]] { expr {round($value * $units)} }]
+    set corner_group [odb::dbGroup_create $corner_region corner]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[regexp $corner_pattern [$inst getName]]} {
+            $corner_group addInst $inst
+            incr held
+        }
+    }
+    lappend port_groups $corner_group $corner_region
+    puts "PLACEMENT $held registers of the eye-pixel FIFO and the splat kept to the inner corner"
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density -timing_driven -skip_io
 source flow/scan_stitch.tcl
@@ -41,6 +93,10 @@ global_connect
 # that clock and hold buffers are legalized without it.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+foreach {port_group port_region} $port_groups {
+    odb::dbGroup_destroy $port_group
+    odb::dbRegion_destroy $port_region
+}
 
 # CHECKS
 # The stage fails on an illegal cell or macro, a supply pin off its net, a

@@ -1,5 +1,5 @@
 # Shapes the block's abstract to the L, or checks an abstract against it.
-#   klayout -zz -rd mode=shape -rd lef=IN -rd def=DEF -rd tech=TECH.lef -rd out=OUT -r scripts/abstract_notch.py
+#   klayout -zz -rd mode=shape -rd lef=IN -rd def=DEF -rd tech=TECH.lef -rd out=OUT [-rd cell=NAME] -r scripts/abstract_notch.py
 #   klayout -zz -rd mode=check -rd lef=LEF -rd def=DEF -rd tech=TECH.lef -rd gds=GDS -r scripts/abstract_notch.py
 import re
 import sys
@@ -152,12 +152,13 @@ def um(value):
     return ("%.3f" % (value / UNITS)).rstrip("0").rstrip(".")
 
 
-def shape(lines, outline, paths, out):
+def shape(lines, outline, paths, out, cell=None):
     """Clips every obstruction to the L and opens the notch pins' paths."""
     written = []
     section = None
     layer = None
     pending = []
+    macro = None
 
     def flush():
         if layer is None:
@@ -171,6 +172,11 @@ def shape(lines, outline, paths, out):
 
     for line in lines:
         words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        if cell and words[:1] in (["MACRO"], ["FOREIGN"], ["END"]) and words[1:2] == [macro]:
+            line = line.replace(macro, cell, 1)
+            words = line.split()
         if words[:1] == ["OBS"]:
             section = "obs"
             written.append(line)
@@ -247,7 +253,7 @@ spacing = read_spacing(options["tech"])
 lines, pins, obstructions = read_lef(options["lef"])
 paths = channels(pins, edges, spacing)
 if mode == "shape":
-    shape(lines, outline, paths, options["out"])
+    shape(lines, outline, paths, options["out"], options.get("cell"))
 elif mode == "check":
     check(obstructions, pins, outline, paths, options["gds"])
 else:

@@ -73,7 +73,8 @@ set l_core [expr {($side_x - 2 * $m) * ($side_y - 2 * $m) - ($side_x - $notch_x)
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_core}]
 check {$utilization > 45.0 && $utilization < 70.0} [format "placed utilization %.1f %% of the L core" $utilization]
 
-check {[llength $macros] == 10} "ten macros ([llength $macros])"
+set macro_count [expr {([info exists bank_count] ? $bank_count : 8) + 2}]
+check {[llength $macros] == $macro_count} "$macro_count macros ([llength $macros])"
 foreach macro $macros {
     set orient [$macro getOrient]
     check {$orient in {R0 MY}} "[$macro getName] upright ($orient)"

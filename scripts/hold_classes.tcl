@@ -4,7 +4,7 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach master {fakeram_256x128 fakeram_256x64} { read_lef $platform/lef/$master.lef }
+foreach master [list [expr {[info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeram_256x128"}] fakeram_256x64] { read_lef $platform/lef/$master.lef }
 read_def $::env(HOLD_INPUT)
 set block [ord::get_db_block]
 

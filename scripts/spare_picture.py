@@ -24,7 +24,7 @@ spares = 0
 for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \)", components):
     x, y = float(x) / units, float(y) / units
     if master.startswith("fakeram"):
-        size = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}.get(master)
+        size = {"fakeram_256x128": (16.72, 84.0), "fakeram7_256x256": (33.25, 84.0), "fakeram_256x64": (16.72, 42.0)}.get(master)
         left, top = pixel(x, y + size[1])
         right, bottom = pixel(x + size[0], y)
         commands.append("fill #7777aa stroke none rectangle %.1f,%.1f %.1f,%.1f" % (left, top, right, bottom))

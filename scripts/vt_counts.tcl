@@ -12,7 +12,7 @@ if {[ord::get_db_block] eq "NULL"} {
     set vt_platform $::env(PLATFORM_DIR)
     read_lef $vt_platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} { read_lef $vt_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-    foreach lef [glob $vt_platform/lef/fakeram_*.lef] { read_lef $lef }
+    foreach lef [glob $vt_platform/lef/fakeram*.lef] { read_lef $lef }
     switch -glob -- $vt_input {
         *.def { read_def $vt_input }
         *.odb { read_db $vt_input }
