@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -128,15 +128,28 @@ handoff: final
 	@ls $(HANDOFF_DIR)
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, for release 1.2's layout and then for release 1.3's metal-only
-# change. All run even when one fails, and any failure fails.
+# measure, for release 1.2's layout, release 1.3's metal-only change and the
+# four-bank derivative. All run even when one fails, and any failure fails.
 signoff: final handoff release-1.3
+	@test "$(BLOCK)" = occ || { echo "make signoff builds and signs off every block; leave BLOCK at occ"; exit 1; }
 	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory eco-checks || rc=1; \
 	$(MAKE) --no-print-directory eco-port-trace || rc=1; \
+	if $(MAKE) --no-print-directory BLOCK=occ4 final handoff; then \
+		signoff run signoff/occ4.toml $(SIGNOFF_FLAGS) || rc=1; \
+		$(MAKE) --no-print-directory BLOCK=occ4 own-checks || rc=1; \
+	else rc=1; fi; \
 	exit $$rc
+
+# Checks of one block only: the eight-bank RTL against release 1.2's, and the
+# derivative's slot, equivalence and round lengths.
+ifeq ($(BLOCK),occ4)
+BLOCK_CHECKS := compare-blocks equivalence rounds rounds-cases rows-late-case rows-pause-case full-frame-rounds-case
+else
+BLOCK_CHECKS := base-equivalence
+endif
 
 own-checks: final handoff
 	@mkdir -p $(FLOW_DIR)/cases
@@ -168,6 +181,16 @@ own-checks: final handoff
 	@if VT_INPUT=tests/cases/vt_mix/slvt_heavy.v VT_TOP=vt_mix_case openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(FLOW_DIR)/cases/vt_mix.log 2>&1; then \
 		echo "Vt mix check passed an SLVT-heavy netlist"; exit 1; fi
 	@grep "^VT MIX FAIL" $(FLOW_DIR)/cases/vt_mix.log
+	$(MAKE) --no-print-directory $(BLOCK_CHECKS)
+
+# The eight-bank netlist against the RTL of release 1.2's commit, and a
+# changed copy of that RTL that must fail.
+BASE_EQUIV_DIR := $(FLOW_DIR)/base_equivalence
+
+base-equivalence: synth
+	@test "$(BLOCK)" = occ || { echo "base-equivalence proves the eight-bank block"; exit 1; }
+	$(BASE_EQUIVALENCE) $(BASE_EQUIV_DIR) $(BASE_COMMIT) $(NETLIST) $(SYNTH_DIR)/stages $(PLATFORM_DIR) $(THREADS)
+	sh tests/cases/base_equivalence_case.sh $(BASE_EQUIV_DIR)_case $(BASE_EQUIVALENCE) $(BASE_EQUIV_DIR)_case $(BASE_COMMIT) $(NETLIST) $(SYNTH_DIR)/stages $(PLATFORM_DIR) $(THREADS)
 
 equivalence: place
 	$(call hashed,$(EQUIV_DIR)/equivalence.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_JOB),\

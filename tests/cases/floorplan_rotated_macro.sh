@@ -5,9 +5,9 @@ set -e
 placed=$1
 work=$2
 mkdir -p "$work"
-awk '
+awk -v macro="${BANK_MACRO:-fakeram_256x128}" '
     /^COMPONENTS/ { in_components = 1 }
-    in_components && /fakeram_256x128/ && !rotated { sub(/ (N|FN) ;/, " S ;"); rotated = 1 }
+    in_components && $0 ~ macro && !rotated { sub(/ (N|FN) ;/, " S ;"); rotated = 1 }
     /^PINS/ { in_pins = 1 }
     /^END PINS/ { in_pins = 0 }
     in_pins && /- depth_valid / { moving = 1 }
