@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -459,16 +459,29 @@ hold-classes: final
 # DRC DRAWS
 # Sign-off checks a sample of the die's windows in each run. Further draws,
 # side by side, cover the rest; the union must reach every window of the L.
-DRC_SEEDS ?= $(shell seq 1 30)
+DRC_SEEDS ?= $(shell cat $(DRC_PICK) 2>/dev/null || seq 1 30)
 DRC_JOBS ?= 4
 DRC_THREADS ?= 3
+DRC_SCREEN_SEEDS ?= 200
+DRC_SCREEN_JOBS ?= 6
+DRC_DIR := build/signoff/$(BLOCK)_drc
+DRC_PICK := $(DRC_DIR)/seeds.txt
+DRC_GEOMETRY := --side 202.5 --grid 21 --notch 121.5 131.49
+
+# Sign-off draws 89 windows a run, weighted by signal wiring, so windows
+# over the macros come seldom. The screen stops draws as soon as their window
+# clips are written and picks seeds that together cover the L.
+drc-screen: final
+	$(PYTHON_EXE) scripts/drc_screen.py --config $(SIGNOFF_CONFIG) --out $(DRC_DIR)/screen $(DRC_GEOMETRY) \
+		--seeds 1 $(DRC_SCREEN_SEEDS) --jobs $(DRC_SCREEN_JOBS) --pick $(DRC_PICK)
 
 drc-coverage: final
-	@mkdir -p build/signoff
+	@mkdir -p $(DRC_DIR)
 	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh -c \
-		'signoff run $(SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out build/signoff/drc_seed{} > build/signoff/drc_seed{}.log 2>&1 || { tail -3 build/signoff/drc_seed{}.log; exit 1; }'
-	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 \
-		build/signoff/occ/drc $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
+		'signoff run $(SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out $(DRC_DIR)/seed{} > $(DRC_DIR)/seed{}.log 2>&1 || { tail -3 $(DRC_DIR)/seed{}.log; exit 1; }'
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GEOMETRY) \
+		--picture $(DRC_DIR)/windows.png --def $(FLOW_DIR)/final/occ_final.def \
+		$(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc)
 
 # Release 1.3's windows: every window that its new wiring or its used
 # spares touch must be in a draw on its own layout. Sign-off weights its draw

@@ -343,6 +343,46 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - moderate
      - See the run record of run r21 for its verdict on this build.
      - Sign-off ``faults``
+   * - D1
+     - The released testbench holds the input to one pixel per four cycles, which four banks cannot meet: in the ``rows`` run a pixel that crosses a 16-pixel word takes a six-cycle round, the paced source never catches up and ``late_pixels`` rises, and the frame bench fails at its first mid-row crossing.
+     - serious
+     - The rate rules take the bank count from the bench define ``OCC_TB_BANKS`` that each design description sets. At four banks a paced pixel may go in two cycles later for each six-cycle round before it, from the model's crossing masks (``crossings.hex``), and the frame bench allows two low ``depth_ready`` cycles for each. A missing define fails every run. With eight banks every check is as released.
+     - The changed testbench on release 1.3's build (``signoff/occ_eco.toml``, design, bench and gate simulation, figures 4,000, 40 and 14,380 as released); sign-off's bench on ``occ4`` with ``rows``; ``make rows-late-case`` and ``make rows-pause-case`` (planted late pixel and paused frame)
+   * - D2
+     - With word A written at slot g+5 and B at g+7, both merged words wait together, so each engine needs two 256-bit pending words, 1,024 more scan flops and about 373 um2, over the cell-area goal.
+     - serious
+     - The six-cycle round reads A, writes back the previous request's last word, writes back A, reads B, then serves the retire. Only one word is ever pending at a read, so each engine keeps one pending word (with a valid bit, which the model found necessary) and one bypass source.
+     - Murphi model ``bank4_pipeline`` (seed ``FIRST_ORDER`` fails on a second pending word); ``make rounds`` cases ``orders`` and ``bypass`` (rounds of four and six cycles in every order, bypass hit in each); cell area in sign-off's goals for ``occ4``
+   * - D4
+     - The depth input and splat run on the free-running phase, and the reprojection is a fixed pipeline with no stall, so the pixel after a six-cycle round is lost and the next round starts in the wrong phase.
+     - serious
+     - The reprojection keeps its four-cycle round. The splat, banks and retire run on a round counter advanced by four or six cycles, a six-entry FIFO with pass-through sits before the splat, and the depth input issues only against a credit that counts the FIFO and the reprojection.
+     - Murphi model ``bank4_fifo`` (seeds for the credit, pass-through, depth and alignment); ``make rounds`` cases ``worst`` (6,000 per 1,000 pixels) and ``aligned`` (4,000), every alpha against the model
+   * - D5
+     - All four banks in the west arm leave about 750 um2 along the notch for about 1,070 um2 of retire, dilation and compare cells.
+     - serious
+     - One facing pair in each arm, row groups 0 and 1 in the west arm above the depth pins and 2 and 3 along the south edge east of the south pins, the crossbar root at the inner corner, the line buffers and output units along the notch.
+     - *Rhodolite-OCC floorplan notes*, section Four-bank derivative; placement density, global-route overflow and ``make compare-blocks BLOCK=occ4`` (run r25)
+   * - D7
+     - The plan pointed at a walk by eye row modulo 4, which the specification had replaced by the physical row.
+     - moderate
+     - The derivative's walk is ordered by physical row.
+     - ``rows`` at four banks, with frames of 18, 19 and 17 rows
+   * - D8
+     - One bypass select net to 256 bits would add its slew to the merge path that sets the clock.
+     - moderate
+     - Each engine keeps registered copies of the lane and bypass selects for each of its 16 lanes.
+     - Routed setup at SS on the merge path (run r25)
+   * - D9
+     - The frame-rate figure divided by 4,194,304, the pixel cycles at four cycles a pixel, in place of the 1,048,576 pixels of a frame.
+     - moderate
+     - The specification derives the frame rate as 1.125 GHz / (4,208,704 + 2,097,152 s). 240 Hz holds for a crossing share s up to 0.228 at 1.125 GHz (the plan's 0.23 and 4.461 cycles a pixel count the 888 ps constraint period, whose frame has 4,692,192 cycles), and the worst case is 178.4 Hz.
+     - *Rhodolite-OCC specification*, section Four-bank derivative, Throughput; ``make full-frame BLOCK=occ4`` (4,475,940 cycles a frame, 251.6 Hz, 13.4% of pixels crossing)
+   * - D10
+     - A footprint cut at the frame's left edge (x0 of -3 to -1) has x0 mod 16 of 13 to 15 but all its pixels in word 0, so a test on the unclipped column takes a six-cycle round with an empty second word.
+     - moderate
+     - Crossing is decided on the clipped columns.
+     - Murphi seed ``CROSS_CLIPPED``; ``make rounds`` case ``edges`` (footprints cut at both frame edges, round lengths counted at the depth port) and its planted case with crossings judged on unclipped columns
    * - D3
      - The base rebuilt from release 1.2's commit matches its digest only under run r20's conditions: 16 threads, an updated synthesis or layout tool, a changed sign-off helper or a shallow clone would each break it, and the ECO stage read the working tree's ``flow/`` and ``constraints/``, which the derivative changes.
      - serious
