@@ -132,7 +132,17 @@ module occ4_eye_fifo #(
     assign entries[k] = entry;
   end
 
-  assign head            = fifo_empty ? arriving : entries[read_pointer];
+  // HEAD
+  // The read pointer never passes DEPTH - 1. Pointer values past it read the
+  // last entry, so that every value gives a defined read, which the
+  // equivalence proof needs.
+  entry_t head_entries [2 ** POINTER_BITS];
+
+  for (genvar k = 0; k < 2 ** POINTER_BITS; k++) begin : g_head
+    assign head_entries[k] = entries[k < DEPTH ? k : DEPTH - 1];
+  end
+
+  assign head            = fifo_empty ? arriving : head_entries[read_pointer];
   assign head_tag        = head.tag;
   assign head_invalid    = head.invalid;
   assign head_range_drop = head.range_drop;
