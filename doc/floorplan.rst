@@ -617,8 +617,8 @@ Units and stages
 ~~~~~~~~~~~~~~~~
 
 The plan keeps the units where the eight-bank plan has them. Placement
-keeps three groups there with regions, and the last section below says where
-it put the others:
+keeps four groups in place with regions, and the last sections below say
+where it put the others:
 
 * The dilation and compare units are held to the strip along the notch edge
   (x 80.4 to 120.4 um, from 20 um below the notch edge to the top), between
@@ -628,10 +628,11 @@ it put the others:
   corner of the L (121.5, 131.5 um). Placement holds the FIFO's and the
   splat's registers to a 50 x 25 um region centred under the strip's east
   end (x 95.4 to 145.4 um, y 86.5 to 111.5 um).
-* The depth input and the reprojection sit by the depth pins, under the
-  west pair and in the 16 um column between the two pairs. Placement holds
-  the depth input's 20 port registers within 20 um of the west edge, along
-  the depth pins.
+* The depth input sits by the depth pins, under the west pair and in its
+  channel. Placement holds the depth input's 20 port registers within 20 um
+  of the west edge, along the depth pins.
+* The reprojection is held to the west arm's north part, west of the line
+  buffers (below).
 * The AHB registers, the crossings, the status unit and the overlay input
   sit by the south pins, west of x 86 um.
 
@@ -665,17 +666,20 @@ Spares and clocks
 The spare set is placed again by the same rules on this floorplan. The rows
 cover about the same area as in the eight-bank block, so the distance rule
 (18.5 um) and the cluster kinds stay, and the count follows from the rows:
-36 clusters by density and 48 that close gaps, 84 in all with 1,360 cells
-(130.2 um2), every row point within 18.5 um of a centre. The status group
-stands at the centroid of the 370 status counter flops, at (46.4, 15.7) um
+36 clusters by density and 49 that close gaps, 85 in all with 1,375 cells
+(131.7 um2), every row point within 18.4 um of a centre. The status group
+stands at the centroid of the 370 status counter flops, at (69.7, 11.1) um
 by the south pins.
 
 The SRAM clocks keep release 1.1's early offset with the same window,
 because the 256x256's access, setup and hold tables are those of the
-256x128. After the tree the pins stand 58 to 70 ps ahead of the registers'
-mean at SS and 38 to 46 ps at FF, inside the window of 49 to 140 ps and at
-least 32 ps, and the clock-tree stage and every post-route timing session
-check it.
+256x128. The tree builder is asked for 80 ps at each pin, against 70 ps in
+the eight-bank block. Asked for 70 ps on the present placement, it put the
+line buffers' pins only 52.8 and 57.0 ps ahead of the registers' mean at SS
+and 31.1 ps at FF, and the clock-tree stage stopped. After the tree the pins
+now stand 68.5 to 75.3 ps ahead at SS and 44.6 to 51.4 ps at FF, inside the
+window of 49 to 140 ps and at least 32 ps, and the clock-tree stage and every
+post-route timing session check it.
 
 Placement and global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,7 +759,136 @@ budget leaves them 838 ps of setup.
      - 0
      - 0
 
-The last column is the released state of the derivative's flow. Its setup
-misses the +10 ps goal by 0.3 ps in the reprojection's multiplier, whose
-RTL is the eight-bank block's.
+The last column missed the +10 ps goal by 0.3 ps in the reprojection's
+multiplier, whose RTL is the eight-bank block's. The next section closes it.
+
+Closing setup
+~~~~~~~~~~~~~
+
+The worst end of that layout, ``u_reproject.u_second_multiply.product[29]``
+into ``low_slice[32]``, joins two registers 3 um apart. Its 41 ps of clock
+skew between the multiplier's two gated branches is the eight-bank block's
+(43 ps on the same path there), and its data path was 10 ps longer. Most of
+the loss came from setup repair at global route. From 19.4 ps, the repair's
+last step, which sizes all cells together for slack and area, resized 2,562
+cells (1,887 of them to a slower Vt) and stopped at 9.9 ps, near the 1% of
+the period that the repair aims at on global routes. The eight-bank block
+kept 22.2 ps through the same step. Leakage recovery then found the worst
+end under its 15 ps margin and undid every step.
+
+The reprojection itself was strung out between the logic that feeds it and
+the FIFO that takes its output. With the banks gone from the west arm's
+north part, its 60 x 90 um of rows west of the line buffers filled with the
+depth input, the configuration registers and the AHB registers, which the
+368-bit configuration copies tie together, and the reprojection's pipeline
+ran from there over the line buffers and ``u_bank_1`` to the FIFO. On the
+netlist with the FIFO's defined read one multiplier even went east of the
+inner corner (x 150 to 175 um), and global routing ran 362 edges over the
+derated capacity, most of them over the line buffers and ``u_bank_1``,
+where signals cross the macros on M5 to M7 alone.
+
+We made four changes, the first three for the derivative alone:
+
+* Setup repair after the tree and at global route keeps the 15 ps that
+  leakage recovery holds (``setup_repair_options``). With the margin at
+  global route alone, 12.8 ps was left after routing.
+* Placement holds the reprojection's registers, all but its eye-pixel
+  outputs, to the north part from the west pair's keep-out up to y 170 um
+  (``reprojection_box``). Its logic settles beside them, and the depth
+  input, the configuration and the AHB registers went back to the south
+  pins and the west channel, where the plan places them.
+* The SRAM clock pins are asked for 80 ps (above).
+* Leakage recovery holds the lower of its margin and the worst slack that it
+  starts from, so it never gives setup away. The eight-bank block starts at
+  24.3 ps and keeps its 15 ps, and its DEF is unchanged.
+
+Two other regions were tried and undone. Held east of the inner corner,
+where the eight-bank placement has it, the reprojection's row and pixel
+terms missed by 167.6 ps at placement, because their inputs stay with the
+depth input and the configuration. Held to the whole north part, placement
+missed by 49.7 ps and global routing ran 3,481 edges over the derated
+capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off extraction)
+     - inner-corner region
+     - with the repair margins
+     - with the reprojection region
+   * - setup at SS, worst end
+     - +9.7 ps
+     - +15.7 ps
+     - +15.4 ps
+   * - hold at FF
+     - +12.0 ps
+     - +12.3 ps
+     - +12.2 ps
+   * - global-route edges over the derated capacity (over the capacity)
+     - 124 (0)
+     - 362 (0)
+     - 308 (0)
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - cell area
+     - 6,756.8 um2
+     - 6,828.6 um2
+     - 6,814.9 um2
+   * - placed cells
+     - 40,230
+     - 40,739
+     - 40,678
+
+Cell area
+~~~~~~~~~
+
+The cell area (cells without fill, decap and taps) against the eight-bank
+block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - eight-bank (um2)
+     - four-bank (um2)
+   * - unnamed logic and cones rebuilt by repair
+     - 2,455.2
+     - 2,483.2
+   * - other registers and clock gates
+     - 2,455.8
+     - 2,456.6
+   * - bank engine registers and gates
+     - 970.9
+     - 888.5
+   * - crossbar registers and gates
+     - 320.5
+     - 263.7
+   * - eye-pixel FIFO
+     - 0.0
+     - 152.5
+   * - repair and port buffers
+     - 163.5
+     - 226.0
+   * - clock tree
+     - 168.5
+     - 158.7
+   * - spares
+     - 140.3
+     - 131.7
+   * - hold cells and buffers
+     - 34.1
+     - 54.0
+   * - total
+     - 6,708.9
+     - 6,814.9
+
+The FIFO's 402 entry registers and its read are the largest addition, and
+the four 16-lane engines and the smaller crossbar give back 139 um2.
+Against the layout before these changes, the repair margins added 54 um2 of
+buffers. About 40% of the hold cells sit on the configuration copies
+into ``u_depth_in.next_config`` and ``frame_matrix``, which are plain
+register-to-register copies. The area stays 35 um2 under the
+specification's 6,850 um2.
 

@@ -103,10 +103,11 @@ foreach vt {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
 set route_adjustment 0.25
+set setup_repair_options {}          ;# added to the setup repairs after the tree and at global route
 
 # LEAKAGE RECOVERY
 set recovery_steps {150 100 70 50 35}  ;# setup slack in ps above which a cell goes to RVT
-set recovery_margin 15                 ;# setup slack every end keeps
+set recovery_margin 15                 ;# setup slack every end keeps, unless recovery starts with less
 # The status counters keep their fast cells, so that a metal-only fix on
 # their increments has the slack for its spare gates.
 set recovery_keep {spare_* u_status.*}
@@ -143,5 +144,24 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ4"} {
     # worst end after routing.
     set corner_pattern {^u_(eye_fifo|splat)\.}
     set corner_size {50.0 25.0}         ;# um, centred on the inner corner's x, under the strip
+
+    # The reprojection was strung out from the west arm's north part to east
+    # of the inner corner, so its pipeline crossed the line buffers and the
+    # west pair. Its registers, all but the eye-pixel outputs, are held to
+    # the north part from the west pair's keep-out up to y 170 um. Held to
+    # the whole north part, placement missed by 49.7 ps.
+    set reprojection_box {1.08 110.94 61.54 170.0}  ;# um
+
+    # Asked for 70 ps, the tree put the line buffers' pins only 52.8 and
+    # 57.0 ps ahead at SS and 31.1 ps at FF, under the 32 ps that the fast
+    # corner needs.
+    set sram_clock_latency 80
+
+    # On global routes the repair aims at under 1% of the period, and its
+    # last step gave the slack above that back for area: 16.4 ps fell to
+    # 9.9 ps, and sign-off read 9.7 ps. With the margin at global route alone,
+    # routing left 12.8 ps. Both repairs therefore keep the margin that
+    # leakage recovery holds.
+    set setup_repair_options [list -setup_margin $recovery_margin]
 }
 

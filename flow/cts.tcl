@@ -125,7 +125,7 @@ check_sram_clocks fast fast
 # scan enable free, repair chased 1,300 scan-enable and scan-out ends that
 # no mode times at this period, and grew the flops. Hold is repaired with
 # it free, so that shift paths are covered.
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Hold repair alone may use the kit's hold cells.

@@ -74,6 +74,27 @@ if {[info exists corner_pattern]} {
     puts "PLACEMENT $held registers of the eye-pixel FIFO and the splat kept to the inner corner"
 }
 
+# REPROJECTION
+# The reprojection stays in the west arm's north part with the depth input
+# and the configuration that feed it. Only its eye-pixel output registers
+# are free to sit nearer the FIFO.
+if {[info exists reprojection_box]} {
+    set units [$block getDefUnits]
+    set reprojection_region [odb::dbRegion_create $block reprojection]
+    $reprojection_region setRegionType INCLUSIVE
+    odb::dbBox_create $reprojection_region {*}[lmap value $reprojection_box { expr {round($value * $units)} }]
+    set reprojection_group [odb::dbGroup_create $reprojection_region reprojection]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_reproject\.} [$inst getName]] && ![regexp {^u_reproject\.eye_} [$inst getName]]} {
+            $reprojection_group addInst $inst
+            incr held
+        }
+    }
+    lappend port_groups $reprojection_group $reprojection_region
+    puts "PLACEMENT $held registers of the reprojection kept to the west arm's north part"
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density -timing_driven -skip_io
 source flow/scan_stitch.tcl

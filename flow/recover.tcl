@@ -62,6 +62,11 @@ proc candidates {} {
 # enough, the whole step goes back.
 proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
 puts [format "RECOVERY Vt before: %s, worst setup %.1f ps" [vt_counts] [worst_setup]]
+
+# Recovery never gives up setup. Where the layout starts under the margin,
+# the margin held is the slack that it starts from.
+set margin [expr {min($recovery_margin, [worst_setup])}]
+puts [format "RECOVERY holds %.1f ps of setup" $margin]
 report_power
 foreach step $recovery_steps {
     set moved {}
@@ -71,8 +76,8 @@ foreach step $recovery_steps {
         $inst swapMaster [$db findMaster $rvt]
         dict set moved $inst $original
     }
-    for {set round 0} {$round < 20 && [worst_setup] < $recovery_margin} {incr round} {
-        foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $recovery_margin] {
+    for {set round 0} {$round < 20 && [worst_setup] < $margin} {incr round} {
+        foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $margin] {
             foreach point [$path points] {
                 set inst [$block findInst [get_full_name [[$point pin] instance]]]
                 if {$inst ne "NULL" && [dict exists $moved $inst]} {
@@ -82,7 +87,7 @@ foreach step $recovery_steps {
             }
         }
     }
-    if {[worst_setup] < $recovery_margin} {
+    if {[worst_setup] < $margin} {
         dict for {inst original} $moved { $inst swapMaster [$db findMaster $original] }
         set moved {}
     }

@@ -12,7 +12,7 @@ read_sdc constraints/occ_func.sdc
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
