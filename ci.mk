@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-flow ci-xprop ci-rules ci-saturation
+CI_STEPS := ci-model ci-signoff ci-signoff4 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation
 
 .PHONY: ci $(CI_STEPS)
 
@@ -22,6 +22,17 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-xprop: xprop
+
+# The four-bank derivative's bench, coverage and mutants, four-state check
+# and rule runs.
+ci-signoff4:
+	signoff run signoff/occ4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci4
+
+ci-xprop4:
+	$(MAKE) --no-print-directory xprop BLOCK=occ4
+
+ci-rules4:
+	$(MAKE) --no-print-directory rules rules-mutants BLOCK=occ4
 
 # Rules on internal registers, on the RTL, and the patches that each must catch.
 ci-rules: rules rules-mutants
