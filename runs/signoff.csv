@@ -15,6 +15,22 @@ occ,setup_slack_ns,0.01512
 occ,synth_cells,34934
 occ,timed_endpoints,43355
 occ,wire_length_um,379057
+occ4,bench_boundary_stall_cycles,44
+occ4,bench_cycles_per_kpixel,4369
+occ4,bench_worst_boundary_stall_cycles,14384
+occ4,cell_area_um2,6814.91
+occ4,core_area_um2,40136.1
+occ4,die_area_um2,41006.2
+occ4,excepted_endpoints,2782
+occ4,exceptions,11
+occ4,hold_slack_ns,0.012162
+occ4,max_delays_ns,0.888
+occ4,period_ns,0.888
+occ4,power_mw,33.2676
+occ4,setup_slack_ns,0.015372
+occ4,synth_cells,34785
+occ4,timed_endpoints,43349
+occ4,wire_length_um,513541
 occ_eco,bench_boundary_stall_cycles,40
 occ_eco,bench_cycles_per_kpixel,4000
 occ_eco,bench_worst_boundary_stall_cycles,14380

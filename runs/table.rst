@@ -302,3 +302,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,709
      - 39,933
+   * - r25
+     - d9e847c
+     - four-bank derivative (``occ4``, six SRAMs, 12,576 um2 of them): final layout in the working build, SIGNOFF PASS, 29 checks, every goal met
+     - 15.4
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 6,815
+     - 40,678
