@@ -12,6 +12,7 @@ import argparse
 import glob
 import json
 import os
+import shutil
 import signal
 import subprocess
 import sys
@@ -101,9 +102,14 @@ def run_draws(args, table, table_path, waiting, running, pitch, inside):
             if not clips or named - inside:
                 print(f"DRC SCREEN FAIL: seed {seed} gave {len(clips)} clips, {len(named - inside)} in the notch")
                 status = 1
+                shutil.rmtree(folder, ignore_errors=True)
                 continue
             table[str(seed)] = sorted(named)
             json.dump(table, open(table_path, "w"))
+
+            # Each stopped draw holds a copy of the layout and its clips,
+            # about 640 MB, so only its windows are kept.
+            shutil.rmtree(folder, ignore_errors=True)
             print(f"seed {seed}: {len(clips)} clips, {len(named)} windows", flush=True)
     return status
 
