@@ -100,7 +100,7 @@ The derivative's own checks passed, each rejecting its planted input: scan shift
 Not done or open
 ================
 
-* The DRC draws of r25 do not cover the L. ``make drc-screen BLOCK=occ4`` screened seeds 1 to 60; see the README's limits for the figure.
+* DRC ran on sign-off's own draw of 89 windows, not on the whole L. A screen of further draws (``make drc-screen BLOCK=occ4``) was stopped after 20 seeds, when the layout copies that it kept had filled the disk; it now deletes them.
 * Global routing ends with 308 edges over the 25%-derated capacity, against 124 on the first layout, most of them over the upper line buffer and the inner corner. None is over the real capacity, and the router left no violation.
 * The reprojection's region rests on one run. A region east of the corner (-167.6 ps at placement) and one over the whole north part (-49.7 ps, 3,481 congested edges) were tried and undone.
 * The cell area rose by 58 um2 with the setup margin and stays 35 um2 under the goal. About 900 hold cells, 40% of them on the configuration copies, against 568 at eight banks, were not reduced.
