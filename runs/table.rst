@@ -312,3 +312,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,815
      - 40,678
+   * - r26
+     - f23234a
+     - release of the four-bank derivative 1.0: clean checkout, make signoff (occ, occ_eco, occ4: SIGNOFF PASS, 30, 31 and 30 checks), then --release and --record of occ4 (SIGNOFF PASS, release); DEF as in r25
+     - 15.4
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 6,815
+     - 40,678
