@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -129,7 +129,8 @@ handoff: final
 
 # The sign-off command, then the project's own checks of what it does not
 # measure, for release 1.2's layout, release 1.3's metal-only change and the
-# four-bank derivative. All run even when one fails, and any failure fails.
+# four-bank release 1.0, rebuilt from its commit. All run even when one
+# fails, and any failure fails.
 signoff: final handoff release-1.3
 	@test "$(BLOCK)" = occ || { echo "make signoff builds and signs off every block; leave BLOCK at occ"; exit 1; }
 	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
@@ -137,9 +138,9 @@ signoff: final handoff release-1.3
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) --no-print-directory eco-checks || rc=1; \
 	$(MAKE) --no-print-directory eco-port-trace || rc=1; \
-	if $(MAKE) --no-print-directory BLOCK=occ4 final handoff; then \
+	if $(MAKE) --no-print-directory release-occ4; then \
 		signoff run signoff/occ4.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory BLOCK=occ4 own-checks || rc=1; \
+		$(MAKE) --no-print-directory release-occ4-checks release-occ4-cases || rc=1; \
 	else rc=1; fi; \
 	exit $$rc
 
@@ -315,6 +316,56 @@ release-1.3-checks: release-1.3
 # tool or helper, and a clone without the release commit.
 release-cases: release-check
 	sh tests/cases/release_check_cases.sh $(BASE_RECORD) $(RELEASES_DIR)/versions.txt $(RELEASES_DIR)/cases
+
+# The four-bank release 1.0 is rebuilt from its commit in the same way: the
+# release check on its own record, the commit exported and held to the
+# commit file for file, that tree's own final layout and views at the
+# release's thread count, and the DEF against the released digest. Its
+# sign-off and own checks then run on that layout, with the released RTL,
+# benches and scripts, so that a change to a shared file of the current
+# tree can't move it unseen.
+OCC4_RECORD := release/occ4_1.0_build.txt
+OCC4_COMMIT := $(shell sed -n 's/^commit //p' $(OCC4_RECORD))
+OCC4_THREADS := $(shell sed -n 's/^threads //p' $(OCC4_RECORD))
+OCC4_DIR := $(RELEASES_DIR)/occ4
+OCC4_SRC ?= $(OCC4_DIR)/src
+OCC4_DEF ?= $(OCC4_DIR)/src/build/occ4/flow/final/occ_final.def
+OCC4_MAKE = cd $(OCC4_DIR)/src && $(RELEASE_ENV) make --no-print-directory BLOCK=occ4 THREADS=$(OCC4_THREADS)
+
+release-occ4-export:
+	@mkdir -p $(RELEASES_DIR)
+	@$(TOOL_VERSIONS) > $(RELEASES_DIR)/versions.txt
+	@sh scripts/release_check.sh $(OCC4_RECORD) $(OCC4_THREADS) $(RELEASES_DIR)/versions.txt .
+	$(call hashed,$(OCC4_DIR)/export.stamp,$(OCC4_RECORD),\
+		rm -rf $(OCC4_DIR)/src && mkdir -p $(OCC4_DIR)/src && \
+		git archive $(OCC4_COMMIT) | tar -x -C $(OCC4_DIR)/src && \
+		echo "four-bank release 1.0: commit $(OCC4_COMMIT) in $(OCC4_DIR)/src")
+	@$(MAKE) --no-print-directory release-occ4-tree
+	@python3 scripts/export_design.py $(OCC4_DIR)/src designs/occ4.json > $(OCC4_DIR)/design.json
+	@cmp -s constraints/occ_common.sdc $(OCC4_DIR)/src/constraints/occ_common.sdc || { \
+		echo "RELEASE OCC4 1.0 FAIL: the released constraints source constraints/occ_common.sdc from the project root, and this tree's copy differs from the release's"; exit 1; }
+
+release-occ4-tree:
+	@sh scripts/export_check.sh . $(OCC4_COMMIT) $(OCC4_SRC)
+
+release-occ4: release-occ4-export
+	$(call hashed,$(OCC4_DIR)/build.stamp,$(OCC4_RECORD) release/occ4_1.0_final.sha256 $(RELEASES_DIR)/versions.txt,\
+		echo "four-bank release 1.0: final layout and views at $(OCC4_THREADS) threads" && \
+		{ ( $(OCC4_MAKE) final handoff ) > $(OCC4_DIR)/build.log 2>&1 || { tail -20 $(OCC4_DIR)/build.log; exit 1; }; })
+	@$(MAKE) --no-print-directory release-occ4-digest
+
+release-occ4-digest:
+	@$(call digest,RELEASE OCC4 1.0,$(OCC4_DEF),release/occ4_1.0_final.sha256)
+
+# The derivative's own checks as released, with the eight-bank block of this
+# tree as the slot's reference.
+release-occ4-checks: release-occ4 handoff
+	@$(OCC4_MAKE) own-checks BLOCK_REFERENCE_LEF=$(abspath $(HANDOFF_DIR)/rhodolite_occ.lef) BLOCK_REFERENCE_DEF=$(abspath $(FLOW_DIR)/final/occ_final.def)
+
+# The rebuild must stop on a file of the export that differs from the commit
+# and on a DEF that is not the released one.
+release-occ4-cases: release-occ4-export
+	sh tests/cases/release_occ4_cases.sh $(OCC4_DIR)/src $(OCC4_DIR)/cases
 
 eco: release-1.3
 eco-handoff: release-1.3

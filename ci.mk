@@ -23,9 +23,9 @@ ci-signoff:
 
 ci-xprop: xprop
 
-# The four-bank derivative's bench, coverage and mutants, four-state check
-# and rule runs.
-ci-signoff4:
+# The four-bank release's bench, coverage and mutants on its exported RTL,
+# and the current tree's four-state check and rule runs at four banks.
+ci-signoff4: release-occ4-export
 	signoff run signoff/occ4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci4
 
 ci-xprop4:

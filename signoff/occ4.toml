@@ -1,19 +1,23 @@
 include = "signoff/occ4.limits.toml"
-design = "designs/occ4.json"
+design = "build/releases/occ4/design.json"
 patience = 3
 
+# The four-bank release 1.0 is rebuilt from its commit (make release-occ4),
+# and signed off on that tree's layout, RTL and constraints. The released
+# constraints source constraints/occ_common.sdc from the project root, which
+# the current tree keeps unchanged.
 [files]
-synth = "build/occ4/flow/synth/occ_synth.v"
-def = "build/occ4/flow/final/occ_final.def"
-gds = "build/occ4/flow/final/occ_final.gds"
+synth = "build/releases/occ4/src/build/occ4/flow/synth/occ_synth.v"
+def = "build/releases/occ4/src/build/occ4/flow/final/occ_final.def"
+gds = "build/releases/occ4/src/build/occ4/flow/final/occ_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/occ_func.sdc"]
+sdc = ["build/releases/occ4/src/constraints/occ_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/occ_shift.sdc"]
+sdc = ["build/releases/occ4/src/constraints/occ_shift.sdc"]
 
 [power]
 # SoC connection points: every fourth M9 strap of each rail, every 43.2 um
