@@ -22,14 +22,55 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from drc_windows import window_of  # noqa: E402
 
 
-def clips_done(folder, settle):
+def clips_done(folder, settle, expected):
     clips = glob.glob(os.path.join(folder, "drc", "window*.gds"))
-    if glob.glob(os.path.join(folder, "drc", "window*.lyrdb")):
-        return True
-    if not clips:
+    if len(clips) < expected:
         return False
     newest = max(os.path.getmtime(clip) for clip in clips)
     return time.time() - newest > settle
+
+
+def session_members(process):
+    """The processes of a draw's session: the draw starts each deck run in
+    a process group of its own, but in its session."""
+    members = []
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit() or int(entry) == process.pid:
+            continue
+        try:
+            if os.getsid(int(entry)) == process.pid:
+                members.append((int(entry), open(f"/proc/{entry}/cmdline", "rb").read().split(b"\0")))
+        except (OSError, ProcessLookupError):
+            continue
+    return members
+
+
+def hold_decks(process):
+    """Stops the deck runs that a draw starts while it is still writing
+    clips: the screen needs only the clips, and the decks would take a core
+    each. The draw is ended as a whole once its clips are written."""
+    for pid, command in session_members(process):
+        if any(part.endswith(b"deck.drc") for part in command):
+            try:
+                os.kill(pid, signal.SIGSTOP)
+            except ProcessLookupError:
+                pass
+
+
+def end_draw(process):
+    members = session_members(process)
+    for pid in [process.pid] + [pid for pid, _ in members]:
+        for sent in (signal.SIGTERM, signal.SIGCONT):
+            try:
+                os.kill(pid, sent)
+            except ProcessLookupError:
+                pass
+    process.wait()
+    for pid, _ in members:
+        try:
+            os.kill(pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
 
 
 def screen(args, seed):
@@ -50,6 +91,7 @@ def main():
     parser.add_argument("--notch", type=float, nargs=2, required=True)
     parser.add_argument("--seeds", type=int, nargs=2, required=True, help="first and last seed")
     parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--windows", type=int, default=89, help="windows a draw takes")
     parser.add_argument("--settle", type=float, default=8.0, help="seconds with no new clip")
     parser.add_argument("--limit", type=float, default=300.0, help="seconds a draw may take to write its clips")
     parser.add_argument("--pick", required=True, help="file for the chosen seeds")
@@ -71,8 +113,7 @@ def main():
         status = run_draws(args, table, table_path, waiting, running, pitch, inside)
     finally:
         for process, _, _ in running.values():
-            os.killpg(process.pid, signal.SIGTERM)
-            process.wait()
+            end_draw(process)
     return cover(args, table, inside, status)
 
 
@@ -85,21 +126,21 @@ def run_draws(args, table, table_path, waiting, running, pitch, inside):
         time.sleep(2)
         for seed, (process, folder, start) in list(running.items()):
             finished = process.poll() is not None
-            if not finished and not clips_done(folder, args.settle):
+            if not finished:
+                hold_decks(process)
+            if not finished and not clips_done(folder, args.settle, args.windows):
                 if time.time() - start > args.limit:
-                    os.killpg(process.pid, signal.SIGTERM)
-                    process.wait()
+                    end_draw(process)
                     print(f"DRC SCREEN FAIL: seed {seed} wrote no clips in {args.limit:.0f} s")
                     status = 1
                     del running[seed]
                 continue
             if not finished:
-                os.killpg(process.pid, signal.SIGTERM)
-                process.wait()
+                end_draw(process)
             del running[seed]
             clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
             named = {window_of(clip, pitch, args.grid) for clip in clips} - {None}
-            if not clips or named - inside:
+            if len(clips) != args.windows or named - inside:
                 print(f"DRC SCREEN FAIL: seed {seed} gave {len(clips)} clips, {len(named - inside)} in the notch")
                 status = 1
                 shutil.rmtree(folder, ignore_errors=True)
