@@ -3,7 +3,8 @@ RTL_FILES ?= $(filter rtl/occ_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/occ_
 
 # FULL-SIZE FRAMES
 # Two 1024-row frames at one depth pixel a round with a 240 Hz frame's
-# blanking between them. The expected data is written at run time, since
+# blanking between them, at the block's target core clock, which also sets
+# the 240 Hz frame's budget of cycles. The expected data is written at run time, since
 # it runs to 27 MB.
 ifeq ($(BLOCK),occ)
 FRAME_DIR := build/tb_frame
@@ -13,7 +14,7 @@ endif
 FRAME_CASE := $(FRAME_DIR)/case
 FRAME_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FRAME_FILES := $(RTL_FILES) $(SRAM_MODELS) tb/occ_frame_tb.sv
-FRAME_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top occ_frame_tb $(SIM_DEFINES) -v $(FRAME_CELLS) $(FRAME_FILES)
+FRAME_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top occ_frame_tb $(SIM_DEFINES) -v $(FRAME_CELLS) $(FRAME_FILES) +period_ns=$(CORE_PERIOD_NS)
 
 .PHONY: full-frame full-frame-case full-frame-rounds-case
 
