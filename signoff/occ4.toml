@@ -86,6 +86,6 @@ names = ["test_mode"]
 reason = "every reset is synchronous and no clock is muxed, so the block needs no test-mode logic; the port is kept for the SoC's test controller, as the specification says"
 
 [[fault]]
-patch = "tests/faults/alpha_marks_no_reset.patch"
-command = "make xprop BLOCK=occ4"
+patch = "tests/faults/occ4_release_alpha_marks_no_reset.patch"
+command = "make --no-print-directory -C build/releases/occ4/src xprop BLOCK=occ4"
 says = "XPROP FAIL"
