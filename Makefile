@@ -507,31 +507,62 @@ eco-model:
 hold-classes: final
 	HOLD_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/hold_classes.tcl
 
-# DRC DRAWS
-# Sign-off checks a sample of the die's windows in each run. Further draws,
-# side by side, cover the rest; the union must reach every window of the L.
-DRC_SEEDS ?= $(shell cat $(DRC_PICK) 2>/dev/null || seq 1 30)
-DRC_JOBS ?= 4
+# DRC DRAWS ON THE CURRENT LAYOUTS
+# Sign-off checks 89 of the die's windows in each run, weighted by signal
+# wiring, so windows over the macros come seldom. DRC_LAYOUT names the
+# layout: occ_eco, release 1.3, the current eight-bank layout (release 1.2's
+# but for the change's 29 windows), or occ4, the four-bank release 1.0; each
+# is rebuilt from its commits. The screen starts draws for seeds 1 to
+# DRC_SCREEN_SEEDS, stops each once its window clips are written, keeps the
+# windows of each seed in signoff/drc/, picks seeds that together reach
+# every window that any screened seed reaches, and lists the windows that
+# none reaches with their wiring and what lies over them. The full draws of
+# the picked seeds, side by side, must each pass and together check every
+# reached window. A draw that passed is kept with the digest of the DEF that
+# it checked, and is not run again while the DEF keeps that digest.
+DRC_LAYOUT ?= occ_eco
+ifeq ($(DRC_LAYOUT),occ4)
+DRC_CONFIG := signoff/occ4.toml
+DRC_LAYOUT_DEF := $(OCC4_DEF)
+DRC_REBUILD := release-occ4
+else ifeq ($(DRC_LAYOUT),occ_eco)
+DRC_CONFIG := $(ECO_SIGNOFF_CONFIG)
+DRC_LAYOUT_DEF := $(R13_ECO)/occ_eco.def
+DRC_REBUILD := release-1.3
+else
+$(error DRC_LAYOUT is occ_eco or occ4, not $(DRC_LAYOUT))
+endif
+DRC_DIR := build/signoff/$(DRC_LAYOUT)_drc
+DRC_RECORD := signoff/drc/$(DRC_LAYOUT)
+DRC_SEEDS ?= $(shell grep -v '^\#' $(DRC_RECORD)_seeds.txt 2>/dev/null)
+DRC_JOBS ?= 5
 DRC_THREADS ?= 3
-DRC_SCREEN_SEEDS ?= 200
-DRC_SCREEN_JOBS ?= 6
-DRC_DIR := build/signoff/$(BLOCK)_drc
-DRC_PICK := $(DRC_DIR)/seeds.txt
+DRC_SCREEN_SEEDS ?= 300
+DRC_SCREEN_JOBS ?= 10
 DRC_GEOMETRY := --side 202.5 --grid 21 --notch 121.5 131.49
 
-# Sign-off draws 89 windows a run, weighted by signal wiring, so windows
-# over the macros come seldom. The screen stops draws as soon as their window
-# clips are written and picks seeds that together cover the L.
-drc-screen: final
-	$(PYTHON_EXE) scripts/drc_screen.py --config $(SIGNOFF_CONFIG) --out $(DRC_DIR)/screen $(DRC_GEOMETRY) \
-		--seeds 1 $(DRC_SCREEN_SEEDS) --jobs $(DRC_SCREEN_JOBS) --pick $(DRC_PICK)
+drc-screen: $(DRC_REBUILD)
+	@mkdir -p $(DRC_DIR) signoff/drc
+	@rc=0; $(PYTHON_EXE) scripts/drc_screen.py --config $(DRC_CONFIG) --out $(DRC_DIR)/screen $(DRC_GEOMETRY) \
+		--seeds 1 $(DRC_SCREEN_SEEDS) --jobs $(DRC_SCREEN_JOBS) --table $(DRC_RECORD)_screen.json \
+		--pick $(DRC_RECORD)_seeds.txt --reached $(DRC_RECORD)_reached.txt || rc=1; \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/drc_unreached.py --def $(DRC_LAYOUT_DEF) --table $(DRC_RECORD)_screen.json \
+		$(DRC_GEOMETRY) > $(DRC_RECORD)_unreached.txt || rc=1; \
+	head -1 $(DRC_RECORD)_unreached.txt; exit $$rc
 
-drc-coverage: final
+drc-coverage: $(DRC_REBUILD)
 	@mkdir -p $(DRC_DIR)
-	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh -c \
-		'signoff run $(SIGNOFF_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out $(DRC_DIR)/seed{} > $(DRC_DIR)/seed{}.log 2>&1 || { tail -3 $(DRC_DIR)/seed{}.log; exit 1; }'
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GEOMETRY) \
-		--picture $(DRC_DIR)/windows.png --def $(FLOW_DIR)/final/occ_final.def \
+	@test -n "$(DRC_SEEDS)" || { echo "DRC COVERAGE FAIL: $(DRC_RECORD)_seeds.txt names no seed; run make drc-screen"; exit 1; }
+	@digest=$$(sha256sum < $(DRC_LAYOUT_DEF) | cut -d' ' -f1); \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh -c \
+		'if [ "$$(cat $(DRC_DIR)/seed{}.passed 2>/dev/null)" = "'$$digest'" ]; then echo "seed {}: passed on this DEF before"; exit 0; fi; \
+		rm -f $(DRC_DIR)/seed{}.passed; start=$$(date +%s); \
+		signoff run $(DRC_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out $(DRC_DIR)/seed{} > $(DRC_DIR)/seed{}.log 2>&1 || { echo "seed {}: FAIL"; tail -3 $(DRC_DIR)/seed{}.log; exit 1; }; \
+		echo "'$$digest'" > $(DRC_DIR)/seed{}.passed; \
+		rm -rf $(DRC_DIR)/seed{}/layout $(DRC_DIR)/seed{}/routing; \
+		echo "seed {}: passed in $$(( $$(date +%s) - start )) s"'
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GEOMETRY) --cover $(DRC_RECORD)_reached.txt \
+		--picture $(DRC_DIR)/windows.png --def $(DRC_LAYOUT_DEF) \
 		$(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc)
 
 # Release 1.3's windows: every window that its new wiring or its used

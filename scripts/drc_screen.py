@@ -9,6 +9,7 @@ in a table, and a greedy cover picks the seeds whose full draws are then run.
 """
 
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -92,9 +93,12 @@ def main():
     parser.add_argument("--seeds", type=int, nargs=2, required=True, help="first and last seed")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--windows", type=int, default=89, help="windows a draw takes")
+    parser.add_argument("--readers", type=int, default=4, help="processes that read the clips' windows")
     parser.add_argument("--settle", type=float, default=8.0, help="seconds with no new clip")
     parser.add_argument("--limit", type=float, default=300.0, help="seconds a draw may take to write its clips")
     parser.add_argument("--pick", required=True, help="file for the chosen seeds")
+    parser.add_argument("--table", help="table of each screened seed's windows (default OUT/windows.json)")
+    parser.add_argument("--reached", help="file for the windows that some screened seed reaches")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     signal.signal(signal.SIGTERM, lambda *_: sys.exit(1))
@@ -104,7 +108,7 @@ def main():
               if column * pitch < notch_x or row * pitch < notch_y}
 
     # DRAWS, STOPPED AT THEIR CLIPS
-    table_path = os.path.join(args.out, "windows.json")
+    table_path = args.table or os.path.join(args.out, "windows.json")
     table = json.load(open(table_path)) if os.path.exists(table_path) else {}
     waiting = [seed for seed in range(args.seeds[0], args.seeds[1] + 1) if str(seed) not in table]
     running = {}
@@ -117,41 +121,52 @@ def main():
     return cover(args, table, inside, status)
 
 
-def run_draws(args, table, table_path, waiting, running, pitch, inside):
-    status = 0
-    while waiting or running:
-        while waiting and len(running) < args.jobs:
-            seed = waiting.pop(0)
-            running[seed] = screen(args, seed) + (time.time(),)
-        time.sleep(2)
-        for seed, (process, folder, start) in list(running.items()):
-            finished = process.poll() is not None
-            if not finished:
-                hold_decks(process)
-            if not finished and not clips_done(folder, args.settle, args.windows):
-                if time.time() - start > args.limit:
-                    end_draw(process)
-                    print(f"DRC SCREEN FAIL: seed {seed} wrote no clips in {args.limit:.0f} s")
-                    status = 1
-                    del running[seed]
-                continue
-            if not finished:
-                end_draw(process)
-            del running[seed]
-            clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
-            named = {window_of(clip, pitch, args.grid) for clip in clips} - {None}
-            if len(clips) != args.windows or named - inside:
-                print(f"DRC SCREEN FAIL: seed {seed} gave {len(clips)} clips, {len(named - inside)} in the notch")
-                status = 1
-                shutil.rmtree(folder, ignore_errors=True)
-                continue
-            table[str(seed)] = sorted(named)
-            json.dump(table, open(table_path, "w"))
+def folder_windows(clips, pitch, grid):
+    return [window_of(clip, pitch, grid) for clip in clips]
 
-            # Each stopped draw holds a copy of the layout and its clips,
-            # about 640 MB, so only its windows are kept.
-            shutil.rmtree(folder, ignore_errors=True)
-            print(f"seed {seed}: {len(clips)} clips, {len(named)} windows", flush=True)
+
+def run_draws(args, table, table_path, waiting, running, pitch, inside):
+    """Draws run side by side; the windows of a stopped draw's clips are read
+    in a pool of their own, since reading 89 clips takes a core some 15 s."""
+    status = 0
+    reading = {}
+    with concurrent.futures.ProcessPoolExecutor(max_workers=args.readers) as pool:
+        while waiting or running or reading:
+            while waiting and len(running) + len(reading) < args.jobs:
+                seed = waiting.pop(0)
+                running[seed] = screen(args, seed) + (time.time(),)
+            time.sleep(2)
+            for seed, (process, folder, start) in list(running.items()):
+                finished = process.poll() is not None
+                if not finished:
+                    hold_decks(process)
+                if not finished and not clips_done(folder, args.settle, args.windows):
+                    if time.time() - start > args.limit:
+                        end_draw(process)
+                        print(f"DRC SCREEN FAIL: seed {seed} wrote no clips in {args.limit:.0f} s")
+                        status = 1
+                        del running[seed]
+                    continue
+                if not finished:
+                    end_draw(process)
+                del running[seed]
+                clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+                reading[seed] = (pool.submit(folder_windows, clips, pitch, args.grid), folder, len(clips))
+            for seed, (future, folder, count) in list(reading.items()):
+                if not future.done():
+                    continue
+                del reading[seed]
+                named = set(future.result()) - {None}
+                # Each stopped draw holds a copy of the layout and its clips,
+                # about 640 MB, so only its windows are kept.
+                shutil.rmtree(folder, ignore_errors=True)
+                if count != args.windows or named - inside:
+                    print(f"DRC SCREEN FAIL: seed {seed} gave {count} clips, {len(named - inside)} in the notch")
+                    status = 1
+                    continue
+                table[str(seed)] = sorted(named)
+                json.dump(table, open(table_path, "w"), sort_keys=True)
+                print(f"seed {seed}: {count} clips, {len(named)} windows", flush=True)
     return status
 
 
@@ -165,8 +180,14 @@ def cover(args, table, inside, status):
             break
         chosen.append(int(seed))
         left -= gain
+    screened = sorted(int(seed) for seed in table)
+    header = (f"# generated by scripts/drc_screen.py from {args.config}: {len(table)} seeds screened "
+              f"({screened[0] if screened else '-'} to {screened[-1] if screened else '-'})\n")
     with open(args.pick, "w") as pick:
-        pick.write(" ".join(str(seed) for seed in chosen) + "\n")
+        pick.write(header + " ".join(str(seed) for seed in chosen) + "\n")
+    if args.reached:
+        with open(args.reached, "w") as reached:
+            reached.write(header + "".join(f"{window}\n" for window in sorted(set(inside) - left)))
     print(f"DRC SCREEN: {len(table)} seeds screened, {len(chosen)} chosen ({' '.join(map(str, chosen))}), "
           f"{len(inside) - len(left)} of the {len(inside)} windows in the L covered")
     if left:

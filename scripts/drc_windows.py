@@ -98,7 +98,7 @@ def main():
     wanted = inside
     scope = "in the L"
     if args.cover:
-        wanted = {int(line.split()[0]) for line in open(args.cover) if line.strip()}
+        wanted = {int(line.split()[0]) for line in open(args.cover) if line.strip() and not line.startswith("#")}
         scope = f"listed in {args.cover}"
         if not wanted:
             print(f"DRC WINDOWS FAIL: {args.cover} lists no window")
