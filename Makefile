@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all drc-windows release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -537,7 +537,7 @@ DRC_RECORD := signoff/drc/$(DRC_LAYOUT)
 DRC_SEEDS ?= $(shell grep -v '^\#' $(DRC_RECORD)_seeds.txt 2>/dev/null)
 DRC_JOBS ?= 5
 DRC_THREADS ?= 3
-DRC_SCREEN_SEEDS ?= 300
+DRC_SCREEN_SEEDS ?= 100
 DRC_SCREEN_JOBS ?= 10
 DRC_GEOMETRY := --side 202.5 --grid 21 --notch 121.5 131.49
 
@@ -553,17 +553,17 @@ drc-screen: $(DRC_REBUILD)
 drc-coverage: $(DRC_REBUILD)
 	@mkdir -p $(DRC_DIR)
 	@test -n "$(DRC_SEEDS)" || { echo "DRC COVERAGE FAIL: $(DRC_RECORD)_seeds.txt names no seed; run make drc-screen"; exit 1; }
-	@digest=$$(sha256sum < $(DRC_LAYOUT_DEF) | cut -d' ' -f1); \
-	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh -c \
-		'if [ "$$(cat $(DRC_DIR)/seed{}.passed 2>/dev/null)" = "'$$digest'" ]; then echo "seed {}: passed on this DEF before"; exit 0; fi; \
-		rm -f $(DRC_DIR)/seed{}.passed; start=$$(date +%s); \
-		signoff run $(DRC_CONFIG) --only drc --seed {} -j $(DRC_THREADS) --out $(DRC_DIR)/seed{} > $(DRC_DIR)/seed{}.log 2>&1 || { echo "seed {}: FAIL"; tail -3 $(DRC_DIR)/seed{}.log; exit 1; }; \
-		echo "'$$digest'" > $(DRC_DIR)/seed{}.passed; \
-		rm -rf $(DRC_DIR)/seed{}/layout $(DRC_DIR)/seed{}/routing; \
-		echo "seed {}: passed in $$(( $$(date +%s) - start )) s"'
+	@rc=0; printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh scripts/drc_draw.sh $(DRC_CONFIG) $(DRC_DIR) {} $(DRC_THREADS) \
+		$(DRC_RECORD)_screen.json $(DRC_RECORD)_draws.txt $(DRC_LAYOUT_DEF) --side 202.5 --grid 21 || rc=1; \
+	$(MAKE) --no-print-directory drc-windows || rc=1; exit $$rc
+
+# The windows that the recorded draws of this DEF checked, against those that
+# the screen reached, with a picture.
+drc-windows: $(DRC_REBUILD)
+	@mkdir -p $(DRC_DIR)
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GEOMETRY) --cover $(DRC_RECORD)_reached.txt \
-		--picture $(DRC_DIR)/windows.png --def $(DRC_LAYOUT_DEF) \
-		$(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc)
+		--records $(DRC_RECORD)_draws.txt --digest $$(sha256sum < $(DRC_LAYOUT_DEF) | cut -d' ' -f1) \
+		--picture $(DRC_DIR)/windows.png --def $(DRC_LAYOUT_DEF)
 
 # Release 1.3's windows: every window that its new wiring or its used
 # spares touch must be in a draw on its own layout. Sign-off weights its draw

@@ -89,7 +89,9 @@ def main():
     parser.add_argument("--cover", help="file of the windows that must be checked")
     parser.add_argument("--picture", help="PNG of the windows over the die, with the macros of --def")
     parser.add_argument("--def", dest="def_path", help="layout whose macros the picture shows")
-    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--records", help="record of passed draws (scripts/drc_record.py) instead of clip folders")
+    parser.add_argument("--digest", help="with --records: the DEF digest whose draws count")
+    parser.add_argument("folders", nargs="*")
     args = parser.parse_args()
     pitch = args.side / args.grid
     notch_x, notch_y = args.notch
@@ -111,25 +113,48 @@ def main():
     union = set()
     drawn_all = set()
     status = 0
+    draws = []
+    if args.records:
+        if not args.digest:
+            print("DRC WINDOWS FAIL: --records needs --digest")
+            return 1
+        for line in open(args.records):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 8 or fields[0] != "seed" or fields[2] != "def" or fields[6] != "windows":
+                print(f"DRC WINDOWS FAIL: {args.records}: unread line: {line.strip()}")
+                return 1
+            if fields[3] == args.digest:
+                found = [int(window) for window in fields[7].split(",")]
+                draws.append((f"seed {fields[1]} (sign-off {fields[5]})", found, len(found)))
+        if not draws:
+            print(f"DRC WINDOWS FAIL: {args.records} holds no draw of the DEF with digest {args.digest[:8]}...")
+            return 1
+    elif not args.folders:
+        print("DRC WINDOWS FAIL: no draw folders given")
+        return 1
     for folder in args.folders:
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not clips:
             print(f"DRC WINDOWS FAIL: no window clips in {folder}")
             status = 1
             continue
-        found = [window_of(clip, pitch, args.grid) for clip in clips]
+        draws.append((folder, [window_of(clip, pitch, args.grid) for clip in clips], len(clips)))
+
+    for name, found, count in draws:
         empty = found.count(None)
         named = {window for window in found if window is not None}
         if named - inside:
-            print(f"DRC WINDOWS FAIL: {folder}: windows {sorted(named - inside)} lie in the notch")
+            print(f"DRC WINDOWS FAIL: {name}: windows {sorted(named - inside)} lie in the notch")
             status = 1
-        if len(named) + empty != len(clips):
-            print(f"DRC WINDOWS FAIL: {folder}: {len(clips)} clips name only {len(named)} windows")
+        if not args.records and len(named) + empty != count:
+            print(f"DRC WINDOWS FAIL: {name}: {count} clips name only {len(named)} windows")
             status = 1
         drawn_all |= named
         new = len((named & wanted) - union)
         union |= named & wanted
-        print(f"{folder}: {len(clips)} windows, {empty} without shapes, {new} new, union {len(union)} of the {total} {scope}")
+        print(f"{name}: {count} windows, {empty} without shapes, {new} new, union {len(union)} of the {total} {scope}")
 
     if args.picture:
         draw(args, pitch, inside, wanted, union, drawn_all)
@@ -140,7 +165,7 @@ def main():
         print(f"DRC WINDOWS FAIL: {len(missing)} of the {total} windows {scope} never checked, (row,column) {listed}")
         status = 1
     if status == 0:
-        print(f"DRC WINDOWS PASS: all {total} windows {scope} checked in {len(args.folders)} draws")
+        print(f"DRC WINDOWS PASS: all {total} windows {scope} checked in {len(draws)} draws")
     return status
 
 
