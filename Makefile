@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all drc-windows release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -555,7 +555,15 @@ drc-coverage: $(DRC_REBUILD)
 	@test -n "$(DRC_SEEDS)" || { echo "DRC COVERAGE FAIL: $(DRC_RECORD)_seeds.txt names no seed; run make drc-screen"; exit 1; }
 	@rc=0; printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh scripts/drc_draw.sh $(DRC_CONFIG) $(DRC_DIR) {} $(DRC_THREADS) \
 		$(DRC_RECORD)_screen.json $(DRC_RECORD)_draws.txt $(DRC_LAYOUT_DEF) --side 202.5 --grid 21 || rc=1; \
-	$(MAKE) --no-print-directory drc-windows || rc=1; exit $$rc
+	$(MAKE) --no-print-directory drc-windows || rc=1; \
+	$(MAKE) --no-print-directory drc-record-case || rc=1; exit $$rc
+
+# The record must refuse a draw whose log shows a failed DRC check and one
+# whose windows are not the screen's, shown on the first recorded draw.
+drc-record-case:
+	@seed=$$(awk '$$1 == "seed" { print $$2; exit }' $(DRC_RECORD)_draws.txt 2>/dev/null); \
+	test -n "$$seed" && test -d $(DRC_DIR)/seed$$seed/drc || { echo "DRC RECORD CASE FAIL: no recorded draw with its clips in $(DRC_DIR)"; exit 1; }; \
+	sh tests/cases/drc_record_cases.sh $(DRC_DIR)/seed$$seed $(DRC_DIR)/seed$$seed.log $(DRC_RECORD)_screen.json $$seed $(DRC_DIR)/cases
 
 # The windows that the recorded draws of this DEF checked, against those that
 # the screen reached, with a picture.
