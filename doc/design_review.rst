@@ -11,6 +11,7 @@ Release 1.2 (spare cells, the tree rebuilt with them, and an attempt at an early
 Release 1.3 (the four error counters stop at all ones, as a metal-only change on release 1.2's layout) was reviewed as a change before the ECO, by a reviewer who had no part in it and who worked concrete cases on release 1.2's layout; those findings are rows E1 to E9.
 The plan to rebuild release 1.3 from commits, and the four-bank derivative, were reviewed as a plan, findings D1 to D10; rows D3 and D6 belong to the rebuild and stand at the end of the table.
 The look-ahead form that E1 led to, and the ECO built on it, were reviewed again in the same way, findings F1 onwards.
+The plan for the 1.2 GHz speed grade was reviewed as a plan, findings G1 to G5; G1 concerns the four-bank release and was settled before the speed grade changes any shared file.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -393,3 +394,8 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - moderate
      - The port trace prints the reference register and the mean arrival of each clock in each mode and corner, for both layouts, and splits each port path's move into its causes.
      - ``make eco-port-trace`` (run r23): the reference register changed in all eight cases and moved the core ports by 1.35 ps of setup and 1.55 ps of hold at SS; coupling to new wires gave the larger depth and AHB moves
+   * - G1
+     - The four-bank release was built from the current ``rtl/``, ``flow/`` and ``constraints/``, and its released digest was only recorded, so a change to a shared file for the speed grade could move its layout with nothing failing, and a later metal-only fix would start from a layout that is not the released one.
+     - serious
+     - ``make release-occ4`` rebuilds it from its release commit f23234a as release 1.2 is rebuilt: the release check on its own record (history, eight threads, tool versions, sign-off helper digest), the export held to the commit file for file, that tree's own flow at eight threads, and the DEF against the released digest. ``signoff/occ4.toml`` signs off the export's RTL, netlist, layout, constraints and fault patch, and its own checks run in the export. The released constraints source ``constraints/occ_common.sdc`` from the root, so the export stops unless that file equals the release's.
+     - Run r27: the clean-checkout ``make signoff`` rebuilt the released DEF (df5ad3d0...ae4aea73) and signed off and checked the four-bank release on it; ``make release-occ4-cases`` stops an export with a changed ``flow/config.tcl`` and a DEF changed in one line, each with its cause
