@@ -55,7 +55,7 @@ floorplan: synth
 	$(call hashed,$(FLOW_DIR)/floorplan.stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; })
 
 place: floorplan
-	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
+	$(call hashed,$(FLOW_DIR)/place.stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/slack_map.tcl flow/spares.tcl flow/scan_stitch.tcl,$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; })
 	@grep -E '^(OUTLINE|FLOORPLAN)' $(FLOW_DIR)/floorplan.log; grep -E '^(worst slack|tns)' $(FLOW_DIR)/place.log
 
 cts: place

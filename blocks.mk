@@ -1,7 +1,8 @@
 # BLOCKS
 # One RTL and one flow build both hard macros. BLOCK chooses the eight-bank
-# block (occ, the default) or the four-bank derivative (occ4), which takes
-# its bank count from a design define.
+# block (occ, the default), the four-bank derivative (occ4), which takes
+# its bank count from a design define, or the eight-bank block's 1.2 GHz
+# speed grade (occ_1200), whose deeper pipeline a design define selects.
 BLOCK ?= occ
 
 ifeq ($(BLOCK),occ)
@@ -18,8 +19,15 @@ BLOCK_BUILD := build/occ4
 BLOCK_DESIGN := designs/occ4.json
 RTL_DEFINES := OCC_BANKS=4
 BANK_MACRO := fakeram7_256x256
+else ifeq ($(BLOCK),occ_1200)
+BANKS := 8
+BLOCK_CELL := rhodolite_occ_1200
+BLOCK_BUILD := build/occ_1200
+BLOCK_DESIGN := designs/occ_1200.json
+RTL_DEFINES := OCC_CORE_MHZ=1200
+BANK_MACRO := fakeram_256x128
 else
-$(error BLOCK is occ or occ4, not $(BLOCK))
+$(error BLOCK is occ, occ4 or occ_1200, not $(BLOCK))
 endif
 
 LINE_MACRO := fakeram_256x64
@@ -28,7 +36,12 @@ BANK_MODEL := tb/$(BANK_MACRO).sv
 LINE_MODEL := tb/$(LINE_MACRO).sv
 TB_DEFINES := OCC_TB_BANKS=$(BANKS)
 BLOCK_SIGNOFF := signoff/$(BLOCK).toml
-# The target core clock's period, 1 / 1.125 GHz; the SDC rounds it to 888 ps.
+# The target core clock's period, 1 / 1.125 GHz or, for the speed grade,
+# 1 / 1.2 GHz; the SDC rounds it to 888 or 833 ps.
+ifeq ($(BLOCK),occ_1200)
+CORE_PERIOD_NS := 0.833333333
+else
 CORE_PERIOD_NS := 0.888888889
+endif
 
 export CORE_PERIOD_NS BLOCK BANKS BLOCK_CELL BLOCK_BUILD RTL_DEFINES BANK_MACRO LINE_MACRO

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 888 [get_ports core_clk]
+# The core period is 888 ps (1.125 GHz) unless a block's own constraints
+# set ::core_period before this file.
+if {![info exists ::core_period]} { set ::core_period 888 }
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -16,6 +19,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/occ_common.sdc
 source /opt/signoff/sdc.tcl
+
+# The common constraints bound the crossings to the 888 ps core period; a
+# block with a shorter period bounds them to its own.
+if {$::core_period != 888} {
+    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+}
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
@@ -49,7 +59,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # The core reset is asserted asynchronously and reaches only its reset
 # synchronizer, so it is bounded like a crossing.
-set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # SCAN PORTS

@@ -165,3 +165,20 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ4"} {
     set setup_repair_options [list -setup_margin $recovery_margin]
 }
 
+
+# 1.2 GHZ SPEED GRADE
+# BLOCK=occ_1200 builds the eight-bank block with core_clk at 833 ps in the
+# same slot. Only the settings below differ; the floorplan notes derive them
+# (section 1.2 GHz speed grade).
+if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
+    set cell_name rhodolite_occ_1200
+    set ::core_period 833
+
+    # The SRAM clock offset's window at SS: the bottom end is the SRAM input
+    # hold at FF as before; the top end is the SRAM clock gates' enable
+    # setup, which loses the 55 ps of the shorter period (140 ps at 888 ps).
+    set sram_clock_window {49 85}
+
+    # The placement stage writes its slack map around the setup repair.
+    set slack_map 1
+}

@@ -106,7 +106,10 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
+# A block that sets slack_map writes its slack map around the setup repair.
+if {[info exists slack_map]} { source flow/slack_map.tcl; write_slack_map before }
 repair_timing -setup
+if {[info exists slack_map]} { write_slack_map after }
 detailed_placement
 global_connect
 
