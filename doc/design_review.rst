@@ -11,7 +11,7 @@ Release 1.2 (spare cells, the tree rebuilt with them, and an attempt at an early
 Release 1.3 (the four error counters stop at all ones, as a metal-only change on release 1.2's layout) was reviewed as a change before the ECO, by a reviewer who had no part in it and who worked concrete cases on release 1.2's layout; those findings are rows E1 to E9.
 The plan to rebuild release 1.3 from commits, and the four-bank derivative, were reviewed as a plan, findings D1 to D10; rows D3 and D6 belong to the rebuild and stand at the end of the table.
 The look-ahead form that E1 led to, and the ECO built on it, were reviewed again in the same way, findings F1 onwards.
-The plan for the 1.2 GHz speed grade was reviewed as a plan, findings G1 to G5; G1 concerns the four-bank release and was settled before the speed grade changes any shared file.
+The plan for the 1.2 GHz speed grade was reviewed as a plan, findings G1 to G5; G1 concerns the four-bank release and was settled before the speed grade changed any shared file. Rows G2 to G5 say what has been run so far; the speed grade is not closed.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -399,3 +399,23 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - serious
      - ``make release-occ4`` rebuilds it from its release commit f23234a as release 1.2 is rebuilt: the release check on its own record (history, eight threads, tool versions, sign-off helper digest), the export held to the commit file for file, that tree's own flow at eight threads, and the DEF against the released digest. ``signoff/occ4.toml`` signs off the export's RTL, netlist, layout, constraints and fault patch, and its own checks run in the export. The released constraints source ``constraints/occ_common.sdc`` from the root, so the export stops unless that file equals the release's.
      - Run r27: the clean-checkout ``make signoff`` rebuilt the released DEF (df5ad3d0...ae4aea73) and signed off and checked the four-bank release on it; ``make release-occ4-cases`` stops an export with a changed ``flow/config.tcl`` and a DEF changed in one line, each with its cause
+   * - G2
+     - ``depth_ready`` had +51.1 ps at 888 ps, so about -4 ps at 833 ps against the +10 ps goal, since its gate takes the synchronized core reset from the synchronizer's last stage, the latest clock sink; none of the other levers reaches it.
+     - moderate
+     - The plan: the three handshake gates take their reset from a copy of the last stage by the pins, under the speed grade's define. Not built: in the first routed layout at 833 ps ``depth_ready`` keeps +89.4 ps of setup at SS, the overlay output +57.3 ps and the alpha output +210.5 ps, so the block keeps one reset stage (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
+     - Port slacks of the first routed layout at 833 ps at SS (run r28). Open: the port slacks at FF and on the closed layout, and the reset tests on the speed grade's netlist, have not been run
+   * - G3
+     - The SRAM clock offset's window was one shared setting of 49 to 140 ps, while at 833 ps the gate enables allow only about 85 ps; a pin 120 ps ahead would pass the tree stage.
+     - moderate
+     - The window is a setting of each block (``sram_clock_window`` in ``flow/config.tcl``): 49 to 85 ps at SS for the speed grade, with the tree asked for 70 ps; the specification derives both ends.
+     - The tree stage's window check on the first layout at 833 ps: pins 58.1 to 68.0 ps ahead at SS and at least 36.1 ps at FF, enables at least 120.3 ps (run r28). Open: the planted pin outside 85 ps, and the gate-enable setup on the closed layout
+   * - G4
+     - The plan named only the multipliers and ``event_base`` as ends to cut, while placement repair at 888 ps starts on the retire's ``row_final`` and the compare product keeps only 48 ps.
+     - moderate
+     - The ends are ranked from the first placement at 833 ps, by unit, before and after the repair, before any RTL change.
+     - The slack map of run r28: before the repair the dilation's column registers (-110.8 ps), the two coordinate multipliers (-30.4 ps), the banks (-17.2 ps) and the compare unit (-15.9 ps) lead; after it the worst end has +29.5 ps, so no RTL cut was made; the first routed layout ends at -2.8 ps on the multipliers, the compare input and ``row_final``
+   * - G5
+     - A top parameter selecting the deeper pipeline would leave sign-off's bench, coverage and mutants on the released pipeline.
+     - moderate
+     - The speed grade's pipeline is selected only by the design define ``OCC_CORE_MHZ=1200``, which ``designs/occ_1200.json`` gives to synthesis and the bench alike; it selects no RTL change at present, so the speed grade's netlist is the eight-bank block's.
+     - ``designs/occ_1200.json``; ``make base-equivalence`` still proves the eight-bank netlist against release 1.2's RTL. Open: sign-off's bench and mutants on ``occ_1200``

@@ -798,6 +798,75 @@ They settled these points, which this section states:
 * the first pixel of a frame waits for an empty FIFO;
 * the depth input counts the pixels in the reprojection against the FIFO, the FIFO passes a pixel through in the cycle it is written, it has six entries, and the round counter keeps step with the phase counter, or the input is held at the full rate or a pixel reaches a full FIFO.
 
+1.2 GHz speed grade
+===================
+
+The speed grade is the eight-bank block with ``core_clk`` at 1.2 GHz, four times the 300 MHz pixel clock of a SoC's sensor.
+It is a third hard macro from the same RTL, with the same function, eight ``fakeram_256x128`` banks, ports, registers, modes, fabric clock, scan and slot (outline, notch, pin positions and layers, supply straps and connection points).
+Its views name the cell ``rhodolite_occ_1200``, its sign-off configuration is ``occ_1200``, and ``BLOCK=occ_1200`` builds it.
+Everything that this section does not mention is as described above for the eight-bank block.
+
+Clock and constraints
+---------------------
+
+1.2 GHz is 833.3 ps, so the constraints give ``core_clk`` a period of 833 ps, with 27 ps of setup and 8 ps of hold uncertainty and 5% OCV as before; setup is held at SS and hold at FF and SS.
+``constraints/occ_1200.sdc`` sets the period ahead of each mode's constraints, which also bound the crossings and the core reset to one core period of 833 ps.
+The fabric clock stays at 250 MHz.
+
+The external port budgets stay in picoseconds, because the wires and neighbours outside the block do not speed up, so each core port has 55 ps less inside the block than at 1.125 GHz:
+
+.. list-table:: Core port budgets at 833 ps
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - inside the block, before the 27 ps uncertainty
+   * - depth and alpha
+     - 310 ps
+     - 523 ps (578 ps at 888 ps)
+   * - overlay
+     - 445 ps
+     - 388 ps (443 ps at 888 ps)
+   * - AHB, ``irq``, ``hresetn``
+     - 2.0 ns of ``hclk``
+     - unchanged
+
+Pipeline and latency
+--------------------
+
+The speed grade has the eight-bank block's pipeline cycle for cycle: the depth input, the reprojection's shared multipliers and Newton steps, the splat, the bank pipeline with its five cycles from request to write-back, the retire, dilation and compare keep their schedules, so no latency, stall or throughput figure of this specification changes in cycles.
+The design define ``OCC_CORE_MHZ=1200``, which the speed grade's design description gives to synthesis and to the bench's compile of the RTL alike, is the only switch for a pipeline that differs, and it selects none at present: the first placement at 833 ps met timing after its setup repair (+25.3 ps at SS, ideal clocks), and the first routed layout ended 2.8 ps short at SS (run r28), which is a matter for the layout's repairs rather than the RTL.
+Should the closure need a deeper pipeline, it is built under the define and this section gives its new latencies before the RTL.
+
+Throughput and frame time
+-------------------------
+
+The block still takes one source pixel every four cycles, at most 4,000 cycles per 1,000 pixels, that is 300 Mpixel/s at 1.2 GHz.
+A frame of 1024 x 1024 pixels with its boundary stall takes 4,194,304 + 14,400 = 4,208,704 cycles, 3.507 ms at 1.2 GHz (285.1 Hz), against the 5,000,000 cycles of a 240 Hz frame.
+
+SRAM clock offset
+-----------------
+
+The SRAM clock pins are scheduled ahead of the registers, as at 1.125 GHz, so that the SRAM inputs keep their setup and the read path keeps the access and the one-cycle merge into the pending word.
+The offset's window at SS is a setting of each block.
+Its bottom end, 49 ps, is set by the SRAM input hold at FF and does not depend on the period.
+Its top end is set by the setup of the SRAM clock gates' enable, 154.7 ps of margin at 888 ps in release 1.2 less a 15 ps reserve, which the shorter period cuts by 55 ps to about 85 ps.
+The speed grade therefore keeps its SRAM pins 49 to 85 ps ahead of the registers' mean at SS, and the tree builder is asked for 70 ps; the clock-tree stage and every post-route timing session fail when a pin leaves the window.
+In the first routed layout at 833 ps the pins stood 58.1 to 68.0 ps ahead at SS and at least 36.1 ps at FF, with at least 120.3 ps of setup on the gates' enables (run r28).
+
+Reset of the handshake outputs
+------------------------------
+
+The plan foresaw ``depth_ready`` about 4 ps short of its budget at 833 ps, because its gate takes the synchronized core reset from the synchronizer's last stage, the latest clock sink in the block, and proposed a copy of that stage by the pins for the three handshake gates.
+In the first routed layout at 833 ps ``depth_ready`` keeps +89.4 ps of setup at SS, the overlay output +57.3 ps and the alpha output +210.5 ps (run r28), so the block keeps one reset stage, and the outputs behave after a reset exactly as at 1.125 GHz.
+
+Power and IR drop
+-----------------
+
+Dynamic power grows with the clock: (35.3 - 1.4) x 1.2 / 1.125 + 1.4 = 37.6 mW at the workload at TT before any added leakage, against the goal of 44.0 mW.
+The IR-drop analysis takes the SRAMs at the faster clock: 1.6 mW for each ``fakeram_256x128`` and 0.96 mW for each ``fakeram_256x64``, 14.7 mW in all.
+The Vt mix on the final netlist is the product's: SLVT at most 35% of cells and RVT at least 30%.
+
 Floorplan
 =========
 
