@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-signoff4 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation
+CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation
 
 .PHONY: ci $(CI_STEPS)
 
@@ -27,6 +27,11 @@ ci-xprop: xprop
 # and the current tree's four-state check and rule runs at four banks.
 ci-signoff4: release-occ4-export
 	signoff run signoff/occ4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci4
+
+# The 1.2 GHz speed grade's bench, coverage and mutants on its RTL, with
+# its design define.
+ci-signoff1200:
+	signoff run signoff/occ_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci1200
 
 ci-xprop4:
 	$(MAKE) --no-print-directory xprop BLOCK=occ4

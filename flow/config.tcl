@@ -181,4 +181,10 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
 
     # The placement stage writes its slack map around the setup repair.
     set slack_map 1
+
+    # The first layout at 833 ps ended at -2.8 ps of setup at SS after the
+    # routed repair, with some 20 ends within 3 ps of it, the four-bank
+    # block's pattern: the repair aims at under 1% of the period. Both
+    # repairs keep the margin that leakage recovery holds, as there.
+    set setup_repair_options [list -setup_margin $recovery_margin]
 }

@@ -322,3 +322,13 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,815
      - 40,678
+   * - r28
+     - this row's commit
+     - speed grade at 833 ps: slack map of the placement, two routed layouts; no sign-off run
+     - 5.4
+     - 0
+     - 12.1
+     - 0
+     - not run
+     - 6,779
+     - 40,854
