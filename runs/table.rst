@@ -323,7 +323,7 @@ estimates, because the SRAMs have a typical view only.
      - 6,815
      - 40,678
    * - r28
-     - this row's commit
+     - 7d20a21
      - speed grade at 833 ps: slack map of the placement, two routed layouts; no sign-off run
      - 5.4
      - 0
