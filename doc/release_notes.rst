@@ -111,16 +111,23 @@ A footprint row that crosses a 16-pixel word takes a six-cycle round of the spla
 Its outline, notch, pins, layers, supply connection points, ports, clocks, modes and budgets are the eight-bank block's, which ``make compare-blocks BLOCK=occ4`` checks on the hand-off views.
 Its layout was closed in run r25 (``runs/r25_occ4.rst``) and released as 1.0 at commit f23234a by run r26 (``runs/r26_release.rst``): from a clean checkout with an empty build folder and an empty HOME, ``make signoff`` gave SIGNOFF PASS on ``occ`` (30 checks), ``occ_eco`` (31) and ``occ4`` (30) with every own check passing, and ``signoff run signoff/occ4.toml --release`` then gave SIGNOFF PASS with no open item. Every goal of its limits is met, and its DEF is the same byte for byte in both runs (``release/occ4_1.0_final.sha256``).
 The commits up to run r26 changed documents, run records and the DRC screen script only.
-Its DRC draws do not yet cover every window of the L (see Limits).
+Its DRC draws check every window of the L that 100 screened seeds reach, but 23 that none reaches (run r27, see Limits).
 
 Since run r27 the layout is rebuilt from commit f23234a (``make release-occ4``), and ``make signoff`` signs it off and runs its own checks on that layout.
+
+Release runs
+============
+
+A release run starts from a clean checkout of the release commit with an empty build folder and an empty HOME, runs ``make signoff`` and then ``signoff run CONFIG --release`` and, separately, ``--record`` (sign-off refuses both flags together).
+The four-bank sign-off bench's eleven runs simulate for 18.9 s and its check takes 36 s with the compile, against a bar of 40 s, on an otherwise idle machine (run r27); under DRC draws it took 38 s in run r26.
+``make signoff`` runs its sign-off checks one after another, so a release run keeps clear of the bar by running alone: no DRC draws or other builds beside it.
 
 Limits
 ======
 
 The list below is the eight-bank block's unless it names the derivative, whose own limits follow it.
 
-* DRC ran on 89 of the die's windows in each sign-off run, as sign-off draws them, and sign-off does not judge 68,832 markers in 16 rules that stock blocks break too. On release 1.1's layout seven draws covered 203 of the 385 windows in the L (``runs/r18_release.rst``). Release 1.2's layout is new, and its six draws (``runs/r20_release.rst``) covered 202 of the 385 windows in the L, so every window has not been checked. On release 1.3's layout, seven draws cover every one of the 29 windows that the change's wiring or used spares touch (runs r23 and r24, ``make eco-drc-coverage``), but not the rest of the L.
+* DRC: sign-off checks 89 of the die's 441 windows in each run, weighted by signal wiring, and does not judge 68,832 markers in 16 rules that stock blocks break too. On release 1.3's layout, 100 screened seeds reach 363 of the 385 windows of the L; 19 recorded full draws check 301 of them and every window that the change touches is checked (runs r23, r24 and r27), while 62 reached windows wait for the 34 picked draws not yet run (``signoff/drc/occ_eco_seeds.txt``). Outside the change's 29 windows these checks hold for release 1.2's layout too. 22 windows are reached by no screened seed (``signoff/drc/occ_eco_unreached.txt``: 18 over SRAMs, 8 of them with no signal wiring, and 4 over standard cells).
 * Release 1.3's change taps the QN of the counters' low bits, which start the carry chains, so it was mapped with bits 3 to 0 in the general clusters beside them and bit 0, and bit 1 of ``DEPTH_FRAMING``, read after the adders' own inverters (``runs/r21_eco.rst``). Its worst new load leaves 15.6 ps of setup through the tapped nets at SS.
 * Four event nets of release 1.3 keep, as released, their wiring above M4 to the increment registers' old D pins, which now ends nowhere (four dead ends). The frozen layers require it.
 * A framing counter held at 0xFFFFFFFF no longer raises the framing interrupt (``doc/integration.rst``). From states that only scan shift can load, an error counter can still wrap once; the core reset after shift clears them (``doc/specification.rst``, section Status counters).
@@ -144,7 +151,8 @@ The list below is the eight-bank block's unless it names the derivative, whose o
 
 The four-bank derivative adds these:
 
-* Its DRC draws do not cover the L, so the target of DRC on every window is open. Each sign-off run checks 89 of the 385 windows, weighted by signal wiring, so windows over the macros come seldom: on the eight-bank layout, 50 screened seeds together reached 328 windows, and a greedy pick of them needed 42 full draws (about 15 minutes each on three cores) for those alone. The derivative's layout was checked only on sign-off's own draw in runs r25 and r26. ``make drc-screen`` and ``make drc-coverage BLOCK=occ4`` exist for the rest but were not run to the end: the first screen of the derivative kept every stopped draw's layout copy and filled the disk, which the screen now deletes.
+* DRC: 47 recorded full draws check all 362 windows of the L that 100 screened seeds reach (run r27). 23 windows are reached by no screened seed and stay unchecked (``signoff/drc/occ4_unreached.txt``: 16 over SRAMs, 3 of them with no signal wiring, and 7 over standard cells at the edges and by the notch).
+* A DRC window clip is named by the median of its shape centres. On one screened draw this agreed in 88 of 89 clips with the window that every shape's extent allows, and left one clip without a consistent window, so a clip named wrongly could mark an unchecked window as checked (run r27).
 * Global routing ends with 308 edges over the 25%-derated capacity (124 before the reprojection was held to the west arm's north part), mostly over the upper line buffer and the inner corner; none is over the real capacity and the router leaves no violation.
 * The SRAM figures rest on typical-only views, and the IR drop takes 3.0 mW for each 256x256 macro, which the requirements do not give (``doc/specification.rst``, section Four-bank derivative). A 256x256 bank works on about 52% of the core edges at the workload, against 35% for a 256x128 bank.
 * The reprojection's placement region was chosen from one run, and two other regions that were tried lost timing at placement (``doc/floorplan.rst``).
@@ -154,4 +162,4 @@ The four-bank derivative adds these:
 * A seeded RTL fault that drops the FIFO from the frame-start condition is not caught, because the splat's busy count, reloaded at every FIFO take, already covers it (``tb/README.rst``).
 * The round-length runs read a round's length at the depth port, once the FIFO is full, since the bench may not look inside the block.
 * The bank model of the derivative has one bank, one splat depth and no core reset in mid-run, and the FIFO's fill is checked in a model of its own (``doc/model_checking.rst``).
-* The four-bank sign-off bench simulates about 5% longer than the eight-bank one; its eleven runs took 38 s of wall time on a loaded machine against the 40 s bar.
+* The four-bank sign-off bench simulates about 5% longer than the eight-bank one: its check takes 36 s with the compile on an idle machine (18.9 s of simulation) against the 40 s bar, and took 38 s on a loaded one (runs r26 and r27); a release run must run alone.

@@ -332,3 +332,13 @@ estimates, because the SRAMs have a typical view only.
      - not run
      - 6,779
      - 40,854
+   * - r27
+     - 2bc5a86
+     - clean checkout, make signoff with the four-bank release rebuilt from f23234a (occ, occ_eco, occ4: SIGNOFF PASS, 30, 31 and 30 checks); DRC screens and 66 recorded draws on both current layouts, all passing
+     - 15.1 / 15.4
+     - 0
+     - 12.1 / 12.2
+     - 0
+     - 0
+     - 6,709 / 6,815
+     - 39,933 / 40,678
