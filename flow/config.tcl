@@ -111,6 +111,7 @@ set recovery_margin 15                 ;# setup slack every end keeps, unless re
 # The status counters keep their fast cells, so that a metal-only fix on
 # their increments has the slack for its spare gates.
 set recovery_keep {spare_* u_status.*}
+set setup_eco_swap 0                   ;# 1: ends under the margin first take SLVT twins on their paths
 
 # HOLD ECO
 # Sign-off's fast corner, as the stage reads it, with 2 ps over the 10 ps that
@@ -187,4 +188,12 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
     # block's pattern: the repair aims at under 1% of the period. Both
     # repairs keep the margin that leakage recovery holds, as there.
     set setup_repair_options [list -setup_margin $recovery_margin]
+
+    # Layout 2 still came out of detailed routing at +7.3 ps, under the
+    # margin, and the hold ECO took it to +5.35 ps at SS. The worst ends, the
+    # overlay input's hold-buffered pins and the multipliers' slices, carried
+    # RVT and LVT cells (hold cells, full adders, the launching flops), so the
+    # recovery stage first gives the cells of the ends under the margin their
+    # SLVT twins, which moves no wire.
+    set setup_eco_swap 1
 }

@@ -63,6 +63,43 @@ proc candidates {} {
 proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
 puts [format "RECOVERY Vt before: %s, worst setup %.1f ps" [vt_counts] [worst_setup]]
 
+# SETUP ECO
+# Where routing left ends under the margin, the cells of their paths that
+# have an SLVT twin in the same footprint take it, worst paths first, so no
+# wire moves. Clock cells keep theirs. A block turns this on with
+# setup_eco_swap; the hold ECO that follows sees the faster cells.
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+if {$setup_eco_swap && [worst_setup] < $recovery_margin} {
+    set swapped 0
+    for {set round 0} {$round < 20 && [worst_setup] < $recovery_margin} {incr round} {
+        set count 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $recovery_margin] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {![llength $cell]} continue
+                set inst [$block findInst [get_full_name $cell]]
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [clock_cell $inst]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
+                set fast [$db findMaster ${stem}SL]
+                if {$fast eq "NULL"} continue
+                $inst swapMaster $fast
+                incr count
+            }
+        }
+        incr swapped $count
+        puts [format "SETUP ECO round %d: %d cells to SLVT, worst setup %.1f ps" $round $count [worst_setup]]
+        if {!$count} break
+    }
+    puts [format "RECOVERY setup ECO: %d cells to SLVT, worst setup %.1f ps" $swapped [worst_setup]]
+}
+
 # Recovery never gives up setup. Where the layout starts under the margin,
 # the margin held is the slack that it starts from.
 set margin [expr {min($recovery_margin, [worst_setup])}]
