@@ -17,6 +17,14 @@ set_case_analysis 1 [get_ports {core_rst_n hresetn}]
 
 source constraints/occ_common.sdc
 source /opt/signoff/sdc.tcl
+
+# The common constraints bound the crossings to the 888 ps core period; a
+# block whose own constraints set a shorter period bounds them to it here
+# too, so that no bound exceeds the core period in either mode.
+if {[info exists ::core_period] && $::core_period != 888} {
+    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+}
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
