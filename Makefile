@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -128,9 +128,9 @@ handoff: final
 	@ls $(HANDOFF_DIR)
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, for release 1.2's layout, release 1.3's metal-only change and the
-# four-bank release 1.0, rebuilt from its commit. All run even when one
-# fails, and any failure fails.
+# measure, for release 1.2's layout, release 1.3's metal-only change, the
+# four-bank release 1.0, rebuilt from its commit, and the 1.2 GHz speed
+# grade. All run even when one fails, and any failure fails.
 signoff: final handoff release-1.3
 	@test "$(BLOCK)" = occ || { echo "make signoff builds and signs off every block; leave BLOCK at occ"; exit 1; }
 	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
@@ -142,12 +142,18 @@ signoff: final handoff release-1.3
 		signoff run signoff/occ4.toml $(SIGNOFF_FLAGS) || rc=1; \
 		$(MAKE) --no-print-directory release-occ4-checks release-occ4-cases || rc=1; \
 	else rc=1; fi; \
+	if $(MAKE) --no-print-directory final handoff BLOCK=occ_1200; then \
+		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
+		$(MAKE) --no-print-directory own-checks BLOCK=occ_1200 || rc=1; \
+	else rc=1; fi; \
 	exit $$rc
 
 # Checks of one block only: the eight-bank RTL against release 1.2's, and the
 # derivative's slot, equivalence and round lengths.
 ifeq ($(BLOCK),occ4)
 BLOCK_CHECKS := compare-blocks equivalence rounds rounds-cases rows-late-case rows-pause-case full-frame-rounds-case
+else ifeq ($(BLOCK),occ_1200)
+BLOCK_CHECKS := compare-blocks equivalence
 else
 BLOCK_CHECKS := base-equivalence
 endif
@@ -511,8 +517,9 @@ hold-classes: final
 # Sign-off checks 89 of the die's windows in each run, weighted by signal
 # wiring, so windows over the macros come seldom. DRC_LAYOUT names the
 # layout: occ_eco, release 1.3, the current eight-bank layout (release 1.2's
-# but for the change's 29 windows), or occ4, the four-bank release 1.0; each
-# is rebuilt from its commits. The screen starts draws for seeds 1 to
+# but for the change's 29 windows), or occ4, the four-bank release 1.0, each
+# rebuilt from its commits; or occ_1200, the speed grade, built by this
+# tree's flow. The screen starts draws for seeds 1 to
 # DRC_SCREEN_SEEDS, stops each once its window clips are written, keeps the
 # windows of each seed in signoff/drc/, picks seeds that together reach
 # every window that any screened seed reaches, and lists the windows that
@@ -529,8 +536,12 @@ else ifeq ($(DRC_LAYOUT),occ_eco)
 DRC_CONFIG := $(ECO_SIGNOFF_CONFIG)
 DRC_LAYOUT_DEF := $(R13_ECO)/occ_eco.def
 DRC_REBUILD := release-1.3
+else ifeq ($(DRC_LAYOUT),occ_1200)
+DRC_CONFIG := signoff/occ_1200.toml
+DRC_LAYOUT_DEF := build/occ_1200/flow/final/occ_final.def
+DRC_REBUILD := final-occ_1200
 else
-$(error DRC_LAYOUT is occ_eco or occ4, not $(DRC_LAYOUT))
+$(error DRC_LAYOUT is occ_eco, occ4 or occ_1200, not $(DRC_LAYOUT))
 endif
 DRC_DIR := build/signoff/$(DRC_LAYOUT)_drc
 DRC_RECORD := signoff/drc/$(DRC_LAYOUT)
@@ -540,6 +551,10 @@ DRC_THREADS ?= 3
 DRC_SCREEN_SEEDS ?= 100
 DRC_SCREEN_JOBS ?= 10
 DRC_GEOMETRY := --side 202.5 --grid 21 --notch 121.5 131.49
+
+# The speed grade's layout, built by this tree's flow.
+final-occ_1200:
+	$(MAKE) --no-print-directory final BLOCK=occ_1200
 
 drc-screen: $(DRC_REBUILD)
 	@mkdir -p $(DRC_DIR) signoff/drc
