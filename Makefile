@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -179,7 +179,7 @@ own-checks: final handoff
 		echo "abstract check passed an abstract that closes the notch"; exit 1; fi
 	@grep -m1 "^ABSTRACT FAIL" $(FLOW_DIR)/cases/abstract.log
 	sh scripts/timing_target.sh $(HOLD_DIR)/after
-	$(MAKE) --no-print-directory sram-clock-case
+	$(MAKE) --no-print-directory sram-clock-case sram-clock-window-case
 	@if sh scripts/timing_target.sh tests/cases/timing_target/low_hold > $(FLOW_DIR)/cases/timing_target.log 2>&1; then \
 		echo "timing target check passed 3.1 ps of hold"; exit 1; fi
 	@grep -m1 "^TIMING TARGET FAIL" $(FLOW_DIR)/cases/timing_target.log
@@ -236,6 +236,15 @@ sram-clock-case: place
 	@if FLOW_DIR=$(FLOW_DIR)/cases/cts LAYOUT_HOOK= $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cases/cts/cts.log 2>&1; then \
 		echo "the clock-tree stage passed without the SRAM clock offset"; exit 1; fi
 	@grep -m1 "SRAM CLOCK FAIL" $(FLOW_DIR)/cases/cts/cts.log
+
+# It must also stop when the SRAM pins come out beyond the top end of the
+# block's window, planted by asking the tree builder for 60 ps more.
+sram-clock-window-case: place
+	@mkdir -p $(FLOW_DIR)/cases/cts_late && cp $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/cases/cts_late/
+	@if FLOW_DIR=$(FLOW_DIR)/cases/cts_late CASE_LAYOUT_HOOK=$(LAYOUT_HOOK) LAYOUT_HOOK=tests/cases/sram_clock_late.tcl $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cases/cts_late/cts.log 2>&1; then \
+		echo "the clock-tree stage passed SRAM pins beyond the top end of their window"; exit 1; fi
+	@grep -m1 "^SRAM CLOCK CASE" $(FLOW_DIR)/cases/cts_late/cts.log
+	@grep -m1 "SRAM CLOCK FAIL at the slow corner" $(FLOW_DIR)/cases/cts_late/cts.log
 
 # The spares of the final layout against the set placed in its base layout,
 # and a copy with a moved, a resized and a connected spare that must fail.
