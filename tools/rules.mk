@@ -8,8 +8,13 @@ RTL_FILES ?= $(filter rtl/occ_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/occ_
 # the 256x256 model, and the read data rules into the four-bank engine.
 # poppy starts every register unknown and exits 1 on $error or a failed
 # assertion. A run passes only with exit 0, BENCH PASS and no ERROR line.
+# The speed grade has the eight-bank block's banks and mutants.
 ifeq ($(BLOCK),occ)
 RULES_DIR   := build/tb_rules
+RULES_WIDE  :=
+MUTANTS_DIR := tests/mutants
+else ifeq ($(BLOCK),occ_1200)
+RULES_DIR   := $(SIM_DIR)/rules
 RULES_WIDE  :=
 MUTANTS_DIR := tests/mutants
 else
