@@ -31,6 +31,22 @@ occ4,setup_slack_ns,0.015372
 occ4,synth_cells,34785
 occ4,timed_endpoints,43349
 occ4,wire_length_um,513541
+occ_1200,bench_boundary_stall_cycles,40
+occ_1200,bench_cycles_per_kpixel,4000
+occ_1200,bench_worst_boundary_stall_cycles,14380
+occ_1200,cell_area_um2,6778.59
+occ_1200,core_area_um2,40136.1
+occ_1200,die_area_um2,41006.2
+occ_1200,excepted_endpoints,4172
+occ_1200,exceptions,15
+occ_1200,hold_slack_ns,0.012221
+occ_1200,max_delays_ns,0.833
+occ_1200,period_ns,0.833
+occ_1200,power_mw,37.0846
+occ_1200,setup_slack_ns,0.016024
+occ_1200,synth_cells,34934
+occ_1200,timed_endpoints,43355
+occ_1200,wire_length_um,391089
 occ_eco,bench_boundary_stall_cycles,40
 occ_eco,bench_cycles_per_kpixel,4000
 occ_eco,bench_worst_boundary_stall_cycles,14380
