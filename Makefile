@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -638,6 +638,15 @@ eco-port-trace: release-1.3
 	@awk '/^SUMMARY/,/^$$/' $(PORT_TRACE_DIR)/port_trace.txt
 	@grep -E '^(identical|coupling_only|beside_patch|residue|other) |^unexplained|^SPEF COMPARE' $(PORT_TRACE_DIR)/spef_compare.txt
 	sh tests/cases/spef_bad_copy.sh $(BASE_SPEF) $(R13_ECO)/occ_eco.spef $(R13_ECO)/changed_nets.txt $(PORT_TRACE_DIR)/case $(R13_ECO)/base.def $(R13_ECO)/occ_eco.def
+
+# Release 1.3 against the speed grade, from the build that make signoff
+# leaves: sign-off's figures, the port slacks, the Vt mix and the SRAM clock
+# offset (release 1.3 keeps release 1.2's clock tree, so its offset is read
+# from that layout's timing).
+release-table:
+	@python3 scripts/compare_releases.py \
+		"release 1.3=build/signoff/occ_eco/report.json,$(R13_ECO)/handoff/port_slack.txt,$(R13_ECO)/handoff/vt_counts.txt,$(BASE_DIR)/src/build/flow/hold/after_func_slow.log,$(BASE_DIR)/src/build/flow/hold/after_func_fast.log" \
+		"rhodolite_occ_1200 1.0=build/signoff/occ_1200/report.json,build/occ_1200/handoff/port_slack.txt,build/occ_1200/handoff/vt_counts.txt,build/occ_1200/flow/hold/after_func_slow.log,build/occ_1200/flow/hold/after_func_fast.log"
 
 # THE DERIVATIVE IN ITS SLOT
 # The four-bank block must show the eight-bank block's abstract, pins and
