@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-1200-digest release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -143,6 +143,7 @@ signoff: final handoff release-1.3
 		$(MAKE) --no-print-directory release-occ4-checks release-occ4-cases || rc=1; \
 	else rc=1; fi; \
 	if $(MAKE) --no-print-directory final handoff BLOCK=occ_1200; then \
+		$(MAKE) --no-print-directory release-1200-digest || rc=1; \
 		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
 		$(MAKE) --no-print-directory own-checks BLOCK=occ_1200 || rc=1; \
 	else rc=1; fi; \
@@ -371,6 +372,12 @@ release-occ4: release-occ4-export
 
 release-occ4-digest:
 	@$(call digest,RELEASE OCC4 1.0,$(OCC4_DEF),release/occ4_1.0_final.sha256)
+
+# The speed grade's release 1.0 is built by the current flow, and its DEF
+# must keep the released digest, or the release is to be rebuilt from its
+# commit as the four-bank release is.
+release-1200-digest:
+	@$(call digest,RELEASE OCC_1200 1.0,build/occ_1200/flow/final/occ_final.def,release/occ_1200_1.0_final.sha256)
 
 # The derivative's own checks as released, with the eight-bank block of this
 # tree as the slot's reference.
