@@ -11,7 +11,7 @@ Release 1.2 (spare cells, the tree rebuilt with them, and an attempt at an early
 Release 1.3 (the four error counters stop at all ones, as a metal-only change on release 1.2's layout) was reviewed as a change before the ECO, by a reviewer who had no part in it and who worked concrete cases on release 1.2's layout; those findings are rows E1 to E9.
 The plan to rebuild release 1.3 from commits, and the four-bank derivative, were reviewed as a plan, findings D1 to D10; rows D3 and D6 belong to the rebuild and stand at the end of the table.
 The look-ahead form that E1 led to, and the ECO built on it, were reviewed again in the same way, findings F1 onwards.
-The plan for the 1.2 GHz speed grade was reviewed as a plan, findings G1 to G5; G1 concerns the four-bank release and was settled before the speed grade changed any shared file. Rows G2 to G5 say what has been run so far; the speed grade is not closed.
+The plan for the 1.2 GHz speed grade was reviewed as a plan, findings G1 to G5; G1 concerns the four-bank release and was settled before the speed grade changed any shared file. Rows G2 to G5 give the runs of the closed speed grade, release 1.0 of ``rhodolite_occ_1200`` (run r29).
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -403,19 +403,19 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - ``depth_ready`` had +51.1 ps at 888 ps, so about -4 ps at 833 ps against the +10 ps goal, since its gate takes the synchronized core reset from the synchronizer's last stage, the latest clock sink; none of the other levers reaches it.
      - moderate
      - The plan: the three handshake gates take their reset from a copy of the last stage by the pins, under the speed grade's define. Not built: in the first routed layout at 833 ps ``depth_ready`` keeps +89.4 ps of setup at SS, the overlay output +57.3 ps and the alpha output +210.5 ps, so the block keeps one reset stage (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
-     - Port slacks of the first routed layout at 833 ps at SS (run r28). Open: the port slacks at FF and on the closed layout, and the reset tests on the speed grade's netlist, have not been run
+     - Port slacks of the first routed layout at 833 ps at SS (run r28) and of the closed layout in both modes at both corners: depth outputs +68.3 ps at SS, every group at least +21.0 ps of hold at FF (run r29); the bench's reset runs (``core_reset``, ``bus_reset``, ``reset_sweep``, ``commits``) on the synthesized and the final netlist from all ones and three random starts, and ``make scan-core-reset`` on the final netlist, pass (run r29)
    * - G3
      - The SRAM clock offset's window was one shared setting of 49 to 140 ps, while at 833 ps the gate enables allow only about 85 ps; a pin 120 ps ahead would pass the tree stage.
      - moderate
      - The window is a setting of each block (``sram_clock_window`` in ``flow/config.tcl``): 49 to 85 ps at SS for the speed grade, with the tree asked for 70 ps; the specification derives both ends.
-     - The tree stage's window check on the first layout at 833 ps: pins 58.1 to 68.0 ps ahead at SS and at least 36.1 ps at FF, enables at least 120.3 ps (run r28). Open: the planted pin outside 85 ps, and the gate-enable setup on the closed layout
+     - The tree stage's window check on the first layout at 833 ps (run r28) and on the closed layout: pins 55.1 to 66.7 ps ahead at SS and 35.4 to 45.5 ps at FF, enables at least 40.0 ps at SS; both ends derived again from it in *Rhodolite-OCC floorplan*, section 1.2 GHz speed grade, which lists where they are wider than that layout's own figures; ``make sram-clock-window-case`` stops the tree stage with the pins asked 145 ps ahead (run r29)
    * - G4
      - The plan named only the multipliers and ``event_base`` as ends to cut, while placement repair at 888 ps starts on the retire's ``row_final`` and the compare product keeps only 48 ps.
      - moderate
      - The ends are ranked from the first placement at 833 ps, by unit, before and after the repair, before any RTL change.
-     - The slack map of run r28: before the repair the dilation's column registers (-110.8 ps), the two coordinate multipliers (-30.4 ps), the banks (-17.2 ps) and the compare unit (-15.9 ps) lead; after it the worst end has +29.5 ps, so no RTL cut was made; the first routed layout ends at -2.8 ps on the multipliers, the compare input and ``row_final``
+     - The slack map of run r28: before the repair the dilation's column registers (-110.8 ps), the two coordinate multipliers (-30.4 ps), the banks (-17.2 ps) and the compare unit (-15.9 ps) lead; after it the worst end has +29.5 ps, so no RTL cut was made; the first routed layout ends at -2.8 ps on the multipliers, the compare input and ``row_final``; the closed layout reaches +16.0 ps at SS by the layout's own repairs (run r29)
    * - G5
      - A top parameter selecting the deeper pipeline would leave sign-off's bench, coverage and mutants on the released pipeline.
      - moderate
      - The speed grade's pipeline is selected only by the design define ``OCC_CORE_MHZ=1200``, which ``designs/occ_1200.json`` gives to synthesis and the bench alike; it selects no RTL change at present, so the speed grade's netlist is the eight-bank block's.
-     - ``designs/occ_1200.json``; ``make base-equivalence`` still proves the eight-bank netlist against release 1.2's RTL. Open: sign-off's bench and mutants on ``occ_1200``
+     - ``designs/occ_1200.json``; ``make base-equivalence`` still proves the eight-bank netlist against release 1.2's RTL; sign-off's bench, coverage and mutants on ``occ_1200`` pass with the define, in CI (``make ci-signoff1200``) and in run r29, and ``make equivalence BLOCK=occ_1200`` proves the speed grade's placed netlist against its RTL

@@ -892,3 +892,93 @@ into ``u_depth_in.next_config`` and ``frame_matrix``, which are plain
 register-to-register copies. The area stays 35 um2 under the
 specification's 6,850 um2.
 
+
+1.2 GHz speed grade
+-------------------
+
+The speed grade (``rhodolite_occ_1200``, ``make ... BLOCK=occ_1200``) is the
+eight-bank block with ``core_clk`` at 833 ps, in the same slot. Its
+floorplan, macros, pins, power grid, clock tree settings and the units'
+regions are the eight-bank block's. ``flow/config.tcl`` sets the few
+settings that differ in one place: the cell name, the period, the SRAM
+clock window, the slack map, the repair margin and the setup ECO of the
+recovery stage. The figures below come from run r29, on the layout that it
+built (``make final BLOCK=occ_1200``, 8 threads).
+
+Regions at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The regions stay as they are, since neither the paths nor the router ask
+for a change:
+
+* placement ends at +25.3 ps of setup with ideal clocks (+19.6 ps of hold),
+  against a bar of about -42 ps (5% of the period) before the tree;
+* the worst ends after the placement's repair are the three shared
+  multipliers of the reprojection, the banks and the compare (run r28's
+  slack map), with their worst at +29.5 ps;
+* global routing reports one gcell, 0.57 um square at (37.1, 107.2) um,
+  with 8 horizontal wires for 7 tracks, and detailed routing ends with no
+  violation;
+* the routed layout's worst ends are the multipliers' slices and the
+  overlay input's capture registers, as at placement.
+
+Setup at the last stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both setup repairs keep the 15 ps margin of leakage recovery. Detailed
+routing still left +7.3 ps at SS, and the hold ECO took 2 ps more. The worst
+ends then carried RVT and LVT cells: the overlay input's buffer, which
+the hold repair at global route had turned into a hold cell, its hold
+buffer, full adders of the multipliers and their launching flops. The
+recovery stage therefore first gives the cells on the paths of ends under
+its margin their SLVT twins, which have the same footprint, so no wire
+moves (``setup_eco_swap``). Six cells took the routed layout from +7.3 ps
+to +27.7 ps. Recovery then moved 4,110 cells to RVT while it held 15 ps,
+and the hold ECO added 10 cells; sign-off reads +16.0 ps of setup at SS and
++12.2 ps of hold at FF.
+
+SRAM clock window
+~~~~~~~~~~~~~~~~~
+
+The window is a setting of each block (``sram_clock_window``), and the
+speed grade's is 49 to 85 ps at SS, with at least 32 ps at FF as before. Its
+ends were set from release 1.2's figures (section *SRAM clock offset*
+above): the bottom end from the SRAM input hold at FF, which does not
+depend on the period, and the top end from the enable setup of the SRAM
+clock gates, 154.7 ps with the pins at the mean, less the 55 ps of the
+shorter period and the 15 ps of margin and reserve. Run r29's layout gives
+each quantity again, with each macro's slack moved back by its own offset
+to the pins at the registers' mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity, pins at the registers' mean
+     - run r29
+     - end of the window that it sets
+   * - worst SRAM input hold at FF
+     - -21.3 ps (``u_bank_5``: +21.5 ps at 42.8 ps ahead)
+     - bottom: 36.3 ps at FF with the 15 ps, about 54 ps at SS
+   * - worst read path at SS (macro to ``pending_word``)
+     - +0.4 ps (``u_bank_0``: +66.0 ps at 65.6 ps ahead)
+     - bottom: 14.6 ps at SS
+   * - worst SRAM input setup at SS
+     - 100.9 ps (``u_dilate.u_line_0``: +37.2 ps at 63.7 ps ahead)
+     - top: 85.9 ps
+   * - worst gate enable setup at SS
+     - 95.3 ps (``u_bank_6``: +40.2 ps at 55.1 ps ahead)
+     - top: 80.3 ps
+   * - pins after routing
+     - 55.1 to 66.7 ps ahead at SS, 35.4 to 45.5 ps at FF
+     - inside 49 to 85 ps and over 32 ps
+
+The SRAM input setup at SS, 72.8 ps in release 1.2, thus stands at 37.2 ps
+and more, and the read paths keep at least 66.0 ps. The window that the
+flow checks is wider than r29's own figures at both ends: a pin at 80 to
+85 ps would leave bank 6's enable 10 to 15 ps of setup, inside the 10 ps
+margin but not the 5 ps reserve, and bank 5's inputs need about 54 ps at SS
+where the bottom end checks 49. Both are listed as weaknesses; the pins
+stand 11 ps inside each, and the hold ECO pads any SRAM input that would
+fall under its margin. ``make sram-clock-window-case`` plants pins beyond the
+top end (the tree builder asked for 145 ps puts them 135 to 143 ps ahead at
+SS), and the clock-tree stage stops.

@@ -51,13 +51,14 @@ The IR-drop analysis counts each 256x256 macro at 3.0 mW, twice the 256x128's 1.
 ===================
 
 ``rhodolite_occ_1200`` is the eight-bank block with ``core_clk`` at 1.2 GHz (833 ps), for a SoC whose sensor runs at 300 MHz (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
-It is not released yet: its layout is still being closed (run r28), and no view of it is delivered.
-What the SoC will see change, as the specification states it:
+Release 1.0 of it was signed off in run r29, and ``make handoff BLOCK=occ_1200`` writes its views under ``build/occ_1200/handoff/``, each named ``rhodolite_occ_1200``.
+What the SoC sees change:
 
 * ``core_clk`` at 1.2 GHz; the fabric clock, the modes, the scan chains and the test clocks are unchanged.
 * The port budgets outside the block stay in picoseconds (310 ps for depth and alpha, 445 ps for overlay, 2.0 ns for AHB), so the SoC's side of each core port keeps the same time as with ``rhodolite_occ``.
 * The pipeline, the latencies and the handshakes are unchanged in cycles, so every delay in cycles is 6.25% shorter in time; a frame of 1024 x 1024 takes 3.507 ms.
-* Power at the workload grows to about 37.6 mW at TT, and the IR-drop analysis takes the SRAMs at 1.6 and 0.96 mW.
+* Power at the workload grows to 37.1 mW at TT (run r29), and the IR-drop analysis takes the SRAMs at 1.6 and 0.96 mW.
+* The Liberty views and the functional SDC carry the 833 ps clock; the port slacks inside the block are in the run record.
 * The slot, pins, layers and supply connection points are the eight-bank block's; only the cell name changes.
 
 Views

@@ -2,7 +2,7 @@
 Rhodolite-OCC release notes
 ===========================
 
-These notes hold the releases of both hard macros, how each released layout
+These notes hold the releases of the three hard macros, how each released layout
 is built again, and the full list of what the checks leave out. The README
 gives the current release of each block and its figures.
 
@@ -19,6 +19,12 @@ Releases
      - run
      - verdict
      - main figures
+   * - ``rhodolite_occ_1200``
+     - 1.0
+     - 5871d01
+     - r29
+     - SIGNOFF PASS, release
+     - the eight-bank block at 1.2 GHz (833 ps) in the same slot; 4,000 cycles per 1,000 pixels; 37.1 mW, 40,855 placed cells (1,465 spares), 6,779 um2 of cells, setup +16.0 ps at SS, hold +12.2 ps at FF, IR drop 1.68%
    * - ``rhodolite_occ4``
      - 1.0
      - f23234a
@@ -80,6 +86,9 @@ held to its released digest; the current tree builds the rest.
    * - the eight-bank flow of the current tree
      - the current ``rtl/``, ``flow/`` and ``constraints/``
      - ``make final``; signed off by ``signoff/occ.toml``; its DEF equals release 1.2's, which ``make base-1.2`` reports on every rebuild, and its netlist is proved against release 1.2's RTL (``make base-equivalence``)
+   * - ``rhodolite_occ_1200`` release 1.0
+     - the current ``rtl/``, ``flow/`` and ``constraints/``
+     - ``make final handoff BLOCK=occ_1200``; the DEF against ``release/occ_1200_1.0_final.sha256``; signed off by ``signoff/occ_1200.toml``, with every own check of ``make own-checks BLOCK=occ_1200``. Should a later change of the shared flow move its layout, the release is to be rebuilt from commit 5871d01, as the four-bank release is
    * - the four-bank flow of the current tree
      - the current ``rtl/``, ``flow/`` and ``constraints/``
      - ``make final BLOCK=occ4``; no sign-off configuration reads it; at commit f23234a and after it gave the released DEF

@@ -835,7 +835,8 @@ Pipeline and latency
 --------------------
 
 The speed grade has the eight-bank block's pipeline cycle for cycle: the depth input, the reprojection's shared multipliers and Newton steps, the splat, the bank pipeline with its five cycles from request to write-back, the retire, dilation and compare keep their schedules, so no latency, stall or throughput figure of this specification changes in cycles.
-The design define ``OCC_CORE_MHZ=1200``, which the speed grade's design description gives to synthesis and to the bench's compile of the RTL alike, is the only switch for a pipeline that differs, and it selects none at present: the first placement at 833 ps met timing after its setup repair (+25.3 ps at SS, ideal clocks), and the first routed layout ended 2.8 ps short at SS (run r28), which is a matter for the layout's repairs rather than the RTL.
+The design define ``OCC_CORE_MHZ=1200``, which the speed grade's design description gives to synthesis and to the bench's compile of the RTL alike, is the only switch for a pipeline that differs, and it selects none: the first placement at 833 ps met timing after its setup repair (+25.3 ps at SS, ideal clocks), the first routed layout ended 2.8 ps short at SS (run r28), and the layout's own repairs closed it at +16.0 ps at SS (run r29), so the closure needed no RTL change.
+The speed grade's netlist under the define is the eight-bank block's, and the sign-off bench reads the same figures on it: 4,000 cycles per 1,000 pixels, a boundary stall of 40 cycles and a worst of 14,380 (run r29).
 Should the closure need a deeper pipeline, it is built under the define and this section gives its new latencies before the RTL.
 
 Throughput and frame time
@@ -852,18 +853,18 @@ The offset's window at SS is a setting of each block.
 Its bottom end, 49 ps, is set by the SRAM input hold at FF and does not depend on the period.
 Its top end is set by the setup of the SRAM clock gates' enable, 154.7 ps of margin at 888 ps in release 1.2 less a 15 ps reserve, which the shorter period cuts by 55 ps to about 85 ps.
 The speed grade therefore keeps its SRAM pins 49 to 85 ps ahead of the registers' mean at SS, and the tree builder is asked for 70 ps; the clock-tree stage and every post-route timing session fail when a pin leaves the window.
-In the first routed layout at 833 ps the pins stood 58.1 to 68.0 ps ahead at SS and at least 36.1 ps at FF, with at least 120.3 ps of setup on the gates' enables (run r28).
+In the closed layout the pins stand 55.1 to 66.7 ps ahead at SS and 35.4 to 45.5 ps at FF, the gates' enables keep at least 40.0 ps of setup at SS, the SRAM inputs at least 37.2 ps of setup at SS and 21.5 ps of hold at FF, and the read paths at least 66.0 ps at SS (run r29); *Rhodolite-OCC floorplan*, section 1.2 GHz speed grade, derives both ends again from these figures.
 
 Reset of the handshake outputs
 ------------------------------
 
 The plan foresaw ``depth_ready`` about 4 ps short of its budget at 833 ps, because its gate takes the synchronized core reset from the synchronizer's last stage, the latest clock sink in the block, and proposed a copy of that stage by the pins for the three handshake gates.
-In the first routed layout at 833 ps ``depth_ready`` keeps +89.4 ps of setup at SS, the overlay output +57.3 ps and the alpha output +210.5 ps (run r28), so the block keeps one reset stage, and the outputs behave after a reset exactly as at 1.125 GHz.
+In the closed layout the depth outputs keep +68.3 ps of setup at SS, the overlay outputs +49.0 ps and the alpha outputs +160.8 ps, and every port group at least +21.0 ps of hold at FF (run r29), so the block keeps one reset stage, and the outputs behave after a reset exactly as at 1.125 GHz; no second copy exists whose disagreement would need specifying.
 
 Power and IR drop
 -----------------
 
-Dynamic power grows with the clock: (35.3 - 1.4) x 1.2 / 1.125 + 1.4 = 37.6 mW at the workload at TT before any added leakage, against the goal of 44.0 mW.
+Dynamic power grows with the clock: (35.3 - 1.4) x 1.2 / 1.125 + 1.4 = 37.6 mW at the workload at TT before any added leakage, against the goal of 44.0 mW; sign-off reads 37.1 mW on the closed layout (run r29).
 The IR-drop analysis takes the SRAMs at the faster clock: 1.6 mW for each ``fakeram_256x128`` and 0.96 mW for each ``fakeram_256x64``, 14.7 mW in all.
 The Vt mix on the final netlist is the product's: SLVT at most 35% of cells and RVT at least 30%.
 
