@@ -322,6 +322,16 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,815
      - 40,678
+   * - r29
+     - 5871d01
+     - speed grade closed by the setup ECO before recovery and released (1.0): clean checkout, make signoff over all four configurations (SIGNOFF PASS on each), --release PASS; DRC screen and draws on its layout
+     - 16.0
+     - 0
+     - 12.2
+     - 1 gcell
+     - 0
+     - 6,779
+     - 40,855
    * - r28
      - 7d20a21
      - speed grade at 833 ps: slack map of the placement, two routed layouts; no sign-off run
