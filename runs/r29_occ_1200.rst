@@ -14,7 +14,7 @@ holds three parts:
   ``signoff run signoff/occ_1200.toml --release`` and ``--record`` and
   ``make handoff BLOCK=occ_1200``;
 * the DRC screen of the speed grade's layout and as many of its picked
-  draws as the session left time for, beside the release run.
+  draws as time allowed, beside the release run.
 
 The working build and the clean checkout gave the same final DEF, digest
 e8f31112...cdb6223a (``release/occ_1200_1.0_final.sha256``), at 4 and at
@@ -319,7 +319,7 @@ listed with their wiring and what lies over them in
 
 ``make drc-coverage DRC_LAYOUT=occ_1200`` ran the picked draws in their
 greedy order, five at a time at three threads (three at first, beside the
-release run), until the session's time ran out. 25 draws passed with
+release run), until they were stopped for this record. 25 draws passed with
 no marker outside the rules that stock blocks break, and are recorded with
 the DEF's digest in ``signoff/drc/occ_1200_draws.txt``; the draws running at
 the stop were ended unrecorded. ``make drc-windows DRC_LAYOUT=occ_1200``
