@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-1200-digest release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -142,10 +142,9 @@ signoff: final handoff release-1.3
 		signoff run signoff/occ4.toml $(SIGNOFF_FLAGS) || rc=1; \
 		$(MAKE) --no-print-directory release-occ4-checks release-occ4-cases || rc=1; \
 	else rc=1; fi; \
-	if $(MAKE) --no-print-directory final handoff BLOCK=occ_1200; then \
-		$(MAKE) --no-print-directory release-1200-digest || rc=1; \
+	if $(MAKE) --no-print-directory release-occ_1200; then \
 		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory own-checks BLOCK=occ_1200 || rc=1; \
+		$(MAKE) --no-print-directory release-occ_1200-checks release-occ_1200-cases || rc=1; \
 	else rc=1; fi; \
 	exit $$rc
 
@@ -333,61 +332,68 @@ release-1.3-checks: release-1.3
 release-cases: release-check
 	sh tests/cases/release_check_cases.sh $(BASE_RECORD) $(RELEASES_DIR)/versions.txt $(RELEASES_DIR)/cases
 
-# The four-bank release 1.0 is rebuilt from its commit in the same way: the
+# The derivatives' releases 1.0, the four-bank block (occ4) and the speed
+# grade (occ_1200), are each rebuilt from their commit in the same way: the
 # release check on its own record, the commit exported and held to the
 # commit file for file, that tree's own final layout and views at the
-# release's thread count, and the DEF against the released digest. Its
+# release's thread count, and the DEF against the released digest. Their
 # sign-off and own checks then run on that layout, with the released RTL,
 # benches and scripts, so that a change to a shared file of the current
-# tree can't move it unseen.
-OCC4_RECORD := release/occ4_1.0_build.txt
-OCC4_COMMIT := $(shell sed -n 's/^commit //p' $(OCC4_RECORD))
-OCC4_THREADS := $(shell sed -n 's/^threads //p' $(OCC4_RECORD))
-OCC4_DIR := $(RELEASES_DIR)/occ4
-OCC4_SRC ?= $(OCC4_DIR)/src
-OCC4_DEF ?= $(OCC4_DIR)/src/build/occ4/flow/final/occ_final.def
-OCC4_MAKE = cd $(OCC4_DIR)/src && $(RELEASE_ENV) make --no-print-directory BLOCK=occ4 THREADS=$(OCC4_THREADS)
+# tree can't move them unseen. The targets are release-ID-export,
+# release-ID-tree, release-ID (the layout and views), release-ID-digest,
+# release-ID-checks and release-ID-cases, for ID occ4 and occ_1200; the
+# variables OCC4_SRC and OCC4_DEF (OCC_1200_SRC, OCC_1200_DEF) name the
+# export and its final DEF.
+ECO_HANDOFF_REFERENCE = $(R13_ECO)/handoff/rhodolite_occ.lef
 
-release-occ4-export:
+# $(call derivative_release,ID,VAR,NAME)
+define derivative_release
+$(2)_RECORD := release/$(1)_1.0_build.txt
+$(2)_COMMIT := $$(shell sed -n 's/^commit //p' release/$(1)_1.0_build.txt)
+$(2)_THREADS := $$(shell sed -n 's/^threads //p' release/$(1)_1.0_build.txt)
+$(2)_DIR := $(RELEASES_DIR)/$(1)
+$(2)_SRC ?= $(RELEASES_DIR)/$(1)/src
+$(2)_DEF ?= $(RELEASES_DIR)/$(1)/src/build/$(1)/flow/final/occ_final.def
+$(2)_MAKE = cd $(RELEASES_DIR)/$(1)/src && $$(RELEASE_ENV) make --no-print-directory BLOCK=$(1) THREADS=$$($(2)_THREADS)
+
+release-$(1)-export:
 	@mkdir -p $(RELEASES_DIR)
-	@$(TOOL_VERSIONS) > $(RELEASES_DIR)/versions.txt
-	@sh scripts/release_check.sh $(OCC4_RECORD) $(OCC4_THREADS) $(RELEASES_DIR)/versions.txt .
-	$(call hashed,$(OCC4_DIR)/export.stamp,$(OCC4_RECORD),\
-		rm -rf $(OCC4_DIR)/src && mkdir -p $(OCC4_DIR)/src && \
-		git archive $(OCC4_COMMIT) | tar -x -C $(OCC4_DIR)/src && \
-		echo "four-bank release 1.0: commit $(OCC4_COMMIT) in $(OCC4_DIR)/src")
-	@$(MAKE) --no-print-directory release-occ4-tree
-	@python3 scripts/export_design.py $(OCC4_DIR)/src designs/occ4.json > $(OCC4_DIR)/design.json
-	@cmp -s constraints/occ_common.sdc $(OCC4_DIR)/src/constraints/occ_common.sdc || { \
-		echo "RELEASE OCC4 1.0 FAIL: the released constraints source constraints/occ_common.sdc from the project root, and this tree's copy differs from the release's"; exit 1; }
+	@$$(TOOL_VERSIONS) > $(RELEASES_DIR)/versions.txt
+	@sh scripts/release_check.sh $$($(2)_RECORD) $$($(2)_THREADS) $(RELEASES_DIR)/versions.txt .
+	$$(call hashed,$$($(2)_DIR)/export.stamp,$$($(2)_RECORD),\
+		rm -rf $$($(2)_DIR)/src && mkdir -p $$($(2)_DIR)/src && \
+		git archive $$($(2)_COMMIT) | tar -x -C $$($(2)_DIR)/src && \
+		echo "$(3): commit $$($(2)_COMMIT) in $$($(2)_DIR)/src")
+	@$$(MAKE) --no-print-directory release-$(1)-tree
+	@python3 scripts/export_design.py $$($(2)_DIR)/src designs/$(1).json > $$($(2)_DIR)/design.json
+	@cmp -s constraints/occ_common.sdc $$($(2)_DIR)/src/constraints/occ_common.sdc || { \
+		echo "RELEASE $(2) 1.0 FAIL: the released constraints source constraints/occ_common.sdc from the project root, and this tree's copy differs from the release's"; exit 1; }
 
-release-occ4-tree:
-	@sh scripts/export_check.sh . $(OCC4_COMMIT) $(OCC4_SRC)
+release-$(1)-tree:
+	@sh scripts/export_check.sh . $$($(2)_COMMIT) $$($(2)_SRC)
 
-release-occ4: release-occ4-export
-	$(call hashed,$(OCC4_DIR)/build.stamp,$(OCC4_RECORD) release/occ4_1.0_final.sha256 $(RELEASES_DIR)/versions.txt,\
-		echo "four-bank release 1.0: final layout and views at $(OCC4_THREADS) threads" && \
-		{ ( $(OCC4_MAKE) final handoff ) > $(OCC4_DIR)/build.log 2>&1 || { tail -20 $(OCC4_DIR)/build.log; exit 1; }; })
-	@$(MAKE) --no-print-directory release-occ4-digest
+release-$(1): release-$(1)-export
+	$$(call hashed,$$($(2)_DIR)/build.stamp,$$($(2)_RECORD) release/$(1)_1.0_final.sha256 $(RELEASES_DIR)/versions.txt,\
+		echo "$(3): final layout and views at $$($(2)_THREADS) threads" && \
+		{ ( $$($(2)_MAKE) final handoff ) > $$($(2)_DIR)/build.log 2>&1 || { tail -20 $$($(2)_DIR)/build.log; exit 1; }; })
+	@$$(MAKE) --no-print-directory release-$(1)-digest
 
-release-occ4-digest:
-	@$(call digest,RELEASE OCC4 1.0,$(OCC4_DEF),release/occ4_1.0_final.sha256)
+release-$(1)-digest:
+	@$$(call digest,RELEASE $(2) 1.0,$$($(2)_DEF),release/$(1)_1.0_final.sha256)
 
-# The speed grade's release 1.0 is built by the current flow, and its DEF
-# must keep the released digest, or the release is to be rebuilt from its
-# commit as the four-bank release is.
-release-1200-digest:
-	@$(call digest,RELEASE OCC_1200 1.0,build/occ_1200/flow/final/occ_final.def,release/occ_1200_1.0_final.sha256)
-
-# The derivative's own checks as released, with the eight-bank block of this
-# tree as the slot's reference.
-release-occ4-checks: release-occ4 handoff
-	@$(OCC4_MAKE) own-checks BLOCK_REFERENCE_LEF=$(abspath $(HANDOFF_DIR)/rhodolite_occ.lef) BLOCK_REFERENCE_DEF=$(abspath $(FLOW_DIR)/final/occ_final.def)
+# The derivative's own checks as released, with release 1.3, the current
+# eight-bank release, as the slot's reference.
+release-$(1)-checks: release-$(1) release-1.3
+	@$$($(2)_MAKE) own-checks BLOCK_REFERENCE_LEF=$$(abspath $$(ECO_HANDOFF_REFERENCE)) BLOCK_REFERENCE_DEF=$$(abspath $$(R13_ECO)/occ_eco.def)
 
 # The rebuild must stop on a file of the export that differs from the commit
 # and on a DEF that is not the released one.
-release-occ4-cases: release-occ4-export
-	sh tests/cases/release_occ4_cases.sh $(OCC4_DIR)/src $(OCC4_DIR)/cases
+release-$(1)-cases: release-$(1)-export
+	sh tests/cases/release_rebuild_cases.sh $(1) $(2) $$($(2)_DIR)/src $$($(2)_DIR)/cases
+endef
+
+$(eval $(call derivative_release,occ4,OCC4,four-bank release 1.0))
+$(eval $(call derivative_release,occ_1200,OCC_1200,speed grade release 1.0))
 
 eco: release-1.3
 eco-handoff: release-1.3
@@ -554,8 +560,8 @@ DRC_LAYOUT_DEF := $(R13_ECO)/occ_eco.def
 DRC_REBUILD := release-1.3
 else ifeq ($(DRC_LAYOUT),occ_1200)
 DRC_CONFIG := signoff/occ_1200.toml
-DRC_LAYOUT_DEF := build/occ_1200/flow/final/occ_final.def
-DRC_REBUILD := final-occ_1200
+DRC_LAYOUT_DEF := $(OCC_1200_DEF)
+DRC_REBUILD := release-occ_1200
 else
 $(error DRC_LAYOUT is occ_eco, occ4 or occ_1200, not $(DRC_LAYOUT))
 endif

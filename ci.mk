@@ -28,9 +28,9 @@ ci-xprop: xprop
 ci-signoff4: release-occ4-export
 	signoff run signoff/occ4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci4
 
-# The 1.2 GHz speed grade's bench, coverage and mutants on its RTL, with
-# its design define.
-ci-signoff1200:
+# The 1.2 GHz speed grade release's bench, coverage and mutants on its
+# exported RTL, with its design define.
+ci-signoff1200: release-occ_1200-export
 	signoff run signoff/occ_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci1200
 
 ci-xprop4:

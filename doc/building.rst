@@ -29,15 +29,15 @@ CI does not route, so the layouts and their checks run in ``make signoff`` only.
 Sign-off
 ========
 
-``make signoff`` builds every stage of the eight-bank block from a clean checkout to GDS, the hold ECO included, rebuilds release 1.2, release 1.3 and the four-bank release 1.0 from their commits, builds the 1.2 GHz speed grade with the current flow, and runs the full sign-off of the four configurations (``signoff/occ.toml``, ``signoff/occ_eco.toml``, ``signoff/occ4.toml``, ``signoff/occ_1200.toml``). It then runs the project's own checks, each with a planted bad input that it must reject:
+``make signoff`` builds every stage of the eight-bank block from a clean checkout to GDS, the hold ECO included, rebuilds release 1.2, release 1.3, the four-bank release 1.0 and the 1.2 GHz speed grade's release 1.0 from their commits, and runs the full sign-off of the four configurations (``signoff/occ.toml``, ``signoff/occ_eco.toml``, ``signoff/occ4.toml``, ``signoff/occ_1200.toml``). It then runs the project's own checks, each with a planted bad input that it must reject:
 
 * scan shift, a frame after random scan shift and a core reset alone after scan shift, on the final netlist;
 * the four-state check, the full-size frame run and the rule runs;
 * the floorplan, port-skew, abstract, timing-target, SRAM clock offset (the tree stage without the offset, and with the pins asked 60 ps beyond the window's top end), spare-cell and Vt-mix checks;
 * for the eight-bank block, the proof of its netlist against release 1.2's RTL with a planted changed copy (``make base-equivalence``);
-* for the speed grade (``make own-checks BLOCK=occ_1200``): all of the above on its own layout and netlist, the comparison of its abstract, pins and straps with the eight-bank block's (``make compare-blocks``), and the proof of its placed netlist against its RTL under its define (``make equivalence``); its DEF is held to release 1.0's digest (``make release-1200-digest``);
+* for the speed grade's release 1.0, in its export (``make release-occ_1200-checks``): all of the above as released at 5871d01 on its own layout and netlist, the comparison of its abstract, pins and straps with release 1.3's (``make compare-blocks``), and the proof of its placed netlist against its RTL under its define (``make equivalence``); and the rebuild's planted cases (``make release-occ_1200-cases``);
 * for release 1.3, in its export: the ECO check, the spare check against the ECO's used list, scan shift and saturation on the ECO netlist, port skew, the abstract and the timing targets; the release check's planted cases (``make release-cases``); and the port trace with the parasitics comparison and its planted case (``make eco-port-trace``);
-* for the four-bank release, in its export (``make release-occ4-checks``): the checks above as released at f23234a, the comparison of its abstract, pins and straps with the eight-bank block's and its planted moved pin (``make compare-blocks``), its own equivalence proof, and the round-length runs with their planted cases; and the rebuild's planted cases (``make release-occ4-cases``).
+* for the four-bank release, in its export (``make release-occ4-checks``): the checks above as released at f23234a, the comparison of its abstract, pins and straps with release 1.3's and its planted moved pin (``make compare-blocks``), its own equivalence proof, and the round-length runs with their planted cases; and the rebuild's planted cases (``make release-occ4-cases``).
 
 All run even when one fails, and any failure fails.
 

@@ -1,19 +1,23 @@
 include = "signoff/occ_1200.limits.toml"
-design = "designs/occ_1200.json"
+design = "build/releases/occ_1200/design.json"
 patience = 3
 
+# The speed grade's release 1.0 is rebuilt from its commit (make
+# release-occ_1200), and signed off on that tree's layout, RTL and
+# constraints. The released constraints source constraints/occ_common.sdc
+# from the project root, which the current tree keeps unchanged.
 [files]
-synth = "build/occ_1200/flow/synth/occ_synth.v"
-def = "build/occ_1200/flow/final/occ_final.def"
-gds = "build/occ_1200/flow/final/occ_final.gds"
+synth = "build/releases/occ_1200/src/build/occ_1200/flow/synth/occ_synth.v"
+def = "build/releases/occ_1200/src/build/occ_1200/flow/final/occ_final.def"
+gds = "build/releases/occ_1200/src/build/occ_1200/flow/final/occ_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/occ_1200.sdc", "constraints/occ_func.sdc"]
+sdc = ["build/releases/occ_1200/src/constraints/occ_1200.sdc", "build/releases/occ_1200/src/constraints/occ_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/occ_1200.sdc", "constraints/occ_shift.sdc"]
+sdc = ["build/releases/occ_1200/src/constraints/occ_1200.sdc", "build/releases/occ_1200/src/constraints/occ_shift.sdc"]
 
 [power]
 # SoC connection points: every fourth M9 strap of each rail, every 43.2 um
@@ -82,6 +86,6 @@ names = ["test_mode"]
 reason = "every reset is synchronous and no clock is muxed, so the block needs no test-mode logic; the port is kept for the SoC's test controller, as the specification says"
 
 [[fault]]
-patch = "tests/faults/alpha_marks_no_reset.patch"
-command = "make xprop"
+patch = "tests/faults/occ_1200_release_alpha_marks_no_reset.patch"
+command = "make --no-print-directory -C build/releases/occ_1200/src xprop BLOCK=occ_1200"
 says = "XPROP FAIL"
