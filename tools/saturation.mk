@@ -1,20 +1,44 @@
-# SATURATING COUNTERS OF RELEASE 1.3
-# poppy runs the saturation bench on the patched copy of the RTL that
-# eco-rtl makes, with the clock gate cell from the kit's model. poppy exits
-# 0 on SATURATION FAIL, so the log decides.
-SATURATION_DIR := build/eco/saturation
-SATURATION_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top saturation_tb -v $(XPROP_CELLS)
+# SATURATING ERROR COUNTERS
+# poppy runs the saturation bench on the RTL of the block that BLOCK selects,
+# with its defines and SRAM models and the clock gate cell from the kit's
+# model. poppy exits 0 on SATURATION FAIL, so the log decides.
+SATURATION_RTL_DIR := $(SIM_DIR)/saturation
+SATURATION_SIM = poppy sim --timescale 1ns/1ps --threads 4 --top saturation_tb $(SIM_DEFINES) -v $(XPROP_CELLS)
 
-.PHONY: saturation
+# $(call saturation_run,rtl files,log)
+saturation_run = $(SATURATION_SIM) $(1) $(SRAM_MODELS) tb/saturation_tb.sv > $(2) 2>&1
 
-saturation: eco-rtl
-	@mkdir -p $(SATURATION_DIR)
-	@$(SATURATION_SIM) $(ECO_RTL_FILES) tb/fakeram_256x128.sv tb/fakeram_256x64.sv eco/saturation_tb.sv \
-		> $(SATURATION_DIR)/saturation.log 2>&1 || { tail -30 $(SATURATION_DIR)/saturation.log; echo "SATURATION FAIL"; exit 1; }
-	@if ! grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/saturation.log || grep -q '^ERROR' $(SATURATION_DIR)/saturation.log; then \
-		grep -m 12 '^ERROR' $(SATURATION_DIR)/saturation.log; \
-		grep '^SATURATION' $(SATURATION_DIR)/saturation.log || echo "SATURATION FAIL: the run gave no verdict"; exit 1; fi
-	@grep '^SATURATION' $(SATURATION_DIR)/saturation.log
+.PHONY: saturation saturation-case
+
+saturation:
+	@mkdir -p $(SATURATION_RTL_DIR)
+	@$(call saturation_run,$(RTL_FILES),$(SATURATION_RTL_DIR)/saturation.log) || { tail -30 $(SATURATION_RTL_DIR)/saturation.log; echo "SATURATION FAIL"; exit 1; }
+	@if ! grep -q '^SATURATION PASS$$' $(SATURATION_RTL_DIR)/saturation.log || grep -q '^ERROR' $(SATURATION_RTL_DIR)/saturation.log; then \
+		grep -m 12 '^ERROR' $(SATURATION_RTL_DIR)/saturation.log; \
+		grep '^SATURATION' $(SATURATION_RTL_DIR)/saturation.log || echo "SATURATION FAIL: the run gave no verdict"; exit 1; fi
+	@grep -m 1 ' banks, bench define' $(SATURATION_RTL_DIR)/saturation.log
+	@grep '^SATURATION' $(SATURATION_RTL_DIR)/saturation.log
+
+# A copy of the RTL in which OVERLAY_FRAMING wraps must fail the bench on
+# that counter, and on no other.
+SATURATION_CASE_DIR := $(SATURATION_RTL_DIR)/case
+SATURATION_CASE_PATCH := tests/faults/overlay_framing_wraps.patch
+SATURATION_CASE_LOG := $(SATURATION_CASE_DIR)/saturation.log
+SATURATION_OTHERS := FRAMES_IN|FRAMES_OUT|PIXELS_IN|INVALID_PIXELS|RANGE_DROPS|BAND_DROPS|CLIPPED|DEPTH_FRAMING|STALL_CYCLES
+
+saturation-case:
+	@rm -rf $(SATURATION_CASE_DIR) && mkdir -p $(SATURATION_CASE_DIR)
+	@cp -r rtl $(SATURATION_CASE_DIR)/rtl
+	@patch --quiet --no-backup-if-mismatch -d $(SATURATION_CASE_DIR) -p1 < $(SATURATION_CASE_PATCH)
+	@$(call saturation_run,$(addprefix $(SATURATION_CASE_DIR)/,$(RTL_FILES)),$(SATURATION_CASE_LOG)) || { tail -30 $(SATURATION_CASE_LOG); echo "the saturation bench did not run on the planted copy"; exit 1; }
+	@if grep -q '^SATURATION PASS$$' $(SATURATION_CASE_LOG); then \
+		echo "the saturation bench passed OVERLAY_FRAMING wrapping"; exit 1; fi
+	@grep -q '^SATURATION FAIL: [0-9]* errors, first: .*OVERLAY_FRAMING' $(SATURATION_CASE_LOG) || { tail -30 $(SATURATION_CASE_LOG); echo "the saturation bench did not fail first on OVERLAY_FRAMING"; exit 1; }
+	@if grep '^ERROR' $(SATURATION_CASE_LOG) | grep -qE '$(SATURATION_OTHERS)'; then \
+		grep -m 5 '^ERROR' $(SATURATION_CASE_LOG); echo "the run failed on more than OVERLAY_FRAMING"; exit 1; fi
+	@grep -m 4 '^ERROR' $(SATURATION_CASE_LOG)
+	@grep '^SATURATION FAIL' $(SATURATION_CASE_LOG)
+	@echo "the saturation bench rejects OVERLAY_FRAMING wrapping"
 
 # SATURATING COUNTERS ON A NETLIST
 # scan_load.py traces the chains of the netlist. poppy then loads four
@@ -24,7 +48,8 @@ saturation: eco-rtl
 # counters' events are forced at their event registers' outputs, ahead of
 # the ECO's gating, and the wrapping counters' at their increment registers.
 SATURATION_NETLIST ?= build/eco/final/occ_eco.v
-SATURATION_CASE_NETLIST ?= build/flow/final/occ_final.v
+SATURATION_CASE_NETLIST ?= build/releases/1.2/src/build/flow/final/occ_final.v
+SATURATION_DIR := $(BLOCK_BUILD)/eco/saturation
 SATURATION_SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top saturation_scan_tb \
 	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
