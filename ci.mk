@@ -42,6 +42,12 @@ ci-rules4:
 # Rules on internal registers, on the RTL, and the patches that each must catch.
 ci-rules: rules rules-mutants
 
-# Release 1.3's saturating counters, in the patched copies of the model and
-# the RTL.
-ci-saturation: eco-model saturation
+# The saturating error counters on the RTL of every block, each run with its
+# planted wrapping counter. The model's counter rule is tested in ci-model.
+SATURATION_BLOCKS := occ occ4 occ_1200
+
+ci-saturation:
+	@rc=0; for block in $(SATURATION_BLOCKS); do \
+		echo "--- $$block"; \
+		$(MAKE) --no-print-directory saturation saturation-case BLOCK=$$block || rc=1; \
+	done; exit $$rc

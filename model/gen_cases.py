@@ -14,6 +14,7 @@ from occ_model import (
     FRAME_WIDTH,
     SLOPE_ONE,
     FrameConfig,
+    accumulate,
     compare,
     dilate,
     footprint_rows,
@@ -522,7 +523,7 @@ def render_case(frames):
         "depth.hex": "".join(depth_text),
         "overlay.hex": "".join(overlay_text),
         "alpha.hex": "".join(alpha_text),
-        "counters.hex": hex_lines([totals[name] & 0xFFFFFFFF for name in COUNTER_ORDER], 8),
+        "counters.hex": hex_lines([accumulate(name, 0, totals[name]) for name in COUNTER_ORDER], 8),
         "frame_counters.hex": "".join(count_text),
     }
 

@@ -15,6 +15,7 @@ from occ_model import (
     SEED,
     WINDOW_ROWS,
     FrameConfig,
+    accumulate,
     compare,
     dilate,
 )
@@ -187,7 +188,7 @@ def render(frames):
         "depth.hex": "".join(depth_text),
         "overlay.hex": "".join(overlay_text),
         "alpha.hex": "".join(alpha_text),
-        "counters.hex": hex_lines([totals[name] & 0xFFFFFFFF for name in COUNTER_ORDER], 8),
+        "counters.hex": hex_lines([accumulate(name, 0, totals[name]) for name in COUNTER_ORDER], 8),
     }
 
 

@@ -17,6 +17,24 @@ COUNTER_NAMES = (
     "CLIPPED",
 )
 
+# STATUS COUNTERS
+# All ten in register order. The error counters stop at all ones, and the
+# others wrap.
+REGISTER_COUNTERS = (
+    "FRAMES_IN",
+    "FRAMES_OUT",
+    "PIXELS_IN",
+    "INVALID_PIXELS",
+    "RANGE_DROPS",
+    "BAND_DROPS",
+    "CLIPPED",
+    "DEPTH_FRAMING",
+    "OVERLAY_FRAMING",
+    "STALL_CYCLES",
+)
+SATURATING_COUNTERS = ("RANGE_DROPS", "BAND_DROPS", "DEPTH_FRAMING", "OVERLAY_FRAMING")
+COUNTER_MAX = (1 << 32) - 1
+
 
 # RECIPROCAL SEED TABLE
 def seed_entry(index):
@@ -401,6 +419,16 @@ def splat_frame(config, depth):
                         line[column] = merge_depth(line[column], eye.z)
 
     return np.array(buffer, dtype=np.int64), counters
+
+
+def accumulate(name, count, increment):
+    """A status counter after an increment: saturating or modulo 2^32."""
+    if name not in REGISTER_COUNTERS:
+        raise KeyError(name)
+    total = count + increment
+    if name in SATURATING_COUNTERS:
+        return min(total, COUNTER_MAX)
+    return total & COUNTER_MAX
 
 
 def run_frame(config, depth, overlay):

@@ -35,6 +35,20 @@ module occ_status (
   // before the 32-bit adders.
   logic [9:0][4:0] increment;
 
+  // ERROR COUNTER HOLD
+  // An error event is dropped ahead of its increment register when the count
+  // after this cycle's increment is all ones. The test reads the count and the
+  // registered increment rather than the sum, to stay off the carry chains.
+  localparam logic [9:0] SATURATING = (10'(1) << RANGE_DROPS) | (10'(1) << BAND_DROPS)
+                                    | (10'(1) << DEPTH_FRAMING) | (10'(1) << OVERLAY_FRAMING);
+
+  logic [9:0] full;                  // all ones after this cycle's increment
+
+  always_comb begin
+    for (int index = 0; index < 10; index++)
+      full[index] = SATURATING[index] && &counters[index][31:1] && (counters[index][0] || increment[index][0]);
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       increment <= '0;
@@ -43,11 +57,11 @@ module occ_status (
       increment[FRAMES_OUT]      <= 5'(count_frame_out);
       increment[PIXELS_IN]       <= 5'(count_pixel);
       increment[INVALID_PIXELS]  <= 5'(count_invalid);
-      increment[RANGE_DROPS]     <= 5'(count_range_drop);
-      increment[BAND_DROPS]      <= 5'(count_band_drop);
+      increment[RANGE_DROPS]     <= 5'(count_range_drop && !full[RANGE_DROPS]);
+      increment[BAND_DROPS]      <= 5'(count_band_drop && !full[BAND_DROPS]);
       increment[CLIPPED]         <= count_clipped;
-      increment[DEPTH_FRAMING]   <= 5'(count_depth_framing);
-      increment[OVERLAY_FRAMING] <= 5'(count_overlay_framing);
+      increment[DEPTH_FRAMING]   <= 5'(count_depth_framing && !full[DEPTH_FRAMING]);
+      increment[OVERLAY_FRAMING] <= 5'(count_overlay_framing && !full[OVERLAY_FRAMING]);
       increment[STALL_CYCLES]    <= 5'(count_stall);
     end
   end

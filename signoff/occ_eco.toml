@@ -110,7 +110,11 @@ patch = "tests/faults/alpha_marks_no_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
 
+# The patched RTL of release 1.3 is planted in its export, whose saturation
+# run keeps the copy while its sources are unchanged. make signoff exports
+# the current tree's RTL_FILES, which the export's make would take for its
+# own list, so the command drops it.
 [[fault]]
 patch = "tests/faults/counter_wraps_again.patch"
-command = "make saturation"
+command = "env -u RTL_FILES make --no-print-directory -C build/releases/1.3/src saturation"
 says = "SATURATION FAIL"

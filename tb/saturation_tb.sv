@@ -1,5 +1,14 @@
-// Saturating error counters of release 1.3, at the counters and through the registers.
+// Saturating error counters, at the counters and through the registers.
 module saturation_tb;
+
+  // BANK COUNT
+  // The block's bank count comes in as a define, and a run on RTL built
+  // with another count fails at its start.
+`ifdef OCC_TB_BANKS
+  localparam int BANKS = `OCC_TB_BANKS;
+`else
+  localparam int BANKS = 0;
+`endif
 
   // REGISTER MAP
   localparam logic [11:0] IRQ_STATUS_ADDRESS = 12'h00C;
@@ -359,6 +368,11 @@ module saturation_tb;
 
   // RUN
   initial begin
+    $display("%0d banks, bench define OCC_TB_BANKS %0d", dut.BANKS, BANKS);
+    if (dut.BANKS != BANKS) begin
+      fail($sformatf("the RTL has %0d banks and the bench define OCC_TB_BANKS is %0d", dut.BANKS, BANKS));
+      finish_run();
+    end
     repeat (6) @(negedge hclk);
     hresetn = 1'b1;
     #0.2;
