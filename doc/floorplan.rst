@@ -216,7 +216,7 @@ its buffer and the tree branch scale together.
      - 154.7 ps (``u_dilate.u_line_0``)
    * - most offset at SS: the lesser, less the 10 ps margin and 5 ps
      - 140 ps
-   * - window held by the flow
+   * - window first held by the flow
      - 49 to 140 ps at SS, at least 32 ps at FF
 
 The 5 ps cover the macros' 50 ps setup and hold checks, which the
@@ -257,6 +257,108 @@ of setup at SS at the gate's clock pin, which is the gate and buffer delay
 888 - 66 - 77 - 71 - 27 = 647 ps for its register, the select logic and the
 wire. Run r17 leaves at least 94.0 ps of it at SS (``u_bank_0``) and
 459.7 ps at FF.
+
+Window of each block
+~~~~~~~~~~~~~~~~~~~~
+
+The window is a setting of each block (``sram_clock_window``), and we derive
+its ends again from each block's released layout, as above: each macro's
+worst slack is moved back by its own offset to the registers' mean, and the
+bottom end at SS is taken from the hold at FF by that macro's own ratio of
+its FF to its SS offset. The 5 ps reserve belongs to the macros' own checks,
+so it is kept on the SRAM inputs. A gate's enable is a check of the clock
+gate, timed from its own SS view and derated like every other cell, so the
+top end that it sets keeps the 10 ps margin alone. The figures are the
+flow's post-route timing of the layouts as rebuilt from their commits, which
+equal the released DEFs (runs r20, r25 and r29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins at the registers' mean
+     - ``rhodolite_occ`` 1.2, 888 ps
+     - ``rhodolite_occ4`` 1.0, 888 ps
+     - ``rhodolite_occ_1200`` 1.0, 833 ps
+   * - worst SRAM input hold at FF
+     - -17.4 ps (``u_bank_5``)
+     - -8.0 ps (``u_bank_2``)
+     - -21.3 ps (``u_bank_5``)
+   * - bottom end: 15 ps of hold at FF
+     - 48.7 ps
+     - 33.8 ps
+     - 53.5 ps
+   * - worst SRAM input setup at SS
+     - 135.4 ps (``u_bank_1``)
+     - 158.9 ps (``u_dilate.u_line_0``)
+     - 100.9 ps (``u_dilate.u_line_0``)
+   * - top end: that less 15 ps
+     - 120.4 ps
+     - 143.9 ps
+     - 85.9 ps
+   * - worst gate enable setup at SS
+     - 90.4 ps (``u_bank_6``)
+     - 99.5 ps (``u_bank_0``)
+     - 95.3 ps (``u_bank_6``)
+   * - top end: that less 10 ps
+     - 80.4 ps
+     - 89.5 ps
+     - 85.3 ps
+   * - pins after the tree stage, most ahead at SS
+     - 76.4 ps
+     - 75.3 ps
+     - 68.1 ps
+   * - pins after routing, at SS and at FF
+     - 61.1 to 72.5 ps, 38.2 to 48.2 ps
+     - 66.3 to 74.1 ps, 43.3 to 51.1 ps
+     - 55.1 to 66.7 ps, 35.4 to 45.5 ps
+   * - window held by the flow at SS
+     - 49 to 80 ps
+     - 34 to 89 ps
+     - 54 to 85 ps
+
+The window is checked alike on every SRAM pin, so each end comes from the
+worst macro of the block. We set each block's window to the ends of its own
+layout, rounded inward, and drop the wider ones, because a pin inside a wider
+window can leave a gate or an SRAM input under its margin while the stage
+passes it:
+
+* The eight-bank block's top end of 140 ps came from run r16, whose worst
+  enable had 154.7 ps at the mean. In release 1.2's layout bank 6's enable
+  keeps 21.8 ps at SS with its pin 68.6 ps ahead, so a pin past 80 ps would
+  leave it under its margin and one past 90 ps would fail it. The window is
+  therefore 49 to 80 ps. The released tree stands inside it at both stages,
+  its highest pin (``u_bank_5``) 3.6 ps under the top after the tree stage.
+* The four-bank block took the eight-bank window, 49 to 140 ps. Its own
+  layout allows 34 ps at the bottom, because its banks keep more hold, and
+  89 ps at the top, set by bank 0's enable. Its window becomes 34 to 89 ps,
+  with its highest pin 13.7 ps under the top after the tree stage and
+  14.9 ps after routing. The floor at FF (below) stays the stricter bottom
+  end for it.
+* The speed grade's bottom end rises from 49 to 54 ps, because bank 5's
+  inputs have 3.9 ps less hold at the mean than the eight-bank block's worst.
+  Its top end stays at 85 ps, set by bank 6's enable, with the SRAM inputs
+  at 85.9 ps. Its pins stand inside, the lowest (``u_bank_6``) 1.1 ps above
+  the bottom end after routing and 2.1 ps after the tree stage.
+
+One window for every pin has a cost. Bank 6 of the speed grade needs only
+about 32 ps for its own inputs, yet a tree that puts it under 54 ps stops
+the stage. Such a stop means that the tree has changed, and the latency
+request or the window must then be derived again on the new layout. The
+floor at FF stays at 32 ps for every block. The speed grade's bank 5 needs
+36.3 ps there but stands at 42.8 ps, and the SS end covers it, while banks 1,
+6 and 7 stand at 35.4 to 35.8 ps and need only 21 to 24 ps, so a higher
+floor would stop the released tree. The speed grade's read path, which
+keeps +0.4 ps with the pins at the mean (``u_bank_0``), needs 10 ps of
+offset and sets no end.
+
+Released layouts are rebuilt from their own commits with the windows of
+those commits. The windows above hold the timing checks of metal-only
+changes, which for the derivatives' release 1.1 run on the 1.0 layouts in
+the table, and any later fix of the eight-bank block on release 1.2's
+layout. On those layouts the ends are exact, because no cell can change. On
+a new layout they are where the tree starts: leakage recovery spends the
+slack that the tree leaves, down to its margin, so each released layout's
+ends are derived again from its own figures.
 
 Scan
 ----
@@ -671,15 +773,16 @@ cover about the same area as in the eight-bank block, so the distance rule
 stands at the centroid of the 370 status counter flops, at (69.7, 11.1) um
 by the south pins.
 
-The SRAM clocks keep release 1.1's early offset with the same window,
-because the 256x256's access, setup and hold tables are those of the
-256x128. The tree builder is asked for 80 ps at each pin, against 70 ps in
+The SRAM clocks keep release 1.1's early offset, first with the eight-bank
+block's window, because the 256x256's access, setup and hold tables are
+those of the 256x128. The tree builder is asked for 80 ps at each pin, against 70 ps in
 the eight-bank block. Asked for 70 ps on the present placement, it put the
 line buffers' pins only 52.8 and 57.0 ps ahead of the registers' mean at SS
 and 31.1 ps at FF, and the clock-tree stage stopped. After the tree the pins
 now stand 68.5 to 75.3 ps ahead at SS and 44.6 to 51.4 ps at FF, inside the
-window of 49 to 140 ps and at least 32 ps, and the clock-tree stage and every
-post-route timing session check it.
+window of 34 to 89 ps and at least 32 ps that this layout gives (section
+*Window of each block* above), and the clock-tree stage and every post-route
+timing session check it.
 
 Placement and global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -940,45 +1043,16 @@ and the hold ECO added 10 cells; sign-off reads +16.0 ps of setup at SS and
 SRAM clock window
 ~~~~~~~~~~~~~~~~~
 
-The window is a setting of each block (``sram_clock_window``), and the
-speed grade's is 49 to 85 ps at SS, with at least 32 ps at FF as before. Its
-ends were set from release 1.2's figures (section *SRAM clock offset*
-above): the bottom end from the SRAM input hold at FF, which does not
-depend on the period, and the top end from the enable setup of the SRAM
-clock gates, 154.7 ps with the pins at the mean, less the 55 ps of the
-shorter period and the 15 ps of margin and reserve. Run r29's layout gives
-each quantity again, with each macro's slack moved back by its own offset
-to the pins at the registers' mean:
+The speed grade's window is 54 to 85 ps at SS, with at least 32 ps at FF,
+derived from run r29's layout with the other blocks' (section *Window of
+each block* above). It was first set from release 1.2's figures, with the
+bottom end at the eight-bank block's 49 ps and the top end cut by the 55 ps
+of the shorter period. Bank 5's SRAM inputs need 54 ps at SS, so the
+bottom end rises, and bank 6's gate enable and the line buffer's inputs
+both allow 85 ps, so the top end stays.
 
-.. list-table::
-   :header-rows: 1
-
-   * - quantity, pins at the registers' mean
-     - run r29
-     - end of the window that it sets
-   * - worst SRAM input hold at FF
-     - -21.3 ps (``u_bank_5``: +21.5 ps at 42.8 ps ahead)
-     - bottom: 36.3 ps at FF with the 15 ps, about 54 ps at SS
-   * - worst read path at SS (macro to ``pending_word``)
-     - +0.4 ps (``u_bank_0``: +66.0 ps at 65.6 ps ahead)
-     - bottom: 14.6 ps at SS
-   * - worst SRAM input setup at SS
-     - 100.9 ps (``u_dilate.u_line_0``: +37.2 ps at 63.7 ps ahead)
-     - top: 85.9 ps
-   * - worst gate enable setup at SS
-     - 95.3 ps (``u_bank_6``: +40.2 ps at 55.1 ps ahead)
-     - top: 80.3 ps
-   * - pins after routing
-     - 55.1 to 66.7 ps ahead at SS, 35.4 to 45.5 ps at FF
-     - inside 49 to 85 ps and over 32 ps
-
-The SRAM input setup at SS, 72.8 ps in release 1.2, thus stands at 37.2 ps
-and more, and the read paths keep at least 66.0 ps. The window that the
-flow checks is wider than r29's own figures at both ends: a pin at 80 to
-85 ps would leave bank 6's enable 10 to 15 ps of setup, inside the 10 ps
-margin but not the 5 ps reserve, and bank 5's inputs need about 54 ps at SS
-where the bottom end checks 49. Both are listed as weaknesses; the pins
-stand 11 ps inside each, and the hold ECO pads any SRAM input that would
-fall under its margin. ``make sram-clock-window-case`` plants pins beyond the
-top end (the tree builder asked for 145 ps puts them 135 to 143 ps ahead at
-SS), and the clock-tree stage stops.
+The SRAM input setup at SS, 72.8 ps in release 1.2, stands at 37.2 ps and
+more, and the read paths keep at least 66.0 ps. ``make
+sram-clock-window-case`` plants pins beyond the top end (the tree builder
+asked for 145 ps puts them 135 to 143 ps ahead at SS), and the clock-tree
+stage stops.

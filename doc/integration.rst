@@ -20,9 +20,9 @@ The figures below are release 1.2's; release 1.3's come from its release build, 
 
 What the SoC's firmware sees change:
 
-* ``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING`` stop at 0xFFFFFFFF and hold there until a core reset. The other six counters wrap as before.
+* ``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING`` stop at 0xFFFFFFFF and hold there until a core reset. The other six counters wrap as before. *Rhodolite-OCC specification*, section Counters by block and release, gives the counters of every block and release.
 * A framing counter held at 0xFFFFFFFF no longer changes, so further framing errors of that stream do not set ``IRQ_STATUS`` bit 3 again until a core reset. Firmware that needs to see framing errors after the maximum must read the counters or reset the core.
-* ``ID`` reads 0x4F43_0001 in both releases, so software can tell them apart only by an error counter that stops at its maximum.
+* ``ID`` reads 0x4F43_0001 in every block and release, so the SoC's own identity must say which one it carries. The same section of the specification says what software can tell apart.
 
 Four-bank derivative
 ====================
@@ -43,6 +43,7 @@ What the SoC sees change:
   At 1.125 GHz a frame of 1024 x 1024 pixels takes ``1,048,576 (4 + 2s) + 14,400`` cycles, so the derivative keeps 240 Hz while ``s`` stays at or below 0.228.
   It runs at 244.5 Hz on the bench's workload (``s`` = 3/16) and falls to 178.4 Hz when every footprint crosses.
   An ISP that cannot be held that long inside a frame needs the eight-bank block.
+* Whether the error counters stop at all ones depends on the release (*Rhodolite-OCC specification*, section Counters by block and release).
 
 Nothing else changes at the boundary: the register map and its reset values, the alpha and overlay streams, the reset lengths, the scan chains' number and domains, and the supply connection points.
 The IR-drop analysis counts each 256x256 macro at 3.0 mW, twice the 256x128's 1.5 mW, so the macros add the same 13.8 mW as in the eight-bank block.
@@ -60,6 +61,7 @@ What the SoC sees change:
 * Power at the workload grows to 37.1 mW at TT (run r29), and the IR-drop analysis takes the SRAMs at 1.6 and 0.96 mW.
 * The Liberty views and the functional SDC carry the 833 ps clock; the port slacks inside the block are in the run record.
 * The slot, pins, layers and supply connection points are the eight-bank block's; only the cell name changes.
+* Whether the error counters stop at all ones depends on the release (*Rhodolite-OCC specification*, section Counters by block and release).
 
 Views
 =====

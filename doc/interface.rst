@@ -233,9 +233,9 @@ Counters and status bits from the core are a snapshot, refreshed by a handshake 
      - core cycles in which ``depth_valid`` was high and ``depth_ready`` low
 
 The counters are 32 bits and are cleared by the core reset.
-In release 1.3 ``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING`` stop at 0xFFFFFFFF, and the other six wrap modulo 2^32.
-Release 1.2 wraps all ten.
-``ID`` reads 0x4F43_0001 in both releases, so software cannot tell release 1.3 from release 1.2 by any register value, only by an error counter that reaches 0xFFFFFFFF.
+``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING`` stop at 0xFFFFFFFF in a saturating release and wrap modulo 2^32 in the others, and the other six always wrap.
+``ID`` reads 0x4F43_0001 in every block and release.
+Which releases saturate, and what software can tell apart, is given in *Rhodolite-OCC specification*, section Counters by block and release.
 ``IRQ_STATUS`` bits 1 to 3 are set when the snapshot shows ``FRAMES_IN``, ``FRAMES_OUT`` or either framing counter changed to a value other than zero, so a core reset that clears the counters raises no interrupt.
 A framing counter held at 0xFFFFFFFF no longer changes, so it sets ``FRAMING`` once as it reaches 0xFFFFFFFF and not again until a core reset clears it, while the other framing counter can still set the bit.
 The snapshot keeps running while the core alone is in reset, so ``STATUS.CORE_READY`` reads 0 and the counters read 0 within about 20 ``hclk`` cycles of the core reset.
@@ -280,4 +280,4 @@ Where requests meet
    * - a register read and a snapshot update
      - the read sees either the old or the new snapshot whole
    * - error events in consecutive cycles at an error counter of 0xFFFFFFFE or 0xFFFFFFFF
-     - release 1.3: the counter reads 0xFFFFFFFF and stays there; release 1.2: it wraps
+     - a saturating release: the counter reads 0xFFFFFFFF and stays there; a wrapping release: it wraps

@@ -109,7 +109,7 @@ Its port slack moves against release 1.2 are traced to their causes (run r23, ``
 The commits after 22cb327 change documents and run records, and make the parasitics comparison name its neighbours in a fixed order.
 Release 1.2 (commit 837a4db) keeps release 1.1's outline, floorplan, macros, pins, clocks, modes, RTL and function, and adds 1,465 spare cells for metal-only fixes (``doc/floorplan.rst``, section Spare cells).
 
-The eight-bank RTL was frozen at commit 3418ef0 and changed once since, for release 1.1's SRAM clock gates (commit 5d28c2c); release 1.3's change is a patch in ``eco/``.
+The eight-bank RTL was frozen at commit 3418ef0 and changed for release 1.1's SRAM clock gates (commit 5d28c2c). Release 1.3's counter change was a patch in ``eco/``, and the RTL has since taken it, so every block built from it saturates (*Rhodolite-OCC specification*, section Counters by block and release).
 The four-bank band was added beside it under the design define ``OCC_BANKS=4``, and the eight-bank netlist is still proved against release 1.2's RTL (``make base-equivalence``).
 
 Four-bank release 1.0
@@ -123,6 +123,62 @@ The commits up to run r26 changed documents, run records and the DRC screen scri
 Its DRC draws check every window of the L that 100 screened seeds reach, but 23 that none reaches (run r27, see Limits).
 
 Since run r27 the layout is rebuilt from commit f23234a (``make release-occ4``), and ``make signoff`` signs it off and runs its own checks on that layout.
+
+Speed grade release 1.0
+=======================
+
+``rhodolite_occ_1200`` release 1.0 (commit 5871d01, run r29) is the eight-bank block with ``core_clk`` at 833 ps in the same slot (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
+It has release 1.2's function, so all ten counters wrap, and release 1.1 is to stop the four error counters as a metal-only change on this layout (*Rhodolite-OCC specification*, section Counters by block and release).
+
+Clock-tree power
+----------------
+
+Sign-off gives the speed grade 3.36 mW of clock-tree power at the workload at TT, against 3.96 mW for release 1.3, although its clock is 6.6% faster (run r29).
+The figure is right.
+Sign-off's power check alone (``--only power``), run again on both layouts as rebuilt from their commits, gives the same figures (37.085 and 35.292 mW in all, 3.357 and 3.957 mW in the clock tree), and the difference lies in the trees themselves:
+
+* The workload runs at each block's own period, 833 ps and 888 ps, as the activity of the clock port shows (2.398 and 2.252 x 10^9 transitions a second).
+* Gating is the same per cycle. The 88 core-clock gates are open in 23.6% of the cycles in both runs, each within 0.3 points, so the gated subtrees cost 0.87 pJ a cycle in both.
+* Both trees use the same SLVT buffers and the same 104 RVT ``ICGx1`` gates, and the 78 register gates hold 7,001 registers in both, 54 at the median.
+
+Sign-off's clock group holds the tree buffers and the gates, with the nets that they drive. ``scripts/clock_tree.tcl`` splits it by part, from the final DEF, the flow's parasitics and sign-off's power of each instance:
+
+.. list-table:: Clock-tree power by part at the workload at TT
+   :header-rows: 1
+
+   * - part
+     - release 1.3
+     - speed grade 1.0
+   * - trunk of ``core_clk``, from the port to the 88 gates and the 1,659 ungated registers
+     - 343 buffers (231 BUFx4, 28 BUFx8, 83 BUFx12f, the BUFx16f root), 6,761 um, 2,237 fF
+     - 162 buffers (85 BUFx4, 20 BUFx8, 56 BUFx12f, the BUFx16f root), 6,962 um, 2,122 fF
+   * - trunk, internal and switching power
+     - 1.534 and 1.233 mW
+     - 0.876 and 1.245 mW
+   * - 78 register gates and their subtrees
+     - 318 buffers, 0.978 mW
+     - 306 buffers, 1.035 mW
+   * - 10 SRAM gates and their 20 buffers
+     - 0.084 mW
+     - 0.090 mW
+   * - ``hclk`` tree and its 16 gates
+     - 153 buffers, 0.121 mW
+     - 153 buffers, 0.108 mW
+   * - clock tree in all
+     - 3.957 mW
+     - 3.357 mW
+
+The trunk toggles every cycle and carries the whole difference.
+Its wires and pins switch as the clock and their capacitance predict, 5% less capacitance at 6.6% more frequency.
+The speed grade's trunk has 181 fewer buffers, and their internal power, 0.66 mW, is the difference.
+Release 1.2's tree, which release 1.3 keeps, splits the trunk's 1,747 sinks (the registers, 91 of them spare flops, and the gates) into 244 leaf nets of 7.2 sinks on average, 12.3 um across, where the speed grade's tree has 127 of 13.8 sinks, 27.4 um across.
+
+The difference comes with the placement, not the period.
+We ran the clock-tree stage up to the tree builder's report on both placements at both periods: release 1.2's placement gives 670 ``core_clk`` buffers at 888 ps and at 833 ps, as released, and the speed grade's gives 477 at 833 ps, as released, and 489 at 888 ps.
+At 1.2 GHz release 1.2's tree would draw about 4.2 mW, so the speed grade's tree costs 20% less per cycle, and none of its figures needs correcting.
+
+Capacitances and wire lengths come from the flow's extraction, because sign-off's own parasitics were not kept.
+No setting asks the tree builder for fewer leaves. A tree with the speed grade's leaves would save the eight-bank layout about 0.6 mW, which no run has tried.
 
 Release runs
 ============
@@ -151,7 +207,7 @@ The list below is the eight-bank block's unless it names the derivative, whose o
 * The bank pipeline model is cut down to two band rows and one row group (``doc/model_checking.rst``).
 * The lower line buffer reaches 20.5 um below the notch edge (``doc/floorplan.rst``).
 * Synthesis does not steer the fabric domain to RVT by itself; the Vt mix comes from synthesis and the recovery stage.
-* Release 1.3's RTL and model changes are patches in ``eco/`` on copies of ``rtl/`` and ``model/``, which stay as released in 1.2, so the flow from the RTL builds release 1.2's layout.
+* The RTL and the model carry release 1.3's counter change, so the flow from the RTL no longer builds release 1.2's layout. Releases 1.2 and 1.3 are built only from their commits, and ``eco/`` keeps release 1.3's patches as released.
 * The abstract's ``SIZE`` is the bounding box, since the kit's technology LEF has no overlap layer; its obstructions leave the notch free (``doc/integration.rst``).
 * Both releases are rebuilt from their commits, so a clone without the whole history, another thread count, another version of the synthesis or layout tool, or a changed sign-off helper stops the rebuild with its cause (``make release-cases``). If the tools change, release 1.2 can no longer be reproduced and the next metal-only fix must start from a new base release.
 * Release 1.3's port slacks moved by up to 7.6 ps against release 1.2's. Part of each move comes from the port budgets' reference register, which the sign-off helper picks again in each run; the rest is the coupling of new wires to nets that the change did not touch (run r23). One untouched net (``net230``) differs by 0.19 aF between the two layouts' parasitics with no cause found.

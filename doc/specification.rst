@@ -15,6 +15,7 @@ The arithmetic is fixed bit for bit by the reference model in ``model/occ_model.
 The RTL is frozen at commit 3418ef0. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
 Release 1.1 changes it once, to gate the SRAM clocks (see `SRAM clocks`_), because release 1.0's power report gives 30.4 mW of its 58.4 mW to the macros' clock pins.
 Release 1.3 changes ``occ_status`` alone, as a metal-only change on release 1.2's layout, so that the four error counters stop at all ones (see `Status counters`_).
+The RTL now carries that change itself, and the two derivatives take it as their release 1.1, each a metal-only change on its release 1.0 layout.
 
 Normal operation
 ================
@@ -502,9 +503,9 @@ Status counters
 The events come from across the core, so each is registered once as it enters the unit, and the counter adds the registered increment in the next cycle.
 The core reset clears the counters, and the snapshot carries them to the fabric (see `Crossings`_).
 
-In release 1.3 the four error counters (``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING``) stop at 0xFFFFFFFF, and the other six wrap modulo 2^32.
-Release 1.2 wraps all ten.
+The four error counters (``RANGE_DROPS``, ``BAND_DROPS``, ``DEPTH_FRAMING`` and ``OVERLAY_FRAMING``) stop at 0xFFFFFFFF, and the other six (``FRAMES_IN``, ``FRAMES_OUT``, ``PIXELS_IN``, ``INVALID_PIXELS``, ``CLIPPED`` and ``STALL_CYCLES``) wrap modulo 2^32.
 The helmet's firmware reads the counters seldom, and a wrapped error count would read as a small one.
+Releases 1.0 to 1.2 of the eight-bank block and release 1.0 of both derivatives wrap all ten (see `Counters by block and release`_).
 Wherever this document says that an error counter grows, it grows up to 0xFFFFFFFF and then holds until the next core reset.
 
 The hold is a look-ahead test ahead of the increment register.
@@ -527,6 +528,68 @@ The core reset clears both registers, and it is one of the two resets that must 
 The framing interrupt comes from a change of a framing counter in the snapshot.
 A framing counter that reaches 0xFFFFFFFF sets it once, and while the counter is held there it no longer changes, so further framing errors of that stream set no framing interrupt until a core reset clears the counter.
 The other stream's framing counter still sets it.
+
+Counters by block and release
+-----------------------------
+
+Each released layout keeps the function of the RTL that it was built from, and a layout built from the current RTL saturates.
+Release 1.3 took the saturation as a metal-only change on release 1.2, and the four-bank block and the speed grade were released before the RTL carried it, so each of them takes it as release 1.1 on its release 1.0 layout.
+
+.. list-table:: Counter behaviour of each block and release
+   :header-rows: 1
+   :widths: 16 16 20 14 34
+
+   * - block
+     - release
+     - counters that saturate
+     - counters that wrap
+     - how software tells it apart
+   * - ``rhodolite_occ``
+     - 1.0, 1.1, 1.2
+     - none
+     - all ten
+     - by the counter probe from 1.3, not at all from ``rhodolite_occ_1200`` 1.0
+   * - ``rhodolite_occ``
+     - 1.3
+     - the four error counters
+     - the other six
+     - by the counter probe from 1.2, not at all from ``rhodolite_occ_1200`` 1.1
+   * - ``rhodolite_occ4``
+     - 1.0
+     - none
+     - all ten
+     - by the counter probe from 1.1, by its rate from the eight-bank blocks
+   * - ``rhodolite_occ4``
+     - 1.1, a metal-only change on 1.0, not yet released
+     - the four error counters
+     - the other six
+     - by the counter probe from 1.0, by its rate from the eight-bank blocks
+   * - ``rhodolite_occ_1200``
+     - 1.0
+     - none
+     - all ten
+     - by the counter probe from 1.1, not at all from ``rhodolite_occ`` 1.2
+   * - ``rhodolite_occ_1200``
+     - 1.1, a metal-only change on 1.0, not yet released
+     - the four error counters
+     - the other six
+     - by the counter probe from 1.0, not at all from ``rhodolite_occ`` 1.3
+
+``ID`` reads 0x4F43_0001 in every block and release, because the locked testbench reads it.
+No register holds the bank count, the core clock or the release, and the register map and its reset values are the same in all three blocks.
+Software can therefore tell very little apart:
+
+* The counter probe is the only way to tell a saturating release from a wrapping one.
+  An error counter is driven past 0xFFFFFFFF and then reads 0xFFFFFFFF or a small count.
+  Software cannot write a counter, and only the core reset clears one, so the probe needs 2^32 error events on one counter after a core reset, at least 3.8 s of streaming at 1.125 GHz with an event in every cycle.
+  Firmware cannot make that in normal operation.
+* The four-bank block differs from the eight-bank blocks only in its rate.
+  It takes six cycles for each pixel whose footprint crosses a 16-pixel word (see `Throughput`_), so on such a scene, with the ISP offering a pixel every four cycles, ``STALL_CYCLES`` grows by about two cycles per crossing pixel more than on an eight-bank block.
+  The figure depends on the scene and on the ISP's pacing, so it identifies the block only in a controlled test.
+* The speed grade cannot be told from the eight-bank block at all.
+  It has the same function cycle for cycle, and its core clock is whatever the SoC supplies.
+
+Which block and release a SoC carries is known from the SoC's own identity, and firmware that relies on the counters stopping must take it from there.
 
 Crossings
 =========
@@ -600,7 +663,7 @@ Bank count
      - the bank count that the testbench's rate rules use; at 8 every check and figure is the eight-bank block's
 
 The testbench instantiates ``rhodolite_occ`` and may not override a parameter, so the bank count comes from a define.
-Without the define the RTL must stay equivalent to release 1.2's, which an equivalence proof checks.
+Without the define the RTL must keep the eight-bank block's function, release 1.3's since the RTL took the counter change, which an equivalence proof checks.
 
 Bank mapping
 ------------
@@ -849,11 +912,10 @@ SRAM clock offset
 -----------------
 
 The SRAM clock pins are scheduled ahead of the registers, as at 1.125 GHz, so that the SRAM inputs keep their setup and the read path keeps the access and the one-cycle merge into the pending word.
-The offset's window at SS is a setting of each block.
-Its bottom end, 49 ps, is set by the SRAM input hold at FF and does not depend on the period.
-Its top end is set by the setup of the SRAM clock gates' enable, 154.7 ps of margin at 888 ps in release 1.2 less a 15 ps reserve, which the shorter period cuts by 55 ps to about 85 ps.
-The speed grade therefore keeps its SRAM pins 49 to 85 ps ahead of the registers' mean at SS, and the tree builder is asked for 70 ps; the clock-tree stage and every post-route timing session fail when a pin leaves the window.
-In the closed layout the pins stand 55.1 to 66.7 ps ahead at SS and 35.4 to 45.5 ps at FF, the gates' enables keep at least 40.0 ps of setup at SS, the SRAM inputs at least 37.2 ps of setup at SS and 21.5 ps of hold at FF, and the read paths at least 66.0 ps at SS (run r29); *Rhodolite-OCC floorplan*, section 1.2 GHz speed grade, derives both ends again from these figures.
+The offset's window at SS is a setting of each block, derived from the block's own layout in *Rhodolite-OCC floorplan*, section Window of each block.
+Its bottom end is set by the SRAM input hold at FF, and its top end by the setup of the SRAM clock gates' enables, which the shorter period cuts by 55 ps.
+The speed grade keeps its SRAM pins 54 to 85 ps ahead of the registers' mean at SS, and the tree builder is asked for 70 ps; the clock-tree stage and every post-route timing session fail when a pin leaves the window.
+In the closed layout the pins stand 55.1 to 66.7 ps ahead at SS and 35.4 to 45.5 ps at FF, the gates' enables keep at least 40.0 ps of setup at SS, the SRAM inputs at least 37.2 ps of setup at SS and 21.5 ps of hold at FF, and the read paths at least 66.0 ps at SS (run r29).
 
 Reset of the handshake outputs
 ------------------------------

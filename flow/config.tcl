@@ -91,7 +91,7 @@ set sram_clock_latency 70           ;# asked of the tree builder at each SRAM pi
 set sram_branch_offset 95            ;# the branch scheme's target at SS, ps, mid-window
 set sram_branch_reach 150            ;# um from a gate to the buffer that it moves to
 set sram_branch_buffer BUFx12f_ASAP7_75t_SL
-set sram_clock_window {49 140}       ;# SRAM pins ahead of the registers' mean at SS, ps
+set sram_clock_window {49 80}        ;# SRAM pins ahead of the registers' mean at SS, ps
 set sram_clock_least_fast 32         ;# the same at FF, ps
 set tree_options {}
 set hold_margin 10
@@ -124,6 +124,10 @@ set hold_eco_options {}
 # block's slot. Only the settings below differ, by stage.
 if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ4"} {
     set cell_name rhodolite_occ4
+
+    # The SRAM clock window from this layout's own paths: its banks keep more
+    # hold than the eight-bank block's, and bank 0's gate enable sets the top.
+    set sram_clock_window {34 89}
     set sram_masters {fakeram7_256x256 fakeram_256x64}
 
     # One facing pair in each arm. The channel carries the 256 write-back
@@ -175,10 +179,9 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
     set cell_name rhodolite_occ_1200
     set ::core_period 833
 
-    # The SRAM clock offset's window at SS: the bottom end is the SRAM input
-    # hold at FF as before; the top end is the SRAM clock gates' enable
-    # setup, which loses the 55 ps of the shorter period (140 ps at 888 ps).
-    set sram_clock_window {49 85}
+    # The SRAM clock window from this layout's own paths: the bottom end from
+    # bank 5's SRAM input hold at FF, the top end from bank 6's gate enable.
+    set sram_clock_window {54 85}
 
     # The placement stage writes its slack map around the setup repair.
     set slack_map 1
