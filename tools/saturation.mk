@@ -47,11 +47,18 @@ saturation-case:
 # again, with the kit's cell models as in the scan runs. The saturating
 # counters' events are forced at their event registers' outputs, ahead of
 # the ECO's gating, and the wrapping counters' at their increment registers.
+# BLOCK=occ4 and occ_1200 take their release 1.1 ECO netlist, with their own
+# release 1.0 netlist as the wrapping case, and the band model of the block.
+ifeq ($(BLOCK),occ)
 SATURATION_NETLIST ?= build/eco/final/occ_eco.v
 SATURATION_CASE_NETLIST ?= build/releases/1.2/src/build/flow/final/occ_final.v
+else
+SATURATION_NETLIST ?= $(BLOCK_BUILD)/eco/occ_eco.v
+SATURATION_CASE_NETLIST ?= build/releases/$(BLOCK)/src/$(BLOCK_BUILD)/flow/final/occ_final.v
+endif
 SATURATION_DIR := $(BLOCK_BUILD)/eco/saturation
 SATURATION_SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --top saturation_scan_tb \
-	$(addprefix -v ,$(SCAN_CELLS)) tb/fakeram_256x128.sv tb/fakeram_256x64.sv
+	$(addprefix -v ,$(SCAN_CELLS)) $(BANK_MODEL) $(LINE_MODEL)
 
 # $(call saturation_scan,netlist,folder): the log is folder/saturation_scan.log.
 saturation_scan = test -f $(1) || { echo "SATURATION FAIL: no netlist at $(1)"; exit 1; }; \
@@ -69,18 +76,20 @@ saturation-netlist: $(SCAN_CELLS)
 	@grep -E '^after [0-9]+ functional cycle|^events from all ones|^SATURATION' $(SATURATION_DIR)/netlist/saturation_scan.log
 	@echo "SATURATION PASS $(SATURATION_NETLIST)"
 
-# Release 1.2's netlist still wraps, so the same run must fail on it, and
-# fail on the saturating counters only.
+# The base of the change still wraps (release 1.2's netlist for the
+# eight-bank block, release 1.0's for the derivatives), so the same run must
+# fail on it, and fail on the saturating counters only. Every block's base
+# gives the same errors, as the counters load and count alike.
 saturation-netlist-case: $(SCAN_CELLS)
 	@$(call saturation_scan,$(SATURATION_CASE_NETLIST),$(SATURATION_DIR)/case); \
 	if grep -q '^SATURATION PASS$$' $(SATURATION_DIR)/case/saturation_scan.log; then \
-		echo "the netlist run passed release 1.2's wrapping counters"; exit 1; fi
+		echo "the netlist run passed the wrapping counters of $(SATURATION_CASE_NETLIST)"; exit 1; fi
 	@grep -q '^ERROR: after 2 functional cycles: DEPTH_FRAMING reads 0x00000000' $(SATURATION_DIR)/case/saturation_scan.log || { tail -30 $(SATURATION_DIR)/case/saturation_scan.log; exit 1; }
 	@if grep '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log | grep -qvE 'RANGE_DROPS|BAND_DROPS|DEPTH_FRAMING|OVERLAY_FRAMING'; then \
 		grep -m 5 '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log; echo "the run failed on more than the saturating counters"; exit 1; fi
 	@grep -m 6 '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log
 	@grep '^SATURATION FAIL' $(SATURATION_DIR)/case/saturation_scan.log
-	@echo "the netlist run rejects release 1.2's wrapping counters"
+	@echo "the netlist run rejects the wrapping counters of $(SATURATION_CASE_NETLIST)"
 
 # An ECO that left the increment registers on their ungated events would
 # still pass single events at the maximum, so the netlist run must fail on a

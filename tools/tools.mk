@@ -15,3 +15,5 @@ export LAYOUT_HOOK := tools/layout_hook.tcl
 TOOL_VERSIONS = { gatesyn --version | awk '{print "synthesis", $$2, $$3}'; laypnr --version | awk '{print "layout", $$2, $$3}'; }
 # Proof of the eight-bank netlist against a released commit's RTL.
 BASE_EQUIVALENCE = sh tools/base_equivalence.sh
+# Spares that the router found no pin access for, from its log.
+SHUT_SPARES = sh tools/shut_spares.sh
