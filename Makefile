@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases drc-screen base-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-rtl eco-model eco-base eco-synth eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -128,34 +128,38 @@ handoff: final
 	@ls $(HANDOFF_DIR)
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, for release 1.2's layout, release 1.3's metal-only change, the
-# four-bank release 1.0, rebuilt from its commit, and the 1.2 GHz speed
-# grade. All run even when one fails, and any failure fails.
-signoff: final handoff release-1.3
+# measure, on the current release of each block: release 1.3 of the
+# eight-bank block on rebuilt release 1.2, and releases 1.1 of the
+# four-bank block and the speed grade on their rebuilt releases 1.0, every
+# base and change held to its digest. The main-line eight-bank layout is not
+# a release and is not signed off here. All run even when one fails, and any
+# failure fails.
+signoff: release-1.3
 	@test "$(BLOCK)" = occ || { echo "make signoff builds and signs off every block; leave BLOCK at occ"; exit 1; }
-	@rc=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
-	$(MAKE) --no-print-directory own-checks || rc=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
-	$(MAKE) --no-print-directory eco-checks || rc=1; \
+	@rc=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
+	$(MAKE) --no-print-directory eco-checks release-1.3-model || rc=1; \
 	$(MAKE) --no-print-directory eco-port-trace || rc=1; \
-	if $(MAKE) --no-print-directory release-occ4; then \
-		signoff run signoff/occ4.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory release-occ4-checks release-occ4-cases || rc=1; \
-	else rc=1; fi; \
-	if $(MAKE) --no-print-directory release-occ_1200; then \
-		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory release-occ_1200-checks release-occ_1200-cases || rc=1; \
-	else rc=1; fi; \
+	$(MAKE) --no-print-directory $(EIGHT_BANK_PROOFS) || rc=1; \
+	for block in occ4 occ_1200; do \
+		if $(MAKE) --no-print-directory release-$$block-1.1; then \
+			signoff run signoff/$${block}_eco.toml $(SIGNOFF_FLAGS) || rc=1; \
+			$(MAKE) --no-print-directory release-$$block-1.1-checks release-$$block-1.1-cases release-$$block-cases || rc=1; \
+		else rc=1; fi; \
+	done; \
 	exit $$rc
 
-# Checks of one block only: the eight-bank RTL against release 1.2's, and the
-# derivative's slot, equivalence and round lengths.
+# The eight-bank block's proofs: release 1.2's netlist against its own RTL in
+# its export, and this tree's RTL against release 1.3's ECO netlist.
+EIGHT_BANK_PROOFS := release-1.2-equivalence counter-equivalence
+
+# Checks of one block only: the eight-bank RTL against release 1.3's
+# metal-only fix, and the derivative's slot, equivalence and round lengths.
 ifeq ($(BLOCK),occ4)
 BLOCK_CHECKS := compare-blocks equivalence rounds rounds-cases rows-late-case rows-pause-case full-frame-rounds-case
 else ifeq ($(BLOCK),occ_1200)
 BLOCK_CHECKS := compare-blocks equivalence
 else
-BLOCK_CHECKS := base-equivalence
+BLOCK_CHECKS := counter-equivalence
 endif
 
 own-checks: final handoff
@@ -190,14 +194,30 @@ own-checks: final handoff
 	@grep "^VT MIX FAIL" $(FLOW_DIR)/cases/vt_mix.log
 	$(MAKE) --no-print-directory $(BLOCK_CHECKS)
 
-# The eight-bank netlist against the RTL of release 1.2's commit, and a
-# changed copy of that RTL that must fail.
-BASE_EQUIV_DIR := $(FLOW_DIR)/base_equivalence
+# PROOFS AGAINST THE RELEASES
+# The eight-bank RTL against release 1.3's final netlist shows that the
+# counter fix in the RTL and the metal-only fix are one function. Release
+# 1.2's final netlist, whose error counters wrap, must fail the same proof.
+# COUNTER_RTL_DIR may name a patched copy of rtl/.
+COUNTER_RTL_DIR ?= rtl
+COUNTER_EQUIV_DIR := $(FLOW_DIR)/counter_equivalence
+COUNTER_PROOF = $(BASE_EQUIVALENCE) "COUNTER EQUIVALENCE"
 
-base-equivalence: synth
-	@test "$(BLOCK)" = occ || { echo "base-equivalence proves the eight-bank block"; exit 1; }
-	$(BASE_EQUIVALENCE) $(BASE_EQUIV_DIR) $(BASE_COMMIT) $(NETLIST) $(SYNTH_DIR)/stages $(PLATFORM_DIR) $(THREADS)
-	sh tests/cases/base_equivalence_case.sh $(BASE_EQUIV_DIR)_case $(BASE_EQUIVALENCE) $(BASE_EQUIV_DIR)_case $(BASE_COMMIT) $(NETLIST) $(SYNTH_DIR)/stages $(PLATFORM_DIR) $(THREADS)
+counter-equivalence: release-1.3
+	@test "$(BLOCK)" = occ || { echo "counter-equivalence proves the eight-bank block"; exit 1; }
+	$(COUNTER_PROOF) $(COUNTER_EQUIV_DIR) $(COUNTER_RTL_DIR) $(R13_ECO)/occ_eco.v $(R13_ECO)/synth/stages $(PLATFORM_DIR) $(THREADS)
+	sh tests/cases/counter_equivalence_case.sh $(COUNTER_EQUIV_DIR)_case $(COUNTER_PROOF) $(COUNTER_EQUIV_DIR)_case \
+		$(COUNTER_RTL_DIR) $(BASE_DIR)/src/build/flow/final/occ_final.v $(R13_ECO)/synth/stages $(PLATFORM_DIR) $(THREADS)
+
+# Release 1.2's synthesis netlist against the RTL of its own commit, and a
+# changed copy of that RTL that must fail.
+BASE_EQUIV_DIR = $(BASE_DIR)/equivalence
+BASE_PROOF = $(BASE_EQUIVALENCE) "RELEASE 1.2 EQUIVALENCE"
+
+release-1.2-equivalence: base-1.2
+	$(BASE_PROOF) $(BASE_EQUIV_DIR) $(BASE_COMMIT) $(BASE_DIR)/src/build/synth/occ.v $(BASE_DIR)/src/build/synth/stages $(PLATFORM_DIR) $(THREADS)
+	sh tests/cases/base_equivalence_case.sh $(BASE_EQUIV_DIR)_case $(BASE_PROOF) $(BASE_EQUIV_DIR)_case \
+		$(BASE_COMMIT) $(BASE_DIR)/src/build/synth/occ.v $(BASE_DIR)/src/build/synth/stages $(PLATFORM_DIR) $(THREADS)
 
 equivalence: place
 	$(call hashed,$(EQUIV_DIR)/equivalence.stamp,$(FLOW_DIR)/placed.v $(RTL_FILES) $(EQUIVALENCE_JOB),\
@@ -327,6 +347,12 @@ release-1.3: base-1.2
 release-1.3-checks: release-1.3
 	@$(R13_MAKE) eco-checks-local
 
+# Release 1.3's patches of the model and the RTL are applied only in its
+# export, where the model's counter test and the saturation bench run on the
+# patched copies.
+release-1.3-model: release-1.3
+	@$(R13_MAKE) eco-model saturation
+
 # The release check must stop a rebuild on a wrong thread count, a changed
 # tool or helper, and a clone without the release commit.
 release-cases: release-check
@@ -389,71 +415,133 @@ release-$(1)-checks: release-$(1) release-1.3
 # The rebuild must stop on a file of the export that differs from the commit
 # and on a DEF that is not the released one.
 release-$(1)-cases: release-$(1)-export
-	sh tests/cases/release_rebuild_cases.sh $(1) $(2) $$($(2)_DIR)/src $$($(2)_DIR)/cases
+	sh tests/cases/release_rebuild_cases.sh $(1) $(2) "RELEASE $(2) 1.0" $$($(2)_DIR)/src $$($(2)_DEF) $$($(2)_DIR)/cases
 endef
 
 $(eval $(call derivative_release,occ4,OCC4,four-bank release 1.0))
 $(eval $(call derivative_release,occ_1200,OCC_1200,speed grade release 1.0))
 
+# The derivatives' releases 1.1 are metal-only changes on their rebuilt
+# releases 1.0, each made by the files of its own commit, exported and held
+# to it as release 1.0 is, with this tree's metal-only flow for the block.
+# The ECO DEF must keep its released digest. The targets are
+# release-ID-1.1-export, -tree, release-ID-1.1 (the change and its views),
+# -digest, -checks and -cases; OCC4_ECO_SRC and OCC4_ECO_DEF
+# (OCC_1200_ECO_...) name the export and its ECO DEF.
+#
+# $(call derivative_eco,ID,VAR,NAME)
+define derivative_eco
+$(2)_ECO_RECORD := release/$(1)_1.1_build.txt
+$(2)_ECO_COMMIT := $$(shell sed -n 's/^commit //p' release/$(1)_1.1_build.txt 2>/dev/null)
+$(2)_ECO_DIR := $(RELEASES_DIR)/$(1)_1.1
+$(2)_ECO_SRC ?= $(RELEASES_DIR)/$(1)_1.1/src
+$(2)_ECO_DEF ?= $(RELEASES_DIR)/$(1)_1.1/build/$(1)/eco/occ_eco.def
+$(2)_ECO_MAKE = cd $(RELEASES_DIR)/$(1)_1.1/src && $$(RELEASE_ENV) make --no-print-directory BLOCK=$(1) THREADS=$$($(2)_THREADS) \
+	ECO_BASE_SOURCE=$$(abspath $$($(2)_DEF)) ECO_BASE_RTL=$$(abspath $$($(2)_DIR)/src/rtl/occ_status.sv)
+
+release-$(1)-1.1-export: release-$(1)
+	@sh scripts/release_check.sh $$($(2)_ECO_RECORD) $$($(2)_THREADS) $(RELEASES_DIR)/versions.txt .
+	$$(call hashed,$$($(2)_ECO_DIR)/export.stamp,$$($(2)_ECO_RECORD),\
+		rm -rf $$($(2)_ECO_DIR)/src && mkdir -p $$($(2)_ECO_DIR)/src $$($(2)_ECO_DIR)/build && \
+		git archive $$($(2)_ECO_COMMIT) | tar -x -C $$($(2)_ECO_DIR)/src && ln -s ../build $$($(2)_ECO_DIR)/src/build && \
+		echo "$(3): commit $$($(2)_ECO_COMMIT) in $$($(2)_ECO_DIR)/src")
+	@$$(MAKE) --no-print-directory release-$(1)-1.1-tree
+	@python3 scripts/export_design.py $$($(2)_ECO_DIR)/src designs/$(1).json > $$($(2)_ECO_DIR)/design.json
+	@cmp -s constraints/occ_common.sdc $$($(2)_ECO_DIR)/src/constraints/occ_common.sdc || { \
+		echo "RELEASE $(2) 1.1 FAIL: the released constraints source constraints/occ_common.sdc from the project root, and this tree's copy differs from the release's"; exit 1; }
+
+release-$(1)-1.1-tree:
+	@sh scripts/export_check.sh . $$($(2)_ECO_COMMIT) $$($(2)_ECO_SRC)
+
+release-$(1)-1.1: release-$(1)-1.1-export
+	@$$($(2)_ECO_MAKE) eco-local eco-handoff-local
+	@$$(MAKE) --no-print-directory release-$(1)-1.1-digest
+
+release-$(1)-1.1-digest:
+	@$$(call digest,RELEASE $(2) 1.1,$$($(2)_ECO_DEF),release/$(1)_1.1_eco.sha256)
+
+release-$(1)-1.1-checks: release-$(1)-1.1
+	@$$($(2)_ECO_MAKE) eco-checks-local
+
+release-$(1)-1.1-cases: release-$(1)-1.1-export
+	sh tests/cases/release_rebuild_cases.sh $(1)-1.1 $(2)_ECO "RELEASE $(2) 1.1" $$($(2)_ECO_DIR)/src $$($(2)_ECO_DEF) $$($(2)_ECO_DIR)/cases
+endef
+
+$(eval $(call derivative_eco,occ4,OCC4,four-bank release 1.1))
+$(eval $(call derivative_eco,occ_1200,OCC_1200,speed grade release 1.1))
+
 eco: release-1.3
 eco-handoff: release-1.3
 eco-checks: release-1.3-checks release-cases
 
-# RELEASE 1.3
-# The metal-only fix changes no file of the base: its RTL change is a patch
-# that is applied to a copy of rtl/, with a design file that names the copy.
-ECO_DIR := build/eco
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
-
-eco-rtl:
-	$(call hashed,$(ECO_DIR)/rtl.stamp,$(RTL_FILES) design.json eco/occ_status.patch,\
-		rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/rtl && \
-		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_status.patch && \
-		sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json)
-
-# The release 1.2 layout, shown by its digest to be the released one.
+# METAL-ONLY CHANGES OF THE DERIVATIVES
+# Release 1.3's change lives in its own commit and runs in its export. The
+# derivatives' releases 1.1 take the same flow per block (BLOCK=occ4 or
+# occ_1200) in exports of their own commits: the base is the block's rebuilt
+# release 1.0 layout, the change is this tree's occ_status against the one
+# of the base's commit, and the spares are the block's own. The netlist that
+# the change is proved against is the block's synthesis of this tree.
+ECO_DIR := $(BLOCK_BUILD)/eco
 ECO_BASE_DEF := $(ECO_DIR)/base.def
 ECO_BASE_SOURCE ?=
+ECO_BASE_RTL ?=
+ECO_BASE_DIGEST := release/$(BLOCK)_1.0_final.sha256
 
-eco-base:
-	@test -n "$(ECO_BASE_SOURCE)" || { echo "ECO_BASE_SOURCE must name release 1.2's final DEF, as make base-1.2 rebuilds it"; exit 1; }
+eco-guard:
+	@test "$(BLOCK)" != occ || { echo "release 1.3 runs in its export (make release-1.3); the metal-only flow of this tree is for BLOCK=occ4 or occ_1200"; exit 1; }
+	@test -n "$(ECO_BASE_SOURCE)" || { echo "ECO_BASE_SOURCE must name the block's release 1.0 final DEF, as make release-$(BLOCK) rebuilds it"; exit 1; }
+	@test -f "$(ECO_BASE_RTL)" || { echo "ECO_BASE_RTL must name occ_status.sv of the block's release 1.0 commit, not '$(ECO_BASE_RTL)'"; exit 1; }
+
+# The release 1.0 layout, shown by its digest to be the released one.
+eco-base: eco-guard
 	@mkdir -p $(ECO_DIR)
-	$(call hashed,$(ECO_DIR)/base.stamp,$(ECO_BASE_SOURCE) release/occ_1.2_final.sha256,\
+	$(call hashed,$(ECO_DIR)/base.stamp,$(ECO_BASE_SOURCE) $(ECO_BASE_DIGEST),\
 		cp $(ECO_BASE_SOURCE) $(ECO_BASE_DEF) && \
-		grep 'occ_1.2_final.def$$' release/occ_1.2_final.sha256 | sed 's#occ_1.2_final.def#$(ECO_BASE_DEF)#' | sha256sum -c -)
+		echo "$$(cut -d' ' -f1 $(ECO_BASE_DIGEST))  $(ECO_BASE_DEF)" | sha256sum -c -)
 	@sha256sum $(ECO_BASE_DEF)
-
-# The patched RTL, synthesized as the base was: the netlist that the change
-# is proved against.
-eco-synth: eco-rtl
-	@mkdir -p $(ECO_DIR)/synth
-	$(call hashed,$(ECO_DIR)/synth/synth.stamp,tools/synth.tcl $(SDC) $(ECO_RTL_FILES),\
-		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth $(SYNTH) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; })
 
 # The change itself: the registers whose next state differs, the patch on
 # spares, the changed nets routed alone and spliced into the released DEF,
-# then extraction, timing in every mode and corner, netlist and GDS.
-ECO_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(ECO_DIR)/synth/occ.v ECO_DIR=$(ECO_DIR)
-ECO_INPUTS := $(ECO_BASE_DEF) rtl/occ_status.sv eco/occ_status.patch $(FLOW_COMMON) flow/eco_compare.tcl flow/eco.tcl \
-	flow/eco_route.tcl flow/eco_splice.py flow/eco_check.tcl flow/eco_keepouts.py flow/eco_final.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl flow/gds_merge.py
+# then extraction, timing in every mode and corner, netlist and GDS. The
+# router's own faults beside held wiring are left to the check of the
+# spliced layout, and a spare whose pin the held wiring shuts in is left
+# for the next one, in at most three attempts. A changed net that the check
+# finds in a violation is routed again as in the first round, with every
+# other net held as it then stands, in at most three repair rounds: routing
+# all the changed nets again moves every route and gives new violations. A
+# signal net beside it that lies on M1 to M4 alone is routed again with it,
+# keeping its pins; a place beside held wiring is kept out.
+ECO_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) ECO_DIR=$(ECO_DIR)
+ECO_INPUTS = $(ECO_BASE_DEF) $(ECO_BASE_RTL) rtl/occ_status.sv $(NETLIST) $(FLOW_COMMON) flow/eco_compare.tcl flow/eco.tcl \
+	flow/eco_route.tcl flow/eco_splice.py flow/eco_check.tcl flow/eco_repair.py flow/eco_final.tcl flow/extract.tcl flow/timing.tcl flow/sram_clock.tcl flow/gds_merge.py
 
-eco-local: eco-base eco-synth
+eco-local: eco-base synth
 	$(call hashed,$(ECO_DIR)/eco.stamp,$(ECO_INPUTS),\
 		rm -rf $(ECO_DIR)/timing && mkdir -p $(ECO_DIR)/timing && \
-		ECO_BASE_RTL=rtl/occ_status.sv ECO_PATCHED_RTL=$(ECO_DIR)/rtl/occ_status.sv ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
+		ECO_BASE_RTL=$(ECO_BASE_RTL) ECO_PATCHED_RTL=rtl/occ_status.sv ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
 			yosys -q -c flow/eco_compare.tcl > $(ECO_DIR)/compare.log 2>&1 || { tail -5 $(ECO_DIR)/compare.log; exit 1; }; \
-		$(ECO_ENV) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
-			$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
-		rm -f $(ECO_DIR)/keepouts.txt; \
-		for round in 1 2 3 4; do \
-			test $$round -le 3 || { echo "ECO: rule violations on changed nets after 3 rounds"; exit 1; }; \
-			$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
-			python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
-				$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/cut_shapes.txt \
-				$(ECO_DIR)/released_pins.txt $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log || { tail -20 $(ECO_DIR)/splice.log; exit 1; }; \
-			$(ECO_ENV) $(LAYOUT) flow/eco_check.tcl > $(ECO_DIR)/check.log 2>&1 || { tail -20 $(ECO_DIR)/check.log; exit 1; }; \
-			python3 flow/eco_keepouts.py $(ECO_DIR)/check_drc.rpt $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/keepouts.txt > $(ECO_DIR)/check_round$$round.log && break; \
+		rm -rf $(ECO_DIR)/shut_spares.txt $(ECO_DIR)/keepouts.txt $(ECO_DIR)/repair* $(ECO_DIR)/check_round*.log; \
+		for attempt in 1 2 3 4; do \
+			test $$attempt -le 3 || { echo "ECO: spares without pin access after 3 attempts"; exit 1; }; \
+			$(ECO_ENV) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
+				$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+			$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 && break; \
+			$(SHUT_SPARES) $(ECO_DIR)/route.log $(ECO_DIR)/shut_spares.txt || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
 		done; \
+		ECO_CHECK_SPLICE=1 python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
+			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/cut_shapes.txt \
+			$(ECO_DIR)/released_pins.txt $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log || { tail -20 $(ECO_DIR)/splice.log; exit 1; }; \
+		for round in 1 2 3 4; do \
+			$(ECO_ENV) $(LAYOUT) flow/eco_check.tcl > $(ECO_DIR)/check.log 2>&1 || { tail -20 $(ECO_DIR)/check.log; exit 1; }; \
+			python3 flow/eco_repair.py $(ECO_DIR)/check_drc.rpt $(ECO_DIR) $(ECO_DIR)/repair$$round > $(ECO_DIR)/check_round$$round.log && break; \
+			test $$round -le 3 || { echo "ECO: rule violations on changed nets after 3 repair rounds"; exit 1; }; \
+			repair=$(ECO_DIR)/repair$$round; \
+			$(ECO_ENV) ECO_DIR=$$repair ECO_PATCHED_DEF=$$repair/input.def $(LAYOUT) flow/eco_route.tcl > $$repair/route.log 2>&1 || { tail -20 $$repair/route.log; exit 1; }; \
+			ECO_CHECK_SPLICE=1 python3 flow/eco_splice.py $$repair/input.def $$repair/input.def $$repair/2_routed_nets.def \
+				$$repair/changed_nets.txt $$repair/grown_nets.txt $$repair/anchors.txt $$repair/whole_nets.txt $$repair/cut_shapes.txt \
+				$$repair/released_pins.txt $$repair/route_drc.rpt $(ECO_DIR)/occ_eco.def > $$repair/splice.log || { tail -20 $$repair/splice.log; exit 1; }; \
+		done; \
+		cat /dev/null $(ECO_DIR)/repair*/neighbours.txt | sort -u > $(ECO_DIR)/rerouted_nets.txt; \
 		$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_DIR)/final.log 2>&1 && \
 		$(call extract,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef) && \
 		$(call timing,$(ECO_DIR)/occ_eco.def,$(ECO_DIR)/occ_eco.spef,$(ECO_DIR)/timing/eco) && \
@@ -465,20 +553,22 @@ eco-local: eco-base eco-synth
 	@tail -qn1 $(ECO_DIR)/check_round*.log
 	@grep -h '^TIMING\|^PORTS\|^SRAM CLOCK PASS\|^SRAM CLOCK FAIL' $(ECO_DIR)/timing/eco_*.log
 
-# Views of release 1.3 for chip integration, as release 1.2's are written.
+# Views of the change for chip integration, under the block's cell name.
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 
 eco-handoff-local: eco-local
 	@mkdir -p $(ECO_HANDOFF_DIR)
-	$(call hashed,$(ECO_HANDOFF_DIR)/handoff.stamp,$(ECO_DIR)/occ_eco.def $(ECO_DIR)/occ_eco.spef $(ECO_DIR)/occ_eco.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
+	$(call hashed,$(ECO_HANDOFF_DIR)/handoff.stamp,$(ECO_DIR)/occ_eco.def $(ECO_DIR)/occ_eco.spef $(ECO_DIR)/occ_eco.gds $(FLOW_COMMON) flow/handoff.tcl scripts/abstract_notch.py scripts/rename_cell.py scripts/port_slack.tcl scripts/vt_counts.tcl,\
 		for corner in ss ff shift; do \
 			HANDOFF_DB=$(ECO_DIR)/occ_eco.def HANDOFF_SPEF=$(ECO_DIR)/occ_eco.spef HANDOFF_BOX=$(ECO_HANDOFF_DIR)/occ_box.lef \
 			HANDOFF_CORNER=$$corner HANDOFF_DIR=$(ECO_HANDOFF_DIR) $(ECO_ENV) $(LAYOUT) flow/handoff.tcl > $(ECO_HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(ECO_HANDOFF_DIR)/$$corner.log; exit 1; }; \
 		done && \
 		klayout -zz -rd mode=shape -rd lef=$(ECO_HANDOFF_DIR)/occ_box.lef -rd def=$(ECO_DIR)/occ_eco.def \
-			-rd tech=$(TECH_LEF) -rd out=$(ECO_HANDOFF_DIR)/rhodolite_occ.lef -r scripts/abstract_notch.py && \
-		cp $(ECO_DIR)/occ_eco.gds $(ECO_HANDOFF_DIR)/rhodolite_occ.gds && \
-		cp $(ECO_DIR)/occ_eco.spef $(ECO_HANDOFF_DIR)/rhodolite_occ.spef && \
+			-rd tech=$(TECH_LEF) -rd out=$(ECO_HANDOFF_DIR)/$(BLOCK_CELL).lef -rd cell=$(BLOCK_CELL) -r scripts/abstract_notch.py && \
+		cp $(ECO_DIR)/occ_eco.gds $(ECO_HANDOFF_DIR)/$(BLOCK_CELL).gds && \
+		cp $(ECO_DIR)/occ_eco.spef $(ECO_HANDOFF_DIR)/$(BLOCK_CELL).spef && \
+		python3 scripts/rename_cell.py $(TOP) $(BLOCK_CELL) \
+			$(ECO_HANDOFF_DIR)/$(BLOCK_CELL).gds $(ECO_HANDOFF_DIR)/$(BLOCK_CELL).spef $(ECO_HANDOFF_DIR)/$(BLOCK_CELL).v && \
 		VT_INPUT=$(ECO_DIR)/occ_eco.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(ECO_HANDOFF_DIR)/vt_counts.txt 2>&1 || { tail -20 $(ECO_HANDOFF_DIR)/vt_counts.txt; exit 1; } && \
 		for corner in slow fast; do \
 			PORT_CORNER=$$corner PORT_INPUT=$(ECO_DIR)/occ_eco.def PORT_SPEF=$(ECO_DIR)/occ_eco.spef \
@@ -487,24 +577,32 @@ eco-handoff-local: eco-local
 		grep -h '^PORT SLACK' $(ECO_HANDOFF_DIR)/port_slack_slow.log $(ECO_HANDOFF_DIR)/port_slack_fast.log > $(ECO_HANDOFF_DIR)/port_slack.txt)
 	@ls $(ECO_HANDOFF_DIR)
 
-# The project's own checks of release 1.3: the change against the released
-# layout, the spares against the used list, scan shift and the saturation on
-# the netlist, port skew and the abstract, each with its planted case.
+# The project's own checks of the change: the change against the released
+# layout, the spares against the used list, scan shift and the saturation
+# through the chains on the netlist, port skew and the abstract, each with
+# its planted case. The block's release 1.0 netlist still wraps and must
+# fail the saturation run.
+ECO_COUNTERS = $$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)
+
 eco-checks-local: eco-local eco-handoff-local
 	@mkdir -p $(ECO_DIR)/cases
-	python3 scripts/check_eco.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
-	sh tests/cases/eco_bad_change.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$$(sed -n 's/^set eco_counters {\(.*\)}.*/\1/p' flow/config.tcl)"
+	python3 scripts/check_eco.py $(ECO_BASE_DEF) $(ECO_DIR)/occ_eco.def "$(ECO_COUNTERS)" $(ECO_DIR)/rerouted_nets.txt
+	sh tests/cases/eco_bad_change.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases $(ECO_BASE_DEF) "$(ECO_COUNTERS)"
 	$(MAKE) --no-print-directory check-spares-eco
-	$(MAKE) --no-print-directory check-spares-case SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SPARES_CASE_DEF=$(ECO_DIR)/occ_eco.def
+	SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SETTINGS=flow/config.tcl \
+		sh tests/cases/spare_bad_layout.sh $(ECO_DIR)/occ_eco.def $(ECO_DIR)/cases/spares
 	$(MAKE) --no-print-directory scan scan-case SCAN_NETLIST=$(ECO_DIR)/occ_eco.v SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) --no-print-directory saturation-netlist saturation-netlist-eco-case SATURATION_NETLIST=$(ECO_DIR)/occ_eco.v
-	$(MAKE) --no-print-directory saturation-netlist-case
+	$(MAKE) --no-print-directory saturation-netlist-case SATURATION_CASE_NETLIST=$(ECO_BASE_NETLIST)
 	SKEW_INPUT=$(ECO_DIR)/occ_eco.def SKEW_SPEF=$(ECO_DIR)/occ_eco.spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
-	klayout -zz -rd mode=check -rd lef=$(ECO_HANDOFF_DIR)/rhodolite_occ.lef -rd def=$(ECO_DIR)/occ_eco.def \
-		-rd tech=$(TECH_LEF) -rd gds=$(ECO_HANDOFF_DIR)/rhodolite_occ.gds -r scripts/abstract_notch.py
+	klayout -zz -rd mode=check -rd lef=$(ECO_HANDOFF_DIR)/$(BLOCK_CELL).lef -rd def=$(ECO_DIR)/occ_eco.def \
+		-rd tech=$(TECH_LEF) -rd gds=$(ECO_HANDOFF_DIR)/$(BLOCK_CELL).gds -r scripts/abstract_notch.py
 	sh scripts/timing_target.sh $(ECO_DIR)/timing/eco
 	VT_INPUT=$(ECO_DIR)/occ_eco.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
 	$(MAKE) --no-print-directory eco-paths eco-picture
+
+# The block's release 1.0 netlist, beside its DEF.
+ECO_BASE_NETLIST ?= $(patsubst %.def,%.v,$(ECO_BASE_SOURCE))
 
 check-spares-eco: eco-local
 	SPARES_DEF=$(ECO_DIR)/occ_eco.def SPARES_BASE=$(ECO_BASE_DEF) SPARES_USED=$(ECO_DIR)/spares_used.txt SETTINGS=flow/config.tcl \
@@ -523,14 +621,6 @@ eco-paths: eco-local
 		grep '^ECO PATH' $(ECO_DIR)/paths_$$corner.log; \
 	done
 
-# The reference model's counter rule of release 1.3, as a patch on a copy of
-# model/, with its unit test.
-eco-model:
-	$(call hashed,$(ECO_DIR)/model.stamp,$(wildcard model/*.py) eco/occ_model.patch,\
-		rm -rf $(ECO_DIR)/model && mkdir -p $(ECO_DIR)/model && cp model/*.py $(ECO_DIR)/model/ && \
-		patch --quiet --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/occ_model.patch && \
-		python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/test_counters.py)
-
 # Hold buffers of the final layout by the pin that each string ends on.
 hold-classes: final
 	HOLD_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/hold_classes.tcl
@@ -539,9 +629,10 @@ hold-classes: final
 # Sign-off checks 89 of the die's windows in each run, weighted by signal
 # wiring, so windows over the macros come seldom. DRC_LAYOUT names the
 # layout: occ_eco, release 1.3, the current eight-bank layout (release 1.2's
-# but for the change's 29 windows), or occ4, the four-bank release 1.0, each
-# rebuilt from its commits; or occ_1200, the speed grade, built by this
-# tree's flow. The screen starts draws for seeds 1 to
+# but for the change's 29 windows), occ4, the four-bank release 1.0, or
+# occ_1200, the speed grade's release 1.0; or occ4_eco and occ_1200_eco,
+# the derivatives' releases 1.1, metal-only changes on those two. Each is
+# rebuilt from its commits. The screen starts draws for seeds 1 to
 # DRC_SCREEN_SEEDS, stops each once its window clips are written, keeps the
 # windows of each seed in signoff/drc/, picks seeds that together reach
 # every window that any screened seed reaches, and lists the windows that
@@ -562,8 +653,20 @@ else ifeq ($(DRC_LAYOUT),occ_1200)
 DRC_CONFIG := signoff/occ_1200.toml
 DRC_LAYOUT_DEF := $(OCC_1200_DEF)
 DRC_REBUILD := release-occ_1200
+else ifeq ($(DRC_LAYOUT),occ4_eco)
+DRC_CONFIG := signoff/occ4_eco.toml
+DRC_LAYOUT_DEF := $(OCC4_ECO_DEF)
+DRC_REBUILD := release-occ4-1.1
+DRC_BASE := occ4
+DRC_BASE_DEF := $(OCC4_DEF)
+else ifeq ($(DRC_LAYOUT),occ_1200_eco)
+DRC_CONFIG := signoff/occ_1200_eco.toml
+DRC_LAYOUT_DEF := $(OCC_1200_ECO_DEF)
+DRC_REBUILD := release-occ_1200-1.1
+DRC_BASE := occ_1200
+DRC_BASE_DEF := $(OCC_1200_DEF)
 else
-$(error DRC_LAYOUT is occ_eco, occ4 or occ_1200, not $(DRC_LAYOUT))
+$(error DRC_LAYOUT is occ_eco, occ4, occ_1200, occ4_eco or occ_1200_eco, not $(DRC_LAYOUT))
 endif
 DRC_DIR := build/signoff/$(DRC_LAYOUT)_drc
 DRC_RECORD := signoff/drc/$(DRC_LAYOUT)
@@ -573,6 +676,7 @@ DRC_THREADS ?= 3
 DRC_SCREEN_SEEDS ?= 100
 DRC_SCREEN_JOBS ?= 10
 DRC_GEOMETRY := --side 202.5 --grid 21 --notch 121.5 131.49
+DRC_VERDICT := $(if $(DRC_BASE),eco-drc-windows,drc-windows)
 
 # The speed grade's layout, built by this tree's flow.
 final-occ_1200:
@@ -592,7 +696,7 @@ drc-coverage: $(DRC_REBUILD)
 	@test -n "$(DRC_SEEDS)" || { echo "DRC COVERAGE FAIL: $(DRC_RECORD)_seeds.txt names no seed; run make drc-screen"; exit 1; }
 	@rc=0; printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I{} sh scripts/drc_draw.sh $(DRC_CONFIG) $(DRC_DIR) {} $(DRC_THREADS) \
 		$(DRC_RECORD)_screen.json $(DRC_RECORD)_draws.txt $(DRC_LAYOUT_DEF) --side 202.5 --grid 21 || rc=1; \
-	$(MAKE) --no-print-directory drc-windows || rc=1; \
+	$(MAKE) --no-print-directory $(DRC_VERDICT) || rc=1; \
 	$(MAKE) --no-print-directory drc-record-case || rc=1; exit $$rc
 
 # The record must refuse a draw whose log shows a failed DRC check and one
@@ -627,6 +731,50 @@ eco-drc-coverage: release-1.3
 	@grep '^DRC WINDOWS FAIL' build/signoff/eco_drc_case.log
 	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
 		--picture $(R13_DIR)/drc_windows.png --def $(R13_ECO)/occ_eco.def $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
+
+# The derivatives' releases 1.1 (DRC_LAYOUT occ4_eco or occ_1200_eco). The
+# windows that the change's wiring or used spares touch are listed, and the
+# release 1.0 and 1.1 GDS files are compared on every layer over each window
+# grown by the deck's largest rule distance. Every window of the L must then
+# be checked by a passed draw on the 1.1 DEF, or be unchanged and checked by
+# a passed draw on the 1.0 DEF, or be reached by no screened seed, with its
+# cause. A window that the change touches needs a passed draw on the 1.1 DEF,
+# so it must be reached by a seed of the 1.1 screen; where none reaches it,
+# make drc-screen is run again with a higher DRC_SCREEN_SEEDS. The table
+# ends with the seeds whose draws would check the windows left open, for
+# make drc-coverage DRC_SEEDS=... . ECO_DRC_SOURCE is the change's folder
+# (base.def, occ_eco.def and .gds, spares_used.txt), and ECO_DRC_SCREEN the
+# prefix of the screen's table and unreached list.
+ECO_DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+ECO_DRC_SOURCE ?= $(patsubst %/,%,$(dir $(DRC_LAYOUT_DEF)))
+ECO_DRC_DIR ?= $(DRC_DIR)/eco
+ECO_DRC_SCREEN ?= $(DRC_RECORD)
+
+eco-drc-compare: $(DRC_REBUILD)
+	@test -n "$(DRC_BASE)" || { echo "ECO DRC WINDOWS FAIL: DRC_LAYOUT $(DRC_LAYOUT) is not a metal-only change; use occ4_eco or occ_1200_eco"; exit 1; }
+	@mkdir -p $(ECO_DRC_DIR)
+	@cmp -s $(ECO_DRC_SOURCE)/base.def $(DRC_BASE_DEF) || { echo "ECO DRC WINDOWS FAIL: $(ECO_DRC_SOURCE)/base.def is not the release 1.0 DEF $(DRC_BASE_DEF)"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/eco_windows.py $(ECO_DRC_SOURCE)/base.def $(ECO_DRC_SOURCE)/occ_eco.def \
+		$(ECO_DRC_SOURCE)/spares_used.txt $(ECO_DRC_DIR)/change_windows.txt $(DRC_GEOMETRY)
+	$(PYTHON_EXE) scripts/layout_compare.py --base $(DRC_BASE_DEF:.def=.gds) --changed $(ECO_DRC_SOURCE)/occ_eco.gds \
+		--deck $(ECO_DRC_DECK) $(DRC_GEOMETRY) --change $(ECO_DRC_DIR)/change_windows.txt --out $(ECO_DRC_DIR)/compare.txt
+
+# The comparison must fail on a copy of the 1.0 GDS with one small M3
+# rectangle in the window farthest from the change.
+eco-drc-compare-case: eco-drc-compare
+	sh tests/cases/layout_compare_planted.sh $(DRC_BASE_DEF:.def=.gds) $(ECO_DRC_DIR)/change_windows.txt $(ECO_DRC_DECK) $(ECO_DRC_DIR)/case
+
+eco-drc-windows: eco-drc-compare-case
+	@rc=0; digest=$$(sha256sum < $(ECO_DRC_SOURCE)/occ_eco.def | cut -d' ' -f1); \
+	$(PYTHON_EXE) scripts/eco_drc_windows.py $(DRC_GEOMETRY) --change $(ECO_DRC_DIR)/change_windows.txt --compare $(ECO_DRC_DIR)/compare.txt \
+		--table $(ECO_DRC_SCREEN)_screen.json --unreached $(ECO_DRC_SCREEN)_unreached.txt --records $(DRC_RECORD)_draws.txt --digest $$digest \
+		--base-records signoff/drc/$(DRC_BASE)_draws.txt --base-digest $$(sha256sum < $(DRC_BASE_DEF) | cut -d' ' -f1) \
+		--out $(ECO_DRC_DIR)/coverage.txt || rc=1; \
+	if [ -f $(DRC_RECORD)_draws.txt ]; then \
+		$(PYTHON_EXE) scripts/drc_windows.py $(DRC_GEOMETRY) --cover $(ECO_DRC_DIR)/change_windows.txt --records $(DRC_RECORD)_draws.txt \
+			--digest $$digest --picture $(ECO_DRC_DIR)/change_windows.png --def $(ECO_DRC_SOURCE)/occ_eco.def || rc=1; \
+	else echo "DRC WINDOWS FAIL: no draw on the 1.1 layout is recorded in $(DRC_RECORD)_draws.txt"; rc=1; fi; \
+	exit $$rc
 
 # Release 1.2's port paths against release 1.3's, stage by stage, in both
 # modes at both corners, and the parasitics of every net that the change did

@@ -74,6 +74,8 @@ set eco_signal_layers M2-M4          ;# a metal-only fix keeps M5 and above as r
 set eco_cluster_order {7 5 8 4}      ;# least slack at bits 3 to 0 first, for the general cluster beside them
 set eco_cluster_reach 25.0           ;# um from a general cluster to its status row, beyond which a buffer drives the row
 set eco_true_bits {225}              ;# counter bits read after the adder's inverter, their QN having least slack
+set eco_gate_near_increment {}       ;# counters whose gate stands beside the increment register, not in the row
+set eco_low_bit_next {}              ;# counters whose look-ahead reads bit 0's next value, not the increment's QN
 
 # SCAN
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
@@ -128,6 +130,12 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ4"} {
     # The SRAM clock window from this layout's own paths: its banks keep more
     # hold than the eight-bank block's, and bank 0's gate enable sets the top.
     set sram_clock_window {34 89}
+
+    # The metal-only change of release 1.1: counter 7's increment register
+    # stands 175 um from the status rows, and its event came through them at
+    # -99.6 ps with the gate in the row and -25.4 ps buffered, so its gate
+    # stands beside the register.
+    set eco_gate_near_increment {7}
     set sram_masters {fakeram7_256x256 fakeram_256x64}
 
     # One facing pair in each arm. The channel carries the 256 write-back
@@ -182,6 +190,13 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
     # The SRAM clock window from this layout's own paths: the bottom end from
     # bank 5's SRAM input hold at FF, the top end from bank 6's gate enable.
     set sram_clock_window {54 85}
+
+    # The metal-only change of release 1.1: an inverter on counter 4's
+    # increment QN, which starts the adder's carry chain, left that chain at
+    # -2.7 ps with the inverter beside bit 0 and at +9.1 ps beside the
+    # register (25.3 ps before the change), so the look-ahead reads bit 0's
+    # next value instead, in every counter.
+    set eco_low_bit_next {4 5 7 8}
 
     # The placement stage writes its slack map around the setup repair.
     set slack_map 1

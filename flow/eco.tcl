@@ -1,5 +1,5 @@
-# Release 1.3 on release 1.2's final layout: the four error counters hold at
-# all ones. The change is made in metal only, on the status group's spares.
+# The four error counters hold at all ones, as a metal-only change on a
+# released final layout, made on its status group's and clusters' spares.
 source flow/config.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -159,6 +159,11 @@ proc take_from {names kind count near} {
     return $cells
 }
 set taken {}
+if {[file exists $out/shut_spares.txt]} {
+    set file [open $out/shut_spares.txt]
+    foreach name [split [string trim [read $file]] \n] { if {$name ne ""} { dict set taken $name 1 } }
+    close $file
+}
 
 proc nearest_clusters {point} {
     upvar #0 clusters clusters block block
@@ -167,9 +172,24 @@ proc nearest_clusters {point} {
     }]] { lindex $entry 0 }
 }
 
+proc take_near {kind point} {
+    upvar #0 clusters clusters chosen chosen
+    foreach cluster [nearest_clusters $point] {
+        if {$cluster in [dict values $chosen]} continue
+        if {[catch {take_from [dict get $clusters $cluster] $kind 1 $point} cells]} continue
+        return $cells
+    }
+    error "ECO: no free $kind spare in any general cluster"
+}
+
+# A pin taken off a net, such as a spare's input off its tie net, changes
+# that net too.
 proc connect {name pin net} {
     set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    if {[$iterm getNet] ne "NULL"} {
+        lappend ::changed_nets [$iterm getNet]
+        $iterm disconnect
+    }
     $iterm connect $net
 }
 
@@ -205,11 +225,20 @@ foreach counter $counters row $best {
     set cluster [dict get $chosen $counter]
     puts [format "ECO counter %d on status row %d at (%.2f, %.2f), bit 0 in %s" $counter $row {*}[dict get $row_centre $row] $cluster]
 
-    set inverter [take_from [dict get $clusters $cluster] inv 1 $near_low_bit]
+    # bit 0 | increment equals bit 0 | bit 0's next value, the adder's sum
+    # bit at bit 0's D, since a core reset holds the event low. Where the
+    # carry chain that the increment's QN starts has too little slack for a
+    # tap, the NOR2 reads that sum instead of an inverter on the QN.
     set nor2 [take_from [dict get $clusters $cluster] nor2 1 $near_low_bit]
-    set increment [new_net eco_counter${counter}_increment]
-    connect $inverter A [dict get $increment_net $counter]
-    connect $inverter Y $increment
+    if {$counter in $eco_low_bit_next} {
+        set increment [pin_net [dict get $low_bit $counter] D]
+        set inverter {}
+    } else {
+        set inverter [take_from [dict get $clusters $cluster] inv 1 $near_low_bit]
+        set increment [new_net eco_counter${counter}_increment]
+        connect $inverter A [dict get $increment_net $counter]
+        connect $inverter Y $increment
+    }
     set neither [new_net eco_counter${counter}_low_bit_nor_increment]
     connect $nor2 A [dict get $low_bit_true $counter]
     connect $nor2 B $increment
@@ -245,7 +274,7 @@ foreach counter $counters row $best {
         connect $low_group Y $ones
         lappend used $low_group
     }
-    lappend used $inverter $nor2
+    lappend used {*}$inverter $nor2
 
     # a cluster far from the row drives the row through its buffer
     if {[distance [mean [lmap cell [dict get $clusters $cluster] { centre [$block findInst $cell] }]] [dict get $row_centre $row]] > $eco_cluster_reach} {
@@ -281,8 +310,19 @@ foreach counter $counters row $best {
         lappend used $gate
     }
 
-    set oai22 [take_from [dict get $rows $row] oai22 1 [dict get $row_centre $row]]
-    set nand4s [take_from [dict get $rows $row] nand4 2 [centre [$block findInst $oai22]]]
+    # An increment register far from the row takes its gate and inverter
+    # from the general cluster nearest it, as its event driver is sized for
+    # the register beside it; only the two not-full groups cross from the row.
+    if {$counter in $eco_gate_near_increment} {
+        set near_increment [centre [dict get $increment_flop $counter]]
+        set oai22 [take_near oai22 $near_increment]
+        set output [take_near inv $near_increment]
+        set nand4s [take_from [dict get $rows $row] nand4 2 [dict get $row_centre $row]]
+    } else {
+        set oai22 [take_from [dict get $rows $row] oai22 1 [dict get $row_centre $row]]
+        set output [take_from [dict get $rows $row] inv 1 [centre [$block findInst $oai22]]]
+        set nand4s [take_from [dict get $rows $row] nand4 2 [centre [$block findInst $oai22]]]
+    }
     set low {}
     foreach gate $nand4s index {0 1} {
         set net [new_net eco_counter${counter}_not_full$index]
@@ -294,13 +334,13 @@ foreach counter $counters row $best {
         lappend used $gate
     }
 
+    set event [dict get $event_net $counter]
     set held_n [new_net eco_counter${counter}_event_held_n]
     connect $oai22 A1 [lindex $low 0]
     connect $oai22 A2 [lindex $low 1]
-    connect $oai22 B1 [dict get $event_net $counter]
-    connect $oai22 B2 [dict get $event_net $counter]
+    connect $oai22 B1 $event
+    connect $oai22 B2 $event
     connect $oai22 Y $held_n
-    set output [take_from [dict get $rows $row] inv 1 [centre [$block findInst $oai22]]]
     set held [new_net eco_counter${counter}_event_held]
     connect $output A $held_n
     connect $output Y $held

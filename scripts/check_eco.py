@@ -20,8 +20,9 @@ def section(path, name):
     return lines[start + 1:end]
 
 
-def main(base_path, eco_path, counters):
+def main(base_path, eco_path, counters, rerouted_path=None):
     failures = []
+    rerouted = {line.strip() for line in open(rerouted_path) if line.strip()} if rerouted_path else set()
     allowed_flops = {f"u_status.increment\\[{int(counter) * 5}\\]" for counter in counters.split()}
 
     if section(base_path, "COMPONENTS") != section(eco_path, "COMPONENTS"):
@@ -65,7 +66,12 @@ def main(base_path, eco_path, counters):
             failures.append(f"net {name} is gone")
         elif base[name] != eco[name]:
             rewired += 1
-            if name not in touched:
+            if name in rerouted and name not in touched:
+                # routed again beside a changed net: same pins, no held layer
+                if connections(base[name]) != connections(eco[name]) or \
+                        re.search(r"(?:ROUTED|NEW) (?:M[5-9]|V[4-8])\b", "\n".join(base[name] + eco[name])):
+                    failures.append(f"net {name}, routed again beside the change, changed its pins or a held layer")
+            elif name not in touched:
                 failures.append(f"net {name} changed without a change of its pins")
     added = [name for name in eco_order if name not in base]
     for name in added:

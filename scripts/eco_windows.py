@@ -81,6 +81,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--side", type=float, default=202.5)
     parser.add_argument("--grid", type=int, default=21)
+    parser.add_argument("--notch", type=float, nargs=2, help="inner corner of the notch in um")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     args = parser.parse_args()
     pitch = args.side / args.grid
@@ -131,6 +132,13 @@ def main():
     if found != len(used):
         print(f"ECO WINDOWS FAIL: {len(used)} spares listed as used, {found} placed in {args.eco}")
         return 1
+
+    if args.notch:
+        notch = sorted(window for window in touched
+                       if window % args.grid * pitch >= args.notch[0] and window // args.grid * pitch >= args.notch[1])
+        if notch:
+            print(f"ECO WINDOWS FAIL: windows {notch} of the change lie in the notch")
+            return 1
 
     with open(args.out, "w") as handle:
         for window in sorted(touched):
