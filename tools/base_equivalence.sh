@@ -1,33 +1,51 @@
 #!/bin/sh
-# Proves the eight-bank netlist of this tree against the RTL of a released
-# commit, exported from the history: $1 work folder, $2 commit, $3 netlist,
-# $4 synthesis stages, $5 platform, $6 threads. BASE_EDIT (file:sed script)
-# changes the exported RTL, for the planted case.
+# usage: base_equivalence.sh NAME WORK RTL_FOLDER|COMMIT NETLIST STAGES PLATFORM THREADS
+# RTL_EDIT=FILE:SED changes the copied RTL for a planted case. The exit is 0
+# when equivalent, 1 when not and 2 without a verdict.
 set -e
-work=$(realpath "$1")
-commit=$2
-netlist=$3
-stages=$4
-platform=$5
-threads=$6
-rm -rf "$work" && mkdir -p "$work/in" "$work/base"
+name=$1
+work=$(realpath -m "$2")
+source=$3
+netlist=$4
+stages=$5
+platform=$6
+threads=$7
 
-git cat-file -e "$commit^{commit}" 2>/dev/null || {
-  echo "BASE EQUIVALENCE FAIL: commit $commit is missing from the history (a shallow clone?)"; exit 1; }
-git archive "$commit" rtl | tar -x -C "$work/base"
-if [ -n "$BASE_EDIT" ]; then
-  sed -i -e "${BASE_EDIT#*:}" "$work/base/${BASE_EDIT%%:*}"
+fail() { echo "$name FAIL: $*"; exit 2; }
+
+[ -f "$netlist" ] || fail "netlist $netlist is missing"
+[ -d "$stages" ] || fail "synthesis stages $stages are missing"
+rm -rf "$work" && mkdir -p "$work/in" "$work/design/rtl"
+
+# RTL COPY
+if [ -d "$source" ]; then
+  cp "$source"/*.sv "$work/design/rtl/"
+  origin=$source
+elif git cat-file -e "$source^{commit}" 2>/dev/null; then
+  git archive "$source" rtl | tar -x -C "$work/design"
+  origin=$(echo "$source" | cut -c1-7)
+else
+  fail "$source is neither an RTL folder nor a commit of this history (a shallow clone?)"
 fi
-files="$work/base/rtl/occ_pkg.sv $(ls "$work"/base/rtl/*.sv | grep -v '/occ_pkg.sv$' | sort)"
+[ -f "$work/design/rtl/occ_pkg.sv" ] || fail "no occ_pkg.sv in $source"
 
+if [ -n "$RTL_EDIT" ]; then
+  sed -i -e "${RTL_EDIT#*:}" "$work/design/rtl/${RTL_EDIT%%:*}"
+fi
+files="$work/design/rtl/occ_pkg.sv $(ls "$work"/design/rtl/*.sv | grep -v '/occ_pkg.sv$' | sort)"
+
+# REFERENCE
 gatesyn ref --top rhodolite_occ --threads "$threads" --remove-port scan_out \
   --lib "$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
   --lib "$platform/lib/NLDM/fakeram_256x128.lib" --lib "$platform/lib/NLDM/fakeram_256x64.lib" \
-  -o "$work/in/ref.v" $files > "$work/reference.log" 2>&1 || { tail -5 "$work/reference.log"; exit 1; }
+  -o "$work/in/ref.v" $files > "$work/reference.log" 2>&1 || { tail -5 "$work/reference.log"; fail "no reference from the RTL"; }
 
+# CANDIDATE
+# The scan outputs are not in the reference, so they become plain wires.
 perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\(\s*scan_out\s*,/(/; s/^(\s*)output\s+\[15:0\]\s+scan_out;/$1wire [15:0] scan_out;/m' "$netlist" > "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
+# JOB
 libs=""
 for vt in LVT RVT SLVT; do
   for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
@@ -56,9 +74,19 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# PROOF
+# Only exit 0 is a pass and only exit 1 a shown difference. A budget that
+# runs out ends as 2 and is neither.
 cd "$work"
-if eqcheck --config job.yaml > run.log 2>&1; then
-  echo "BASE EQUIVALENCE PASS: $(grep -o 'Verdict: [A-Z]*' run.log | tail -1) against the RTL of $(echo $commit | cut -c1-7)"
-else
-  echo "BASE EQUIVALENCE FAIL: $(grep -o 'Verdict: .*' run.log | tail -1)"; exit 1
-fi
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+took="$(($(date +%s) - start)) s"
+verdict=$(grep -o 'Verdict: [A-Z-]*[A-Z]' run.log | tail -1)
+against="$(basename "$netlist") against the RTL of $origin"
+case $status in
+  0) echo "$name PASS: equivalent, $against ($verdict, $took)" ;;
+  1) echo "$name FAIL: not equivalent, $against ($verdict, $took)"; exit 1 ;;
+  2) echo "$name FAIL: no verdict, $against ($verdict, $took)"; exit 2 ;;
+  *) tail -5 run.log; echo "$name FAIL: the proof did not run (exit $status), $against"; exit 2 ;;
+esac

@@ -13,7 +13,7 @@ export LAYOUT_HOOK := tools/layout_hook.tcl
 
 # Versions that a rebuilt release is held to, one line a tool.
 TOOL_VERSIONS = { gatesyn --version | awk '{print "synthesis", $$2, $$3}'; laypnr --version | awk '{print "layout", $$2, $$3}'; }
-# Proof of the eight-bank netlist against a released commit's RTL.
+# Proof of a netlist against the RTL of a folder or a commit.
 BASE_EQUIVALENCE = sh tools/base_equivalence.sh
 # Spares that the router found no pin access for, from its log.
 SHUT_SPARES = sh tools/shut_spares.sh
