@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
 
 all: place
 
@@ -150,7 +150,7 @@ signoff: release-1.3
 
 # The eight-bank block's proofs: release 1.2's netlist against its own RTL in
 # its export, and this tree's RTL against release 1.3's ECO netlist.
-EIGHT_BANK_PROOFS := release-1.2-equivalence counter-equivalence
+EIGHT_BANK_PROOFS := release-1.2-equivalence counter-equivalence counter-equivalence-release-1.2
 
 # Checks of one block only: the eight-bank RTL against release 1.3's
 # metal-only fix, and the derivative's slot, equivalence and round lengths.
@@ -196,9 +196,13 @@ own-checks: final handoff
 
 # PROOFS AGAINST THE RELEASES
 # The eight-bank RTL against release 1.3's final netlist shows that the
-# counter fix in the RTL and the metal-only fix are one function. Release
-# 1.2's final netlist, whose error counters wrap, must fail the same proof.
-# COUNTER_RTL_DIR may name a patched copy of rtl/.
+# counter fix in the RTL and the metal-only fix are one function. The proof
+# must fail on a copy of the RTL whose counters count in steps of two.
+# Release 1.2's final netlist, whose error counters wrap, must fail it too,
+# but they differ only at a count of all ones, 2^32 events from a reset, and
+# the proof ends there without a verdict: that case stands as a listed miss
+# (counter-equivalence-release-1.2). COUNTER_RTL_DIR may name a patched copy
+# of rtl/.
 COUNTER_RTL_DIR ?= rtl
 COUNTER_EQUIV_DIR := $(FLOW_DIR)/counter_equivalence
 COUNTER_PROOF = $(BASE_EQUIVALENCE) "COUNTER EQUIVALENCE"
@@ -206,6 +210,10 @@ COUNTER_PROOF = $(BASE_EQUIVALENCE) "COUNTER EQUIVALENCE"
 counter-equivalence: release-1.3
 	@test "$(BLOCK)" = occ || { echo "counter-equivalence proves the eight-bank block"; exit 1; }
 	$(COUNTER_PROOF) $(COUNTER_EQUIV_DIR) $(COUNTER_RTL_DIR) $(R13_ECO)/occ_eco.v $(R13_ECO)/synth/stages $(PLATFORM_DIR) $(THREADS)
+	sh tests/cases/base_equivalence_case.sh $(COUNTER_EQUIV_DIR)_steps $(COUNTER_PROOF) $(COUNTER_EQUIV_DIR)_steps \
+		$(COUNTER_RTL_DIR) $(R13_ECO)/occ_eco.v $(R13_ECO)/synth/stages $(PLATFORM_DIR) $(THREADS)
+
+counter-equivalence-release-1.2: release-1.3
 	sh tests/cases/counter_equivalence_case.sh $(COUNTER_EQUIV_DIR)_case $(COUNTER_PROOF) $(COUNTER_EQUIV_DIR)_case \
 		$(COUNTER_RTL_DIR) $(BASE_DIR)/src/build/flow/final/occ_final.v $(R13_ECO)/synth/stages $(PLATFORM_DIR) $(THREADS)
 
@@ -301,7 +309,7 @@ BASE_COMMIT := $(shell sed -n 's/^commit //p' $(BASE_RECORD))
 RELEASE_THREADS := $(shell sed -n 's/^threads //p' $(BASE_RECORD))
 BASE_DIR := $(RELEASES_DIR)/1.2
 BASE_DEF := $(BASE_DIR)/src/build/flow/final/occ_final.def
-RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE"
+RELEASE_ENV = env -i PYTHONDONTWRITEBYTECODE=1 PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE"
 
 # $(call digest,name,file,record): the file's digest against the record's first word.
 digest = wanted=$$(cut -d' ' -f1 $(3)); found=$$(sha256sum < $(2) | cut -d' ' -f1); \
@@ -507,7 +515,7 @@ eco-base: eco-guard
 # spliced layout, and a spare whose pin the held wiring shuts in is left
 # for the next one, in at most three attempts. A changed net that the check
 # finds in a violation is routed again as in the first round, with every
-# other net held as it then stands, in at most three repair rounds: routing
+# other net held as it then stands, in at most six repair rounds: routing
 # all the changed nets again moves every route and gives new violations. A
 # signal net beside it that lies on M1 to M4 alone is routed again with it,
 # keeping its pins; a place beside held wiring is kept out.
@@ -531,10 +539,10 @@ eco-local: eco-base synth
 		ECO_CHECK_SPLICE=1 python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \
 			$(ECO_DIR)/changed_nets.txt $(ECO_DIR)/grown_nets.txt $(ECO_DIR)/anchors.txt $(ECO_DIR)/whole_nets.txt $(ECO_DIR)/cut_shapes.txt \
 			$(ECO_DIR)/released_pins.txt $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/occ_eco.def > $(ECO_DIR)/splice.log || { tail -20 $(ECO_DIR)/splice.log; exit 1; }; \
-		for round in 1 2 3 4; do \
+		for round in 1 2 3 4 5 6 7; do \
 			$(ECO_ENV) $(LAYOUT) flow/eco_check.tcl > $(ECO_DIR)/check.log 2>&1 || { tail -20 $(ECO_DIR)/check.log; exit 1; }; \
 			python3 flow/eco_repair.py $(ECO_DIR)/check_drc.rpt $(ECO_DIR) $(ECO_DIR)/repair$$round > $(ECO_DIR)/check_round$$round.log && break; \
-			test $$round -le 3 || { echo "ECO: rule violations on changed nets after 3 repair rounds"; exit 1; }; \
+			test $$round -le 6 || { echo "ECO: rule violations on changed nets after 6 repair rounds"; exit 1; }; \
 			repair=$(ECO_DIR)/repair$$round; \
 			$(ECO_ENV) ECO_DIR=$$repair ECO_PATCHED_DEF=$$repair/input.def $(LAYOUT) flow/eco_route.tcl > $$repair/route.log 2>&1 || { tail -20 $$repair/route.log; exit 1; }; \
 			ECO_CHECK_SPLICE=1 python3 flow/eco_splice.py $$repair/input.def $$repair/input.def $$repair/2_routed_nets.def \

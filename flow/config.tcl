@@ -75,6 +75,7 @@ set eco_cluster_order {7 5 8 4}      ;# least slack at bits 3 to 0 first, for th
 set eco_cluster_reach 25.0           ;# um from a general cluster to its status row, beyond which a buffer drives the row
 set eco_true_bits {225}              ;# counter bits read after the adder's inverter, their QN having least slack
 set eco_gate_near_increment {}       ;# counters whose gate stands beside the increment register, not in the row
+set eco_event_buffers {}             ;# counters whose event reaches the row through a buffer beside its driver
 set eco_low_bit_next {}              ;# counters whose look-ahead reads bit 0's next value, not the increment's QN
 
 # SCAN
@@ -197,6 +198,12 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
     # register (25.3 ps before the change), so the look-ahead reads bit 0's
     # next value instead, in every counter.
     set eco_low_bit_next {4 5 7 8}
+
+    # Counter 8's increment register stands 97 um from the status rows, and
+    # its event reached the row's gate at 430 ps of slew at SS, over the
+    # 320 ps limit, so a buffer beside its driver takes it there. With the
+    # gate beside the register instead, the route of the change did not close.
+    set eco_event_buffers {8}
 
     # The placement stage writes its slack map around the setup repair.
     set slack_map 1

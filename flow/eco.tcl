@@ -312,7 +312,7 @@ foreach counter $counters row $best {
 
     # An increment register far from the row takes its gate and inverter
     # from the general cluster nearest it, as its event driver is sized for
-    # the register beside it; only the two not-full groups cross from the row.
+    # the register beside it; only the not-full signal crosses from the row.
     if {$counter in $eco_gate_near_increment} {
         set near_increment [centre [dict get $increment_flop $counter]]
         set oai22 [take_near oai22 $near_increment]
@@ -334,7 +334,35 @@ foreach counter $counters row $best {
         lappend used $gate
     }
 
+    # A gate beside a far increment register gets one not-full net, made in
+    # the row by a NOR2 and driven across by the row's inverter, since a
+    # NAND4xp25 cannot drive that wire within the slew and load limits.
+    if {$counter in $eco_gate_near_increment} {
+        set nor2 [take_from [dict get $rows $row] nor2 1 [dict get $row_centre $row]]
+        set inverter [take_from [dict get $rows $row] inv 1 [dict get $row_centre $row]]
+        set full [new_net eco_counter${counter}_full]
+        connect $nor2 A [lindex $low 0]
+        connect $nor2 B [lindex $low 1]
+        connect $nor2 Y $full
+        set not_full [new_net eco_counter${counter}_not_full]
+        connect $inverter A $full
+        connect $inverter Y $not_full
+        lappend used $nor2 $inverter
+        lappend changed_nets {*}$low $full $not_full
+        set low [list $not_full $not_full]
+    }
+    # An event whose driver is sized for the register beside it reaches a
+    # far row through a buffer of the general cluster nearest that driver.
     set event [dict get $event_net $counter]
+    if {$counter in $eco_event_buffers} {
+        set driver [lindex [lmap iterm [$event getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+        set buffer [take_near buf [centre $driver]]
+        connect $buffer A $event
+        set event [new_net eco_counter${counter}_event_far]
+        connect $buffer Y $event
+        lappend used $buffer
+        lappend changed_nets $event
+    }
     set held_n [new_net eco_counter${counter}_event_held_n]
     connect $oai22 A1 [lindex $low 0]
     connect $oai22 A2 [lindex $low 1]

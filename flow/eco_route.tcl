@@ -389,6 +389,22 @@ if {[file exists $out/keepouts.txt]} {
 # ROUTING
 set_routing_layers -signal $eco_signal_layers
 global_route -allow_congestion -verbose
-detailed_route -verbose 1 -output_drc $out/route_drc.rpt
+# The router may stop a call while its count of violations still falls, and
+# a further call goes on from its wires, so it is called again while the
+# count falls, up to three calls.
+proc violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+set last -1
+for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -verbose 1 -output_drc $out/route_drc.rpt
+    set count [violations $out/route_drc.rpt]
+    puts "ECO ROUTE call $call: $count violations in the session"
+    if {$last >= 0 && $count >= $last} break
+    set last $count
+}
 
 write_def $out/2_routed_nets.def
