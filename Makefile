@@ -129,8 +129,8 @@ handoff: final
 
 # The sign-off command, then the project's own checks of what it does not
 # measure, on the current release of each block: release 1.3 of the
-# eight-bank block on rebuilt release 1.2, and releases 1.1 of the
-# four-bank block and the speed grade on their rebuilt releases 1.0, every
+# eight-bank block on rebuilt release 1.2, release 1.1 of the four-bank
+# block on its rebuilt release 1.0, and the speed grade's release 1.0, every
 # base and change held to its digest. The main-line eight-bank layout is not
 # a release and is not signed off here. All run even when one fails, and any
 # failure fails.
@@ -140,12 +140,14 @@ signoff: release-1.3
 	$(MAKE) --no-print-directory eco-checks release-1.3-model || rc=1; \
 	$(MAKE) --no-print-directory eco-port-trace || rc=1; \
 	$(MAKE) --no-print-directory $(EIGHT_BANK_PROOFS) || rc=1; \
-	for block in occ4 occ_1200; do \
-		if $(MAKE) --no-print-directory release-$$block-1.1; then \
-			signoff run signoff/$${block}_eco.toml $(SIGNOFF_FLAGS) || rc=1; \
-			$(MAKE) --no-print-directory release-$$block-1.1-checks release-$$block-1.1-cases release-$$block-cases || rc=1; \
-		else rc=1; fi; \
-	done; \
+	if $(MAKE) --no-print-directory release-occ4-1.1; then \
+		signoff run signoff/occ4_eco.toml $(SIGNOFF_FLAGS) || rc=1; \
+		$(MAKE) --no-print-directory release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-cases || rc=1; \
+	else rc=1; fi; \
+	if $(MAKE) --no-print-directory release-occ_1200; then \
+		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
+		$(MAKE) --no-print-directory release-occ_1200-checks release-occ_1200-cases || rc=1; \
+	else rc=1; fi; \
 	exit $$rc
 
 # The eight-bank block's proofs: release 1.2's netlist against its own RTL in
@@ -533,7 +535,7 @@ eco-local: eco-base synth
 			test $$attempt -le 3 || { echo "ECO: spares without pin access after 3 attempts"; exit 1; }; \
 			$(ECO_ENV) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_CHANGED=$(ECO_DIR)/changed_registers.txt \
 				$(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
-			$(ECO_ENV) ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 && break; \
+			$(ECO_ENV) ECO_ROUTE_CALLS=3 ECO_PATCHED_DEF=$(ECO_DIR)/1_patched.def $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 && break; \
 			$(SHUT_SPARES) $(ECO_DIR)/route.log $(ECO_DIR)/shut_spares.txt || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
 		done; \
 		ECO_CHECK_SPLICE=1 python3 flow/eco_splice.py $(ECO_BASE_DEF) $(ECO_DIR)/1_patched.def $(ECO_DIR)/2_routed_nets.def \

@@ -390,8 +390,9 @@ if {[file exists $out/keepouts.txt]} {
 set_routing_layers -signal $eco_signal_layers
 global_route -allow_congestion -verbose
 # The router may stop a call while its count of violations still falls, and
-# a further call goes on from its wires, so it is called again while the
-# count falls, up to three calls.
+# a further call goes on from its wires, so the first routing of the change
+# calls it again while the count falls, up to ECO_ROUTE_CALLS calls. A repair
+# round, which routes a few nets, calls it once.
 proc violations {report} {
     set file [open $report]
     set count [regexp -all -line {^\s*violation type:} [read $file]]
@@ -399,7 +400,8 @@ proc violations {report} {
     return $count
 }
 set last -1
-for {set call 1} {$call <= 3} {incr call} {
+set calls [expr {[info exists ::env(ECO_ROUTE_CALLS)] ? $::env(ECO_ROUTE_CALLS) : 1}]
+for {set call 1} {$call <= $calls} {incr call} {
     detailed_route -verbose 1 -output_drc $out/route_drc.rpt
     set count [violations $out/route_drc.rpt]
     puts "ECO ROUTE call $call: $count violations in the session"
