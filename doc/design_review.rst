@@ -12,6 +12,7 @@ Release 1.3 (the four error counters stop at all ones, as a metal-only change on
 The plan to rebuild release 1.3 from commits, and the four-bank derivative, were reviewed as a plan, findings D1 to D10; rows D3 and D6 belong to the rebuild and stand at the end of the table.
 The look-ahead form that E1 led to, and the ECO built on it, were reviewed again in the same way, findings F1 onwards.
 The plan for the 1.2 GHz speed grade was reviewed as a plan, findings G1 to G5; G1 concerns the four-bank release and was settled before the speed grade changed any shared file. Rows G2 to G5 give the runs of the closed speed grade, release 1.0 of ``rhodolite_occ_1200`` (run r29).
+The plans for the counter fix in every block (releases 1.1 of both derivatives) and for the compact outline were reviewed as plans, findings H1 to H5; rows H2, H4 and H5 belong to the counter fix (run r30), and H1 and H3 to the compact outline, which is not built yet.
 Each row names the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -188,7 +189,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - Reaching 0xFFFFFFFF through the ports takes 2^32 events, and sign-off's bench may not reach inside the design.
      - serious
      - The saturation test is an own check on the RTL and, loaded through the chains, on the netlist.
-     - ``make saturation`` on the patched RTL, in CI; ``make saturation-netlist`` on the ECO netlist, its planted case on release 1.2's netlist, and ``make saturation-netlist-eco-case`` on the ECO netlist without its gating
+     - ``make saturation`` on the patched RTL, in CI (in release 1.3's export since the main line carries the fix, ``make release-1.3-model``); ``make saturation-netlist`` on the ECO netlist, its planted case on release 1.2's netlist, and ``make saturation-netlist-eco-case`` on the ECO netlist without its gating
    * - S4
      - Changing the status RTL makes ``make`` synthesize and place a new base, from which a metal-only ECO cannot start.
      - moderate
@@ -308,7 +309,7 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - The reference model still wraps the four counters.
      - minor
      - The model's counter rule for release 1.3 is a patch with its tests.
-     - ``make eco-model`` in CI
+     - ``make eco-model`` in CI, and in release 1.3's export since the main line carries the fix (``make release-1.3-model``)
    * - F1
      - Event nets that lost the increment register's D keep a dead branch of their released wiring above M4, whose via landings on M4 fall short of minimum area once the M4 patches are dropped.
      - serious
@@ -418,4 +419,19 @@ A test named here is a run of the top-level testbench (``+test=NAME``) unless it
      - A top parameter selecting the deeper pipeline would leave sign-off's bench, coverage and mutants on the released pipeline.
      - moderate
      - The speed grade's pipeline is selected only by the design define ``OCC_CORE_MHZ=1200``, which ``designs/occ_1200.json`` gives to synthesis and the bench alike; it selects no RTL change at present, so the speed grade's netlist is the eight-bank block's.
-     - ``designs/occ_1200.json``; ``make base-equivalence`` still proves the eight-bank netlist against release 1.2's RTL; sign-off's bench, coverage and mutants on ``occ_1200`` pass with the define, in CI (``make ci-signoff1200``) and in run r29, and ``make equivalence BLOCK=occ_1200`` proves the speed grade's placed netlist against its RTL
+     - ``designs/occ_1200.json``; ``make base-equivalence`` still proved the eight-bank netlist against release 1.2's RTL (since the counter fix, release 1.2's netlist is proved against its own RTL in its export, ``make release-1.2-equivalence``); sign-off's bench, coverage and mutants on ``occ_1200`` pass with the define, in CI (``make ci-signoff1200``) and in run r29, and ``make equivalence BLOCK=occ_1200`` proves the speed grade's placed netlist against its RTL
+   * - H2
+     - The derivatives' releases 1.1 were to run from the current tree and be proved against the main-line RTL, with only their bases held to digests, so the next change to ``rtl/``, ``flow/`` or ``eco/`` would fail the proofs in ``make signoff`` or move a derivative's change unseen.
+     - serious
+     - Each release 1.1 has its own commit (``release/occ4_1.1_build.txt``, ``release/occ_1200_1.1_build.txt``). ``make release-occ4-1.1`` and ``make release-occ_1200-1.1`` run the release check on it, export it and hold the export to it file for file, run that tree's metal-only flow on the rebuilt release 1.0 DEF at eight threads, and hold the ECO DEF to ``release/ID_1.1_eco.sha256``; sign-off reads the export's RTL, netlist, layout and constraints.
+     - Run r30: the clean-checkout ``make signoff`` rebuilt both bases and both changes with their digests; ``make release-occ4-1.1-cases`` and ``make release-occ_1200-1.1-cases`` stop an export with a changed ``flow/config.tcl`` and an ECO DEF changed in one line, each with its cause
+   * - H4
+     - With the fix in ``rtl/`` and ``model/``, the proof of the eight-bank RTL against release 1.2's must fail, and CI's ``make eco-model`` and ``make saturation`` patched copies of trees that already carry the change.
+     - moderate
+     - Release 1.2's netlist is proved against its own commit's RTL in its export (``make release-1.2-equivalence``), and the main-line RTL against release 1.3's ECO netlist (``make counter-equivalence``). Release 1.3's patches are applied only in its export (``make release-1.3-model``). CI runs the model's counter tests and ``make saturation saturation-case`` on the RTL of all three blocks.
+     - CI green with the fix in the main line; in run r30 ``make counter-equivalence`` gives EQUIVALENT and NOT-EQUIVALENT on its planted steps-of-two RTL, and ``make release-1.2-equivalence`` EQUIVALENT and NOT-EQUIVALENT on its planted RTL. Release 1.2's netlist against the fixed RTL ends without a verdict, as the two differ only at a count of all ones, so that planted case (``make counter-equivalence-release-1.2``) stands as a listed miss
+   * - H5
+     - The speed grade's screen reaches 362 of its 385 windows, so no number of picked draws completes its coverage, and a window of a change that no seed reaches on the 1.1 layout could go unchecked.
+     - moderate
+     - Only the reached windows are claimed, and the rest stay listed. Every window that a change touches must be checked by a passed draw on its 1.1 layout; more seeds are screened where none reaches one. A window that the change leaves alone keeps release 1.0's draws only where the two GDS files are identical over the window grown by the deck's largest rule distance (30 um, rule ``ACTIVE.LUP.1``).
+     - ``make eco-drc-windows DRC_LAYOUT=occ4_eco`` (or ``occ_1200_eco``) with its planted shape (``make eco-drc-compare-case``); the draws of run r30 (``runs/r30_derivatives.rst``)

@@ -31,6 +31,7 @@ Four-bank derivative
 It drops into the same slot as ``rhodolite_occ``: the outline and notch, the pin positions and layers, the M9 supply straps and the connection points below, the ports, the clocks and resets, the modes and the port budgets are the same.
 Only the cell name in its views changes.
 The figures in the rest of these notes are the eight-bank block's, and the derivative's come from its own release build.
+Its release 1.1 (commit b8ca4d7, run r30) is a metal-only change on release 1.0 that stops the four error counters at all ones, as release 1.3 does for the eight-bank block. It keeps every base mask and M5 to M9, the pins, straps and abstract, and the cell name, and its timing views change only by the new wiring.
 
 What the SoC sees change:
 
@@ -52,7 +53,7 @@ The IR-drop analysis counts each 256x256 macro at 3.0 mW, twice the 256x128's 1.
 ===================
 
 ``rhodolite_occ_1200`` is the eight-bank block with ``core_clk`` at 1.2 GHz (833 ps), for a SoC whose sensor runs at 300 MHz (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
-Release 1.0 of it was signed off in run r29, and ``make handoff BLOCK=occ_1200`` writes its views under ``build/occ_1200/handoff/``, each named ``rhodolite_occ_1200``.
+Release 1.0 of it was signed off in run r29. It is rebuilt from its commit 5871d01 (``make release-occ_1200``), which writes its views under ``build/releases/occ_1200/src/build/occ_1200/handoff/``, each named ``rhodolite_occ_1200``. Its release 1.0 lets all ten counters wrap, and its release 1.1, the metal-only change that stops the error counters, is not released yet.
 What the SoC sees change:
 
 * ``core_clk`` at 1.2 GHz; the fabric clock, the modes, the scan chains and the test clocks are unchanged.

@@ -19,6 +19,12 @@ Releases
      - run
      - verdict
      - main figures
+   * - ``rhodolite_occ4``
+     - 1.1
+     - b8ca4d7
+     - r30
+     - SIGNOFF PASS
+     - metal-only on 1.0: error counters stop at all ones; 63 spares used, 214 nets routed on M2 to M4, M5 to M9 unchanged; 33.3 mW, setup +15.4 ps at SS, hold +12.2 ps at FF, IR drop 1.51%
    * - ``rhodolite_occ_1200``
      - 1.0
      - 5871d01
@@ -83,12 +89,15 @@ held to its released digest; the current tree builds the rest.
    * - ``rhodolite_occ4`` release 1.0
      - commit f23234a
      - ``make release-occ4``: the release check on ``release/occ4_1.0_build.txt``, the export held to the commit file for file (``scripts/export_check.sh``), that tree's own ``make final handoff BLOCK=occ4`` at eight threads, and the DEF against ``release/occ4_1.0_final.sha256``; signed off by ``signoff/occ4.toml`` on the export's RTL, netlist, layout, constraints and fault patch, with its own checks run in the export; ``make release-occ4-cases`` stops a changed exported file and a changed DEF, each with its cause
+   * - ``rhodolite_occ4`` release 1.1
+     - commit b8ca4d7, on release 1.0's rebuilt DEF
+     - ``make release-occ4-1.1``: the release check on ``release/occ4_1.1_build.txt``, the export held to its commit file for file, that tree's metal-only flow at eight threads with release 1.0's ``occ_status`` as the base of the comparison, and the ECO DEF against ``release/occ4_1.1_eco.sha256``; signed off by ``signoff/occ4_eco.toml`` with the frozen layers, with its own checks run in the export; ``make release-occ4-1.1-cases`` stops a changed exported file and a changed DEF
+   * - ``rhodolite_occ_1200`` release 1.0
+     - commit 5871d01
+     - ``make release-occ_1200``, as the four-bank release 1.0 (since run r30; before, the current tree built it and its digest was checked); signed off by ``signoff/occ_1200.toml`` on the export
    * - the eight-bank flow of the current tree
      - the current ``rtl/``, ``flow/`` and ``constraints/``
-     - ``make final``; signed off by ``signoff/occ.toml``; its DEF equals release 1.2's, which ``make base-1.2`` reports on every rebuild, and its netlist is proved against release 1.2's RTL (``make base-equivalence``)
-   * - ``rhodolite_occ_1200`` release 1.0
-     - the current ``rtl/``, ``flow/`` and ``constraints/``
-     - ``make final handoff BLOCK=occ_1200``; the DEF against ``release/occ_1200_1.0_final.sha256``; signed off by ``signoff/occ_1200.toml``, with every own check of ``make own-checks BLOCK=occ_1200``. Should a later change of the shared flow move its layout, the release is to be rebuilt from commit 5871d01, as the four-bank release is
+     - ``make final``; the RTL saturates, so its layout is not release 1.2's and is no release; no sign-off configuration reads it. Its RTL is proved against release 1.3's netlist (``make counter-equivalence``), and release 1.2's netlist against its own RTL in its export (``make release-1.2-equivalence``)
    * - the four-bank flow of the current tree
      - the current ``rtl/``, ``flow/`` and ``constraints/``
      - ``make final BLOCK=occ4``; no sign-off configuration reads it; at commit f23234a and after it gave the released DEF
@@ -110,7 +119,7 @@ The commits after 22cb327 change documents and run records, and make the parasit
 Release 1.2 (commit 837a4db) keeps release 1.1's outline, floorplan, macros, pins, clocks, modes, RTL and function, and adds 1,465 spare cells for metal-only fixes (``doc/floorplan.rst``, section Spare cells).
 
 The eight-bank RTL was frozen at commit 3418ef0 and changed for release 1.1's SRAM clock gates (commit 5d28c2c). Release 1.3's counter change was a patch in ``eco/``, and the RTL has since taken it, so every block built from it saturates (*Rhodolite-OCC specification*, section Counters by block and release).
-The four-bank band was added beside it under the design define ``OCC_BANKS=4``, and the eight-bank netlist is still proved against release 1.2's RTL (``make base-equivalence``).
+The four-bank band was added beside it under the design define ``OCC_BANKS=4``. Since the counter fix the main-line RTL is proved against release 1.3's netlist, and release 1.2's netlist against its own RTL in its export (run r30).
 
 Four-bank release 1.0
 =====================
@@ -124,11 +133,21 @@ Its DRC draws check every window of the L that 100 screened seeds reach, but 23 
 
 Since run r27 the layout is rebuilt from commit f23234a (``make release-occ4``), and ``make signoff`` signs it off and runs its own checks on that layout.
 
+Four-bank release 1.1
+=====================
+
+``rhodolite_occ4`` release 1.1 (commit b8ca4d7, run r30, ``runs/r30_derivatives.rst``) stops the four error counters at all ones, as a metal-only change on release 1.0's layout made by release 1.3's flow taken per block: 63 of the block's own spares, 214 nets routed on M2 to M4, no cell added, moved, removed or resized, and M5 to M9 as released. Counter 7's increment register stands 175 um from the status rows, so its gate stands in the general cluster beside the register and one not-full signal, driven by the row's inverter, crosses to it. Sign-off on the export gives SIGNOFF PASS with the frozen check; setup (+15.4 ps at SS), hold (+12.2 ps at FF), power, IR drop, size and the Vt mix are release 1.0's within 0.6 ps and 0.01 mW. Its DEF is 6a5f75e7...fc275396 at four, six and eight threads.
+
+Speed grade release 1.1 (not released)
+======================================
+
+The speed grade's metal-only change did not close in run r30. At 833 ps the increment register's QN starts each counter's carry chain, so the look-ahead reads bit 0's next value (the adder's sum at bit 0's D, equal to bit 0 or the increment, since a core reset holds the event low) instead of tapping the QN. That version routed clean at +13.9 ps of setup, but counter 8's event crosses 97 um from a weak driver to its gate in the status row, with 430 ps of slew against the 320 ps limit. Its gate beside the register, and a buffer beside the event's driver, each left the route of the change with violations in the status rows after the repair rounds. The settings of the last attempt stand in ``flow/config.tcl``, and ``signoff/occ_1200_eco.toml`` and the ``release-occ_1200-1.1`` targets wait for a release commit.
+
 Speed grade release 1.0
 =======================
 
 ``rhodolite_occ_1200`` release 1.0 (commit 5871d01, run r29) is the eight-bank block with ``core_clk`` at 833 ps in the same slot (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
-It has release 1.2's function, so all ten counters wrap, and release 1.1 is to stop the four error counters as a metal-only change on this layout (*Rhodolite-OCC specification*, section Counters by block and release).
+It has release 1.2's function, so all ten counters wrap (*Rhodolite-OCC specification*, section Counters by block and release). Since run r30 it is rebuilt from its commit, which gave its released DEF.
 
 Clock-tree power
 ----------------

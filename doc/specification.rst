@@ -560,7 +560,7 @@ Release 1.3 took the saturation as a metal-only change on release 1.2, and the f
      - all ten
      - by the counter probe from 1.1, by its rate from the eight-bank blocks
    * - ``rhodolite_occ4``
-     - 1.1, a metal-only change on 1.0, not yet released
+     - 1.1 (commit b8ca4d7), a metal-only change on 1.0
      - the four error counters
      - the other six
      - by the counter probe from 1.0, by its rate from the eight-bank blocks
@@ -570,7 +570,7 @@ Release 1.3 took the saturation as a metal-only change on release 1.2, and the f
      - all ten
      - by the counter probe from 1.1, not at all from ``rhodolite_occ`` 1.2
    * - ``rhodolite_occ_1200``
-     - 1.1, a metal-only change on 1.0, not yet released
+     - 1.1, a metal-only change on 1.0, not released yet: its change did not close in metal (run r30)
      - the four error counters
      - the other six
      - by the counter probe from 1.0, not at all from ``rhodolite_occ`` 1.3

@@ -2,7 +2,8 @@
 
 Each side is given as NAME=REPORT,PORTS,VT,SRAM_SLOW,SRAM_FAST: sign-off's
 report.json, the hand-off's port_slack.txt and vt_counts.txt, and the hold
-stage's timing logs at SS and FF with their SRAM CLOCK lines. A figure that
+stage's timing logs at SS and FF with their SRAM CLOCK lines, one for each of
+the block's COMPARE_SRAMS macros (10 unless the environment says otherwise). A figure that
 is missing from a file, or a line of the port and Vt files that does not
 parse, stops the script with exit 1.
 
@@ -12,6 +13,7 @@ parse, stops the script with exit 1.
 """
 
 import json
+import os
 import re
 import sys
 
@@ -55,6 +57,9 @@ def vt_mix(path):
     return ", ".join(f"{vt} {shares[vt][1]:.1f}%" for vt in ("SLVT", "LVT", "RVT"))
 
 
+SRAMS = int(os.environ.get("COMPARE_SRAMS", "10"))
+
+
 def sram_clocks(path):
     ahead = []
     enable = []
@@ -68,8 +73,8 @@ def sram_clocks(path):
             if match:
                 ahead.append(float(match.group(1)))
                 enable.append(float(match.group(2)))
-    if mean is None or len(ahead) != 10:
-        raise Missing(f"{path}: no registers' mean or not 10 SRAM CLOCK lines")
+    if mean is None or len(ahead) != SRAMS:
+        raise Missing(f"{path}: no registers' mean or not {SRAMS} SRAM CLOCK lines")
     return mean, min(ahead), max(ahead), min(enable)
 
 
