@@ -38,8 +38,13 @@ e8f31112...cdb6223a, twice (the second after a change to the release
 environment's variables). ``make release-occ_1200-cases`` stopped an export
 with a changed ``flow/config.tcl`` and a DEF changed in one line, each with
 its cause. ``signoff run signoff/occ_1200.toml`` on the export gave
-SIGNOFF PASS with 30 checks at commit b9fcd3b. Its own checks in the export
-are in ``make release-occ_1200-checks`` (see Not checked).
+SIGNOFF PASS with 30 checks at commit b9fcd3b, and its own checks in the
+export (``make release-occ_1200-checks``, as released at 5871d01, with
+release 1.3 as the slot's reference) passed, each planted case rejected:
+scan shift, the scan frame, the core reset after shift, spares, the
+four-state check, the full-size frames, the rule runs and mutants, the
+floorplan, port skew, the abstract, the timing targets, the SRAM window, the
+Vt mix, the block comparison and the equivalence proof.
 
 Counter fix in the main line
 ============================
@@ -173,8 +178,9 @@ six threads: 6a5f75e7...fc275396 (``release/occ4_1.1_eco.sha256``).
 
 Sign-off's figures of both columns come from ``signoff run`` on the two
 exports in this run. ``signoff run signoff/occ4_eco.toml`` gave every check
-but ``record`` on its first run (30 passed), and ``--record`` wrote its row
-of ``runs/signoff.csv``. Its own checks in the export (``make
+but ``record`` on its first run (30 passed), and the run with ``--record``
+gave SIGNOFF PASS with 30 checks, the frozen check among them, and wrote
+its rows of ``runs/signoff.csv``. Its own checks in the export (``make
 release-occ4-1.1-checks``) passed, each planted case rejected: the ECO check
 (267 pins moved, 152 nets rewired, 63 added; a moved scan pin and a second
 driver rejected), the spare check (63 used, every row point within 18.4 um),
@@ -211,3 +217,64 @@ a tap on it costs the chain directly.
    * - 5
      - counter 8's event buffered beside its driver
      - the first routing left 15 violations in the status rows, and six repair rounds left 15, 3, 10, 8, 5, 6 and 2
+
+The settings of attempt 5 stand in ``flow/config.tcl``. Attempt 3's routing
+was clean, so a buffer added as a second step on that routed change, with
+every other net held, is the next well-founded try; failing that, the speed
+grade's release 1.1 becomes an all-layer release from the main-line RTL. The main-line flow at 833 ps stopped at the clock-tree stage
+on its first try, with bank 1's SRAM pin 31.8 ps ahead at FF against the
+32 ps floor.
+
+Clock-tree power and SRAM windows
+=================================
+
+The speed grade's 3.36 mW of clock-tree power against release 1.3's
+3.96 mW is right: both runs take their own period, gating is the same per
+cycle, and the speed grade's ungated trunk has 162 buffers against 343, so
+its internal power is 0.66 mW lower. The tree builder gives release 1.2's
+placement 670 ``core_clk`` buffers at both periods and the speed grade's
+477 and 489 (*Rhodolite-OCC release notes*, section Clock-tree power).
+Each block's SRAM clock window is now the pair of ends that its own
+released layout gives (eight banks 49 to 80 ps, four banks 34 to 89 ps,
+speed grade 54 to 85 ps at SS), derived in *Rhodolite-OCC floorplan notes*.
+
+DRC
+===
+
+``make eco-drc-windows DRC_LAYOUT=occ4_eco`` on release 1.1:
+
+.. code-block:: text
+
+   ECO WINDOWS 53 windows touched: 8395 statements added, 1028 removed, 63 spares
+   LAYOUT COMPARE: halo 30 um, the largest rule distance of .../asap7.lydrc (ACTIVE.LUP.1)
+   LAYOUT COMPARE PASS: all differing shapes lie in the 53 windows of .../change_windows.txt
+   LAYOUT COMPARE FAIL: window (0,20), which the change does not touch, holds 1 differing shape (planted)
+   ECO DRC WINDOWS: 191 of the 385 windows unchanged within the halo (30 um), 174 of them checked by passed draws of the released DEF
+
+Seeds 74, 46, 30, 100 and 4 reach all 53 windows of the change in release
+1.0's screen, and their full draws on release 1.1 were started in this run
+at three threads each beside the other work. The 30 um halo comes from a
+latch-up rule on device layers that a metal-only change cannot alter; the
+rules of M1 to M4 and V1 to V3 reach less than 0.1 um, and a halo that
+follows the changed layers would keep about 323 windows unchanged. We kept
+the deck's largest distance.
+
+On the speed grade's release 1.0, 17 more picked draws passed (42 of 54),
+about 75 minutes each at three threads under load, and the recorded draws
+check 350 of the 362 reached windows; 12 remain, (0,15), (3,9), (12,1),
+(12,18), (13,1), (13,19), (16,1), (17,1), (18,4), (19,1), (20,0) and (20,9).
+Release 1.3's 34 picked draws did not start. On a trial of the speed
+grade's change, one touched window, (5,5), was reached by none of the 100
+screened seeds; the screen was not widened, since that change was not
+released.
+
+Not checked
+===========
+
+* ``make signoff`` as it now stands was not run from a clean checkout, and
+  ``signoff run signoff/occ4_eco.toml --release`` was not run.
+* The proof of the main-line RTL against release 1.2's netlist ends without
+  a verdict (listed miss).
+* The derivatives' netlists were not run through the full-size frames, the
+  four-state check or the rule runs after the change; the saturation runs
+  through the scan chains and scan shift were.

@@ -31,6 +31,22 @@ occ4,setup_slack_ns,0.015372
 occ4,synth_cells,34785
 occ4,timed_endpoints,43349
 occ4,wire_length_um,513541
+occ4_eco,bench_boundary_stall_cycles,44
+occ4_eco,bench_cycles_per_kpixel,4369
+occ4_eco,bench_worst_boundary_stall_cycles,14384
+occ4_eco,cell_area_um2,6814.91
+occ4_eco,core_area_um2,40136.1
+occ4_eco,die_area_um2,41006.2
+occ4_eco,excepted_endpoints,2782
+occ4_eco,exceptions,11
+occ4_eco,hold_slack_ns,0.012162
+occ4_eco,max_delays_ns,0.888
+occ4_eco,period_ns,0.888
+occ4_eco,power_mw,33.2722
+occ4_eco,setup_slack_ns,0.015372
+occ4_eco,synth_cells,34746
+occ4_eco,timed_endpoints,43349
+occ4_eco,wire_length_um,518167
 occ_1200,bench_boundary_stall_cycles,40
 occ_1200,bench_cycles_per_kpixel,4000
 occ_1200,bench_worst_boundary_stall_cycles,14380

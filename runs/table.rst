@@ -332,6 +332,16 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,779
      - 40,855
+   * - r30
+     - b8ca4d7
+     - error counters saturate in the main-line RTL; four-bank release 1.1, a metal-only change on 1.0 (63 spares, M2 to M4), signed off on its export; speed grade's change not closed in five attempts; speed grade 1.0 rebuilt from its commit
+     - 15.4
+     - 0
+     - 12.2
+     -
+     - 0
+     - 6,815
+     - 40,678
    * - r28
      - 7d20a21
      - speed grade at 833 ps: slack map of the placement, two routed layouts; no sign-off run
