@@ -252,8 +252,14 @@ DRC
    ECO DRC WINDOWS: 191 of the 385 windows unchanged within the halo (30 um), 174 of them checked by passed draws of the released DEF
 
 Seeds 74, 46, 30, 100 and 4 reach all 53 windows of the change in release
-1.0's screen, and their full draws on release 1.1 were started in this run
-at three threads each beside the other work. The 30 um halo comes from a
+1.0's screen, and their full draws on release 1.1 passed DRC (about 53
+minutes each at three threads under load). Three of them drew two windows
+other than release 1.0's screen gave, so the record refused them until 100
+seeds were screened on release 1.1's own layout (``make drc-screen
+DRC_LAYOUT=occ4_eco``): it reaches 362 of the 385 windows, all 53 of the
+change among them, and the five draws were then recorded. They check 52 of
+the 53; window (4,9), which seed 46 reached only on release 1.0, is left to
+seed 71's draw. The 30 um halo comes from a
 latch-up rule on device layers that a metal-only change cannot alter; the
 rules of M1 to M4 and V1 to V3 reach less than 0.1 um, and a halo that
 follows the changed layers would keep about 323 windows unchanged. We kept
