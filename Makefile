@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
 
 all: place
 
@@ -248,6 +248,11 @@ check-floorplan: place
 # and a depth pin moved to the south edge.
 check-floorplan-case: place
 	sh tests/cases/floorplan_rotated_macro.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases
+
+# The check must also reject a copy of the placed design filled past the
+# top of the block's utilization band.
+check-floorplan-utilization-case: place
+	sh tests/cases/floorplan_utilization.sh $(FLOW_DIR)/placed.def $(FLOW_DIR)/cases/utilization
 
 # The placement picture at 0.25 um a pixel, and a small copy for the run records.
 picture: place

@@ -1,8 +1,9 @@
 # BLOCKS
-# One RTL and one flow build both hard macros. BLOCK chooses the eight-bank
+# One RTL and one flow build every hard macro. BLOCK chooses the eight-bank
 # block (occ, the default), the four-bank derivative (occ4), which takes
-# its bank count from a design define, or the eight-bank block's 1.2 GHz
-# speed grade (occ_1200), whose deeper pipeline a design define selects.
+# its bank count from a design define, the eight-bank block's 1.2 GHz
+# speed grade (occ_1200), whose deeper pipeline a design define selects, or
+# the eight-bank block in the smaller compact slot (occ_compact).
 BLOCK ?= occ
 
 ifeq ($(BLOCK),occ)
@@ -26,8 +27,15 @@ BLOCK_BUILD := build/occ_1200
 BLOCK_DESIGN := designs/occ_1200.json
 RTL_DEFINES := OCC_CORE_MHZ=1200
 BANK_MACRO := fakeram_256x128
+else ifeq ($(BLOCK),occ_compact)
+BANKS := 8
+BLOCK_CELL := rhodolite_occ_compact
+BLOCK_BUILD := build/occ_compact
+BLOCK_DESIGN := designs/occ_compact.json
+RTL_DEFINES :=
+BANK_MACRO := fakeram_256x128
 else
-$(error BLOCK is occ, occ4 or occ_1200, not $(BLOCK))
+$(error BLOCK is occ, occ4, occ_1200 or occ_compact, not $(BLOCK))
 endif
 
 LINE_MACRO := fakeram_256x64

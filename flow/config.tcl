@@ -29,9 +29,11 @@ set notch_y [expr {round($die_side * (1.0 - $notch_height) / 0.27) * 0.27}]
 set edge_gap 0.0                     ;# macros sit flush with the core edge
 set bank_channel 20.0                ;# between the two banks of a pair
 set pair_gap 6.48                    ;# between stacked or adjacent pairs
+set line_gap $pair_gap               ;# from the west pairs to the line buffers
 set strip_width 40.0                 ;# logic strip along the notch edge
 set macro_halo 2.16                  ;# rows cut around macros
 set tap_distance 20
+set utilization_band {45.0 70.0}     ;# placed cells and macros over the L core, per cent
 
 # PINS
 set pin_pitch 0.576
@@ -221,4 +223,43 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
     # recovery stage first gives the cells of the ends under the margin their
     # SLVT twins, which moves no wire.
     set setup_eco_swap 1
+}
+
+
+# COMPACT OUTLINE
+# BLOCK=occ_compact builds the eight-bank block at 888 ps into a 190.08 um
+# slot, with the notch at the same shares. The macros keep their sizes, so
+# the units between them move.
+if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_compact"} {
+    set cell_name rhodolite_occ_compact
+
+    # The slot replaces the outline's utilization: the first synthesis fills
+    # 61.5% of this L core, and the placed block about 64%.
+    set die_side 190.08                  ;# 704 rows, 3,520 sites
+    set utilization 0.615
+    set utilization_band {55.0 72.0}
+    set notch_x [expr {round($die_side * (1.0 - $notch_width) / 0.054) * 0.054}]
+    set notch_y [expr {round($die_side * (1.0 - $notch_height) / 0.27) * 0.27}]
+
+    # The line buffers stand one keep-out east of the west pairs, so that no
+    # row is left between them. One pair gap away, a 2.16 um column of rows
+    # 90 um tall drew 1,083 cells of the strip's logic behind the line
+    # buffers, and the read select of the dilation queue ended at -92 ps.
+    set line_gap $macro_halo
+
+    # The 142 south pins reach bank 4's keep-out at x 73.48 um unless they
+    # start near the corner, at ten M5 tracks (0.48 um) apiece.
+    set south_pin_start 1.308
+
+    # The depth pins sit under the west pairs, over 150 um from the
+    # reprojection, which would pull their port registers away.
+    set port_register_pattern {^u_depth_in\.(input_|ready_register)}
+    set port_register_reach 20.0
+
+    # The south-west rows hold only the units with pins there. The
+    # reprojection takes the band above the south pairs east of the inner
+    # corner, and the splat, crossbar root and retire stay free between it,
+    # the strip and both arms.
+    set reprojection_box [list [expr {$notch_x - $core_margin}] [expr {$core_margin + 84.0 + $macro_halo}] \
+        [expr {$die_side - $core_margin}] [expr {$notch_y - $core_margin}]]
 }

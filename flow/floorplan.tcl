@@ -93,7 +93,7 @@ if {$bank_count == 8} {
     # The line buffers stand in the north-east corner of the west arm with their
     # pins toward the strip along the notch edge. Side by side they leave the
     # strip narrower, so they stack when that would go under 24 um.
-    set line_x [expr {$west_x + $pair_width + $pair_gap}]
+    set line_x [expr {$west_x + $pair_width + $line_gap}]
     set line_y [expr {$side - $m - $edge_gap - $line_height}]
     set strip [expr {$notch_x - $m - ($line_x + 2 * $bank_width + $pair_gap)}]
     if {$strip >= 24.0} {

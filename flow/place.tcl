@@ -75,9 +75,10 @@ if {[info exists corner_pattern]} {
 }
 
 # REPROJECTION
-# The reprojection stays in the west arm's north part with the depth input
-# and the configuration that feed it. Only its eye-pixel output registers
-# are free to sit nearer the FIFO.
+# The reprojection stays in the block's own box, the four-bank block's in
+# the west arm's north part with the depth input and the configuration that
+# feed it. Only its eye-pixel output registers are free to sit nearer the
+# FIFO or the splat.
 if {[info exists reprojection_box]} {
     set units [$block getDefUnits]
     set reprojection_region [odb::dbRegion_create $block reprojection]
@@ -92,7 +93,7 @@ if {[info exists reprojection_box]} {
         }
     }
     lappend port_groups $reprojection_group $reprojection_region
-    puts "PLACEMENT $held registers of the reprojection kept to the west arm's north part"
+    puts [format "PLACEMENT %d registers of the reprojection kept to x %.2f to %.2f, y %.2f to %.2f um" $held {*}[lmap index {0 2 1 3} { lindex $reprojection_box $index }]]
 }
 
 # FIRST PLACEMENT

@@ -332,6 +332,16 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,779
      - 40,855
+   * - r31
+     - see record
+     - compact block (190.08 um slot): floorplan and placement only, three tries of the line buffers' gap and the retire's region
+     - -14.7
+     - -29.4
+     - 26.7
+     -
+     -
+     -
+     -
    * - r30
      - b8ca4d7
      - error counters saturate in the main-line RTL; four-bank release 1.1, a metal-only change on 1.0 (63 spares, M2 to M4), signed off on its export; speed grade's change not closed in five attempts; speed grade 1.0 rebuilt from its commit

@@ -71,7 +71,8 @@ check {$in_notch == 0} "no instance in the notch ($in_notch found)"
 set m $core_margin
 set l_core [expr {($side_x - 2 * $m) * ($side_y - 2 * $m) - ($side_x - $notch_x) * ($side_y - $notch_y)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_core}]
-check {$utilization > 45.0 && $utilization < 70.0} [format "placed utilization %.1f %% of the L core" $utilization]
+lassign $utilization_band lowest highest
+check {$utilization > $lowest && $utilization < $highest} [format "placed utilization %.1f %% of the L core, within %.0f to %.0f %%" $utilization $lowest $highest]
 
 set macro_count [expr {([info exists bank_count] ? $bank_count : 8) + 2}]
 check {[llength $macros] == $macro_count} "$macro_count macros ([llength $macros])"
