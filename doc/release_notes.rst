@@ -23,7 +23,7 @@ Releases
      - 1.1
      - b8ca4d7
      - r30
-     - SIGNOFF PASS
+     - SIGNOFF PASS, release
      - metal-only on 1.0: error counters stop at all ones; 63 spares used, 214 nets routed on M2 to M4, M5 to M9 unchanged; 33.3 mW, setup +15.4 ps at SS, hold +12.2 ps at FF, IR drop 1.51%
    * - ``rhodolite_occ_1200``
      - 1.0

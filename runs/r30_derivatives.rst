@@ -20,8 +20,15 @@ holds these parts:
 * DRC draws: the four-bank change's windows, and the speed grade's and
   release 1.3's picked draws beside the rest.
 
-No release run from a clean checkout was made: ``make signoff`` as it now
-stands was not run from end to end in this run.
+``make signoff`` as it now stands ran once from a clean checkout of commit
+d7a01e1 placed beside the locked files, with an empty build
+folder and an empty HOME, at eight threads and with DRC draws beside it: 86
+minutes (5,180 s). It gave SIGNOFF PASS on ``occ_eco`` (31 checks),
+``occ4_eco`` (31, the lock check among them) and ``occ_1200`` (30), and every
+own check passed and rejected its planted input, but for the listed miss
+below, so it exited 1. ``signoff run signoff/occ4_eco.toml --release`` on that
+build then gave SIGNOFF PASS with ``release: true``. This is not the release
+run of the counter fix as a whole, which waits for the speed grade's change.
 
 .. image:: r30_occ4_eco.png
    :width: 300
@@ -258,8 +265,11 @@ other than release 1.0's screen gave, so the record refused them until 100
 seeds were screened on release 1.1's own layout (``make drc-screen
 DRC_LAYOUT=occ4_eco``): it reaches 362 of the 385 windows, all 53 of the
 change among them, and the five draws were then recorded. They check 52 of
-the 53; window (4,9), which seed 46 reached only on release 1.0, is left to
-seed 71's draw. The 30 um halo comes from a
+the 53; window (4,9), which seed 46 reached only on release 1.0, is checked
+by seed 71's draw, which passed too (48 minutes). The six draws check 213
+windows of release 1.1 and every window of the change; 174 windows unchanged
+within the 30 um halo keep release 1.0's draws, 75 reached windows wait for
+draws on release 1.1, and 23 are reached by no seed. The 30 um halo comes from a
 latch-up rule on device layers that a metal-only change cannot alter; the
 rules of M1 to M4 and V1 to V3 reach less than 0.1 um, and a halo that
 follows the changed layers would keep about 323 windows unchanged. We kept
@@ -277,8 +287,8 @@ released.
 Not checked
 ===========
 
-* ``make signoff`` as it now stands was not run from a clean checkout, and
-  ``signoff run signoff/occ4_eco.toml --release`` was not run.
+* ``--record`` was not run again from the clean checkout; the row written
+  in the working build stands for the same DEF.
 * The proof of the main-line RTL against release 1.2's netlist ends without
   a verdict (listed miss).
 * The derivatives' netlists were not run through the full-size frames, the
