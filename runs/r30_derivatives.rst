@@ -275,11 +275,10 @@ rules of M1 to M4 and V1 to V3 reach less than 0.1 um, and a halo that
 follows the changed layers would keep about 323 windows unchanged. We kept
 the deck's largest distance.
 
-On the speed grade's release 1.0, 17 more picked draws passed (42 of 54),
+On the speed grade's release 1.0, 28 more picked draws passed (53 of 54),
 about 75 minutes each at three threads under load, and the recorded draws
-check 350 of the 362 reached windows; 12 remain, (0,15), (3,9), (12,1),
-(12,18), (13,1), (13,19), (16,1), (17,1), (18,4), (19,1), (20,0) and (20,9).
-Release 1.3's 34 picked draws did not start. On a trial of the speed
+check 361 of the 362 reached windows; (0,15) remains, for the last picked
+draw. Release 1.3's 34 picked draws did not start. On a trial of the speed
 grade's change, one touched window, (5,5), was reached by none of the 100
 screened seeds; the screen was not widened, since that change was not
 released.
