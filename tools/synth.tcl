@@ -30,6 +30,11 @@ read_rtl -top rhodolite_occ {*}$defines {*}$env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
+# The block's period file, where it has one, sets core_clk ahead of the mode's
+# constraints, as in the layout. It is sourced, not read as SDC, because
+# read_sdc runs each file on copies of the globals, so the period would not
+# reach the next file.
+foreach period_file $env(PERIOD_SDC) { source $period_file }
 read_sdc -read_dir /opt/signoff -read_dir constraints constraints/occ_func.sdc
 
 synthesize -stages $out/stages

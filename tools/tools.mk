@@ -17,3 +17,6 @@ TOOL_VERSIONS = { gatesyn --version | awk '{print "synthesis", $$2, $$3}'; laypn
 BASE_EQUIVALENCE = sh tools/base_equivalence.sh
 # Spares that the router found no pin access for, from its log.
 SHUT_SPARES = sh tools/shut_spares.sh
+
+# The core period in ps that synthesis aimed at, from its estimate report.
+SYNTH_PERIOD = awk '/^Module .*: period / { sub(/,.*/, ""); print int($$NF) }'
