@@ -28,7 +28,7 @@ export PLATFORM_DIR THREADS RTL_FILES SYNTH_DIR FLOW_DIR
 export NETLIST := $(SYNTH_DIR)/occ.v
 
 SDC := constraints/occ_common.sdc constraints/occ_func.sdc constraints/occ_shift.sdc
-FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC) $(LAYOUT_HOOK)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(PERIOD_SDC) $(SDC) $(LAYOUT_HOOK)
 
 # $(call hashed,stamp,inputs,recipe): runs the recipe unless the stamp holds
 # the hash of the inputs and the recipe.
@@ -43,13 +43,28 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth synth-period-case floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
 
 all: place
 
 synth:
-	$(call hashed,$(SYNTH_DIR)/synth.stamp,tools/synth.tcl blocks.mk $(SDC) $(RTL_FILES),$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+	$(call hashed,$(SYNTH_DIR)/synth.stamp,tools/synth.tcl blocks.mk $(PERIOD_SDC) $(SDC) $(RTL_FILES),$(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
 	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/synth.log | tr '\n' ' '; echo
+	@want=$$(awk -v period=$(CORE_PERIOD_NS) 'BEGIN { print int(period * 1000) }'); got=$$($(SYNTH_PERIOD) $(SYNTH_DIR)/estimate.rpt); \
+	if [ "$$got" != "$$want" ]; then echo "synthesis aimed at $${got:-no} ps, but the block's core period is $$want ps"; exit 1; fi; \
+	echo "synthesis period $$got ps"
+
+# Synthesis of the speed grade without its period file must stop at the
+# period check above.
+SYNTH_PERIOD_CASE_DIR := $(SYNTH_DIR)/period_case
+
+synth-period-case:
+	@test "$(BLOCK)" = occ_1200 || { echo "synth-period-case needs the speed grade, BLOCK=occ_1200"; exit 1; }
+	@rm -rf $(SYNTH_PERIOD_CASE_DIR)
+	@if $(MAKE) --no-print-directory synth PERIOD_SDC= SYNTH_DIR=$(SYNTH_PERIOD_CASE_DIR) > $(SYNTH_PERIOD_CASE_DIR).log 2>&1; then \
+		echo "synthesis without the period file passed the period check"; exit 1; fi
+	@grep -q "^synthesis aimed at 888 ps, but the block's core period is 833 ps" $(SYNTH_PERIOD_CASE_DIR).log || { tail -5 $(SYNTH_PERIOD_CASE_DIR).log; exit 1; }
+	@grep "^synthesis aimed at" $(SYNTH_PERIOD_CASE_DIR).log
 
 floorplan: synth
 	$(call hashed,$(FLOW_DIR)/floorplan.stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; })

@@ -2,8 +2,9 @@
 # One RTL and one flow build every hard macro. BLOCK chooses the eight-bank
 # block (occ, the default), the four-bank derivative (occ4), which takes
 # its bank count from a design define, the eight-bank block's 1.2 GHz
-# speed grade (occ_1200), whose deeper pipeline a design define selects, or
-# the eight-bank block in the smaller compact slot (occ_compact).
+# speed grade (occ_1200), whose period file sets core_clk to 833 ps for
+# synthesis and layout alike, or the eight-bank block in the smaller compact
+# slot (occ_compact).
 BLOCK ?= occ
 
 ifeq ($(BLOCK),occ)
@@ -45,11 +46,15 @@ LINE_MODEL := tb/$(LINE_MACRO).sv
 TB_DEFINES := OCC_TB_BANKS=$(BANKS)
 BLOCK_SIGNOFF := signoff/$(BLOCK).toml
 # The target core clock's period, 1 / 1.125 GHz or, for the speed grade,
-# 1 / 1.2 GHz; the SDC rounds it to 888 or 833 ps.
+# 1 / 1.2 GHz, for the frame benches. The constraints round it to 888 ps,
+# or to 833 ps in the speed grade's period file, which synthesis and every
+# layout stage read ahead of each mode's constraints.
 ifeq ($(BLOCK),occ_1200)
 CORE_PERIOD_NS := 0.833333333
+PERIOD_SDC := constraints/occ_1200.sdc
 else
 CORE_PERIOD_NS := 0.888888889
+PERIOD_SDC :=
 endif
 
-export CORE_PERIOD_NS BLOCK BANKS BLOCK_CELL BLOCK_BUILD RTL_DEFINES BANK_MACRO LINE_MACRO
+export CORE_PERIOD_NS PERIOD_SDC BLOCK BANKS BLOCK_CELL BLOCK_BUILD RTL_DEFINES BANK_MACRO LINE_MACRO

@@ -188,7 +188,7 @@ if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ4"} {
 # (section 1.2 GHz speed grade).
 if {[info exists ::env(BLOCK)] && $::env(BLOCK) eq "occ_1200"} {
     set cell_name rhodolite_occ_1200
-    set ::core_period 833
+    source constraints/occ_1200.sdc
 
     # The SRAM clock window from this layout's own paths: the bottom end from
     # bank 5's SRAM input hold at FF, the top end from bank 6's gate enable.
