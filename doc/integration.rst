@@ -41,7 +41,8 @@ What the SoC sees change:
   With every footprint crossing it takes two pixels in every twelve cycles.
   The handshake is unchanged: the ISP holds ``depth_valid`` and its data until ``depth_ready`` takes them.
 * The frame rate depends on the scene.
-  At 1.125 GHz a frame of 1024 x 1024 pixels takes ``1,048,576 (4 + 2s) + 14,400`` cycles, so the derivative keeps 240 Hz while ``s`` stays at or below 0.228.
+  At 1.125 GHz a frame of 1024 x 1024 pixels takes ``1,048,576 (4 + 2s) + 14,400`` cycles, the last term being the boundary stall at ``BAND_BASE`` = 15 with ``BAND_SLOPE`` 1.0, so with that stall the derivative keeps 240 Hz while ``s`` stays at or below 0.228.
+  Other configurations change the stall by about 1,024 cycles for each row that the next frame's first row waits for (*Rhodolite-OCC specification*, section Boundary stall).
   It runs at 244.5 Hz on the bench's workload (``s`` = 3/16) and falls to 178.4 Hz when every footprint crosses.
   An ISP that cannot be held that long inside a frame needs the eight-bank block.
 * Whether the error counters stop at all ones depends on the release (*Rhodolite-OCC specification*, section Counters by block and release).
@@ -58,7 +59,7 @@ What the SoC sees change:
 
 * ``core_clk`` at 1.2 GHz; the fabric clock, the modes, the scan chains and the test clocks are unchanged.
 * The port budgets outside the block stay in picoseconds (310 ps for depth and alpha, 445 ps for overlay, 2.0 ns for AHB), so the SoC's side of each core port keeps the same time as with ``rhodolite_occ``.
-* The pipeline, the latencies and the handshakes are unchanged in cycles, so every delay in cycles is 6.25% shorter in time; a frame of 1024 x 1024 takes 3.507 ms.
+* The pipeline, the latencies and the handshakes are unchanged in cycles, so every delay in cycles is 6.25% shorter in time; a frame of 1024 x 1024 takes 3.507 ms with the boundary stall at ``BAND_BASE`` = 15 and ``BAND_SLOPE`` 1.0.
 * Power at the workload grows to 37.1 mW at TT (run r29), and the IR-drop analysis takes the SRAMs at 1.6 and 0.96 mW.
 * The Liberty views and the functional SDC carry the 833 ps clock; the port slacks inside the block are in the run record.
 * The slot, pins, layers and supply connection points are the eight-bank block's; only the cell name changes.
@@ -257,9 +258,8 @@ Power
 The block's supply pins are its M9 straps, vertical, 1.6 um wide, at a pitch of 10.8 um for each rail, with VDD and VSS interleaved.
 The SoC connects each rail at points 43.2 um apart on every fourth M9 strap of that rail, that is, on a 43.2 x 43.2 um grid (21 points a rail).
 Sign-off feeds the static IR-drop analysis at exactly these points (``[power] sources`` in ``signoff/occ.toml``), so the figure includes the block's own spreading on M9.
-The 3% IR-drop budget of each rail covers the whole way from the SoC's bumps to the cells, and the drops add.
-The block's own share, from the connection points down to its cells, is 1.76% on VDD and 1.48% on VSS (12.3 mV and 10.4 mV of 0.7 V), against 1.36% and 1.07% in release 1.1.
-That leaves 1.24% (8.7 mV) on VDD and 1.52% (10.6 mV) on VSS for the SoC's grid down to the connection points.
+Sign-off holds the block's own drop, from these connection points to its cells, to the 3% limit: 1.76% on VDD and 1.48% on VSS (12.3 mV and 10.4 mV of 0.7 V), against 1.36% and 1.07% in release 1.1.
+The SoC's drop down to the connection points adds to it.
 The SRAM macros are counted at their Liberty's clock-pin energy and at 1.5 mW for each 256x128 and 0.9 mW for each 256x64 on top.
 The SoC should budget 35.3 mW for each copy at the typical corner in sign-off's workload: 23.8 mW in the SRAMs, 4.0 mW in the clock tree, 4.4 mW in sequential cells, 3.2 mW in combinational cells, and 1.38 mW of it leakage (34.4 mW in release 1.1).
 Release 1.0 drew 58.4 mW, 47.4 mW of it in the SRAMs, because every macro's clock pin toggled on every cycle.

@@ -38,7 +38,7 @@ Once valid is high, the source holds it and the data until the transfer complete
    * - ``depth_valid``, ``depth_ready``
      - in, out
      - core
-     - depth stream handshake; at most one transfer per four cycles is accepted
+     - depth stream handshake; two depth transfers are at least four cycles apart
    * - ``depth_data[15:0]``
      - in
      - core
@@ -95,6 +95,7 @@ Once valid is high, the source holds it and the data until the transfer complete
 Each streaming port has a register at its pins.
 ``depth_ready``, ``overlay_ready`` and ``alpha_valid`` are low while the core is in reset, and stay low after it until the sweep and the configuration load have finished.
 The alpha stream carries exactly ``FRAME_ROWS`` x 1024 pixels per frame, and consumes one overlay pixel for each.
+The block takes up to three overlay pixels ahead of the dilated pixels that they pair with, and a core reset discards them.
 
 AHB-Lite slave
 --------------
@@ -110,7 +111,7 @@ Registers
 =========
 
 All registers are in the fabric domain.
-Counters and status bits from the core are a snapshot, refreshed by a handshake every few ``hclk`` cycles, so a read returns values at most about 20 ``hclk`` cycles old.
+Counters and status bits from the core are a snapshot, refreshed by a handshake every few ``hclk`` cycles, so a read returns values at most 20 ``hclk`` cycles old.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ Counters and status bits from the core are a snapshot, refreshed by a handshake 
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``COMMIT``: write 1 to commit; reads 1 while a commit is held or in flight. Writing 0 has no effect
+     - bit 0 ``COMMIT``: write 1 to commit; reads 1 while a commit is held or in flight. Writing 0 has no effect. While the core is out of reset, a commit ends within 20 ``hclk`` cycles of its write, or of the end of the commit or reload that holds it
    * - 0x008
      - ``STATUS``
      - RO
@@ -140,7 +141,7 @@ Counters and status bits from the core are a snapshot, refreshed by a handshake 
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``COMMIT_DONE``, bit 1 ``FRAME_IN``, bit 2 ``FRAME_OUT``, bit 3 ``FRAMING``
+     - bit 0 ``COMMIT_DONE``, bit 1 ``FRAME_IN``, bit 2 ``FRAME_OUT``, bit 3 ``FRAMING``. ``COMMIT_DONE`` is set when a commit ends and ``CONTROL.COMMIT`` falls, also for a commit kept through a core reset, once the core has taken it
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -170,12 +171,12 @@ Counters and status bits from the core are a snapshot, refreshed by a handshake 
      - ``BAND_SLOPE``
      - RW
      - 0x10000
-     - bits 16:0, ``K`` with 16 fractional bits; a write above 0x10000 stores 0x10000
+     - bits 16:0, ``K`` with 16 fractional bits; a write whose 32-bit value is above 0x10000 stores 0x10000
    * - 0x090
      - ``FRAME_ROWS``
      - RW
      - 1024
-     - bits 10:0; a write below 16 stores 16, above 1024 stores 1024
+     - bits 10:0; a write whose 32-bit value is below 16 stores 16, above 1024 stores 1024
    * - 0x094
      - ``GAIN``
      - RW
@@ -237,8 +238,9 @@ The counters are 32 bits and are cleared by the core reset.
 ``ID`` reads 0x4F43_0001 in every block and release.
 Which releases saturate, and what software can tell apart, is given in *Rhodolite-OCC specification*, section Counters by block and release.
 ``IRQ_STATUS`` bits 1 to 3 are set when the snapshot shows ``FRAMES_IN``, ``FRAMES_OUT`` or either framing counter changed to a value other than zero, so a core reset that clears the counters raises no interrupt.
+The first snapshot after ``hresetn`` is not compared, so an event while ``hresetn`` is low or before that snapshot sets no bit.
 A framing counter held at 0xFFFFFFFF no longer changes, so it sets ``FRAMING`` once as it reaches 0xFFFFFFFF and not again until a core reset clears it, while the other framing counter can still set the bit.
-The snapshot keeps running while the core alone is in reset, so ``STATUS.CORE_READY`` reads 0 and the counters read 0 within about 20 ``hclk`` cycles of the core reset.
+The snapshot keeps running while the core alone is in reset, so ``STATUS.CORE_READY`` reads 0 and the counters read 0 within 20 ``hclk`` cycles of the core reset.
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is high in both.
 
 Configuration registers are ``MATRIX_ij``, ``THRESH_NEAR``, ``THRESH_FAR``, ``BAND_BASE``, ``BAND_SLOPE``, ``FRAME_ROWS`` and ``GAIN``.

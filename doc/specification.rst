@@ -178,7 +178,7 @@ Data path
 Depth input
 -----------
 
-The depth input unit holds a skid buffer behind the registered ``depth_ready`` and accepts at most one pixel per round.
+The depth input unit holds a skid buffer behind the registered ``depth_ready``, and two depth transfers are at least four cycles apart.
 Its own column counter ``u`` (0 to 1023) and row counter ``v`` (0 to ``FRAME_ROWS`` - 1) place each pixel.
 The counters are authoritative, so a frame always has exactly ``FRAME_ROWS`` x 1024 pixels.
 ``depth_sof`` must be high on the pixel at ``u = 0, v = 0`` and low elsewhere, and ``depth_eol`` must be high exactly at ``u = 1023``.
@@ -284,7 +284,8 @@ Taking row 0 from the arming point matters: with ``b(0) >= 2`` the first row can
 Input admission
 ~~~~~~~~~~~~~~~
 
-The depth input accepts the first pixel of source row ``s`` only when the physical rows of the whole window are free, that is when every global row below ``Q + min(b(s), FRAME_ROWS + 1) - 1`` has been retired and cleared.
+The depth input issues the first pixel of source row ``s`` into the reprojection only when the physical rows of the whole window are free, that is when every global row below ``Q + min(b(s), FRAME_ROWS + 1) - 1`` has been retired and cleared.
+Its skid buffer can take up to two pixels at the port before that.
 The cap matters only for a window that lies wholly below the frame, whose rows are all final.
 The input also holds a frame's last pixel while the output-side fields of two frames are still queued for the retire.
 That needs a window wholly above the frame together with alpha back-pressure.
@@ -297,7 +298,7 @@ Frames
 The band rolls on across a frame boundary without draining (review finding R4).
 When the last pixel of frame ``N`` is accepted, the configuration of frame ``N + 1`` is armed (see `Configuration`_).
 The retire then finishes frame ``N`` and goes straight on with the leading rows of frame ``N + 1`` that lie above its first window, during the blanking and before any of its pixels arrive (review case C4).
-The input accepts the first pixel of frame ``N + 1`` once the reprojection and splat hold no pixel of frame ``N`` and the admission rule above allows.
+The input issues the first pixel of frame ``N + 1`` into the reprojection once the reprojection and splat hold no pixel of frame ``N`` and the admission rule above allows.
 
 Band controller
 ~~~~~~~~~~~~~~~
@@ -320,12 +321,18 @@ The admission comparison is recomputed through three registers whenever ``b`` ch
 Boundary stall
 ~~~~~~~~~~~~~~
 
-The worst stall at a frame boundary comes with ``BAND_BASE = 0``.
-Frame ``N + 1``'s first row then needs every global row below ``Q + b(0) - 1``, that is all but one row of frame ``N``.
-After frame ``N``'s last source row up to 15 rows remain, and the retire sends each row in 1,024 cycles, limited by the one pixel per cycle of the output.
-The stall is therefore at most about 14 x 1,024 = 14,336 cycles plus the pipeline latency, against 493,196 cycles of blanking in a 240 Hz frame (4,687,500 cycles of the 1.125 GHz clock, of which 4,194,304 carry pixels).
-The stall fits in the blanking by a factor of more than 30, so the ISP never sees it when it keeps the blanking.
-The unit bench of the band controller measured 14,375 cycles for this case with no blanking, which is 14 x 1,024 cycles plus 39 cycles of pipeline.
+At a frame boundary the first row of frame ``N + 1`` waits for the rows that the admission rule needs retired.
+Here ``b``, ``Q`` and ``FRAME_ROWS`` are those of frame ``N``, and ``b'``, ``Q'`` and ``FRAME_ROWS'`` those of frame ``N + 1``, so ``Q' = Q + FRAME_ROWS`` and ``b'(0)`` is frame ``N + 1``'s ``BAND_BASE``.
+Rows ``e < b(FRAME_ROWS - 1)`` of frame ``N`` are retired during the frame (see `Retire order`_), and the rest wait until its last source row has been written back.
+The retire sends each row in about 1,024 cycles, limited by the one pixel per cycle of the output.
+
+The stall is about 1,024 cycles for each row that the first row of frame ``N + 1`` waits for, that is the rows of frame ``N`` from eye row ``b(FRAME_ROWS - 1)`` on that lie below global row ``Q' + min(b'(0), FRAME_ROWS' + 1) - 1`` and the rows of frame ``N + 1`` below that bound, one row more when rows of both frames wait, and about 40 cycles.
+The extra row comes from the dilation, which sends the last row of frame ``N`` on its own.
+With one configuration and ``BAND_SLOPE`` 1.0 that is ``BAND_BASE`` - 1 rows for a positive ``BAND_BASE`` (at most ``FRAME_ROWS``) and none otherwise (14 rows and 14,400 cycles at ``BAND_BASE`` = 15).
+With a ``BAND_SLOPE`` below 1.0 the rows of frame ``N`` after its last window wait for its end as well, and a ``BAND_BASE`` that changes between frames adds rows.
+For example, with ``BAND_SLOPE`` 1.0, ``BAND_BASE`` 0 followed by 15 makes the last row of frame ``N`` and 14 rows of frame ``N + 1`` wait, 16 rows with the extra one.
+
+240 Hz holds while the stall fits the 493,196 cycles of blanking, about 480 rows (4,687,500 cycles of a 240 Hz frame at 1.125 GHz, of which 4,194,304 carry pixels).
 
 Bank mapping
 ------------
@@ -465,6 +472,7 @@ Configuration
 Software writes the configuration registers and then sets ``CONTROL.COMMIT``.
 The commit copies every configuration register into the fabric's committed copy at once.
 A transfer register, loaded from the committed copy in the cycle that raises the request, is then carried into the core's pending configuration by a four-phase handshake.
+While the core is out of reset, a commit ends within 20 ``hclk`` cycles of its write, or of the end of the commit or reload that holds it.
 The committed copy changes only on a commit or on ``hresetn``.
 The transfer register has no reset, because ``hresetn`` clears the committed copy and would otherwise change the data under a sample in flight (found by the configuration model).
 
@@ -803,8 +811,8 @@ Inside a frame the cost is therefore ``4 + 2s`` cycles a pixel, where ``s`` is t
   Footprints cut at a frame edge do not cross, so the measured figure can lie slightly below.
 * No crossing: 4 cycles a pixel, 4,000 cycles per 1,000 pixels, as at eight banks.
 
-A frame of 1,048,576 pixels then takes ``1,048,576 (4 + 2s) + 14,400`` cycles, the last term being the boundary stall (`Boundary stall`_), which the derivative keeps.
-At 1.125 GHz a 240 Hz frame lasts 4,687,500 cycles, so 240 Hz holds while ``4 + 2s`` stays at or below (4,687,500 - 14,400) / 1,048,576 = 4.4566 cycles a pixel, that is for ``s`` up to 0.228.
+A frame of 1,048,576 pixels then takes ``1,048,576 (4 + 2s) + 14,400`` cycles, the last term being the boundary stall at ``BAND_BASE`` = 15 with ``BAND_SLOPE`` 1.0, which the derivative keeps (see `Boundary stall`_ for other configurations).
+At 1.125 GHz a 240 Hz frame lasts 4,687,500 cycles, so with that stall 240 Hz holds while ``4 + 2s`` stays at or below (4,687,500 - 14,400) / 1,048,576 = 4.4566 cycles a pixel, that is for ``s`` up to 0.228.
 
 .. list-table:: Frame rate against the share of crossing footprints, at 1.125 GHz
    :header-rows: 1
@@ -834,7 +842,7 @@ At 1.125 GHz a 240 Hz frame lasts 4,687,500 cycles, so 240 Hz holds while ``4 + 
      - 6,305,856
      - 178.4 Hz
 
-In general the frame rate is 1.125 GHz / (4,208,704 + 2,097,152 ``s``) cycles.
+With that stall the frame rate is 1.125 GHz / (4,208,704 + 2,097,152 ``s``) cycles.
 Counted in cycles of the 888 ps constraint period instead, a 240 Hz frame has 4,692,192 cycles, the bound becomes 4.461 cycles a pixel (``s`` up to 0.2305) and the worst case 178.6 Hz.
 The eight-bank block holds one pixel per four cycles for any footprint.
 
@@ -906,7 +914,7 @@ Throughput and frame time
 -------------------------
 
 The block still takes one source pixel every four cycles, at most 4,000 cycles per 1,000 pixels, that is 300 Mpixel/s at 1.2 GHz.
-A frame of 1024 x 1024 pixels with its boundary stall takes 4,194,304 + 14,400 = 4,208,704 cycles, 3.507 ms at 1.2 GHz (285.1 Hz), against the 5,000,000 cycles of a 240 Hz frame.
+A frame of 1024 x 1024 pixels with the boundary stall at ``BAND_BASE`` = 15 and ``BAND_SLOPE`` 1.0 takes 4,194,304 + 14,400 = 4,208,704 cycles, 3.507 ms at 1.2 GHz (285.1 Hz), against the 5,000,000 cycles of a 240 Hz frame.
 
 SRAM clock offset
 -----------------
