@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: base_equivalence.sh NAME WORK RTL_FOLDER|COMMIT NETLIST STAGES PLATFORM THREADS
-# RTL_EDIT=FILE:SED changes the copied RTL for a planted case. The exit is 0
-# when equivalent, 1 when not and 2 without a verdict.
+# RTL_EDIT=FILE:SED changes the copied RTL for a planted case. RTL_DEFINES,
+# BANK_MACRO and LINE_MACRO choose the block (the eight-bank one when unset).
+# The exit is 0 when equivalent, 1 when not and 2 without a verdict.
 set -e
 name=$1
 work=$(realpath -m "$2")
@@ -35,9 +36,13 @@ fi
 files="$work/design/rtl/occ_pkg.sv $(ls "$work"/design/rtl/*.sv | grep -v '/occ_pkg.sv$' | sort)"
 
 # REFERENCE
-gatesyn ref --top rhodolite_occ --threads "$threads" --remove-port scan_out \
+bank_macro=${BANK_MACRO:-fakeram_256x128}
+line_macro=${LINE_MACRO:-fakeram_256x64}
+defines=""
+for define in ${RTL_DEFINES:-}; do defines="$defines -D $define"; done
+gatesyn ref --top rhodolite_occ --threads "$threads" --remove-port scan_out $defines \
   --lib "$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
-  --lib "$platform/lib/NLDM/fakeram_256x128.lib" --lib "$platform/lib/NLDM/fakeram_256x64.lib" \
+  --lib "$platform/lib/NLDM/$bank_macro.lib" --lib "$platform/lib/NLDM/$line_macro.lib" \
   -o "$work/in/ref.v" $files > "$work/reference.log" 2>&1 || { tail -5 "$work/reference.log"; fail "no reference from the RTL"; }
 
 # CANDIDATE
@@ -52,7 +57,7 @@ for vt in LVT RVT SLVT; do
     libs="$libs'$platform/lib/NLDM/asap7sc7p5t_$group', "
   done
 done
-libs="$libs'$platform/lib/NLDM/fakeram_256x128.lib', '$platform/lib/NLDM/fakeram_256x64.lib'"
+libs="$libs'$platform/lib/NLDM/$bank_macro.lib', '$platform/lib/NLDM/$line_macro.lib'"
 
 cat > "$work/job.yaml" <<JOB
 input_paths:
