@@ -43,7 +43,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth synth-period-case floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
+.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-1.1-equivalence release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth synth-period-case floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
 
 all: place
 
@@ -157,7 +157,7 @@ signoff: release-1.3
 	$(MAKE) --no-print-directory $(EIGHT_BANK_PROOFS) || rc=1; \
 	if $(MAKE) --no-print-directory release-occ4-1.1; then \
 		signoff run signoff/occ4_eco.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-cases || rc=1; \
+		$(MAKE) --no-print-directory release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-cases release-occ4-1.1-equivalence || rc=1; \
 	else rc=1; fi; \
 	if $(MAKE) --no-print-directory release-occ_1200; then \
 		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
@@ -499,6 +499,17 @@ endef
 
 $(eval $(call derivative_eco,occ4,OCC4,four-bank release 1.1))
 $(eval $(call derivative_eco,occ_1200,OCC_1200,speed grade release 1.1))
+
+# This tree's RTL at four banks against the four-bank release 1.1's ECO
+# netlist, and the same RTL with counters in steps of two, which must fail.
+OCC4_ECO_OUT = $(OCC4_ECO_DIR)/build/occ4/eco
+OCC4_EQUIV_DIR := $(RELEASES_DIR)/occ4_1.1/equivalence
+OCC4_PROOF = env RTL_DEFINES=OCC_BANKS=4 BANK_MACRO=fakeram7_256x256 $(BASE_EQUIVALENCE) "FOUR-BANK EQUIVALENCE"
+
+release-occ4-1.1-equivalence: release-occ4-1.1
+	$(OCC4_PROOF) $(OCC4_EQUIV_DIR) rtl $(OCC4_ECO_OUT)/occ_eco.v $(OCC4_ECO_OUT)/synth/stages $(PLATFORM_DIR) $(THREADS)
+	sh tests/cases/base_equivalence_case.sh $(OCC4_EQUIV_DIR)_steps $(OCC4_PROOF) $(OCC4_EQUIV_DIR)_steps \
+		rtl $(OCC4_ECO_OUT)/occ_eco.v $(OCC4_ECO_OUT)/synth/stages $(PLATFORM_DIR) $(THREADS)
 
 eco: release-1.3
 eco-handoff: release-1.3
