@@ -230,36 +230,38 @@ module occ4_bank #(
   );
 
   // ASSERTIONS
-  port_single_use : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  port_single_use : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     $onehot0({read_first, read_second, write_back, retire_read, retire_clear, sweep_write}))
     else $error("bank %0d: two uses of the SRAM port in one cycle", GROUP);
 
-  request_slot : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_slot : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_request_valid || bank_retire_valid |-> bank_round_start)
     else $error("bank %0d: request outside slot 0 of its round", GROUP);
 
-  request_depth : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_depth : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_request_valid |-> bank_request_depth != 16'd0)
     else $error("bank %0d: splat request with depth zero", GROUP);
 
-  request_words : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_words : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_request_valid |-> (lane_window[31:16] != 16'd0) == bank_round_long && lane_window[15:0] != 16'd0)
     else $error("bank %0d: request words do not match the round length", GROUP);
 
-  one_pending : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  one_pending : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     merge_valid && pending_valid |-> write_back)
     else $error("bank %0d: merged word meets a pending word that is not written back", GROUP);
 
-  second_unpending : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  second_unpending : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     read_second |-> !pending_valid)
     else $error("bank %0d: word B read while a word is pending", GROUP);
 
-  write_age : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  write_age : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     write_back |-> $past(merge_load, 2) || $past(merge_load, 4) || $past(merge_load, 5))
     else $error("bank %0d: write-back not 2, 4 or 5 cycles after its read", GROUP);
 
-  retire_read_pending : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  retire_read_pending : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     (retire_read || retire_clear) && pending_valid |-> bank_retire_address != pending_address)
     else $error("bank %0d: retire access to the pending write's address", GROUP);
+`endif
 
 endmodule

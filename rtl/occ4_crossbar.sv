@@ -299,18 +299,20 @@ module occ4_crossbar (
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
   // A retire read returns 9 cycles after the request in a four-cycle round
   // and 11 in a six-cycle one.
-  group_return_alone : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  group_return_alone : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     $onehot0(bank_retire_data_valid))
     else $error("two banks return read data in one cycle");
 
-  return_latency : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  return_latency : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_data_valid |-> $past(retire_valid, 9) || $past(retire_valid, 11))
     else $error("retire read data without a retire request 9 or 11 cycles before");
 
-  request_start : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_start : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     ((bank_request_valid | bank_retire_valid) & ~bank_round_start) == 4'd0)
     else $error("bank request outside the first slot of its round");
+`endif
 
 endmodule

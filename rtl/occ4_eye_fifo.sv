@@ -152,16 +152,18 @@ module occ4_eye_fifo #(
   assign head_z          = head.z;
 
   // ASSERTIONS
-  fifo_room : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  fifo_room : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     push |-> count != COUNT_BITS'(DEPTH))
     else $error("eye pixel into a full FIFO");
 
-  credit_issue : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  credit_issue : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     pixel_valid |-> credits != '0)
     else $error("pixel issued without a free FIFO entry");
 
-  credit_bound : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  credit_bound : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     credits <= COUNT_BITS'(DEPTH))
     else $error("FIFO credits above the depth");
+`endif
 
 endmodule

@@ -310,28 +310,30 @@ module occ4_retire (
   assign retire_pixel_gain     = output_pixel.gain;
 
   // ASSERTIONS
-  retire_slot : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  retire_slot : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_valid |-> round_slot == {1'b0, retire_row[1:0]})
     else $error("retire read outside the slot of its row group");
 
-  read_final : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  read_final : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     read |-> signed'(final_margin) > 0)
     else $error("retire read of row %0d, which is not final", row_pointer);
 
-  rows_in_order : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  rows_in_order : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     row_pointer != $past(row_pointer) |-> row_pointer == $past(row_pointer) + 16'd1 && $past(row_done))
     else $error("band pointer moved out of order");
 
-  retired_behind : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  retired_behind : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     signed'(16'(row_pointer - retired_rows)) >= 0)
     else $error("retired count ahead of the band pointer");
 
-  return_timing : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  return_timing : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_data_valid |-> $past(retire_valid, RETURN_SHORT) || $past(retire_valid, RETURN_LONG))
     else $error("retire data without a read %0d or %0d cycles before", RETURN_SHORT, RETURN_LONG);
 
-  slot_overflow : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  slot_overflow : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_data_valid |-> !slot_full[fill_slot])
     else $error("retire data into a full slot");
+`endif
 
 endmodule

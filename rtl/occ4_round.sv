@@ -28,8 +28,10 @@ module occ4_round (
   end
 
   // ASSERTIONS
-  slot_range : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  slot_range : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     round_slot <= (round_long ? 3'd5 : 3'd3))
     else $error("round slot %0d beyond the round", round_slot);
+`endif
 
 endmodule

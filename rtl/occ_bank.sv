@@ -180,32 +180,34 @@ module occ_bank #(
   );
 
   // ASSERTIONS
+`ifndef SYNTHESIS
   localparam int BANK = 2 * GROUP + PARITY;
   localparam logic [1:0] REQUEST_PHASE = 2'(GROUP);
   localparam logic [1:0] RETIRE_PHASE  = 2'(GROUP + 2);
 
-  port_single_use : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  port_single_use : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     $onehot0({bank_request_valid, write_back, bank_retire_valid, retire_clear, sweep_write}))
     else $error("bank %0d: two uses of the SRAM port in one cycle", BANK);
 
-  request_phase : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_phase : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_request_valid |-> phase == REQUEST_PHASE)
     else $error("bank %0d: splat request outside its phase", BANK);
 
-  retire_phase : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  retire_phase : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_retire_valid |-> phase == RETIRE_PHASE)
     else $error("bank %0d: retire read outside its phase", BANK);
 
-  request_depth : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_depth : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_request_valid |-> bank_request_depth != 16'd0)
     else $error("bank %0d: splat request with depth zero", BANK);
 
-  retire_read_pending : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  retire_read_pending : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_retire_valid && pending |-> bank_retire_address != pending_address)
     else $error("bank %0d: retire read of the pending write's address", BANK);
 
-  retire_clear_pending : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  retire_clear_pending : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_clear && pending |-> clear_address != pending_address)
     else $error("bank %0d: retire clear of the pending write's address", BANK);
+`endif
 
 endmodule

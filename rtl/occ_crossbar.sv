@@ -81,9 +81,11 @@ module occ_crossbar (
   end
 
   // Word 128 would wrap to word pair 0 of the row, so the splat clips it.
-  last_word_clipped : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  last_word_clipped : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     request_valid && request_word == 7'd127 |-> request_mask[15:8] == 8'd0)
     else $error("splat request beyond word 127");
+`endif
 
   // ARM STAGES
   logic [1:0]       far_request_valid;
@@ -262,16 +264,18 @@ module occ_crossbar (
     retire_data <= group_data;
   end
 
-  group_return_alone : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  group_return_alone : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     $onehot0(group_return))
     else $error("two row groups return read data in one cycle");
 
-  group_return_pair : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  group_return_pair : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     bank_retire_data_valid[7:0] == {{2{group_return[3]}}, {2{group_return[2]}}, {2{group_return[1]}}, {2{group_return[0]}}})
     else $error("the banks of a row group return read data apart");
 
-  return_latency : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  return_latency : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_data_valid |-> $past(retire_valid, RETIRE_RETURN_CYCLES))
     else $error("retire read data without a retire request %0d cycles before", RETIRE_RETURN_CYCLES);
+`endif
 
 endmodule

@@ -455,28 +455,30 @@ module occ_depth_in (
   end
 
   // ASSERTIONS
-  issue_phase : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  issue_phase : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     pixel_valid |-> phase == 2'd0)
     else $error("pixel issued outside phase 0");
 
-  accept_rate : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  accept_rate : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     transfer |-> !$past(transfer, 1) && !$past(transfer, 2) && !$past(transfer, 3))
     else $error("two depth transfers within four cycles");
 
-  reproject_holds : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  reproject_holds : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     pixel_valid |=> reproject_busy)
     else $error("reproject_busy low in the cycle after a pixel");
 
-  arm_after_promote : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  arm_after_promote : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     arm |-> !next_armed && !arm_step_1 && !arm_step_2)
     else $error("frame armed before the previous armed frame was promoted");
 
-  promote_idle : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  promote_idle : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     promote |-> !reproject_busy && !splat_busy && !pixel_valid)
     else $error("frame promoted with pixels of the previous frame in flight");
 
-  queue_room : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  queue_room : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     arm_step_1 |-> !queue_full)
     else $error("output-side frame queue overflow");
+`endif
 
 endmodule

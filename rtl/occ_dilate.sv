@@ -256,10 +256,12 @@ module occ_dilate (
   end
 
   // STREAM CHECKS
-  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
                    accept |-> retire_pixel_eol == row_end);
-  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
                    accept && retire_pixel_sof |-> column == 10'd0);
+`endif
 
   // ROW WRITE
   // Four pixels are gathered into a word and written the cycle after the

@@ -56,10 +56,12 @@ module occ_reproject #(
   assign reproject_busy = |stage_valid;
 
   // The multiplier schedule holds only for pixels a round apart.
+`ifndef SYNTHESIS
   always_ff @(posedge core_clk) begin
-    if (!core_reset && pixel_valid)
+    if (!rhodolite_occ.assertions_off && pixel_valid)
       assert (stage_valid[3:1] == '0);
   end
+`endif
 
   // MATRIX
   logic signed [23:0] matrix [3][4];

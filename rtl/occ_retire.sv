@@ -306,28 +306,30 @@ module occ_retire #(
   assign retire_pixel_gain     = output_pixel.gain;
 
   // ASSERTIONS
-  retire_phase : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  retire_phase : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_valid |-> phase == retire_row[1:0] + 2'd2)
     else $error("retire read outside the phase of its row group");
 
-  read_final : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  read_final : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     read |-> signed'(final_margin) > 0)
     else $error("retire read of row %0d, which is not final", row_pointer);
 
-  rows_in_order : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  rows_in_order : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     row_pointer != $past(row_pointer) |-> row_pointer == $past(row_pointer) + 16'd1 && $past(row_done))
     else $error("band pointer moved out of order");
 
-  retired_behind : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  retired_behind : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     signed'(16'(row_pointer - retired_rows)) >= 0)
     else $error("retired count ahead of the band pointer");
 
-  return_timing : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  return_timing : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_data_valid |-> $past(retire_valid, RETURN_CYCLES))
     else $error("retire data without a read %0d cycles before", RETURN_CYCLES);
 
-  slot_overflow : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  slot_overflow : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     retire_data_valid |-> !slot_full[fill_slot])
     else $error("retire data into a full slot");
+`endif
 
 endmodule

@@ -360,21 +360,22 @@ module occ_splat (
   end
 
   // ASSERTIONS
-  eye_phase : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+`ifndef SYNTHESIS
+  eye_phase : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     eye_valid |-> phase == 2'd0)
     else $error("eye pixel outside phase 0");
 
-  request_phase : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  request_phase : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     request_valid |-> request_row[1:0] == phase)
     else $error("splat request outside the phase of its row group");
 
   for (genvar k = 1; k < 4; k++) begin : g_group_once
-    group_once : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    group_once : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
       request_valid |-> !($past(request_valid, k) && $past(request_row[1:0], k) == request_row[1:0]))
       else $error("two splat requests to one row group in a round");
   end
 
-  lead_idle : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  lead_idle : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
     lead_valid |-> !splat_busy)
     else $error("lead rows while the splat holds a pixel");
 
@@ -389,17 +390,18 @@ module occ_splat (
     assign above_final   = global_row - final_rows;
     assign above_retired = global_row - retired_rows;
 
-    merge_not_final : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    merge_not_final : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
       origin_valid && row_merge[r] |-> signed'(above_final) >= 0)
       else $error("splat into final row %0d", global_row);
 
-    merge_in_band : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    merge_in_band : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
       origin_valid && row_merge[r] |-> above_retired < 16'd16)
       else $error("splat into row %0d with %0d rows retired", global_row, retired_rows);
 
-    physical_group : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    physical_group : assert property (@(posedge core_clk) disable iff (rhodolite_occ.assertions_off)
       origin_valid && row_merge[r] |-> row_physical[slot_row[row_physical[r][1:0]]] == row_physical[r])
       else $error("footprint row in the wrong phase slot");
   end
+`endif
 
 endmodule

@@ -528,12 +528,6 @@ module rhodolite_occ #(
     .next_slot  (next_slot)
   );
 
-  // The FIFO is sized for rounds that start in phase 0 or 2, as they do
-  // when both counters leave the core reset together.
-  round_aligned : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    round_slot == 3'd0 |-> !phase[0])
-    else $error("round starts in phase %0d", $sampled(phase));
-
   // EYE FIFO
   logic               head_take;
   logic [13:0]        head_tag;
@@ -946,5 +940,30 @@ module rhodolite_occ #(
 
   assign scan_out    = '0;
   assign scan_unused = ^{test_mode, scan_in};
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  // Shift loads the gated data registers but not the valid registers beside
+  // them, and its state stays until the core reset that must follow. Every
+  // assertion of the block, those of the submodules by the hierarchical name
+  // rhodolite_occ.assertions_off, is therefore off from the rise of scan_en
+  // until that reset has acted.
+  logic shifted;
+  logic assertions_off;
+
+  always_ff @(posedge core_clk) begin
+    shifted <= scan_en !== 1'b0 || (shifted !== 1'b0 && core_reset !== 1'b1);
+  end
+
+  assign assertions_off = core_reset !== 1'b0 || scan_en !== 1'b0 || shifted !== 1'b0;
+
+`ifdef OCC_BANKS
+  // The FIFO is sized for rounds that start in phase 0 or 2, as they do
+  // when both counters leave the core reset together.
+  round_aligned : assert property (@(posedge core_clk) disable iff (assertions_off)
+    round_slot == 3'd0 |-> !phase[0])
+    else $error("round starts in phase %0d", $sampled(phase));
+`endif
+`endif
 
 endmodule
