@@ -21,6 +21,7 @@ include tools/scan.mk
 include tools/rules.mk
 include tools/frame.mk
 include tools/saturation.mk
+include tools/scan_assertions.mk
 include model/murphi/model.mk
 include ci.mk
 

@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation
+CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation ci-scan-assertions
 
 .PHONY: ci $(CI_STEPS)
 
@@ -50,4 +50,15 @@ ci-saturation:
 	@rc=0; for block in $(SATURATION_BLOCKS); do \
 		echo "--- $$block"; \
 		$(MAKE) --no-print-directory saturation saturation-case BLOCK=$$block || rc=1; \
+	done; exit $$rc
+
+# Scan shift in mid-frame with the RTL's assertions on, then both resets and
+# a checked frame, on every block, each run with its planted copy whose
+# assertions stay on during shift.
+SCAN_ASSERT_BLOCKS := occ occ4 occ_1200
+
+ci-scan-assertions:
+	@rc=0; for block in $(SCAN_ASSERT_BLOCKS); do \
+		echo "--- $$block"; \
+		$(MAKE) --no-print-directory scan-assertions scan-assertions-case BLOCK=$$block || rc=1; \
 	done; exit $$rc
