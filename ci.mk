@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation ci-scan-assertions
+CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation ci-scan-assertions ci-synth-period
 
 .PHONY: ci $(CI_STEPS)
 
@@ -62,3 +62,8 @@ ci-scan-assertions:
 		echo "--- $$block"; \
 		$(MAKE) --no-print-directory scan-assertions scan-assertions-case BLOCK=$$block || rc=1; \
 	done; exit $$rc
+
+# The speed grade's synthesis at its own period, and the same synthesis
+# without its period file, which the period check must stop.
+ci-synth-period:
+	$(MAKE) --no-print-directory synth synth-period-case BLOCK=occ_1200
