@@ -41,7 +41,6 @@ module scan_assertions_tb;
   localparam int RESET_ROWS   = 1024;   // FRAME_ROWS after reset
   localparam int SWEEP        = 256;
   localparam int CHAINS       = 16;
-  localparam int SHIFT_CYCLES = 1500;
   localparam int STALL_LIMIT  = 100000;
 
   localparam string COUNTER_NAMES [COUNTERS] = '{"FRAMES_IN", "FRAMES_OUT", "PIXELS_IN", "INVALID_PIXELS",
@@ -599,7 +598,7 @@ module scan_assertions_tb;
   // with scan_en and test_mode high and random scan_in, and the functional
   // clocks start again with scan_en low. The resets stay high, and the
   // stream inputs are held at zero until the streams restart in the reset.
-  task automatic scan_shift();
+  task automatic scan_shift(int number, int cycles);
     if (core_cycle - last_depth > 8 || alpha_count == 0)
       fail($sformatf("the shift does not start in a streaming frame (last depth transfer %0d cycles ago, %0d alpha)",
                      core_cycle - last_depth, alpha_count));
@@ -607,8 +606,8 @@ module scan_assertions_tb;
     irq_watch = 1'b0;
     functional = 1'b0;
     wait (core_stopped && hclk_stopped);
-    $display("shift at %0.3f ns after depth pixel %0d (row %0d, column %0d), with %0d alpha pixels out", $realtime,
-             depth_sent - 1, (depth_sent - 1) / WIDTH, (depth_sent - 1) % WIDTH, alpha_count);
+    $display("shift %0d of %0d cycles at %0.3f ns after depth pixel %0d (row %0d, column %0d), with %0d alpha pixels out",
+             number, cycles, $realtime, depth_sent - 1, (depth_sent - 1) / WIDTH, (depth_sent - 1) % WIDTH, alpha_count);
     depth_valid = 1'b0;
     depth_data = '0;
     depth_sof = 1'b0;
@@ -618,7 +617,7 @@ module scan_assertions_tb;
     overlay_sof = 1'b0;
     scan_en = 1'b1;
     test_mode = 1'b1;
-    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = CHAINS'($urandom);
       #((SHIFT_PERIOD_PS / 2) * 1ps);
       core_clk = 1'b1;
@@ -630,6 +629,7 @@ module scan_assertions_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    $display("shift %0d ends at %0d ps", number, longint'($realtime * 1000.0));
     #((SHIFT_PERIOD_PS / 2) * 1ps);
     functional = 1'b1;
   endtask
@@ -642,6 +642,10 @@ module scan_assertions_tb;
     repeat (4) @(posedge core_clk);
     #((core_period_ps / 4) * 1ps);
     both_resets_low(CHECKING);
+
+    // Printed once the core reset has acted, so in the log this line follows
+    // every assertion of the cycles between the shift and that reset.
+    $display("resets fell at %0d ps", longint'(fell * 1000.0));
 
     transfers = {};
     for (int field = 0; field < FIELDS; field++)
@@ -695,9 +699,16 @@ module scan_assertions_tb;
   // in the splat with an invalid pixel behind it and the other the reverse.
   // The third comes just before a footprint that crosses a 16-pixel word,
   // which takes a six-cycle round at four banks.
+  // The last two shifts repeat the first two with 7 cycles in place of 1,500.
+  // They end while a valid pixel whose depth the shift replaced with zero is
+  // still on its way to the banks, so its request reaches a bank in the
+  // functional cycles after scan_en falls, before the core reset acts. This
+  // holds for 4 to 10 shift cycles at eight banks, 6 to 10 at four banks and
+  // 5 to 11 for the speed grade.
   localparam int SHIFT_ROW = 10;
-  localparam int SHIFTS = 3;
-  localparam int SHIFT_COLUMNS [SHIFTS] = '{299, 300, 311};
+  localparam int SHIFTS = 5;
+  localparam int SHIFT_COLUMNS [SHIFTS] = '{299, 300, 311, 299, 300};
+  localparam int SHIFT_LENGTHS [SHIFTS] = '{1500, 1500, 1500, 7, 7};
 
   int seed;
 
@@ -730,7 +741,7 @@ module scan_assertions_tb;
       while (depth_sent <= SHIFT_ROW * WIDTH + SHIFT_COLUMNS[shift])
         @(negedge core_clk);
 
-      scan_shift();
+      scan_shift(shift + 1, SHIFT_LENGTHS[shift]);
       resets_after_shift();
 
       // The case frame, then a quiet spell in which no more alpha may come.
