@@ -503,14 +503,17 @@ $(eval $(call derivative_eco,occ_1200,OCC_1200,speed grade release 1.1))
 
 # This tree's RTL at four banks against the four-bank release 1.1's ECO
 # netlist, and the same RTL with counters in steps of two, which must fail.
-OCC4_ECO_OUT = $(OCC4_ECO_DIR)/build/occ4/eco
+# The hints come from release 1.1's own synthesis in its export: with
+# release 1.0's, the proof ran out of time with registers left unpaired.
+OCC4_ECO_NETLIST = $(OCC4_ECO_DIR)/build/occ4/eco/occ_eco.v
+OCC4_STAGES = $(OCC4_ECO_DIR)/build/occ4/synth/stages
 OCC4_EQUIV_DIR := $(RELEASES_DIR)/occ4_1.1/equivalence
 OCC4_PROOF = env RTL_DEFINES=OCC_BANKS=4 BANK_MACRO=fakeram7_256x256 $(BASE_EQUIVALENCE) "FOUR-BANK EQUIVALENCE"
 
 release-occ4-1.1-equivalence: release-occ4-1.1
-	$(OCC4_PROOF) $(OCC4_EQUIV_DIR) rtl $(OCC4_ECO_OUT)/occ_eco.v $(OCC4_ECO_OUT)/synth/stages $(PLATFORM_DIR) $(THREADS)
+	$(OCC4_PROOF) $(OCC4_EQUIV_DIR) rtl $(OCC4_ECO_NETLIST) $(OCC4_STAGES) $(PLATFORM_DIR) $(THREADS)
 	sh tests/cases/base_equivalence_case.sh $(OCC4_EQUIV_DIR)_steps $(OCC4_PROOF) $(OCC4_EQUIV_DIR)_steps \
-		rtl $(OCC4_ECO_OUT)/occ_eco.v $(OCC4_ECO_OUT)/synth/stages $(PLATFORM_DIR) $(THREADS)
+		rtl $(OCC4_ECO_NETLIST) $(OCC4_STAGES) $(PLATFORM_DIR) $(THREADS)
 
 eco: release-1.3
 eco-handoff: release-1.3
