@@ -9,8 +9,10 @@ each step.
 Blocks
 ======
 
-``BLOCK`` (``blocks.mk``) chooses the block for every flow and simulation target: ``occ``, the eight-bank block and the default, builds under ``build/``, and ``occ4`` under ``build/occ4/``, with the define ``OCC_BANKS=4``, the 256x256 bank views and the bench define ``OCC_TB_BANKS=4``.
-``CORE_PERIOD_NS`` is the block's target core clock period (1 / 1.125 GHz for both blocks), which the full-size frame run takes as its clock and its 240 Hz budget.
+``BLOCK`` (``blocks.mk``) chooses the block for every flow and simulation target: ``occ``, the eight-bank block and the default, builds under ``build/``, ``occ4`` under ``build/occ4/``, with the define ``OCC_BANKS=4``, the 256x256 bank views and the bench define ``OCC_TB_BANKS=4``, ``occ_1200`` under ``build/occ_1200/`` with the define ``OCC_CORE_MHZ=1200``, and ``occ_compact`` under ``build/occ_compact/``.
+``CORE_PERIOD_NS`` is the block's target core clock period (1 / 1.125 GHz, or 1 / 1.2 GHz for the speed grade), which the frame benches take as their clock.
+``PERIOD_SDC`` names the speed grade's period file, ``constraints/occ_1200.sdc``, which synthesis and every layout stage read ahead of the mode's constraints; the other blocks have none and take 888 ps.
+``make synth`` stops when the period that synthesis aimed at is not ``CORE_PERIOD_NS`` in whole picoseconds, and ``make synth-period-case BLOCK=occ_1200`` shows it stopping on a synthesis without the period file.
 
 Continuous integration
 ======================
@@ -22,18 +24,20 @@ The test command is ``.ci/run``, which installs what it uses and runs ``make ci`
 * the four-bank four-state check and rule runs on the current tree;
 * the flow through global placement with its equivalence proof, ``signoff run --early`` on the placed DEF and the floorplan check with its planted case;
 * the four-state control-output check and the rule assertions on the RTL with their planted mutants;
-* the saturating error counters on the RTL of all three blocks, each with a planted wrapping counter (``make saturation``, ``make saturation-case``).
+* the saturating error counters on the RTL of all three blocks, each with a planted wrapping counter (``make saturation``, ``make saturation-case``);
+* scan shift with the RTL's assertions on, on all three blocks, with the two planted copies whose assertions come back on in shift or once ``scan_en`` falls (``make scan-assertions``, ``make scan-assertions-case``);
+* the speed grade's synthesis with its period check and its planted case (``make synth synth-period-case BLOCK=occ_1200``).
 
 CI does not route, so the layouts and their checks run in ``make signoff`` only. It ends with one line ``N passed, N failed``.
 
 Sign-off
 ========
 
-``make signoff`` signs off the current release of each block, each rebuilt from its commits and held to its digests: release 1.3 of ``rhodolite_occ`` on rebuilt release 1.2 (``signoff/occ_eco.toml``), and releases 1.1 of ``rhodolite_occ4`` and ``rhodolite_occ_1200`` on their rebuilt releases 1.0 (``signoff/occ4_eco.toml``, ``signoff/occ_1200_eco.toml``). The main-line eight-bank layout is not a release and is not signed off there (``make final`` builds it). It then runs the project's own checks, each with a planted bad input that it must reject:
+``make signoff`` signs off the current release of each block, each rebuilt from its commits and held to its digests: release 1.3 of ``rhodolite_occ`` on rebuilt release 1.2 (``signoff/occ_eco.toml``), release 1.1 of ``rhodolite_occ4`` on its rebuilt release 1.0 (``signoff/occ4_eco.toml``), and release 1.0 of ``rhodolite_occ_1200`` (``signoff/occ_1200.toml``). Main-line layouts are not releases and are not signed off there: ``make final own-checks BLOCK=occ_1200`` builds and checks the speed grade's, and ``signoff run signoff/occ_1200_main.toml`` signs it off. It then runs the project's own checks, each with a planted bad input that it must reject:
 
 * for release 1.3, in its export: the ECO check, the spare check against the ECO's used list, scan shift and saturation on the ECO netlist, port skew, the abstract and the timing targets; the release check's planted cases (``make release-cases``); the port trace with the parasitics comparison and its planted case (``make eco-port-trace``); and its patches of the model and the RTL with the counter test and the saturation bench (``make release-1.3-model``);
-* for the eight-bank block, the proof of the main-line RTL against release 1.3's netlist with a planted steps-of-two RTL (``make counter-equivalence``), the proof of release 1.2's netlist against its own RTL in its export with its planted RTL (``make release-1.2-equivalence``), and the planted release 1.2 netlist against the fixed RTL, which ends without a verdict and stands as a listed miss (``make counter-equivalence-release-1.2``);
-* for each derivative's release 1.1, in the export of its commit (``make release-occ4-1.1-checks``, ``make release-occ_1200-1.1-checks``): the ECO check against the released layout with its planted bad changes, the spare check against the used list and its planted case, scan shift with a cut chain, the saturation through the scan chains on the ECO netlist with the ungated copy and the release 1.0 netlist as planted cases, port skew, the abstract, the timing targets and the Vt mix, the new paths' slack and the change's picture; and the planted cases of both rebuilds (``make release-ID-cases``, ``make release-ID-1.1-cases``).
+* for the eight-bank block, the proof of the main-line RTL against release 1.3's netlist with a planted steps-of-two RTL (``make counter-equivalence``), the same at four banks against the four-bank release 1.1's netlist (``make release-occ4-1.1-equivalence``), the proof of release 1.2's netlist against its own RTL in its export with its planted RTL (``make release-1.2-equivalence``), and the planted release 1.2 netlist against the fixed RTL, which ends without a verdict and stands as a listed miss (``make counter-equivalence-release-1.2``);
+* for the four-bank release 1.1, in the export of its commit (``make release-occ4-1.1-checks``; ``make release-occ_1200-1.1-checks`` does the same for the speed grade's unreleased change): the ECO check against the released layout with its planted bad changes, the spare check against the used list and its planted case, scan shift with a cut chain, the saturation through the scan chains on the ECO netlist with the ungated copy and the release 1.0 netlist as planted cases, port skew, the abstract, the timing targets and the Vt mix, the new paths' slack and the change's picture; and the planted cases of both rebuilds (``make release-ID-cases``, ``make release-ID-1.1-cases``).
 
 All run even when one fails, and any failure fails.
 

@@ -141,13 +141,14 @@ Four-bank release 1.1
 Speed grade release 1.1 (not released)
 ======================================
 
-The speed grade's metal-only change did not close in run r30. At 833 ps the increment register's QN starts each counter's carry chain, so the look-ahead reads bit 0's next value (the adder's sum at bit 0's D, equal to bit 0 or the increment, since a core reset holds the event low) instead of tapping the QN. That version routed clean at +13.9 ps of setup, but counter 8's event crosses 97 um from a weak driver to its gate in the status row, with 430 ps of slew against the 320 ps limit. Its gate beside the register, and a buffer beside the event's driver, each left the route of the change with violations in the status rows after the repair rounds. The settings of the last attempt stand in ``flow/config.tcl``, and ``signoff/occ_1200_eco.toml`` and the ``release-occ_1200-1.1`` targets wait for a release commit.
+The speed grade's metal-only change did not close in run r30. At 833 ps the increment register's QN starts each counter's carry chain, so the look-ahead reads bit 0's next value (the adder's sum at bit 0's D, equal to bit 0 or the increment, since a core reset holds the event low) instead of tapping the QN. That version routed clean at +13.9 ps of setup, but counter 8's event crosses 97 um from a weak driver to its gate in the status row, with 430 ps of slew against the 320 ps limit. Its gate beside the register, and a buffer beside the event's driver, each left the route of the change with violations in the status rows after the repair rounds. The main-line layout of the speed grade, synthesized at 833 ps with the saturating counters, signs off without any metal-only change (run r32), so the change is no longer needed. Its settings (the last attempt's in ``flow/config.tcl``), ``signoff/occ_1200_eco.toml`` and the ``release-occ_1200-1.1`` targets stay in the tree, outside ``make signoff`` and CI, and run as at commit da1ae4a.
 
 Speed grade release 1.0
 =======================
 
 ``rhodolite_occ_1200`` release 1.0 (commit 5871d01, run r29) is the eight-bank block with ``core_clk`` at 833 ps in the same slot (*Rhodolite-OCC specification*, section 1.2 GHz speed grade).
 It has release 1.2's function, so all ten counters wrap (*Rhodolite-OCC specification*, section Counters by block and release). Since run r30 it is rebuilt from its commit, which gave its released DEF.
+Its synthesis ran at 888 ps, because the synthesis script of its commit read only the mode's constraints and not the speed grade's period file, so its netlist is the eight-bank block's. Placement, the tree, routing, the repairs and sign-off ran at 833 ps, and every signed-off figure is at 833 ps. Its build record gives both periods.
 
 Clock-tree power
 ----------------

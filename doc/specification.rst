@@ -636,6 +636,10 @@ The synchronizer flops stay off the chains.
 In the ``shift`` mode both clocks run at 100 MHz from the tester, ``scan_en`` and ``test_mode`` are 1 by case analysis, and only the chains are timed.
 The block needs no logic on ``test_mode``, because every reset is synchronous and no clock is muxed, so the port is kept only for the SoC's test controller and is unread inside.
 
+Shift loads every gated data register through its gate's test enable but leaves the valid registers beside it to their own logic, so the RTL's invariants do not hold in shift or afterwards until both resets.
+The RTL's assertions are therefore off from the rise of ``scan_en`` until the synchronized core reset that must follow shift has acted, by a simulation-only flag in ``rhodolite_occ`` that ``scan_en`` sets and the core reset clears.
+The flag and the assertions are not synthesized.
+
 Hierarchy
 =========
 
@@ -906,9 +910,11 @@ Pipeline and latency
 --------------------
 
 The speed grade has the eight-bank block's pipeline cycle for cycle: the depth input, the reprojection's shared multipliers and Newton steps, the splat, the bank pipeline with its five cycles from request to write-back, the retire, dilation and compare keep their schedules, so no latency, stall or throughput figure of this specification changes in cycles.
-The design define ``OCC_CORE_MHZ=1200``, which the speed grade's design description gives to synthesis and to the bench's compile of the RTL alike, is the only switch for a pipeline that differs, and it selects none: the first placement at 833 ps met timing after its setup repair (+25.3 ps at SS, ideal clocks), the first routed layout ended 2.8 ps short at SS (run r28), and the layout's own repairs closed it at +16.0 ps at SS (run r29), so the closure needed no RTL change.
-The speed grade's netlist under the define is the eight-bank block's, and the sign-off bench reads the same figures on it: 4,000 cycles per 1,000 pixels, a boundary stall of 40 cycles and a worst of 14,380 (run r29).
-Should the closure need a deeper pipeline, it is built under the define and this section gives its new latencies before the RTL.
+The design define ``OCC_CORE_MHZ=1200``, which the speed grade's design description gives to synthesis and to the bench's compile of the RTL alike, selects no RTL change, so the speed grade has the eight-bank block's registers and schedule.
+Its netlist differs from the eight-bank block's only in the gates, because synthesis works to the speed grade's own period of 833 ps (36,038 cells against 35,046 at 888 ps, run r32).
+The layout closes at 833 ps with no RTL change: release 1.0 at +16.0 ps of setup at SS (run r29), and the main line, synthesized at 833 ps, at +15.2 ps of setup at SS and +12.6 ps of hold at FF (run r32).
+The sign-off bench reads 4,000 cycles per 1,000 pixels, a boundary stall of 40 cycles and a largest stall of 14,380 cycles in its own runs, as at 1.125 GHz (run r32).
+Should a later closure need a deeper pipeline, it is built under the define and this section gives its new latencies before the RTL.
 
 Throughput and frame time
 -------------------------

@@ -2,7 +2,7 @@
 Run r28: the 1.2 GHz speed grade's slack map and first layouts
 ==============================================================
 
-Run r28 is the first build of ``rhodolite_occ_1200``: the current eight-bank RTL, unchanged, synthesized, placed and routed at 833 ps with scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty, by ``make final BLOCK=occ_1200 THREADS=4`` in the working build: layout 1 with the flow of commit 5efd52f, layout 2 with the repair margin below, which is committed with this record. It ran beside the DRC draws of run r27, so its wall times mean little. No sign-off run was made on these layouts.
+Run r28 is the first build of ``rhodolite_occ_1200``: the current eight-bank RTL, unchanged, synthesized at 888 ps and placed and routed at 833 ps with scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty, by ``make final BLOCK=occ_1200 THREADS=4`` in the working build: layout 1 with the flow of commit 5efd52f, layout 2 with the repair margin below, which is committed with this record. It ran beside the DRC draws of run r27, so its wall times mean little. No sign-off run was made on these layouts.
 
 .. image:: r28_occ_1200.png
    :width: 300
@@ -11,7 +11,7 @@ Run r28 is the first build of ``rhodolite_occ_1200``: the current eight-bank RTL
 Synthesis
 =========
 
-The define ``OCC_CORE_MHZ=1200`` selects no RTL change yet, so the speed grade's netlist is the eight-bank block's byte for byte (34,944 cells, 10,161 registers).
+The speed grade's netlist is the eight-bank block's byte for byte (34,944 cells, 10,161 registers), and for two reasons: the define ``OCC_CORE_MHZ=1200`` selects no RTL change, and synthesis read only ``constraints/occ_func.sdc``, whose ``core_clk`` falls back to 888 ps when no period is set, and never the speed grade's period file, so it worked to 888 ps. Only the layout stages and sign-off read the 833 ps period. Synthesis reads the period file since run r32.
 
 Slack map of the first placement
 ================================
