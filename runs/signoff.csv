@@ -63,6 +63,22 @@ occ_1200,setup_slack_ns,0.016024
 occ_1200,synth_cells,34934
 occ_1200,timed_endpoints,43355
 occ_1200,wire_length_um,391089
+occ_1200_main,bench_boundary_stall_cycles,40
+occ_1200_main,bench_cycles_per_kpixel,4000
+occ_1200_main,bench_worst_boundary_stall_cycles,14380
+occ_1200_main,cell_area_um2,6815.93
+occ_1200_main,core_area_um2,40136.1
+occ_1200_main,die_area_um2,41006.2
+occ_1200_main,excepted_endpoints,4172
+occ_1200_main,exceptions,15
+occ_1200_main,hold_slack_ns,0.012579
+occ_1200_main,max_delays_ns,0.833
+occ_1200_main,period_ns,0.833
+occ_1200_main,power_mw,37.1682
+occ_1200_main,setup_slack_ns,0.015245
+occ_1200_main,synth_cells,36028
+occ_1200_main,timed_endpoints,43355
+occ_1200_main,wire_length_um,400027
 occ_eco,bench_boundary_stall_cycles,40
 occ_eco,bench_cycles_per_kpixel,4000
 occ_eco,bench_worst_boundary_stall_cycles,14380
