@@ -332,6 +332,16 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,779
      - 40,855
+   * - r32
+     - 3fe98dd
+     - speed grade synthesized at 833 ps (it had been 888 ps), its main-line layout routed and signed off (``occ_1200_main``); RTL assertions off from scan shift to the core reset
+     - 15.2
+     - 0
+     - 12.6
+     - 0 (2 edges over the derated capacity)
+     - 0
+     - 6,816
+     - 41,302
    * - r31
      - see record
      - compact block (190.08 um slot): floorplan and placement only, three tries of the line buffers' gap and the retire's region
