@@ -65,7 +65,8 @@ synth-period-case:
 	@if $(MAKE) --no-print-directory synth PERIOD_SDC= SYNTH_DIR=$(SYNTH_PERIOD_CASE_DIR) > $(SYNTH_PERIOD_CASE_DIR).log 2>&1; then \
 		echo "synthesis without the period file passed the period check"; exit 1; fi
 	@grep -q "^synthesis aimed at 888 ps, but the block's core period is 833 ps" $(SYNTH_PERIOD_CASE_DIR).log || { tail -5 $(SYNTH_PERIOD_CASE_DIR).log; exit 1; }
-	@grep "^synthesis aimed at" $(SYNTH_PERIOD_CASE_DIR).log
+	@sh scripts/expected.sh $(SYNTH_PERIOD_CASE_DIR).log '^synthesis aimed at'
+	@echo "CASE PASS: the period check stops a synthesis of the speed grade without its period file"
 
 floorplan: synth
 	$(call hashed,$(FLOW_DIR)/floorplan.stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; })
@@ -193,23 +194,27 @@ own-checks: final handoff
 	SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/$(BLOCK_CELL).spef openroad -no_init -no_splash -exit scripts/port_skew.tcl
 	@if SKEW_BOUND_PS=5 SKEW_INPUT=$(FLOW_DIR)/final/occ_final.def SKEW_SPEF=$(HANDOFF_DIR)/$(BLOCK_CELL).spef openroad -no_init -no_splash -exit scripts/port_skew.tcl > $(FLOW_DIR)/cases/port_skew.log 2>&1; then \
 		echo "port skew check passed a 5 ps bound"; exit 1; fi
-	@grep "^PORT SKEW FAIL" $(FLOW_DIR)/cases/port_skew.log
+	@sh scripts/expected.sh $(FLOW_DIR)/cases/port_skew.log '^PORT SKEW FAIL'
+	@echo "CASE PASS: port skew check rejects a 5 ps bound"
 	klayout -zz -rd mode=check -rd lef=$(HANDOFF_DIR)/$(BLOCK_CELL).lef -rd def=$(FLOW_DIR)/final/occ_final.def \
 		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/$(BLOCK_CELL).gds -r scripts/abstract_notch.py
 	@if klayout -zz -rd mode=check -rd lef=$(FLOW_DIR)/final/occ_box.lef -rd def=$(FLOW_DIR)/final/occ_final.def \
 		-rd tech=$(TECH_LEF) -rd gds=$(HANDOFF_DIR)/$(BLOCK_CELL).gds -r scripts/abstract_notch.py > $(FLOW_DIR)/cases/abstract.log 2>&1; then \
 		echo "abstract check passed an abstract that closes the notch"; exit 1; fi
-	@grep -m1 "^ABSTRACT FAIL" $(FLOW_DIR)/cases/abstract.log
+	@sh scripts/expected.sh $(FLOW_DIR)/cases/abstract.log '^ABSTRACT FAIL' 1
+	@echo "CASE PASS: abstract check rejects an abstract that closes the notch"
 	sh scripts/timing_target.sh $(HOLD_DIR)/after
 	$(MAKE) --no-print-directory sram-clock-case sram-clock-window-case
 	@if sh scripts/timing_target.sh tests/cases/timing_target/low_hold > $(FLOW_DIR)/cases/timing_target.log 2>&1; then \
 		echo "timing target check passed 3.1 ps of hold"; exit 1; fi
-	@grep -m1 "^TIMING TARGET FAIL" $(FLOW_DIR)/cases/timing_target.log
+	@sh scripts/expected.sh $(FLOW_DIR)/cases/timing_target.log '^TIMING TARGET FAIL' 1
+	@echo "CASE PASS: timing target check rejects 3.1 ps of hold"
 	VT_INPUT=$(FLOW_DIR)/final/occ_final.def openroad -no_init -no_splash -exit scripts/vt_counts.tcl
 	@mkdir -p $(FLOW_DIR)/cases
 	@if VT_INPUT=tests/cases/vt_mix/slvt_heavy.v VT_TOP=vt_mix_case openroad -no_init -no_splash -exit scripts/vt_counts.tcl > $(FLOW_DIR)/cases/vt_mix.log 2>&1; then \
 		echo "Vt mix check passed an SLVT-heavy netlist"; exit 1; fi
-	@grep "^VT MIX FAIL" $(FLOW_DIR)/cases/vt_mix.log
+	@sh scripts/expected.sh $(FLOW_DIR)/cases/vt_mix.log '^VT MIX FAIL'
+	@echo "CASE PASS: Vt mix check rejects an SLVT-heavy netlist"
 	$(MAKE) --no-print-directory $(BLOCK_CHECKS)
 
 # PROOFS AGAINST THE RELEASES
@@ -286,7 +291,8 @@ sram-clock-case: place
 	@mkdir -p $(FLOW_DIR)/cases/cts && cp $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/cases/cts/
 	@if FLOW_DIR=$(FLOW_DIR)/cases/cts LAYOUT_HOOK= $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cases/cts/cts.log 2>&1; then \
 		echo "the clock-tree stage passed without the SRAM clock offset"; exit 1; fi
-	@grep -m1 "SRAM CLOCK FAIL" $(FLOW_DIR)/cases/cts/cts.log
+	@sh scripts/expected.sh $(FLOW_DIR)/cases/cts/cts.log 'SRAM CLOCK FAIL' 1
+	@echo "CASE PASS: the clock-tree stage stops without the SRAM clock offset"
 
 # It must also stop when the SRAM pins come out beyond the top end of the
 # block's window, planted by asking the tree builder for 60 ps more.
@@ -295,7 +301,8 @@ sram-clock-window-case: place
 	@if FLOW_DIR=$(FLOW_DIR)/cases/cts_late CASE_LAYOUT_HOOK=$(LAYOUT_HOOK) LAYOUT_HOOK=tests/cases/sram_clock_late.tcl $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cases/cts_late/cts.log 2>&1; then \
 		echo "the clock-tree stage passed SRAM pins beyond the top end of their window"; exit 1; fi
 	@grep -m1 "^SRAM CLOCK CASE" $(FLOW_DIR)/cases/cts_late/cts.log
-	@grep -m1 "SRAM CLOCK FAIL at the slow corner" $(FLOW_DIR)/cases/cts_late/cts.log
+	@sh scripts/expected.sh $(FLOW_DIR)/cases/cts_late/cts.log 'SRAM CLOCK FAIL at the slow corner' 1
+	@echo "CASE PASS: the clock-tree stage stops on SRAM pins beyond the top end of their window"
 
 # The spares of the final layout against the set placed in its base layout,
 # and a copy with a moved, a resized and a connected spare that must fail.
@@ -773,7 +780,8 @@ eco-drc-coverage: release-1.3
 	@if $(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
 		build/signoff/eco_drc_seed$(firstword $(ECO_DRC_SEEDS))/drc > build/signoff/eco_drc_case.log; then \
 		echo "the window check passed one draw"; exit 1; fi
-	@grep '^DRC WINDOWS FAIL' build/signoff/eco_drc_case.log
+	@sh scripts/expected.sh build/signoff/eco_drc_case.log '^DRC WINDOWS FAIL'
+	@echo "CASE PASS: the window check rejects a single draw"
 	$(PYTHON_EXE) scripts/drc_windows.py --side 202.5 --grid 21 --notch 121.5 131.49 --cover $(R13_DIR)/drc_windows.txt \
 		--picture $(R13_DIR)/drc_windows.png --def $(R13_ECO)/occ_eco.def $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed)/drc)
 

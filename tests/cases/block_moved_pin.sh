@@ -32,4 +32,4 @@ fi
 grep -q "BLOCK COMPARE FAIL: pin depth_sof differs in its shapes" "$work/moved.log"
 grep -q "BLOCK COMPARE FAIL: layout pin depth_sof differs in origin" "$work/moved.log"
 grep -q "BLOCK COMPARE FAIL: the pin tables differ" "$work/moved.log"
-echo "block comparison rejects a moved depth_sof pin"
+echo "CASE PASS: block comparison rejects a moved depth_sof pin"

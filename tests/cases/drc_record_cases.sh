@@ -19,9 +19,9 @@ record --log "$log" --table "$table" > /dev/null
 if record --log "$work/failed.log" --table "$table" > "$work/failed.out" 2>&1; then
     echo "the draw record took a draw whose DRC check failed"; exit 1
 fi
-grep -m1 "^DRC RECORD FAIL" "$work/failed.out"
+sh scripts/expected.sh "$work/failed.out" "^DRC RECORD FAIL" 1
 if record --log "$log" --table "$work/moved.json" > "$work/moved.out" 2>&1; then
     echo "the draw record took a draw whose windows are not the screen's"; exit 1
 fi
-grep -m1 "^DRC RECORD FAIL" "$work/moved.out"
-echo "the draw record refuses a failed draw and a draw with other windows than the screen's"
+sh scripts/expected.sh "$work/moved.out" "^DRC RECORD FAIL" 1
+echo "CASE PASS: the draw record refuses a failed draw and a draw with other windows than the screen's"

@@ -37,5 +37,6 @@ for case in moved_scan_pin second_driver; do
         echo "the ECO check passed $case"
         exit 1
     fi
-    grep -m1 "^FAIL" "$work/$case.log"
+    sh scripts/expected.sh "$work/$case.log" "^FAIL" 1
 done
+echo "CASE PASS: the ECO check rejects a moved scan input and a second driver on counter 4's event net"

@@ -20,4 +20,4 @@ if DEF="$work/rotated.def" SETTINGS=flow/config.tcl openroad -no_init -no_splash
 fi
 grep -q "FAIL  u_bank_.*upright (R180)" "$work/rotated.log"
 grep -q "FAIL  every signal pin on its edge.*depth_valid on south" "$work/rotated.log"
-echo "floorplan check rejects a rotated macro and a misplaced pin"
+echo "CASE PASS: floorplan check rejects a rotated macro and a misplaced pin"

@@ -15,7 +15,7 @@ if DEF="$work/dense.def" SETTINGS=flow/config.tcl openroad -no_init -no_splash -
     echo "floorplan check passed a design above its utilization band"
     exit 1
 fi
-grep "^FAIL" "$work/dense.log"
+sh scripts/expected.sh "$work/dense.log" "^FAIL"
 grep -q "FAIL  placed utilization" "$work/dense.log"
 test "$(grep -c '^FAIL' "$work/dense.log")" -eq 1
-echo "floorplan check rejects a design above its utilization band"
+echo "CASE PASS: floorplan check rejects a design above its utilization band"

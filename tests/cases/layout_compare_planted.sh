@@ -41,8 +41,8 @@ if $PYTHON_EXE scripts/layout_compare.py --base "$base" --changed "$work/planted
         --side 202.5 --grid 21 --notch 121.5 131.49 --change "$change" --out "$work/compare.txt" > "$work/compare.log" 2>&1; then
     echo "the layout comparison passed a GDS with an M3 rectangle planted in window ($row,$column)"; exit 1
 fi
-grep "^LAYOUT COMPARE FAIL: window ($row,$column)," "$work/compare.log" || {
+sh scripts/expected.sh "$work/compare.log" "^LAYOUT COMPARE FAIL: window \($row,$column\)," || {
     echo "the layout comparison failed, but not on the planted window ($row,$column):"; cat "$work/compare.log"; exit 1; }
 awk -v window="$window" '$1 == window && $4 == "changed" { found = 1 } END { exit !found }' "$work/compare.txt" || {
     echo "window ($row,$column) keeps the released draws though an M3 rectangle was planted in it"; exit 1; }
-echo "the layout comparison fails on an M3 rectangle planted in window ($row,$column), which then loses the released draws"
+echo "CASE PASS: the layout comparison fails on an M3 rectangle planted in window ($row,$column), which then loses the released draws"

@@ -28,11 +28,11 @@ run_case() {
         echo "the release check stopped $name without naming its cause ($cause)"
         exit 1
     fi
-    grep -m1 "^RELEASE CHECK FAIL: $cause" "$work/$name.log"
+    sh scripts/expected.sh "$work/$name.log" "^RELEASE CHECK FAIL: $cause" 1
 }
 
 run_case wrong_threads "thread count" "$record" $((threads * 2)) "$versions" .
 run_case changed_version "layout tool version" "$record" "$threads" "$work/changed_versions.txt" .
 run_case changed_helper "sign-off helper" "$work/changed_helper.txt" "$threads" "$versions" .
 run_case missing_commit "missing history" "$record" "$threads" "$versions" "$work/shallow"
-echo "the release check stops each of the four planted rebuilds on its cause"
+echo "CASE PASS: the release check stops each of the four planted rebuilds on its cause"

@@ -28,11 +28,11 @@ if make --no-print-directory release-$stem-tree ${var}_SRC="$work/src" > "$work/
     echo "the export check passed an export with a changed flow/config.tcl"
     exit 1
 fi
-grep -m1 "^EXPORT CHECK FAIL: flow/config.tcl" "$work/tree.log" || { cat "$work/tree.log"; echo "the export check stopped without naming flow/config.tcl"; exit 1; }
+sh scripts/expected.sh "$work/tree.log" "^EXPORT CHECK FAIL: flow/config.tcl" 1 || { cat "$work/tree.log"; echo "the export check stopped without naming flow/config.tcl"; exit 1; }
 
 if make --no-print-directory release-$stem-digest ${var}_DEF="$work/changed.def" > "$work/digest.log" 2>&1; then
     echo "the digest check passed a changed DEF"
     exit 1
 fi
-grep -m1 "^$label FAIL" "$work/digest.log" || { cat "$work/digest.log"; echo "the digest check stopped without its cause"; exit 1; }
-echo "the rebuild of $label stops on a changed exported file and on a changed DEF"
+sh scripts/expected.sh "$work/digest.log" "^$label FAIL" 1 || { cat "$work/digest.log"; echo "the digest check stopped without its cause"; exit 1; }
+echo "CASE PASS: the rebuild of $label stops on a changed exported file and on a changed DEF"

@@ -22,5 +22,5 @@ fi
 grep -q "FAIL  spare_g010_nand2 moved" "$work/bad.log"
 grep -q "FAIL  spare_g011_inv resized" "$work/bad.log"
 grep -q "FAIL  spare_g012_nor2/Y drives" "$work/bad.log"
-grep "^FAIL" "$work/bad.log"
-echo "spare check rejects a moved, a resized and a connected spare"
+sh scripts/expected.sh "$work/bad.log" "^FAIL"
+echo "CASE PASS: spare check rejects a moved, a resized and a connected spare"

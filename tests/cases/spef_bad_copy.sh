@@ -33,5 +33,9 @@ if python3 scripts/spef_compare.py "$base" "$work/bad.spef" "$changed" --base-de
     echo "the parasitics comparison passed a changed resistor on an untouched net"
     exit 1
 fi
-grep -m1 "^SPEF COMPARE FAIL" "$work/compare.log"
-grep -m1 -F "$(cat "$work/bad.spef.net")" "$work/compare.log"
+sh scripts/expected.sh "$work/compare.log" "^SPEF COMPARE FAIL" 1
+
+# planted net, its name quoted for grep -E
+net=$(sed 's/[][\.*^$+?(){}|]/\\&/g' "$work/bad.spef.net")
+sh scripts/expected.sh "$work/compare.log" "$net" 1
+echo "CASE PASS: the parasitics comparison rejects a changed resistor on an untouched net"
