@@ -38,8 +38,8 @@ full-frame-case: $(FRAME_CASE)/alpha.hex
 	@if $(FRAME_SIM) +cases=$(FRAME_WRONG) > $(FRAME_DIR)/wrong_alpha.log 2>&1 && \
 		test "$$(tail -n 1 $(FRAME_DIR)/wrong_alpha.log)" = "BENCH PASS"; then \
 		echo "full-frame bench passed a wrong expected alpha"; exit 1; fi
-	@grep "alpha of frame 0 row 100 column 516" $(FRAME_DIR)/wrong_alpha.log
-	@echo "full-frame bench rejected the wrong expected alpha"
+	@sh scripts/expected.sh $(FRAME_DIR)/wrong_alpha.log 'alpha of frame 0 row 100 column 516'
+	@echo "CASE PASS: full-frame bench rejected the wrong expected alpha"
 
 # At four banks the run must stop on a copy of the case that gives frame 0's
 # rows 100 to 109 no six-cycle round, because depth_ready then falls more
@@ -54,5 +54,5 @@ full-frame-rounds-case: $(FRAME_CASE)/alpha.hex
 	@if $(FRAME_SIM) +cases=$(FRAME_ROUNDS) > $(FRAME_DIR)/wrong_rounds.log 2>&1 && \
 		test "$$(tail -n 1 $(FRAME_DIR)/wrong_rounds.log)" = "BENCH PASS"; then \
 		echo "full-frame bench passed frames whose rounds it was told wrongly"; exit 1; fi
-	@grep -m 1 "six-cycle rounds so far allow" $(FRAME_DIR)/wrong_rounds.log
-	@echo "full-frame bench rejected depth_ready low past the six-cycle rounds"
+	@sh scripts/expected.sh $(FRAME_DIR)/wrong_rounds.log 'six-cycle rounds so far allow' 1
+	@echo "CASE PASS: full-frame bench rejected depth_ready low past the six-cycle rounds"

@@ -17,8 +17,8 @@ rows-late-case:
 		echo "the rows run passed a planted late pixel"; exit 1; fi
 	@grep -q '^rows: the first late pixel is $(LATE_PIXEL)$$' $(RATES_DIR)/rows_late.log || { tail -20 $(RATES_DIR)/rows_late.log; exit 1; }
 	@grep -E '^rows: .*(waited past|six-cycle|first late)' $(RATES_DIR)/rows_late.log
-	@grep -m 1 'waited past their round after the blanking' $(RATES_DIR)/rows_late.log
-	@echo "the rows run rejected the planted late pixel at $(BANKS) banks"
+	@sh scripts/expected.sh $(RATES_DIR)/rows_late.log 'waited past their round after the blanking' 1
+	@echo "CASE PASS: the rows run rejected the planted late pixel at $(BANKS) banks"
 
 # At four banks the rows run must also fail when it is told that frame 1
 # has no six-cycle round, because frame 1's last pixel then goes in after
@@ -36,6 +36,6 @@ rows-pause-case:
 	@$(RATES_SIM) +test=rows +cases=$(ROWS_PAUSE) > $(ROWS_PAUSE)/rows.log 2>&1; \
 	if grep -q '^BENCH PASS$$' $(ROWS_PAUSE)/rows.log; then \
 		echo "the rows run passed frame 1 told without six-cycle rounds"; exit 1; fi
-	@grep -m 1 "^ERROR.*frame 1's input waited for alpha" $(ROWS_PAUSE)/rows.log || { tail -20 $(ROWS_PAUSE)/rows.log; exit 1; }
+	@sh scripts/expected.sh $(ROWS_PAUSE)/rows.log "^ERROR.*frame 1's input waited for alpha" 1 || { tail -20 $(ROWS_PAUSE)/rows.log; exit 1; }
 	@grep -E '^rows: (frame 1|[0-9]+ pixels from the pause)' $(ROWS_PAUSE)/rows.log
-	@echo "the rows run rejected frame 1 told without six-cycle rounds"
+	@echo "CASE PASS: the rows run rejected frame 1 told without six-cycle rounds"

@@ -40,8 +40,8 @@ rounds-cases:
 		for run in worst aligned orders edges; do \
 			if $(call rounds_run,$$run,$(ROUNDS_PLANTED),$(ROUNDS_PLANTED)/$$run.log); then \
 				echo "the $$run run passed planted rounds"; exit 1; fi; \
-			grep -m 1 '^ERROR.*round lengths' $(ROUNDS_PLANTED)/$$run.log || { tail -5 $(ROUNDS_PLANTED)/$$run.log; exit 1; }; \
-			echo "the $$run run rejected its planted rounds"; \
+			sh scripts/expected.sh $(ROUNDS_PLANTED)/$$run.log '^ERROR.*round lengths' 1 || { tail -5 $(ROUNDS_PLANTED)/$$run.log; exit 1; }; \
+			echo "CASE PASS: the $$run run rejected its planted rounds"; \
 		done; \
 		$(MAKE) --no-print-directory rounds-spacing-cases || exit 1; \
 	else \
@@ -53,8 +53,8 @@ rounds-cases:
 		tests/cases/rounds_cross/alpha.hex > $(ROUNDS_PLANTED)/alpha/rounds_cross/alpha.hex
 	@if $(call rounds_run,core_reset,$(ROUNDS_PLANTED)/alpha,$(ROUNDS_PLANTED)/core_reset.log); then \
 		echo "the core reset run passed a wrong expected alpha"; exit 1; fi
-	@grep -m 1 '^ERROR.*alpha of rounds_cross frame 1 .* row 5 column 300' $(ROUNDS_PLANTED)/core_reset.log || { tail -5 $(ROUNDS_PLANTED)/core_reset.log; exit 1; }
-	@echo "the core_reset run rejected the wrong expected alpha"
+	@sh scripts/expected.sh $(ROUNDS_PLANTED)/core_reset.log '^ERROR.*alpha of rounds_cross frame 1 .* row 5 column 300' 1 || { tail -5 $(ROUNDS_PLANTED)/core_reset.log; exit 1; }
+	@echo "CASE PASS: the core_reset run rejected the wrong expected alpha"
 
 # The spacing rules must fail on a case told that none of the recovering
 # rows' pixels crosses, where the input loses a round after every second
@@ -74,6 +74,6 @@ rounds-spacing-cases:
 	@for run in recover aligned; do \
 		if $(call rounds_run,$$run,$(ROUNDS_SPACING),$(ROUNDS_SPACING)/$$run.log); then \
 			echo "the $$run run passed a case told its rounds wrongly"; exit 1; fi; \
-		grep -m 1 '^ERROR.*transfer spacing' $(ROUNDS_SPACING)/$$run.log || { tail -5 $(ROUNDS_SPACING)/$$run.log; exit 1; }; \
-		echo "the $$run run rejected the spacing of its planted rounds"; \
+		sh scripts/expected.sh $(ROUNDS_SPACING)/$$run.log '^ERROR.*transfer spacing' 1 || { tail -5 $(ROUNDS_SPACING)/$$run.log; exit 1; }; \
+		echo "CASE PASS: the $$run run rejected the spacing of its planted rounds"; \
 	done

@@ -59,7 +59,8 @@ rules-mutants:
 		if $(MAKE) --no-print-directory rules RULES_OUT=$$copy RULES_RTL="$(RTL_FILES:rtl/%=$$copy/rtl/%)" > $$copy/rules.log 2>&1; then \
 			echo "RULES MUTANT $$name: survived"; exit 1; \
 		fi; \
-		grep -h -m 1 "^ERROR.*$$expect" $$copy/*.log | head -1 | grep . \
+		log=$$(grep -l -E "^ERROR.*$$expect" $$copy/*.log | head -1); \
+		sh scripts/expected.sh "$${log:-$$copy/rules.log}" "^ERROR.*$$expect" 1 \
 			|| { tail -5 $$copy/rules.log; echo "RULES MUTANT $$name: failed without \"$$expect\""; exit 1; }; \
-		echo "RULES MUTANT $$name: caught"; \
+		echo "CASE PASS: the rules run catches mutant $$name"; \
 	done

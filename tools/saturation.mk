@@ -36,9 +36,9 @@ saturation-case:
 	@grep -q '^SATURATION FAIL: [0-9]* errors, first: .*OVERLAY_FRAMING' $(SATURATION_CASE_LOG) || { tail -30 $(SATURATION_CASE_LOG); echo "the saturation bench did not fail first on OVERLAY_FRAMING"; exit 1; }
 	@if grep '^ERROR' $(SATURATION_CASE_LOG) | grep -qE '$(SATURATION_OTHERS)'; then \
 		grep -m 5 '^ERROR' $(SATURATION_CASE_LOG); echo "the run failed on more than OVERLAY_FRAMING"; exit 1; fi
-	@grep -m 4 '^ERROR' $(SATURATION_CASE_LOG)
-	@grep '^SATURATION FAIL' $(SATURATION_CASE_LOG)
-	@echo "the saturation bench rejects OVERLAY_FRAMING wrapping"
+	@sh scripts/expected.sh $(SATURATION_CASE_LOG) '^ERROR' 4
+	@sh scripts/expected.sh $(SATURATION_CASE_LOG) '^SATURATION FAIL'
+	@echo "CASE PASS: the saturation bench rejects OVERLAY_FRAMING wrapping"
 
 # SATURATING COUNTERS ON A NETLIST
 # scan_load.py traces the chains of the netlist. poppy then loads four
@@ -87,9 +87,9 @@ saturation-netlist-case: $(SCAN_CELLS)
 	@grep -q '^ERROR: after 2 functional cycles: DEPTH_FRAMING reads 0x00000000' $(SATURATION_DIR)/case/saturation_scan.log || { tail -30 $(SATURATION_DIR)/case/saturation_scan.log; exit 1; }
 	@if grep '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log | grep -qvE 'RANGE_DROPS|BAND_DROPS|DEPTH_FRAMING|OVERLAY_FRAMING'; then \
 		grep -m 5 '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log; echo "the run failed on more than the saturating counters"; exit 1; fi
-	@grep -m 6 '^ERROR' $(SATURATION_DIR)/case/saturation_scan.log
-	@grep '^SATURATION FAIL' $(SATURATION_DIR)/case/saturation_scan.log
-	@echo "the netlist run rejects the wrapping counters of $(SATURATION_CASE_NETLIST)"
+	@sh scripts/expected.sh $(SATURATION_DIR)/case/saturation_scan.log '^ERROR' 6
+	@sh scripts/expected.sh $(SATURATION_DIR)/case/saturation_scan.log '^SATURATION FAIL'
+	@echo "CASE PASS: the netlist run rejects the wrapping counters of $(SATURATION_CASE_NETLIST)"
 
 # An ECO that left the increment registers on their ungated events would
 # still pass single events at the maximum, so the netlist run must fail on a
@@ -108,6 +108,6 @@ saturation-netlist-eco-case: $(SCAN_CELLS)
 	@grep -q '^ERROR: after 3 functional cycles: BAND_DROPS reads 0x00000000 from 0xfffffffe' $(SATURATION_DIR)/eco_case/saturation_scan.log || { tail -30 $(SATURATION_DIR)/eco_case/saturation_scan.log; exit 1; }
 	@if grep '^ERROR' $(SATURATION_DIR)/eco_case/saturation_scan.log | grep -qvE 'RANGE_DROPS|BAND_DROPS|DEPTH_FRAMING|OVERLAY_FRAMING'; then \
 		grep -m 5 '^ERROR' $(SATURATION_DIR)/eco_case/saturation_scan.log; echo "the run failed on more than the saturating counters"; exit 1; fi
-	@grep -m 6 '^ERROR' $(SATURATION_DIR)/eco_case/saturation_scan.log
-	@grep '^SATURATION FAIL' $(SATURATION_DIR)/eco_case/saturation_scan.log
-	@echo "the netlist run rejects an ECO netlist without its gating"
+	@sh scripts/expected.sh $(SATURATION_DIR)/eco_case/saturation_scan.log '^ERROR' 6
+	@sh scripts/expected.sh $(SATURATION_DIR)/eco_case/saturation_scan.log '^SATURATION FAIL'
+	@echo "CASE PASS: the netlist run rejects an ECO netlist without its gating"

@@ -42,8 +42,8 @@ scan-case: $(SCAN_CELLS) $(SCAN_NETLIST)
 	@if $(SCAN_SIM) $(SCAN_DIR)/broken/netlist.v tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/broken/scan.log 2>&1; then \
 		echo "scan simulation passed a cut chain"; exit 1; fi
 	@grep -q '^FAIL  chain' $(SCAN_DIR)/broken/scan.log || { tail -30 $(SCAN_DIR)/broken/scan.log; exit 1; }
-	@grep -E '^FAIL|SCAN FAIL' $(SCAN_DIR)/broken/scan.log | head -5
-	@echo "scan simulation rejects a cut chain"
+	@sh scripts/expected.sh $(SCAN_DIR)/broken/scan.log '^FAIL|SCAN FAIL' 5
+	@echo "CASE PASS: scan simulation rejects a cut chain"
 
 # SCAN SHIFT, THEN A FRAME
 # poppy runs occ_tb on the netlist behind a top that first shifts random data
@@ -75,8 +75,8 @@ scan-frame-case: $(SCAN_CELLS) $(SCAN_FRAME_NETLIST)
 		echo "the frame passed with bank 2 unswept"; exit 1; fi
 	@grep -q 'writes into .*u_bank_2\.' $(SCAN_FRAME_DIR)/cut/scan_frame.log || { tail -30 $(SCAN_FRAME_DIR)/cut/scan_frame.log; exit 1; }
 	@grep -q '^ERROR at .*: alpha of helmet frame 0' $(SCAN_FRAME_DIR)/cut/scan_frame.log || { tail -30 $(SCAN_FRAME_DIR)/cut/scan_frame.log; exit 1; }
-	@grep -m 3 -E '^ERROR at|^BENCH FAIL' $(SCAN_FRAME_DIR)/cut/scan_frame.log
-	@echo "scan frame run rejects a bank that skips its sweep"
+	@sh scripts/expected.sh $(SCAN_FRAME_DIR)/cut/scan_frame.log '^ERROR at|^BENCH FAIL' 3
+	@echo "CASE PASS: scan frame run rejects a bank that skips its sweep"
 
 # SCAN SHIFT, THEN THE CORE RESET ALONE
 # poppy runs the netlist behind a top that shifts random data through every
@@ -109,5 +109,5 @@ scan-core-reset-case: $(SCAN_CELLS) $(SCAN_CORE_RESET_NETLIST)
 	if grep -q '^BENCH PASS$$' $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log; then \
 		echo "the run passed a GAIN register without its bus reset"; exit 1; fi
 	@grep -q '^ERROR at .*: both resets: register 0x094 reads' $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log || { tail -30 $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log; exit 1; }
-	@grep -m 3 -E '^ERROR at|^BENCH FAIL' $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log
-	@echo "scan core reset run rejects a GAIN register that hresetn does not reset"
+	@sh scripts/expected.sh $(SCAN_CORE_RESET_DIR)/cut/scan_core_reset.log '^ERROR at|^BENCH FAIL' 3
+	@echo "CASE PASS: scan core reset run rejects a GAIN register that hresetn does not reset"

@@ -72,10 +72,10 @@ scan-assertions-case:
 		if ! grep -q '^SCAN ASSERTIONS PASS$$' $$log; then \
 			grep -m 6 -E '^ERROR at|^SCAN ASSERTIONS' $$log; echo "the bench's own checks failed on $$name too"; status=1; continue; fi; \
 		grep -E '^shift [0-9]+ ends at' $$log; \
-		grep -m 4 -A 1 --no-group-separator -E '^ERROR: ' $$log; \
+		sh scripts/expected.sh $$log '^ERROR: |^ +Time: [0-9]+ +Scope: ' 8 || { status=1; continue; }; \
 		times=$$($(SCAN_ASSERT_TIMES) $$log); after=$$?; echo "$$times"; \
 		if [ $$after -ne 0 ] && echo " $(SCAN_ASSERT_AFTER_SHIFT) " | grep -q " $$name "; then \
 			echo "no assertion of $$name fired after scan_en fell"; status=1; continue; fi; \
-		echo "SCAN ASSERTIONS FAIL: exit $$rc, $$(grep -cE '^ERROR: ' $$log) assertion lines"; \
-		echo "the scan assertions run rejects $$name"; \
+		echo "  expected: exit $$rc, $$(grep -cE '^ERROR: ' $$log) assertion lines"; \
+		echo "CASE PASS: the scan assertions run rejects $$name"; \
 	done; exit $$status
