@@ -44,7 +44,7 @@ define hashed
 	fi
 endef
 
-.PHONY: all release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-1.1-equivalence release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth synth-period-case floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
+.PHONY: all step-cases release-table final-occ_1200 drc-windows drc-record-case release-occ4-export release-occ4-tree release-occ4 release-occ4-digest release-occ4-checks release-occ4-cases release-occ_1200-export release-occ_1200-tree release-occ_1200 release-occ_1200-digest release-occ_1200-checks release-occ_1200-cases release-occ4-1.1-export release-occ4-1.1-tree release-occ4-1.1 release-occ4-1.1-digest release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-1.1-equivalence release-occ_1200-1.1-export release-occ_1200-1.1-tree release-occ_1200-1.1 release-occ_1200-1.1-digest release-occ_1200-1.1-checks release-occ_1200-1.1-cases drc-screen eco-drc-compare eco-drc-compare-case eco-drc-windows counter-equivalence counter-equivalence-release-1.2 release-1.2-equivalence compare-pins compare-blocks release-check base-1.2 release-1.3 release-1.3-checks release-1.3-model release-cases eco-local eco-handoff-local eco-checks-local eco-drc-coverage eco-port-trace eco-guard eco-base eco eco-picture eco-paths eco-handoff eco-checks check-spares-eco synth synth-period-case floorplan place cts route recover hold final handoff signoff own-checks check-spares check-spares-case spare-picture sram-clock-case sram-clock-window-case hold-classes drc-coverage pin-table ci-flow equivalence early check-floorplan check-floorplan-case check-floorplan-utilization-case picture final-picture clean
 
 all: place
 
@@ -149,23 +149,41 @@ handoff: final
 # eight-bank block on rebuilt release 1.2, release 1.1 of the four-bank
 # block on its rebuilt release 1.0, and the speed grade's release 1.0, every
 # base and change held to its digest. The main-line eight-bank layout is not
-# a release and is not signed off here. All run even when one fails, and any
-# failure fails.
-signoff: release-1.3
+# a release and is not signed off here. Each step writes its output to a log
+# of its own in SIGNOFF_STEPS and prints one line, PASS, FAIL, MISS (a step
+# on tests/listed_misses.txt) or NOT RUN (a step that it needs did not
+# pass). The planted cases that each check must reject run inside the
+# steps, so their rejections stand in the logs alone. All steps run even
+# when one fails; the closing count exits 1 on any failure or listed miss.
+SIGNOFF_STEPS := build/signoff/steps
+STEP = sh scripts/step.sh $(SIGNOFF_STEPS)
+SUB_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_SHOW := ^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)
+PROOF_SHOW := EQUIVALENCE PASS
+
+signoff:
 	@test "$(BLOCK)" = occ || { echo "make signoff builds and signs off every block; leave BLOCK at occ"; exit 1; }
-	@rc=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || rc=1; \
-	$(MAKE) --no-print-directory eco-checks release-1.3-model || rc=1; \
-	$(MAKE) --no-print-directory eco-port-trace || rc=1; \
-	$(MAKE) --no-print-directory $(EIGHT_BANK_PROOFS) || rc=1; \
-	if $(MAKE) --no-print-directory release-occ4-1.1; then \
-		signoff run signoff/occ4_eco.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-cases release-occ4-1.1-equivalence || rc=1; \
-	else rc=1; fi; \
-	if $(MAKE) --no-print-directory release-occ_1200; then \
-		signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS) || rc=1; \
-		$(MAKE) --no-print-directory release-occ_1200-checks release-occ_1200-cases || rc=1; \
-	else rc=1; fi; \
-	exit $$rc
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	@echo "make signoff: one log a step in $(SIGNOFF_STEPS)"
+	@$(STEP) release-1.3 - '^RELEASE 1\.[23] PASS' $(SUB_MAKE) release-1.3
+	@$(STEP) signoff-occ_eco release-1.3 '$(SIGNOFF_SHOW)' signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@$(STEP) eco-checks release-1.3 - $(SUB_MAKE) eco-checks
+	@$(STEP) release-1.3-model release-1.3 - $(SUB_MAKE) release-1.3-model
+	@$(STEP) eco-port-trace release-1.3 - $(SUB_MAKE) eco-port-trace
+	@$(foreach proof,$(EIGHT_BANK_PROOFS),$(STEP) $(proof) release-1.3 '$(PROOF_SHOW)' $(SUB_MAKE) $(proof);)
+	@$(STEP) release-occ4-1.1 - '^RELEASE OCC4 1\.[01] PASS' $(SUB_MAKE) release-occ4-1.1
+	@$(STEP) signoff-occ4_eco release-occ4-1.1 '$(SIGNOFF_SHOW)' signoff run signoff/occ4_eco.toml $(SIGNOFF_FLAGS)
+	@$(foreach target,release-occ4-1.1-checks release-occ4-1.1-cases release-occ4-cases,$(STEP) $(target) release-occ4-1.1 - $(SUB_MAKE) $(target);)
+	@$(STEP) release-occ4-1.1-equivalence release-occ4-1.1 '$(PROOF_SHOW)' $(SUB_MAKE) release-occ4-1.1-equivalence
+	@$(STEP) release-occ_1200 - '^RELEASE OCC_1200 1\.0 PASS' $(SUB_MAKE) release-occ_1200
+	@$(STEP) signoff-occ_1200 release-occ_1200 '$(SIGNOFF_SHOW)' signoff run signoff/occ_1200.toml $(SIGNOFF_FLAGS)
+	@$(foreach target,release-occ_1200-checks release-occ_1200-cases,$(STEP) $(target) release-occ_1200 - $(SUB_MAKE) $(target);)
+	@$(STEP) --summary
+
+# The step runner must fail a run with a failed step, a listed miss, a step
+# that could not run or a listed miss that passed, and pass only the rest.
+step-cases:
+	sh tests/cases/step_cases.sh build/cases/steps
 
 # The eight-bank block's proofs: release 1.2's netlist against its own RTL in
 # its export, and this tree's RTL against release 1.3's ECO netlist.

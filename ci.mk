@@ -1,5 +1,5 @@
 # Checks that every landing runs, in order, with one closing count.
-CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation ci-scan-assertions ci-synth-period
+CI_STEPS := ci-model ci-signoff ci-signoff4 ci-signoff1200 ci-flow ci-xprop ci-xprop4 ci-rules ci-rules4 ci-saturation ci-scan-assertions ci-synth-period ci-step-cases
 
 .PHONY: ci $(CI_STEPS)
 
@@ -67,3 +67,8 @@ ci-scan-assertions:
 # without its period file, which the period check must stop.
 ci-synth-period:
 	$(MAKE) --no-print-directory synth synth-period-case BLOCK=occ_1200
+
+# The step runner that make signoff reports through, on planted runs with a
+# failed step, a listed miss, a step that could not run and a listed miss
+# that passed.
+ci-step-cases: step-cases
