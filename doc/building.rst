@@ -27,8 +27,12 @@ The test command is ``.ci/run``, which installs what it uses and runs ``make ci`
 * the saturating error counters on the RTL of all three blocks, each with a planted wrapping counter (``make saturation``, ``make saturation-case``);
 * scan shift with the RTL's assertions on, on all three blocks, with the two planted copies whose assertions come back on in shift or once ``scan_en`` falls (``make scan-assertions``, ``make scan-assertions-case``);
 * the speed grade's synthesis with its period check and its planted case (``make synth synth-period-case BLOCK=occ_1200``).
+* the step runner of ``make signoff`` on planted runs with a failed step, a listed miss, a step that could not run and a listed miss that passed (``make step-cases``).
 
 CI does not route, so the layouts and their checks run in ``make signoff`` only. It ends with one line ``N passed, N failed``.
+
+A planted case prints the lines of its check's log that show the rejection, each after ``expected:``, and closes with a line that begins ``CASE PASS:``.
+A case fails when its check accepts the planted input or rejects it without the expected cause.
 
 Sign-off
 ========
@@ -39,7 +43,18 @@ Sign-off
 * for the eight-bank block, the proof of the main-line RTL against release 1.3's netlist with a planted steps-of-two RTL (``make counter-equivalence``), the same at four banks against the four-bank release 1.1's netlist (``make release-occ4-1.1-equivalence``), the proof of release 1.2's netlist against its own RTL in its export with its planted RTL (``make release-1.2-equivalence``), and the planted release 1.2 netlist against the fixed RTL, which ends without a verdict and stands as a listed miss (``make counter-equivalence-release-1.2``);
 * for the four-bank release 1.1, in the export of its commit (``make release-occ4-1.1-checks``; ``make release-occ_1200-1.1-checks`` does the same for the speed grade's unreleased change): the ECO check against the released layout with its planted bad changes, the spare check against the used list and its planted case, scan shift with a cut chain, the saturation through the scan chains on the ECO netlist with the ungated copy and the release 1.0 netlist as planted cases, port skew, the abstract, the timing targets and the Vt mix, the new paths' slack and the change's picture; and the planted cases of both rebuilds (``make release-ID-cases``, ``make release-ID-1.1-cases``).
 
-All run even when one fails, and any failure fails.
+Each step writes its output to a log of its own in ``build/signoff/steps/`` and prints one line:
+
+* ``PASS``, with the sign-off verdict, the digest or the proof's line under it;
+* ``FAIL``, with the last lines of its log;
+* ``MISS``, for a step on ``tests/listed_misses.txt`` that fails, with the reason listed there and the last lines of its log;
+* ``NOT RUN``, when a step that it needs did not pass, which counts as a failure.
+
+The planted cases run inside the steps, so their expected rejections appear in the logs only.
+All steps run even when one fails.
+The run ends with one line ``N passed, N failed, N missed as listed`` and exits 1 on any failure or listed miss.
+While the proof against release 1.2's netlist stands as a listed miss, ``make signoff`` therefore fails, and make exits with status 2.
+A listed step that passes fails the run until its line is taken off the list.
 
 Released layouts
 ================
