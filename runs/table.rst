@@ -342,6 +342,16 @@ estimates, because the SRAMs have a typical view only.
      - 0
      - 6,816
      - 41,302
+   * - r33
+     - 4aa26cd
+     - make signoff from a clean clone, one line a step with its log and a closing count: every release rebuilt to its digest, SIGNOFF PASS on occ_eco, occ4_eco and occ_1200 (31, 31 and 30 checks), 17 steps passed and the one listed miss; no layout changed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - r31
      - see record
      - compact block (190.08 um slot): floorplan and placement only, three tries of the line buffers' gap and the retire's region
